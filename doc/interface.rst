@@ -1,0 +1,865 @@
+Interface specification
+=======================
+
+The block ``mshr`` is the requester-side miss buffer of one L2 port. It takes
+L2 misses on its south edge, sends one request for each miss to the line's home
+directory over the mesh on its north edge, and collects the data, the
+invalidation acks and the forwards that arrive for the line. When the data and
+every ack of a line are in, it fills the L2 on the south edge and then replays
+the forwards that it chained for that line to the L2 pipeline, in arrival
+order. Configuration and status are reached over an AXI4-Lite port on the west
+edge.
+
+The block has four banks. A line address is 42 bits (48-bit physical address,
+64-byte lines), and its bits [1:0] select the bank. Each bank has ``ENTRIES``
+entries (24 by default, legal 16 to 32, set in ``mshr_pkg``) and 128 chain
+records. Everything in this document holds for both revisions unless the last
+section says otherwise. The base revision refuses a second miss to a line that
+has a live entry. The final revision can merge it (see `Final revision:
+secondary-miss merge`_).
+
+Edges are rising edges of ``clk`` unless a section says otherwise. "Sampled at
+edge n" means that the receiving flops capture the value at that edge. An
+output "captured at edge n" is driven from a register loaded at edge n and is
+sampled by the receiver at edge n+1.
+
+
+Ports
+-----
+
+Every port is active high unless its name ends in ``_n``. The budget is the
+external delay that the constraints assume on the port, on its clock.
+
+North edge, on ``clk``, budget 470 ps in and out:
+
+=====================  ===  =====  =========================================================
+port                   dir  width  use
+=====================  ===  =====  =========================================================
+``mesh_in_valid``      in   1      a flit is present
+``mesh_in_vc``         in   2      virtual channel: 0 request, 1 forward, 2 response, 3 illegal
+``mesh_in_kind``       in   2      0 head, 1 body, 2 tail, 3 single
+``mesh_in_flit``       in   288    header [287:256], payload [255:0]
+``mesh_in_credit``     out  3      one-cycle pulse for each freed slot of VC 1 and 2; bit 0 is always 0
+``mesh_out_valid``     out  1      a flit is present
+``mesh_out_vc``        out  2      always 0
+``mesh_out_kind``      out  2      always 3 (single)
+``mesh_out_flit``      out  288    request flit
+``mesh_out_credit``    in   3      bit 0 returns request-VC credits, bits 1 and 2 are ignored
+=====================  ===  =====  =========================================================
+
+South edge, on ``clk``. The allocation port has a budget of 530 ps, and the
+fill and replay ports 590 ps (``replay_ready`` included):
+
+======================  ===  =====  ===========================================
+port                    dir  width  use
+======================  ===  =====  ===========================================
+``alloc_valid``         in   1      a miss is offered
+``alloc_ready``         out  1      the block can take a miss
+``alloc_addr``          in   42     line address of the miss
+``alloc_ctx``           in   46     allocation context (see `Allocation context`_)
+``fill_valid``          out  1      a fill beat is present
+``fill_beat``           out  1      0 for the first beat, 1 for the second
+``fill_state``          out  2      how the L2 installs the line (see `Fill port`_)
+``fill_data``           out  256    beat data
+``fill_ctx``            out  46     the miss's context, epoch replaced
+``replay_valid``        out  1      a replay item is present
+``replay_ready``        in   1      the L2 pipeline takes it
+``replay_type``         out  4      see `Replay port`_
+``replay_addr``         out  42     line address
+``replay_requester``    out  7      requester node
+``replay_txn``          out  10     requester's transaction ID
+``replay_ctx``          out  46     context, or 0 for a forward
+======================  ===  =====  ===========================================
+
+West edge. The AXI4-Lite port is on ``cfg_clk`` with a budget of 1,180 ps. It
+has no AxPROT.
+
+=================  ===  =====  =========  =======================================
+port               dir  width  clock      use
+=================  ===  =====  =========  =======================================
+``clk``            in   1                 core clock
+``cfg_clk``        in   1                 control clock, ``clk`` divided by two
+``rst_n``          in   1      async      reset of the ``clk`` domain
+``cfg_rst_n``      in   1      async      reset of the ``cfg_clk`` domain
+``scan_en``        in   1                 scan shift enable, 0 in function
+``test_mode``      in   1                 bypasses the reset synchronizers, 0 in function
+``scan_in``        in   16                scan chain inputs
+``scan_out``       out  16                scan chain outputs (tied to 0 before stitching)
+``axi_awvalid``    in   1      cfg_clk
+``axi_awready``    out  1      cfg_clk
+``axi_awaddr``     in   12     cfg_clk    byte address
+``axi_wvalid``     in   1      cfg_clk
+``axi_wready``     out  1      cfg_clk
+``axi_wdata``      in   32     cfg_clk
+``axi_wstrb``      in   4      cfg_clk    ignored, every write is a full word
+``axi_bvalid``     out  1      cfg_clk
+``axi_bready``     in   1      cfg_clk
+``axi_bresp``      out  2      cfg_clk    0 OKAY, 2 SLVERR
+``axi_arvalid``    in   1      cfg_clk
+``axi_arready``    out  1      cfg_clk
+``axi_araddr``     in   12     cfg_clk    byte address
+``axi_rvalid``     out  1      cfg_clk
+``axi_rready``     in   1      cfg_clk
+``axi_rdata``      out  32     cfg_clk
+``axi_rresp``      out  2      cfg_clk    0 OKAY, 2 SLVERR
+=================  ===  =====  =========  =======================================
+
+The module header lists the clocks, resets and test ports first, then the
+north ports, the south ports and the AXI4-Lite ports.
+
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1,176 ps). ``cfg_clk`` runs at 425 MHz (2,352 ps). It
+is ``clk`` divided by two outside the block, and its rising edges are aligned
+with those of ``clk`` at the pins. The two clocks are related, so every path
+between them is timed and no synchronizer stands between them. In scan shift,
+both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+
+Mesh link
+---------
+
+Flit format
+~~~~~~~~~~~
+
+A flit is 288 bits. The header, bits [287:256], has the same fields in every
+flit that carries one:
+
+===========  =================================================================
+bits         field
+===========  =================================================================
+[287:286]    opcode within the virtual channel
+[285:279]    destination node
+[278:272]    source node on the request and forward VCs. On the response VC,
+             bit [278] is the granted ownership epoch (DataS and DataE) and
+             bits [277:272] are 0
+[271:262]    transaction ID
+[261:256]    ack count, unsigned 0 to 63 (DataS and DataE), 0 otherwise
+===========  =================================================================
+
+====  ==========  ==========  =========
+VC    opcode 0    opcode 1    opcode 2
+====  ==========  ==========  =========
+0     GetS        GetM
+1     FwdGetS     FwdGetM     Inv
+2     DataS       DataE       InvAck
+====  ==========  ==========  =========
+
+Opcode 3 is a protocol error on every VC. The block sends only on VC 0 and
+receives only on VC 1 and 2.
+
+Our transaction ID is {generation[2:0], bank[1:0], entry[4:0]}. The generation
+is described under `Resets`_. Node IDs are 7 bits.
+
+Messages
+~~~~~~~~
+
+=====================  ====  ==================  ============================  ===========================================================
+message                VC    kind                header transaction ID         payload
+=====================  ====  ==================  ============================  ===========================================================
+GetS, GetM (out)       0     single              ours                          [41:0] line address, [42] owned flag from the context, rest 0
+FwdGetS, FwdGetM, Inv  1     single              the requester's               [41:0] line address, [48:42] requester node, [49] ownership
+                                                                               epoch that the forward is for, rest ignored
+DataS, DataE           2     head, then tail     ours, in both flits           beat 0 in the head, beat 1 in the tail
+InvAck                 2     single              ours                          ignored
+=====================  ====  ==================  ============================  ===========================================================
+
+A request flit has the opcode from ``ctx[0]``, the home node as destination,
+the ``NODE_ID`` field of CONFIG as source, our transaction ID and an ack field
+of 0. The home node is ``(addr[8:2] & HOME_MASK) | HOME_BASE``.
+
+The block reads the opcode, the ack count and the epoch bit from the head of a
+data message. The tail repeats the head's header, and only its transaction ID
+and kind are used. Ingress ignores the destination node and, on the forward
+VC, the source node.
+
+The router delivers at most one flit per cycle. On one VC the flits of a
+message are never interleaved with those of another message, so no other
+response flit arrives between the head and the tail of a data message. Flits of
+the forward VC can arrive between them. The block relies on this rule to keep
+two latency-bound fills apart and does not check it.
+
+
+Credits
+-------
+
+One credit stands for one flit slot of one VC. The block advertises four
+credits on the forward VC and four on the response VC, and none on VC 0.
+
+Start-up
+~~~~~~~~
+
+Let edge r be the first edge at which the block's logic sees its synchronized
+reset released (see `Resets`_). ``mesh_in_credit[1]`` and ``mesh_in_credit[2]``
+are then high together in the four cycles that begin at edges r+4, r+5, r+6 and
+r+7, and the router samples them at edges r+5 to r+8. The router's own counters
+start at zero.
+
+Return
+~~~~~~
+
+After start-up the block pulses ``mesh_in_credit[v]`` for one cycle for each
+slot of VC v that it frees, at most one pulse for each VC in a cycle. A flit
+sampled at edge 0 that moves on without waiting frees its slot as it leaves
+stage D, and its credit pulse comes from a register captured at edge 2. The
+router samples the pulse at edge 3 and can send a flit sampled at edge 4, so
+four credits sustain one flit every cycle on one VC.
+
+* A response flit frees its slot when it is taken, which is in the cycle after
+  it is sampled, except while credits are held back (below).
+* A forward frees its slot when it leaves the forward buffer: appended to a
+  chain, or put into a bank's replay queue. A forward that does not wait leaves
+  with the timing above. A forward that waits returns its credit in the cycle
+  after it leaves.
+* A flit that is dropped (stale response, protocol error on VC 1 or 2) frees
+  its slot like one that is taken.
+* A flit on VC 0 or VC 3 is a protocol error. It is dropped and no credit is
+  returned for it.
+* A flit sampled while the block is in reset is ignored and gets no credit.
+
+Hold-back
+~~~~~~~~~
+
+A fill that an InvAck completes (an ack-completed fill) waits for free cycles of
+the line SRAM and of the fill port. While any such fill has waited more than
+``FILL_WAIT`` cycles (CONFIG, reset value 16) since its line completed, the
+block returns no response-VC credit. The credits are not lost. They are counted
+and pulsed one per cycle once no fill is over the limit. The router then runs
+out of response credits, so no new latency-bound fill can take the fill port,
+and the waiting fills leave. Forward credits are never held back.
+
+Egress
+~~~~~~
+
+The block's VC 0 credit counter resets to 0 and counts the pulses on
+``mesh_out_credit[0]``. A request flit is sent only while the counter is
+non-zero, and sending it takes one credit. The counter holds at least 15, and
+the router must not return more VC 0 credits than its depth. The block sends at
+most one flit a cycle and ignores ``mesh_out_credit[1]`` and
+``mesh_out_credit[2]``.
+
+
+Allocation
+----------
+
+Handshake
+~~~~~~~~~
+
+A miss transfers at an edge at which ``alloc_valid`` and ``alloc_ready`` are
+both 1. ``alloc_ready`` comes from a register in front of a two-entry skid
+buffer, so the L2 can offer a miss every cycle while ``alloc_ready`` is high.
+``alloc_ready`` is low while the block is in reset. At other times it drops
+only when the allocation pipeline holds, for these reasons:
+
+* the context SRAM of the bank that the miss in stage A2 allocates in is taken
+  by a latency-bound fill read in that cycle (one cycle for each such fill);
+* the request FIFO to mesh egress is full (eight requests waiting for VC 0
+  credits);
+* the retry queue is full because ``replay_ready`` is held low;
+* in the final revision, a merge waits one cycle for a forward append.
+
+Allocation context
+~~~~~~~~~~~~~~~~~~
+
+``alloc_ctx`` is stored whole in the context SRAM and returned on the fill and
+on a Retry. The block reads the fields marked below.
+
+===========  ================================================================  =========
+bits         field                                                             read
+===========  ================================================================  =========
+[0]          opcode: 0 GetS, 1 GetM                                            yes
+[1]          owned: the L2 holds the line as owner (an upgrade)                yes
+[2]          epoch: ownership epoch of the copy that the L2 holds. On          yes
+             ``fill_ctx`` it is replaced by the epoch granted in the data
+[9:3]        requester node                                                    yes
+[19:10]      requester's transaction ID                                        yes
+[45:20]      private to the L2 (fill set and way), returned unchanged          no
+===========  ================================================================  =========
+
+Outcome
+~~~~~~~
+
+Every accepted miss gets exactly one outcome, and the outcomes of one bank come
+in acceptance order:
+
+* an entry, and then a request flit (GetS or GetM from ``ctx[0]``), or
+* a Retry on the replay port (type 3).
+
+The base revision refuses a miss with a Retry when:
+
+* its line has a live entry (any state but FREE) in its bank;
+* its line equals that of the miss in stage A2, which is the miss accepted just
+  before it in the same bank;
+* its bank has no FREE entry;
+* its bank cannot spare a record, that is free records < reserved + 2 (see
+  `Record reservation`_).
+
+A miss that is allocated takes the lowest-numbered FREE entry of its bank, the
+entry's tail record and a context SRAM write. The entry is in WAIT from then
+until its line completes. Request flits leave in allocation order through one
+FIFO of eight for the whole block.
+
+
+Responses and completion
+------------------------
+
+An entry holds a 7-bit signed ack counter, two beat-present flags, the
+exclusive flag, the use-once flag and the granted epoch. A response is steered
+by the bank bits of its transaction ID and applied to the entry that the ID
+names.
+
+* An InvAck decrements the counter. Acks may arrive before or after the data.
+* A data head writes beat 0, adds its ack count to the counter and stores its
+  epoch bit as the granted epoch. A DataE head sets the exclusive flag and
+  clears the use-once flag.
+* A data tail writes beat 1.
+
+The line is complete when both beats are present and the counter is 0. The
+entry then goes from WAIT to FILL and its fill is scheduled.
+
+A response is taken when its generation equals the current one and its entry
+is in WAIT, and in addition a head needs beat 0 absent, and a tail needs beat 0
+present and beat 1 absent. Otherwise it is dropped (see `Protocol errors and
+counters`_). An entry number of ``ENTRIES`` or more names no entry and counts
+as an entry that is not in WAIT. The block does not check the ack count itself.
+If the peers send more acks than the data announces, the line never completes.
+
+
+Fill port
+---------
+
+A fill is two beats in consecutive cycles, beat 0 then beat 1. ``fill_valid``
+is high in both cycles, ``fill_beat`` is 0 then 1, and ``fill_state`` and
+``fill_ctx`` are the same on both beats. ``fill_ctx`` is the stored context
+with bit [2] replaced by the granted epoch. The fill port has no ready, because
+the L2 reserves its write slot for it. The pair of beats is never split, and
+two fills never overlap.
+
+==============  ==================================================================
+``fill_state``  meaning
+==============  ==================================================================
+0               shared (DataS)
+1               exclusive (DataE)
+2               use-once: DataS after an Inv marked the entry. The L2 answers the
+                miss and does not keep the line
+3               use-once, held for merged records (final revision only)
+==============  ==================================================================
+
+The exclusive flag takes precedence, so a DataE fill is always state 1.
+
+Latency-bound fill
+~~~~~~~~~~~~~~~~~~
+
+When a data tail sampled at edge 0 completes its line, beat 0 is captured in
+the south output register at edge 3 and beat 1 at edge 4. The L2 samples them
+at edges 4 and 5. The bound is 6 cycles from edge 0 to the edge at which the L2
+samples beat 1, so the path is one cycle inside it. Latency-bound fills have
+absolute priority at the fill port. Because the tails of two data messages are
+at least two cycles apart on the response VC, two latency-bound fills never
+meet, and the fill port sustains one line every two cycles.
+
+Ack-completed fill
+~~~~~~~~~~~~~~~~~~
+
+When an InvAck completes a line, both beats are read from the line SRAM in
+cycles when it is idle, and the fill goes out in two consecutive free cycles of
+the fill port. The banks take round-robin turns. No latency bound applies. The
+hold-back of response credits limits the wait (see `Hold-back`_).
+
+
+Forwards and chains
+-------------------
+
+A forward is matched by line address against the live entries of its bank
+(bank = ``addr[1:0]``) when it reaches stage M. The entry's state at that
+moment decides the outcome:
+
+================  ===================================================  ============================================
+entry             forward                                              outcome
+================  ===================================================  ============================================
+none live         any                                                  bank replay queue, replayed as it came
+WAIT              Inv                                                  replay queue at once. If the entry is a GetS
+                                                                       and not exclusive, the fill is marked use-once
+WAIT              FwdGetS or FwdGetM, entry owned and forward epoch    replay queue at once (see `Ownership epoch`_)
+                  equal to the entry's ``ctx[2]``
+WAIT              FwdGetS or FwdGetM otherwise                         appended to the entry's chain
+FILL or DRAIN     any                                                  appended to the entry's chain
+================  ===================================================  ============================================
+
+An Inv is never chained behind a waiting entry, because the node whose request
+caused it may be the one that our own request waits for, and it needs our ack
+first. An Inv to a FILL or DRAIN entry is appended, because the line is being
+installed and must be invalidated after the fill.
+
+Chains
+~~~~~~
+
+Each live entry owns one empty record at the tail of its chain, taken when the
+entry is allocated. An append writes the forward into the tail record with a
+new free record as its next pointer and moves the tail to that record. After
+the fill the entry goes to DRAIN, and its chain is walked from the head, one
+record for each accepted replay item. Each record is freed as it is accepted.
+An entry in DRAIN returns to FREE when its head equals its tail and no append
+to it is made in the same cycle. Its empty tail record is freed then. An entry
+whose chain is empty at the fill leaves DRAIN by the same rule.
+
+Every change to an entry's state and chain pointers is made in stage M,
+including the acceptance of a record by the replay port. So a forward and an
+acceptance in one cycle cannot disagree about the tail.
+
+When no entry is live and every queue is empty, each bank has 128 free records,
+and FREE01 and FREE23 read 128 for every bank.
+
+Record reservation
+~~~~~~~~~~~~~~~~~~
+
+A forward that waits for a record must not block the forwards that will free
+records. Each bank therefore reserves one record for every WAIT entry that has
+not yet chained a FwdGetM. In a bank, with free the number of free records and
+reserved the number of such entries:
+
+* an append needs free > reserved;
+* a FwdGetM appended to a WAIT entry that has not chained one yet may always
+  append, because it uses that entry's reservation;
+* a FwdGetS to a WAIT entry that finds free <= reserved is not chained. It goes
+  to the replay queue at once as type 4 (refused), counted in REFUSED, and the
+  L2 tells the requester to reissue;
+* any other append that finds no record waits in the forward buffer;
+* an allocation needs free >= reserved + 2 (its tail record and its own
+  reservation), or the miss gets a Retry.
+
+The forward buffer
+~~~~~~~~~~~~~~~~~~
+
+Decoded forwards wait in a buffer of four in mesh ingress and leave it in
+arrival order, so a forward that waits also holds the ones behind it. A forward
+waits when it needs a record that is not there, when its bank's replay queue is
+full, or when a forward ahead of it waits. Response flits never wait, and they
+win over forwards that leave the buffer. So a response sampled after a waiting
+forward can reach stage M before it, and the forward's outcome then follows the
+entry state that the response left.
+
+
+Replay port
+-----------
+
+``replay_valid`` and ``replay_ready`` form a valid/ready handshake. An item
+transfers at an edge at which both are 1. Once ``replay_valid`` is high, it
+stays high and every replay output holds its value until the item transfers.
+The port serves five sources round-robin: bank 0 to 3 and the retry queue. The
+pointer moves only when an item transfers, to the source after the one that
+transferred. An item from each source with work is offered within five
+transfers.
+
+=================  ==========================  ============================  ===================
+``replay_type``    item                        ``replay_addr``,              ``replay_ctx``
+                                               ``replay_requester``,
+                                               ``replay_txn``
+=================  ==========================  ============================  ===================
+0                  FwdGetS                     the forward's                 0
+1                  FwdGetM                     the forward's                 0
+2                  Inv                         the forward's                 0
+3                  Retry of a refused miss     the miss's address,           the miss's context
+                                               ``ctx[9:3]``, ``ctx[19:10]``
+4                  FwdGetS refused, no record  the forward's                 0
+5                  merged miss (final)         see the last section          see the last section
+6                  merged miss, the last of    see the last section          see the last section
+                   its entry (final)
+=================  ==========================  ============================  ===================
+
+A forward's fields are its line address (payload [41:0]), its requester node
+(payload [48:42]) and its transaction ID (header [271:262]). Types 7 to 15 are
+never sent, and the base revision never sends 5 or 6.
+
+Order
+~~~~~
+
+In each bank, replay items leave in the order in which they were decided. A
+forward is decided when it goes to the replay queue. A chain is placed in that
+order as a whole when its fill ends: the items decided before then go first,
+and then the chain's records in chain order, including records appended while
+it drains. The first record of a chain is offered no earlier than the cycle
+after the one in which the L2 samples its last fill beat. The order between
+banks is free, and so is the order between Retries and the items of the banks.
+Retries leave in acceptance order.
+
+
+Control registers
+-----------------
+
+AXI4-Lite handshake
+~~~~~~~~~~~~~~~~~~~
+
+The port handles one write and one read at a time. ``axi_awready`` and
+``axi_wready`` are high together, in the cycle in which both ``axi_awvalid``
+and ``axi_wvalid`` are high and no write response is pending. The write
+response follows with ``axi_bvalid``. ``axi_arready`` is high when
+``axi_arvalid`` is high and no read response is pending. A response comes
+within 8 ``cfg_clk`` cycles of the handshake. A write has taken effect when
+its response is given, and a read returns the value of one ``clk`` cycle
+between the handshake and the response.
+
+The register is selected by address bits [11:2], and bits [1:0] are ignored.
+An unmapped address gives SLVERR, with read data 0. ``axi_wstrb`` is ignored,
+so every write is a full word. Writing a counter clears it, whatever the data.
+Writes to ID, STATUS, FREE01 and FREE23 are ignored and answered OKAY. Bits
+not listed read 0.
+
+Register map
+~~~~~~~~~~~~
+
+=======  =======  ======================  ==========================================================  ============
+address  name     access                  fields                                                      reset
+=======  =======  ======================  ==========================================================  ============
+0x000    ID       read only               [31:0] 0x4D534852                                           0x4D534852
+0x004    CONFIG   read, write             [6:0] NODE_ID, [14:8] HOME_BASE, [22:16] HOME_MASK,         0x103F0000
+                                          [31:24] FILL_WAIT
+0x008    STATUS   read only               [2:0] generation, [3] idle, [15:8] live entries of all      see below
+                                          banks
+0x00C    DROPPED  read, write clears      [15:0] stale or unexpected responses, saturating            0
+0x010    ERRORS   read, write clears      [15:0] protocol errors, saturating                          0
+0x014    RETRIES  read, write clears      [15:0] refused misses, saturating                           0
+0x018    REFUSED  read, write clears      [15:0] FwdGetS refused for want of a record, saturating     0
+0x01C    FREE01   read only               [7:0] free records of bank 0, [23:16] of bank 1             0x00800080
+0x020    FREE23   read only               [7:0] free records of bank 2, [23:16] of bank 3             0x00800080
+=======  =======  ======================  ==========================================================  ============
+
+CONFIG resets to NODE_ID 0, HOME_BASE 0, HOME_MASK 0x3F and FILL_WAIT 16.
+STATUS after reset reads the generation in [2:0] (see `Resets`_), idle 1 and
+live entries 0. The idle bit is 1 when no entry is live and every queue of the
+block is empty.
+
+The counters are 16 bits and stop at 0xFFFF. An event in the ``clk`` cycle in
+which a clear takes effect is not counted. That cycle is not visible at the
+port, so compare exact counts only for clears made while the block is quiet.
+
+
+Protocol errors and counters
+----------------------------
+
+Every flit that the block does not take is counted once, in DROPPED or in
+ERRORS. The checks are made in the order of the table, and the first that
+applies decides.
+
+====  ========================================================================  ==========  ================
+step  condition                                                                 counter     credit returned
+====  ========================================================================  ==========  ================
+1     VC 0 or VC 3                                                              ERRORS      no
+2     opcode 3                                                                  ERRORS      yes
+3     wrong kind: a forward or InvAck that is not single, or a data flit        ERRORS      yes
+      that is neither head nor tail
+4     response of another generation, or to an entry that is not in WAIT        DROPPED     yes
+5     data head with beat 0 present, or data tail with beat 0 absent or         ERRORS      yes
+      beat 1 present
+====  ========================================================================  ==========  ================
+
+RETRIES counts every Retry and REFUSED every type 4 replay. A flit sampled
+while the block is in reset is ignored and not counted.
+
+
+Ordering and collisions
+-----------------------
+
+Stage M reads and writes an entry's state in the same cycle, so any event to a
+line sees the result of the one before it, even when the two are back to back.
+Every rule below follows from that and from the outcome tables above. Where the
+order is free, the bench must accept each of the outcomes listed.
+
+Data beats and acks to one line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================================================================
+order at the north pins                    outcome
+=========================================  ==================================================================
+acks, then head and tail                   the tail completes the line if the acks match the count.
+                                           Latency-bound fill
+head and tail, then acks                   the last ack completes the line. Ack-completed fill
+acks, head and tail, more acks             the last ack completes the line. Ack-completed fill
+head and tail with ack count 0             the tail completes the line. Latency-bound fill
+any of these back to back                  same outcome. Each flit sees the state left by the one before
+a response after completion                DROPPED (entry in FILL, DRAIN or FREE)
+a second head, or a tail before a head     ERRORS
+=========================================  ==================================================================
+
+Forwards and data to one line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table assumes that the forward does not wait in the forward buffer. If it
+does wait, the outcome is the one for the entry state when it leaves.
+
+=============================================  ==============================================================
+order at the north pins                        outcome
+=============================================  ==============================================================
+FwdGetS or FwdGetM, then the completing flit   appended while WAIT, replayed after the fill
+the completing flit, then FwdGetS or FwdGetM   appended while FILL, replayed after the fill
+Inv, then the completing flit                  replayed at once, before the fill. A GetS entry's fill is
+                                               use-once unless the data is DataE
+the completing flit, then Inv                  appended while FILL, replayed after the fill
+a forward while the entry drains               appended, replayed after the records already in the chain
+a forward after the entry returned to FREE     replay queue, replayed after the whole chain of that entry
+=============================================  ==============================================================
+
+Allocation against live and in-flight entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A miss to a line with an entry in WAIT, FILL or DRAIN gets a Retry.
+* Two misses to one line accepted back to back, or with misses to other banks
+  between them, give an entry to the first and a Retry to the second.
+* A miss is compared with the entries in stage A1, after it leaves the skid
+  buffer. If the line's entry returns to FREE close to the time the miss is
+  accepted, the miss gets either a Retry or a new entry. The order is free.
+* A forward and a miss to a line with no live entry in the same cycle: the
+  forward goes to the replay queue, and the miss is allocated. The order
+  between the forward's replay and the request flit is free.
+* A response can never find a freed entry of its own generation, because an
+  entry is freed only after its data and every ack are in. A response that the
+  peers send beyond that count is dropped if its entry is not in WAIT. If the
+  entry has been allocated again, the extra response is taken, which the block
+  cannot detect.
+
+Inv against each entry state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  =========================================================
+entry state when the Inv reaches stage M    outcome
+==========================================  =========================================================
+no live entry                               replayed (type 2)
+WAIT, GetS, not exclusive                   replayed at once. The fill is use-once (state 2)
+WAIT, GetS, DataE head already in           replayed at once. The fill stays exclusive (state 1)
+WAIT, GetS, DataE head comes later          replayed at once. DataE clears the mark, state 1
+WAIT, GetM                                  replayed at once. No mark
+FILL                                        appended, replayed after the fill
+DRAIN                                       appended, replayed after the earlier records
+==========================================  =========================================================
+
+An Inv that arrives before an exclusive grant concerns an older copy, so the
+DataE clears the use-once mark. Without that rule the L2 would drop a line that
+the directory granted it exclusively.
+
+Ownership epoch
+~~~~~~~~~~~~~~~
+
+When the L2 upgrades a line it holds as owner (``ctx[1]`` = 1), the directory
+can still send forwards for that ownership before it processes our GetM. Those
+forwards carry the epoch of the held copy (``ctx[2]``). If they were chained
+behind our own GetM, our GetM could wait for the forward's requester while the
+requester waits for us, and the two nodes would deadlock. Forwards sent after
+the directory processes our GetM carry the new epoch, which the data header
+grants in bit [278].
+
+=========================================  ===================================================
+forward to a WAIT entry                    outcome
+=========================================  ===================================================
+owned, forward epoch = ``ctx[2]``          replayed at once (the L2 answers from its copy)
+owned, another forward epoch               appended, replayed after the fill
+not owned                                  appended, replayed after the fill
+=========================================  ===================================================
+
+``fill_ctx[2]`` carries the granted epoch, so the L2 tags the installed line
+with it. The rule applies only to a WAIT entry. In FILL and DRAIN every forward
+is appended, because the line is about to be installed and no wait remains.
+
+Record reservation and the refused FwdGetS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 128 records and two WAIT entries that have not chained a FwdGetM, a bank
+has reserved = 2. When free records fall to 2:
+
+* a FwdGetS to a WAIT entry is replayed at once as type 4;
+* a FwdGetM to one of the two WAIT entries is appended, and reserved and free
+  both fall by one;
+* a FwdGetS or FwdGetM to a FILL or DRAIN entry waits in the forward buffer
+  until a chain frees a record, and the forwards behind it wait too;
+* a miss to the bank gets a Retry.
+
+A forward to a line with no live entry never needs a record.
+
+A forward in the cycle that a chain's last record is accepted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the replay port accepts an entry's last record in the cycle in which a
+forward to the line is appended in stage M, the entry stays in DRAIN, and the
+appended forward is the next record of its chain. The same holds when the last
+record is offered and ``replay_ready`` holds it while forwards are appended.
+No record is lost or leaked in either case, and the free counts return to 128
+when the block is idle.
+
+A fill and an allocation in one bank and cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If a tail completes a line of a bank in stage M in the cycle in which stage A2
+writes a new entry's context in the same bank, the fill's context read wins.
+A2 holds for one cycle, and ``alloc_ready`` can drop for one cycle. The fill
+keeps its bound and the miss is allocated a cycle later. The context SRAM
+serves, in order of priority: the read for a latency-bound fill, the write of
+an allocation, and the reads for ack-completed fills and replays.
+
+Other shared resources
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Line SRAM: a data head writes beat 0. Its tail writes beat 1, or, when it
+  completes the line, reads beat 0 while beat 1 is passed on from a register.
+  Ack-completed fills read in idle cycles only.
+* Chain SRAMs: an append (a write) wins over the replay walk (a read), which
+  then waits a cycle. The replay port keeps its item meanwhile.
+* Fill port: a latency-bound fill wins. An ack-completed fill starts only when
+  two consecutive cycles are free.
+* Replay port: round-robin over five sources.
+
+Fixed latency bound
+~~~~~~~~~~~~~~~~~~~
+
+Whatever else happens in the block, a tail that completes a line reaches the
+L2 within the bound of `Latency-bound fill`_. The block needs no free slot for
+it, because latency-bound fills have absolute priority and never meet.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Both are active low and asynchronous at the pins. Each passes through a
+synchronizer of two flops on its own clock, so both assertion and release reach
+the logic two edges after the pin. A third synchronizer brings ``cfg_rst_n``
+into the ``clk`` domain for the generation rule. With ``test_mode`` at 1 the
+pins bypass the synchronizers.
+
+Timing
+~~~~~~
+
+Let edge a be the first ``clk`` edge that samples ``rst_n`` low, and edge p the
+first that samples it high again.
+
+* The synchronized reset rises after edge a+1 and falls after edge p+1.
+* The logic is in reset at edges a+2 to p+1, the edges at which it sees the
+  synchronized reset high. Edge r = p+2 is the first edge at which it runs.
+* ``alloc_ready``, ``fill_valid``, ``replay_valid``, ``mesh_out_valid`` and
+  ``mesh_in_credit`` are low at every edge from a+2 to r, so they fall within
+  three cycles of ``rst_n`` falling, and no transfer is made at an edge at
+  which the logic is in reset. The first miss can be accepted at edge r+1.
+* North flits sampled at edges a+2 to r are ignored.
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for
+at least 4 ``cfg_clk`` cycles, with the clocks running.
+
+Reset of ``rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+It clears every entry, chain, queue, credit counter, CONFIG and the status
+counters, and drops the misses in flight. The directory and the peers can still
+answer those misses afterwards, so the generation keeps them apart. While the
+``clk`` domain is in reset, the AXI4-Lite port accepts nothing, and a transfer
+in progress is dropped without a response. After release, the start-up credits
+follow as above.
+
+Reset of ``cfg_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It clears only the AXI4-Lite interface and drops a transfer in progress, which
+gets no response. A write dropped in this way may or may not have taken effect.
+CONFIG, the counters and all traffic go on. The port accepts nothing from the
+first ``cfg_clk`` edge at which its logic sees the reset until the first edge
+at which it runs again, which is the third ``cfg_clk`` edge that samples
+``cfg_rst_n`` high.
+
+Generation
+~~~~~~~~~~
+
+The 3-bit generation is kept out of the reset of ``rst_n`` alone.
+
+* It becomes 0 at every ``clk`` edge at which both synchronized resets are high
+  (power-on reset).
+* It advances by one, modulo 8, at the edge at which the synchronized
+  ``rst_n`` falls, if the synchronized ``cfg_rst_n`` is low then.
+
+A power-on reset holds both pins low together, at least 8 ``clk`` cycles. To
+start at generation 0, release ``cfg_rst_n`` at least two ``clk`` cycles after
+``rst_n``. If the two releases are closer than that, the generation after
+power-on is 0 or 1, and you read it from STATUS. A response whose generation
+differs from the current one is dropped and counted in DROPPED, and its credit
+is returned.
+
+Transfers in the first cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that is out of reset takes a transfer from its first cycle. A miss
+offered at edge r+1 is accepted if ``alloc_ready`` is high, and an AXI4-Lite
+request offered in the first ``cfg_clk`` cycle after the AXI side runs is
+accepted under the handshake rules.
+
+
+Final revision: secondary-miss merge
+------------------------------------
+
+The final revision keeps every port and rule of the base and adds the merge of
+a secondary miss into a live entry. It shares the pins of the base, so the L2
+sees only new replay types, a fourth fill state and a longer possible drop of
+``alloc_ready``.
+
+Merge rules
+~~~~~~~~~~~
+
+A miss to a line with a live entry is merged into that entry's chain when all
+of these hold:
+
+* it is compatible: a GetS onto any live entry, or a GetM onto a GetM entry;
+* the entry has fewer than four merged records;
+* no forward has been chained on the entry, and its fill is not use-once;
+* the bank has a free record, free > reserved, as for an append.
+
+Otherwise the miss gets a Retry as in the base. A merged miss takes no entry
+and sends no request. It is written into the tail record like an append and
+carries its own requester field. Because merges stop once a forward is chained,
+merged records always come before every forward of the chain, and each is
+answered from a line that the L2 still holds. Without that rule an entry could
+chain a FwdGetM, replay it, and then answer a merged GetM from a way that no
+longer holds the line, which would make two owners.
+
+Decision and re-check
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge is decided in stage A2 from the entry's state in that cycle, and its
+chain write is made in stage M like an append. Stage M checks the rules again
+against the state that it updates. If they no longer hold, for example because
+the entry returned to FREE, was allocated to another line, chained a forward or
+was marked use-once meanwhile, the miss gets a Retry. A merge in stage M keeps
+a DRAIN entry from returning to FREE in that cycle.
+
+Ready timing
+~~~~~~~~~~~~
+
+A merge that meets a forward append in the same bank waits at most one cycle
+and then wins, and the forward waits in the forward buffer. ``alloc_ready`` can
+therefore drop for one cycle more than in the base revision. A burst of
+forwards to one bank cannot hold the allocation pipeline for longer.
+
+Inv after a merge
+~~~~~~~~~~~~~~~~~
+
+If an Inv reaches a WAIT GetS entry that is not exclusive and already has
+merged records, the fill is marked ``fill_state`` 3 instead of 2, and further
+merges are refused. The L2 installs the line closed, so no new access hits it,
+answers the primary miss and the merged misses, and drops the line after the
+last merged record, which is replayed as type 6. A DataE still clears the mark
+and gives state 1. Type 6 appears only on entries filled with state 3. Every
+other merged record is type 5.
+
+Merged replay items
+~~~~~~~~~~~~~~~~~~~
+
+A merged record is replayed in chain order, after the fill, like a forward.
+
+======================  =============================================================
+output                  value
+======================  =============================================================
+``replay_type``         5, or 6 for the last merged record of a state-3 fill
+``replay_addr``         the line's address
+``replay_requester``    ``ctx[9:3]`` of the merged miss
+``replay_txn``          ``ctx[19:10]`` of the merged miss
+``replay_ctx``          the primary's ``fill_ctx``, with [19:3] replaced by the merged
+                        miss's requester field
+======================  =============================================================
+
+RETRIES counts every merge that is refused, in A2 or at the re-check.
