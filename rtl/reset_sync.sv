@@ -1,0 +1,23 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Sample the pin on every edge
+  // Both assertion and release pass two flops, because the scan flops have no asynchronous clear.
+  always_ff @(posedge clk) begin
+    stage1 <= ~reset_n_in;
+    stage2 <= stage1;
+  end
+
+  // Bypass the flops in test mode
+  assign rst = test_mode ? ~reset_n_in : stage2;
+
+endmodule
