@@ -1,0 +1,22 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // Pass the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  // Gate the clock
+  assign GCLK = CLK & enable_latch;
+
+endmodule
