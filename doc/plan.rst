@@ -1,0 +1,439 @@
+Ottrelite-MSHR plan
+===================
+
+Ottrelite-MSHR is the requester-side miss buffer of one L2 port of a 128-core
+server processor, which carries 64 of them. It sits between a mesh router on
+its north edge and a two-core L2 cluster on its south edge. Each L2 miss takes
+an entry and sends one request to the line's home directory. The block then
+collects the data, the invalidation acks and the forwards for the line, which
+can arrive in any order. When the data and every ack are in, the line fills the
+L2, and the forwards chained on the entry replay to the L2 pipeline in arrival
+order. What you see at the ports and registers is specified in the
+interface specification (``doc/interface.rst``), and this plan does not
+repeat it.
+
+The block is built flat, as one level named ``mshr``, in ASAP7 at 850 MHz. It
+has four banks of 24 entries, 16 SRAM macros and about 48,000 placed cells
+(estimate). Two revisions share one outline, one pin placement and one macro
+placement: the base, which refuses a second miss to a line with a live entry,
+and the final, which merges it.
+
+
+Units
+-----
+
+=======================  ====================  ================================================================
+unit                     module                function
+=======================  ====================  ================================================================
+mesh ingress             ``mesh_ingress``      north input registers, flit decode and checks, steering of
+                                               forwards by address and responses by transaction ID, the
+                                               forward buffer, credit return
+allocation intake        ``alloc_intake``      allocation port with its skid buffer, bank steering, the
+                                               allocation compare, the retry queue
+bank (four)              ``mshr_bank``         entry table, address match, free record map, append and replay
+                                               walk, replay queue, the bank's four SRAMs
+mesh egress              ``mesh_egress``       request FIFO, request flit, VC 0 credit counter
+fill and replay arbiter  ``fill_replay_arb``   fixed-latency fill path, ack-completed fills, replay round-robin,
+                                               south output registers
+control registers        ``cfg_regs``          AXI4-Lite slave on ``cfg_clk``, configuration and status on
+                                               ``clk``, the generation rule
+wrappers                 ``sram_line``,        the only places where kit cells are named in the RTL
+                         ``sram_context``,
+                         ``sram_chain``,
+                         ``clock_gate``,
+                         ``reset_sync``
+=======================  ====================  ================================================================
+
+The package ``mshr_pkg`` holds ``ENTRIES`` (entries per bank, 24, legal 16 to
+32), the four banks and the 128 records of a bank. ``ENTRIES`` is set once,
+after the first synthesis count, so that the placed design comes nearest
+48,000 cells.
+
+
+Pipelines
+---------
+
+Ingress and banks
+~~~~~~~~~~~~~~~~~
+
+Edge 0 is the ``clk`` edge at which a flit is sampled at the north pins.
+
+=====  ==========  =========================================================================
+stage  edge        work
+=====  ==========  =========================================================================
+I      0           north input registers
+D      1           decode, VC and kind checks, bank steering, bank input register
+M      2           match or index, entry update, complete-or-chain decision, chain SRAM
+                   write, line SRAM write, or the read of beat 0 when a tail completes the
+                   line, context SRAM read for a latency-bound fill
+R      3           line SRAM output through the fill multiplexer into the south register
+                   (beat 0)
+F      4           beat 1, held in a register since stage M, into the south register
+=====  ==========  =========================================================================
+
+The L2 samples beat 0 at edge 4 and beat 1 at edge 5. The specification's bound
+is 6 cycles, so the fill path has one cycle of margin. The margin cannot be
+spent elsewhere: a flit spends one edge in each of I, D and M, and the SRAM
+read needs its own cycle (stage R) because its 240 ps clock to output and the
+crossing to the south edge do not fit with the stage M work. Beat 1 is passed
+on from a register, so it needs no second read.
+
+Stage M is the tight one. It compares the event's tag with every entry of the
+bank and reads and writes an entry's state in the same cycle, so that any
+event to a line sees the result of the one before it without a bypass. Every
+change to an entry's state and chain pointers is made there, including the
+acceptance of a record by the replay port and, in the final revision, a merge.
+
+Allocation
+~~~~~~~~~~
+
+=====  ===================================================================================
+stage  work
+=====  ===================================================================================
+A0     input register, with a registered ``alloc_ready`` over a two-entry skid buffer
+A1     bank steering, tag compare against the bank's entries and against the miss in A2
+A2     allocation (entry, context SRAM write, request into the egress FIFO) or refusal
+       into the retry queue
+=====  ===================================================================================
+
+A2 holds for a cycle when a latency-bound fill read takes its bank's context
+SRAM, and while the egress FIFO or the retry queue is full.
+
+Replay
+~~~~~~
+
+Each bank offers one item a cycle from its replay queue or its chain walk. The
+arbiter serves the four banks and the retry queue round-robin and holds the
+offered item in the south register until it transfers. The acceptance is
+applied in the bank's stage M, where the record is freed and the head pointer
+moves.
+
+
+Entries and chains
+------------------
+
+An entry is kept in flops, behind its own clock gate, which opens on the
+entry's update and on the synchronized reset.
+
+=========================  =====  ===============================================
+field                      bits   use
+=========================  =====  ===============================================
+tag                        40     line address [41:2]
+state                      2      FREE, WAIT, FILL, DRAIN
+ack counter                7      signed, acks before the data count below zero
+beat flags                 2      beat 0 and beat 1 present
+opcode, owned, epoch       3      copies of ``ctx[2:0]``, read in stage M
+exclusive, use-once        2      decide ``fill_state``
+granted epoch              1      from the data head, replaces ``ctx[2]``
+FwdGetM chained            1      the entry no longer counts as reserved
+head, tail                 14     chain pointers, 7 bits each
+total                      72     6,912 flops in 96 entries
+=========================  =====  ===============================================
+
+The final revision adds a 3-bit merge count to each entry.
+
+The 128 chain records of a bank are held in its two 64x28 SRAMs. Record r is
+word r[5:0] of SRAM r[6].
+
+=============  =====
+field          bits
+=============  =====
+forward type   4
+requester      7
+transaction    10
+next pointer   7
+=============  =====
+
+The free records of a bank are kept in a 128-bit map. Two free record numbers
+are found ahead of use, enough for an append and an allocation in the same
+cycle, so neither waits on a search. Free records are prefetched from the SRAM
+that the walk is not reading.
+
+
+SRAMs
+-----
+
+Each bank has four macros. The kit's models are typical only, so every figure
+that rests on them is an estimate with a 10% derate.
+
+=========================  ========  ================  ==========  ==============================
+macro                      per bank  size (um)         area (um2)  use
+=========================  ========  ================  ==========  ==============================
+``fakeram7_64x256``        1         33.25 x 46.80     1,556.1     line data, word = entry x 2 +
+                                                                   beat
+``fakeram_32x46``          1         6.08 x 11.20      68.1        allocation context, word =
+                                                                   entry
+``fakeram7_64x28``         2         14.63 x 6.00      87.8        chain records
+=========================  ========  ================  ==========  ==============================
+
+Every macro has one port, one access a cycle. The ports are shared in this
+order of priority:
+
+* line SRAM: the data head's write of beat 0, then the tail's write of beat 1
+  or, when the tail completes the line, its read of beat 0. Reads for
+  ack-completed fills use idle cycles only;
+* context SRAM: the read for a latency-bound fill (in stage M, so that
+  ``fill_ctx`` leaves with beat 0), then the allocation's write in A2, then the
+  reads for ack-completed fills and replays;
+* chain SRAMs: an append (a write) wins over the replay walk (a read).
+
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (850 MHz) and ``cfg_clk`` (425 MHz, ``clk`` divided by two outside the
+block, rising edges aligned) enter on the west edge. They are timed as related
+clocks, and the tree of ``cfg_clk`` is balanced to that of ``clk``. Every path
+between them is a single-cycle path of 1,176 ps. Configuration and status live
+in the ``clk`` domain, and the ``cfg_clk`` domain holds only the AXI4-Lite
+interface. The modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Each reset pin passes through a ``reset_sync`` of two flops on its clock, which
+synchronizes both assertion and release. The flops take a synchronous reset,
+because ASAP7's scan flops have no asynchronous one. The synchronized reset is
+ORed into every clock gate's enable so that gated flops see it. ``test_mode``
+bypasses the synchronizers with a multiplexer after the flops, and ``scan_en``
+drives every gate's test enable. The reset rules at the ports are in the
+interface specification.
+
+There are 16 scan chains, stitched after placement by location. ASAP7's scan
+flop has only QN, so the chains invert.
+
+=======  ====================  =============================  ===================
+chain    flops                 length (estimate)              balance
+=======  ====================  =============================  ===================
+0 to 14  ``clk`` domain        about 12,500 flops, about 830  within 10% of each
+                               a chain                        other
+15       ``cfg_clk`` domain    about 110                      exempt
+=======  ====================  =============================  ===================
+
+The ``clk`` count adds 6,912 entry flops, the free maps, queues and bank
+registers (about 3,000), the north input and egress registers (about 1,000)
+and the south registers, skid buffer and retry queue (about 1,600). A shift
+through the longest chain takes about 8.3 us at 100 MHz. Synthesis gives the
+real count.
+
+
+Floorplan
+---------
+
+The figures below are derived from a core of 240 x 120 um, until the floorplan
+stage of the flow fixes the die and core.
+
+Outline and strips
+~~~~~~~~~~~~~~~~~~
+
+The outline is twice as wide as it is tall, because the north and south edges
+carry the wide buses. A strip 16 um wide along the west edge holds
+``cfg_regs``, the reset synchronizers and the west pins. Four bank columns 56
+um wide follow from west to east in bank order. The ingress registers and
+decode sit along the north edge, above the macros, and the fill, replay and
+allocation registers along the south edge.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each bank's line SRAM stands at mid-height (y 36.6 to 83.4 um) with its pin
+edge toward its own logic. Banks 0 and 1 are mirrored about their common edge,
+and so are banks 2 and 3. The line SRAMs therefore stand back to back in pairs,
+and the logic channels lie at the west, the centre and the east.
+
+======  ===========  ==============  ================  =========================
+bank    column x     line SRAM x     orientation       logic channel x
+======  ===========  ==============  ================  =========================
+0       16 to 72     38.8 to 72      R0, pins west     16 to 38.8
+1       72 to 128    72 to 105.3     MY, pins east     105.3 to 128 (centre)
+2       128 to 184   150.8 to 184    R0, pins west     128 to 150.8 (centre)
+3       184 to 240   184 to 217.3    MY, pins east     217.3 to 240
+======  ===========  ==============  ================  =========================
+
+The other macros of a bank share the line SRAM's orientation and align their
+pin edge with its pin edge, so that one channel reaches all four. The data
+flow places them:
+
+* the two chain SRAMs stand above the line SRAM, toward mesh ingress, because
+  appends write them from the forwards that enter on the north edge;
+* the context SRAM stands below it, toward the south edge, because the
+  allocation writes it and the fill and replay read it for ``fill_ctx`` and
+  ``replay_ctx``.
+
+The macros obstruct M1 to M4, so the flit beats and the fill data cross the
+full height in the channels and over the macros on M5 to M7. The fakeram pins
+are on M4 on the macro's west edge before mirroring.
+
+Pins
+~~~~
+
+=====  ========================================  ====  ======  ================  ===========
+edge   order                                     pins  layer   pitch (estimate)  tracks a pin
+=====  ========================================  ====  ======  ================  ===========
+north  ``mesh_in_*`` west half, ``mesh_out_*``   592   M5      0.41 um           8.4
+       east half, in bit order
+south  ``alloc_*`` west, ``fill_*`` centre,      507   M5      0.47 um           9.9
+       ``replay_*`` east
+west   AXI4-Lite, clocks, resets, scan           144   M4/M6   0.83 um           17 (M4)
+=====  ========================================  ====  ======  ================  ===========
+
+At a uniform pitch, ``alloc_*`` takes x 0 to 43 um of the south edge,
+``fill_*`` 43 to 187 um and ``replay_*`` 187 to 240 um.
+
+
+Power grid and static drop
+--------------------------
+
+Signals use M1 to M7. The grid is M1 and M2 rails on the cell rows, M5 and M6
+straps, M7 straps only to step up, and an M8 and M9 mesh. The M9 straps are the
+block's supply pins. The macros get M5 and M6 straps down to their M4 supply
+pins.
+
+The block is fed as the chip feeds it, from a bump array, and not over every
+M9 strap. Bumps of one rail are 50 um apart in both directions, and the VSS
+array is offset from the VDD array by 25 um in x and in y. Each bump lands on
+the M9 straps of its rail under a 16 um pad, so every pad must cover at least
+one M9 strap of its own rail. The array is aligned to the core's lower left
+corner. The points below are core coordinates, to be shifted by the core
+offset once the flow fixes the die.
+
+====  ==================================  ==============  ======
+rail  x (um)                              y (um)          points
+====  ==================================  ==============  ======
+VDD   25, 75, 125, 175, 225               25, 75          10
+VSS   50, 100, 150, 200                   50, 100         8
+====  ==================================  ==============  ======
+
+The sign-off configuration names these points as the supply sources, on M9.
+The drop is judged at the typical corner (0.7 V), within 2% per rail, which is
+14 mV.
+
+=============================================  ===============  ===========
+item                                           figure           source
+=============================================  ===============  ===========
+four 64x256 macros at 3.5 mW                   14.0 mW          specification
+twelve smaller macros at 0.8 mW                9.6 mW           specification
+standard cells and clock tree                  about 20 mW      estimate
+total                                          about 44 mW      estimate
+supply current                                 about 63 mA      estimate
+current per VSS bump (8)                       about 7.9 mA     estimate
+resistance allowed from bump to cell           about 1.8 ohm    estimate
+=============================================  ===============  ===========
+
+The power of the standard cells will be replaced by the workload's figure. The
+line SRAMs draw the most current and stand at mid-height, between the bump
+rows, so the M5 and M6 straps over them must be dense enough to carry their
+current to the neighbouring pads.
+
+
+Sizes and margins
+-----------------
+
+Every figure here is an estimate until a run gives it. The source column names
+the run once it exists.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of every placed cell except fill and decap (taps,
+clock tree, repair and hold buffers included) plus the SRAM area, over the core
+area, measured on the routed database.
+
+==========================================================  ==============  ===========
+item                                                        figure          source
+==========================================================  ==============  ===========
+standard cells, base, 48,000 at about 0.15 um2              7,200 um2       estimate
+SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                      7,199 um2       kit LEF
+core at 50%, (7,200 + 7,199) / 0.5                          28,798 um2      estimate
+core outline                                                240 x 120 um    estimate
+final revision, about 8% more cells, 52,000                 7,800 um2       estimate
+final utilization, (7,800 + 7,199) / 28,800                 52.1%           estimate
+margin to 56% in the same core                              3.9 points,     estimate
+                                                            about 7,500
+                                                            cells
+==========================================================  ==============  ===========
+
+The outline is set at RTL freeze so that the routed base reads 50%, and is then
+frozen. The hold buffers on the SRAM inputs (about five on each input, about
+450 um2) and on the scan paths (about 175 um2) are part of that 50%, so they do
+not surprise the final.
+
+Timing
+~~~~~~
+
+A register to register path in ``clk`` has 1,176 ps less 35 ps of uncertainty,
+5% derate (about 59 ps) and about 100 ps of flop overhead, so about 980 ps of
+logic and wire. An ASAP7 gate at the slow corner takes about 30 ps.
+
+Stage M, for a forward matched against 24 entries and written to the chain
+SRAM:
+
+==============================================  ======  ======
+step                                            levels  ps
+==============================================  ======  ======
+bank input register, clock to output                    70
+tag fan-out to 24 entries                       2       60
+40-bit compare (XNOR and AND tree)              4       120
+hit qualified by entry state, one-hot to state  3       90
+outcome: append, replay, or reservation         3       90
+chain SRAM address, data and enable             2       60
+wire to the macro pins                                  30
+SRAM setup                                              50
+total                                                   570
+available (1,176 - 35 - 59)                             1,082
+slack                                                   512
+==============================================  ======  ======
+
+The SRAM read path of stage R starts at the line SRAM's clock to output, 218 ps
+in the typical view and 240 ps with the 10% derate.
+
+==============================================  ======
+step                                            ps
+==============================================  ======
+line SRAM clock to output, derated              240
+wire to the south register, about 140 um on     100
+M5 to M7 with repeaters
+fill multiplexer (banks, beat 1, ack fills)     90
+register setup                                  30
+total                                           460
+available (1,176 - 35 - 59)                     1,082
+slack                                           622
+==============================================  ======
+
+Port budgets, against the period of each port's clock:
+
+=========================================  ========  ========  ======  ======
+ports                                      external  internal  used    margin
+=========================================  ========  ========  ======  ======
+``mesh_in_*`` to the stage I register      470       706       95      611
+``mesh_in_credit``, ``mesh_out_*`` out     470       706       145     561
+``mesh_out_credit`` to the credit counter  470       706       125     581
+``alloc_*`` in to the A0 register          530       646       125     521
+``alloc_ready`` (register and reset gate)  530       646       175     471
+``fill_*``, ``replay_*`` out               590       586       145     441
+``replay_ready`` to the accept register    590       586       255     331
+``axi_*`` on ``cfg_clk`` (2,352 ps)        1,180     1,172     145     1,027
+=========================================  ========  ========  ======  ======
+
+"Used" is clock to output or setup (70 and 30 ps), the 35 ps uncertainty and
+the wire and gates to the pin. ``replay_ready`` goes through the round-robin
+hold logic before it is registered, and its effect on a bank is made in the
+next cycle. Paths between ``clk`` and ``cfg_clk`` have one ``clk`` period.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
+allowed on the paths that need it, up to 32% of the cells. The stage M budget
+above leaves about 500 ps of slack at LVT, so the share is expected to stay
+small. Synthesis reports it.
+
+
+Revisions
+---------
+
+The final revision is the base RTL and bench with a patch in ``eco/`` that
+make applies to a copy. It is synthesized again and implemented with the base's
+floorplan script unchanged, so the outline, pins and macros are the same, and a
+project script compares pin and macro locations between the two placed
+databases. Its sign-off uses the same limits with a frozen table for ports,
+pins, pin order and outline. The merge adds a decision after the allocation
+compare, in the crowded match region of each bank, and about 8% more cells.
