@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has a failing case, and the plan
+and the interface specification now carry its fix. A second review of the plan
+worked six further cases, and the protocol models add what they found. The
+last column names the bench run and case, or the flow run, that covers each
+row as it stands in the repository. A bench case is written
+``test=RUN/CASE``, the run being selected by the ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Final revision. A GetM entry chains a FwdGetM from another node, then a
+       core's GetM merges behind it. At replay the L2 gives the line away and
+       then answers the merged miss from a way that no longer holds it, so
+       there are two owners.
+     - high
+     - A merge is refused once a forward has been chained on the entry or its
+       fill is use-once, so merged records always precede forwards.
+     - not yet covered
+   * - R2
+     - The replay port accepts an entry's last record in the cycle in which a
+       forward to the line is appended, or while replay_ready holds the last
+       record. The entry goes FREE, the forward is never replayed and two
+       records leak. A merge that reads the tail in A1 and writes it in A2
+       does the same, and an empty chain never left DRAIN.
+     - high
+     - Every change to an entry's chain pointers and state is made in stage M,
+       replay acceptance and merges included. DRAIN ends when head equals
+       tail and no append or merge to the entry is in stage M.
+     - not yet covered
+   * - R3
+     - A tail completes bank 1 entry 4 in stage M while A2 allocates bank 1
+       entry 11. The fill reads the context SRAM at edge 2 and the allocation
+       writes it at edge 2, on one port.
+     - high
+     - The latency-bound fill read wins, the allocation write is next and
+       other reads come last. A2 holds a cycle and ``alloc_ready`` can drop.
+     - not yet covered
+   * - R4
+     - Entry {0,5} waits for a DataE with two acks owed, and ``rst_n`` pulses.
+       A miss to line Y then takes {0,5}, and the old DataE and acks complete
+       Y with X's data.
+     - high
+     - A 3-bit generation in the transaction ID advances at each release of
+       ``rst_n`` alone and is cleared only by the power-on reset. Responses of
+       another generation are dropped, counted and their credits returned.
+     - not yet covered
+   * - R5
+     - We hold A shared. Core X's GetM wins at the directory, which sends us
+       an Inv and names X owner. Our GetM(A), allocated before the Inv
+       arrives, chains the Inv. Our ack waits for our fill, which waits for X,
+       which waits for our ack.
+     - high
+     - An Inv to a WAIT entry goes to the L2 at once, and a GetS entry's fill
+       becomes use-once. An Inv to a FILL or DRAIN entry is appended.
+     - not yet covered
+   * - R6
+     - Each entry's clock gate opens only on the entry's update, and nothing
+       updates in reset. At power-up the 96 entries stay unknown, and in
+       mid-traffic a DRAIN entry keeps its pointers while the free map clears.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable.
+     - not yet covered
+   * - R7
+     - The block and the router port leave reset one edge apart, and credits
+       returned in the first cycle are lost. The forward VC then no longer
+       sustains a flit every cycle. The response VC's credit count was not
+       stated.
+     - medium
+     - Credits start in the fourth cycle after reset, the router leaves reset
+       within two cycles of the block, and the block advertises four credits
+       on each of the forward and response VCs.
+     - not yet covered
+   * - R8
+     - Final revision. Forwards to bank 0 arrive every cycle, a merge to bank
+       0 loses to an append each cycle, the skid buffer fills and
+       ``alloc_ready`` stays low for about 100 cycles.
+     - medium
+     - A merge waits at most one cycle, then wins, and the forward waits in
+       the forward buffer.
+     - not yet covered
+   * - R9
+     - Scan chain 15 holds about 110 ``cfg_clk`` flops against more than 400
+       ``clk`` flops in each other chain, so it cannot be balanced.
+     - medium
+     - Chain 15 holds the ``cfg_clk`` flops alone and is exempt. Chains 0 to
+       14 are balanced within 10%.
+     - not yet covered
+   * - R10
+     - SRAM input hold buffers (about 450 um2), scan hold buffers (about 175
+       um2) and taps bring the final near 55% before clock tree and repair,
+       and up to 59% after.
+     - medium
+     - Utilization is measured on the routed database with every cell but
+       fill and decap, and the outline is set for 50% on the routed base.
+     - not yet covered
+   * - R11
+     - Fed over every M9 strap, the drop reads under 1% whatever the grid.
+       Fed from bumps at 50 um, a similar power density gave up to 2.7%.
+     - medium
+     - A bump array with 50 um between bumps of one rail and 16 um pads,
+       listed by coordinate in the plan and given to sign-off as the supply
+       sources.
+     - not yet covered
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - We own A and upgrade it with a GetM. A forward for our current
+       ownership, sent before the directory took our GetM, is chained behind
+       it. Our GetM waits for the forward's requester, which waits for our
+       answer, and the two nodes deadlock.
+     - high
+     - Ownership epoch. The context carries the epoch of the held copy, each
+       forward the epoch it is for, and the data header the granted epoch. A
+       forward to an owned WAIT entry with the held epoch is replayed at once.
+     - not yet covered
+   * - S2
+     - An Inv for an old copy reaches a GetS entry before its DataE. The fill
+       is marked use-once, and the L2 drops a line that the directory granted
+       it exclusively.
+     - high
+     - A DataE clears the use-once mark, and an exclusive fill is always
+       state 1.
+     - not yet covered
+   * - S3
+     - Final revision. An Inv reaches a GetS entry after a merge. The fill is
+       use-once, the L2 drops the line at the fill, and the merged miss is
+       left without a line.
+     - high
+     - The fill is marked ``fill_state`` 3, the L2 holds the line closed, and
+       the last merged record is replayed as type 6, after which the L2 drops
+       the line.
+     - not yet covered
+   * - S4
+     - Final revision. A merge accepted in A2 is written in stage M to an
+       entry that was freed, allocated to another line or given a forward in
+       between.
+     - high
+     - Stage M checks the merge rules again against the state that it
+       updates, and the miss gets a Retry if they no longer hold.
+     - not yet covered
+   * - S5
+     - Forwards waiting in the forward buffer for a chain record block the
+       forwards that would complete the entries whose chains free records.
+     - high
+     - Record reservation: one record for each WAIT entry that has not
+       chained a FwdGetM. A FwdGetS that finds no spare record is replayed at
+       once as type 4 (refused), and a miss is refused unless two records are
+       spare.
+     - not yet covered
+   * - S6
+     - An asynchronous reset assertion drives synchronous logic directly, so
+       flops can see it arrive close to a clock edge.
+     - medium
+     - Both edges of each reset are synchronized, and the logic sees the
+       assertion two edges after the pin.
+     - not yet covered
+
+Protocol models
+---------------
+
+No finding has been recorded yet.
