@@ -1,0 +1,151 @@
+Integration notes
+=================
+
+The block ``mshr`` abuts a mesh router on its north edge and faces a two-core
+L2 cluster on its south edge. Its clocks, resets, scan ports and the AXI4-Lite
+control port enter on the west edge. The ports and the rules that you verify
+against are in the interface specification (``doc/interface.rst``), and the
+outline and pin placement are in the plan (``doc/plan.rst``). These notes give
+what the chip around the block must provide.
+
+
+Clocks
+------
+
+Deliver ``clk`` at 850 MHz and ``cfg_clk`` at 425 MHz. ``cfg_clk`` must be
+``clk`` divided by two, with its rising edges aligned with those of ``clk`` at
+the block's pins. The block times every path between the two clocks as a
+single-cycle path of one ``clk`` period, and balances its ``cfg_clk`` tree to
+its ``clk`` tree. Its timing model assumes that both pins see their edges at
+the same time, so any skew between the two pins at the chip level must come
+out of the chip's own clock budget. There are no asynchronous clocks.
+
+In function, tie ``scan_en`` and ``test_mode`` to 0. In scan shift, both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Chains 0 to 14
+hold the ``clk`` flops and chain 15 the ``cfg_clk`` flops. The chains invert,
+because ASAP7's scan flop has only an inverted output.
+
+
+Reset sequencing
+----------------
+
+Both resets are active low and may be asserted asynchronously. The block
+synchronizes both edges of each.
+
+Power-on:
+
+1. Run both clocks, and hold ``rst_n`` and ``cfg_rst_n`` low together for at
+   least 8 ``clk`` cycles. This clears the generation.
+2. Release ``rst_n``. Release the router port that faces the block within two
+   ``clk`` cycles after it, so that the router counts every start-up credit.
+3. Release ``cfg_rst_n`` at least two ``clk`` cycles after ``rst_n``, so that
+   the generation starts at 0.
+
+The router's credit counters for the block's forward and response VCs must
+start at zero. The block returns four credits on each, starting in the fourth
+cycle after its logic leaves reset. The router must not send a flit on a VC for
+which it holds no credit.
+
+A reset of ``rst_n`` alone, in mid-traffic, drops every miss in flight. Reset
+the router port that faces the block and the L2 cluster with it, and release
+the router port within two cycles of the block as at power-on. Do not assert
+``cfg_rst_n`` with it, or the generation is cleared and responses to the
+dropped misses can be taken as new ones. The directory and the peers may still
+answer the dropped misses after the release, and the block drops and counts
+those responses.
+
+A reset of ``cfg_rst_n`` alone clears only the AXI4-Lite interface. Traffic and
+configuration go on, and a transfer in progress gets no response, so the
+AXI4-Lite master must be reset with it.
+
+
+L2 duties
+---------
+
+Allocation
+~~~~~~~~~~
+
+Offer each miss with its line address and its 46-bit context, whose layout the
+interface specification fixes. For an upgrade of a line that the L2 holds as
+owner, set the owned bit and give the epoch that the line was installed with.
+``alloc_ready`` can drop for a cycle at any time, so do not assume a miss is
+taken in the cycle that you offer it.
+
+Fills
+~~~~~
+
+The fill port has no ready. Reserve the array's write slot from the fixed
+latency: a data tail that completes a line on the north pins is followed by
+its two fill beats at most 6 cycles later. Fills that an ack completes come at
+any time, so the L2 must take a pair of beats in any two consecutive cycles.
+Install the line as ``fill_state`` says:
+
+================  =======================================================================
+``fill_state``    what the L2 does
+================  =======================================================================
+0                 install shared
+1                 install exclusive
+2                 answer the miss from the fill data and do not keep the line (use-once)
+3                 (final revision) install the line closed, so no new access hits it,
+                  answer the miss and the merged misses, and drop the line after the
+                  replay item of type 6
+================  =======================================================================
+
+Tag the installed line with the epoch in ``fill_ctx[2]``, and take the fill set
+and way from the private bits of ``fill_ctx``.
+
+Replays
+~~~~~~~
+
+Handle replay items in the order in which they transfer. For each type:
+
+* FwdGetS and FwdGetM (0 and 1): answer the requester named by
+  ``replay_requester`` and ``replay_txn`` from the line that the L2 holds, and
+  downgrade or give up the line;
+* Inv (2): invalidate the line if the L2 holds it, and send the InvAck;
+* Retry (3): offer the miss again later. A Retry means that the block could not
+  take the miss then, and a miss can be retried several times;
+* refused FwdGetS (4): tell the requester to reissue its request. The block
+  refused it for want of a chain record, and the answer goes out over the L2's
+  own path to the mesh;
+* merged miss (5 and 6, final revision): answer the miss named by
+  ``replay_requester`` and ``replay_txn`` from the line installed for the
+  primary, whose set and way are in ``replay_ctx``.
+
+``replay_ready`` can be held low, but the L2 must take every offered item
+eventually, and its ``replay_ready`` must not wait for a fill, an allocation or
+any other transfer of this block. Chain records are freed only as records
+replay. If replays stop, forwards wait, their credits stop, and the allocation
+port stops once the retry queue is full.
+
+
+Power feed
+----------
+
+The static drop is checked with the block fed from a bump array as the chip
+feeds it: bumps of one rail 50 um apart, VSS offset from VDD by 25 um in x and
+y, and a 16 um pad on each, at the coordinates listed in the plan. A chip that
+places the array otherwise must check the drop again with its own feed points.
+The block holds its drop within 2% per rail, which is its share of the chip's
+budget, because the drops of the levels add.
+
+
+Hand-off views
+--------------
+
+For each revision the Makefile builds:
+
+=================  ==================================================================
+view               contents
+=================  ==================================================================
+GDS                the routed block merged with the cell and macro layouts
+LEF abstract       outline, signal pins on M5 (north and south) and M4 or M6 (west),
+                   supply pins on the M9 straps, obstructions
+Liberty            timing model of the block at the slow and fast corners
+netlist            the routed gate netlist in Verilog
+SPEF               extracted parasitics of the routed block
+SDC                the constraints of the ``func`` and ``shift`` modes
+=================  ==================================================================
+
+The base and the final revision have the same outline, pins and macro
+placement, so either set of views fits the same slot of the chip.
