@@ -150,8 +150,8 @@ VC    opcode 0    opcode 1    opcode 2
 Opcode 3 is a protocol error on every VC. The block sends only on VC 0 and
 receives only on VC 1 and 2.
 
-Our transaction ID is {generation[2:0], bank[1:0], entry[4:0]}. The generation
-is described under `Resets`_. Node IDs are 7 bits.
+The block's own transaction ID is {generation[2:0], bank[1:0], entry[4:0]}.
+The generation is described under `Resets`_. Node IDs are 7 bits.
 
 Messages
 ~~~~~~~~
@@ -159,16 +159,16 @@ Messages
 =====================  ====  ==================  ============================  ===========================================================
 message                VC    kind                header transaction ID         payload
 =====================  ====  ==================  ============================  ===========================================================
-GetS, GetM (out)       0     single              ours                          [41:0] line address, [42] owned flag from the context, rest 0
+GetS, GetM (out)       0     single              the block's                   [41:0] line address, [42] owned flag from the context, rest 0
 FwdGetS, FwdGetM, Inv  1     single              the requester's               [41:0] line address, [48:42] requester node, [49] ownership
                                                                                epoch that the forward is for, rest ignored
-DataS, DataE           2     head, then tail     ours, in both flits           beat 0 in the head, beat 1 in the tail
-InvAck                 2     single              ours                          ignored
+DataS, DataE           2     head, then tail     the block's, in both flits    beat 0 in the head, beat 1 in the tail
+InvAck                 2     single              the block's                   ignored
 =====================  ====  ==================  ============================  ===========================================================
 
 A request flit has the opcode from ``ctx[0]``, the home node as destination,
-the ``NODE_ID`` field of CONFIG as source, our transaction ID and an ack field
-of 0. The home node is ``(addr[8:2] & HOME_MASK) | HOME_BASE``.
+the ``NODE_ID`` field of CONFIG as source, the block's transaction ID and an
+ack field of 0. The home node is ``(addr[8:2] & HOME_MASK) | HOME_BASE``.
 
 The block reads the opcode, the ack count and the epoch bit from the head of a
 data message. The tail repeats the head's header, and only its transaction ID
@@ -389,7 +389,7 @@ FILL or DRAIN     any                                                  appended 
 ================  ===================================================  ============================================
 
 An Inv is never chained behind a waiting entry, because the node whose request
-caused it may be the one that our own request waits for, and it needs our ack
+caused it may be the one that the block's own request waits for, and it needs the ack
 first. An Inv to a FILL or DRAIN entry is appended, because the line is being
 installed and must be invalidated after the fill.
 
@@ -480,7 +480,9 @@ In each bank, replay items leave in the order in which they were decided. A
 forward is decided when it goes to the replay queue. A chain is placed in that
 order as a whole when its fill ends: the items decided before then go first,
 and then the chain's records in chain order, including records appended while
-it drains. The first record of a chain is offered no earlier than the cycle
+it drains. So for one line, a forward that is replayed at once (an Inv, or a
+forward for the held ownership) leaves before the records already chained on
+the line's entry, even though it arrived after them. The first record of a chain is offered no earlier than the cycle
 after the one in which the L2 samples its last fill beat. The order between
 banks is free, and so is the order between Retries and the items of the banks.
 Retries leave in acceptance order.
@@ -565,7 +567,7 @@ Ordering and collisions
 Stage M reads and writes an entry's state in the same cycle, so any event to a
 line sees the result of the one before it, even when the two are back to back.
 Every rule below follows from that and from the outcome tables above. Where the
-order is free, the bench must accept each of the outcomes listed.
+order is free, you must accept each of the outcomes listed.
 
 Data beats and acks to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,6 +601,8 @@ Inv, then the completing flit                  replayed at once, before the fill
 the completing flit, then Inv                  appended while FILL, replayed after the fill
 a forward while the entry drains               appended, replayed after the records already in the chain
 a forward after the entry returned to FREE     replay queue, replayed after the whole chain of that entry
+two forwards to a WAIT entry, both appended    replayed after the fill in arrival order
+a forward appended, then an Inv, entry WAIT    the Inv is replayed at once, before the appended forward
 =============================================  ==============================================================
 
 Allocation against live and in-flight entries
