@@ -1,0 +1,199 @@
+// Miss allocation intake
+
+module alloc_intake
+  import mshr_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic [2:0]                        generation,
+
+  // South allocation port
+  input  logic                              alloc_valid,
+  output logic                              alloc_ready,
+  input  logic [ADDR_BITS-1:0]              alloc_addr,
+  input  logic [CTX_BITS-1:0]               alloc_ctx,
+
+  // Stage A1 match in the banks
+  output logic [TAG_BITS-1:0]               intake_tag,
+  input  logic [BANKS-1:0]                  intake_hit,
+
+  // Stage A2 allocation in the banks
+  output logic [BANKS-1:0]                  allocate,
+  output logic [TAG_BITS-1:0]               allocate_tag,
+  output logic [CTX_BITS-1:0]               allocate_ctx,
+  input  logic [BANKS-1:0]                  entry_free,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0]  free_entry,
+  input  logic [BANKS-1:0]                  record_spare,
+  input  logic [BANKS-1:0]                  record_ready,
+  input  logic [BANKS-1:0]                  context_busy,
+  output logic [BANKS-1:0]                  bank_busy,
+
+  // Request to mesh egress
+  output logic                              request_valid,
+  input  logic                              request_ready,
+  output logic                              request_opcode,
+  output logic                              request_owned,
+  output logic [ADDR_BITS-1:0]              request_addr,
+  output logic [TXN_BITS-1:0]               request_txn,
+
+  // Retry queue
+  output logic                              retry_valid,
+  output logic [ADDR_BITS-1:0]              retry_addr,
+  output logic [CTX_BITS-1:0]               retry_ctx,
+  input  logic                              retry_take,
+
+  // Status
+  output logic                              retry_event,
+  output logic                              idle
+);
+
+  // Stage A0: two-entry skid behind a registered ready
+
+  logic [1:0][ADDR_BITS-1:0] skid_addr;
+  logic [1:0][CTX_BITS-1:0]  skid_ctx;
+  logic                      skid_write;
+  logic                      skid_read;
+  logic [1:0]                skid_count;
+  logic [1:0]                skid_next_count;
+  logic                      accept;
+  logic                      advance;
+  logic [ADDR_BITS-1:0]      head_addr;
+  logic [CTX_BITS-1:0]       head_ctx;
+  logic                      head_valid;
+
+  assign accept = alloc_valid && alloc_ready;
+  assign skid_next_count = skid_count + 2'(accept) - 2'(advance);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      skid_addr[skid_write] <= alloc_addr;
+      skid_ctx[skid_write] <= alloc_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_count <= '0;
+      alloc_ready <= 1'b0;
+    end else begin
+      if (accept) begin
+        skid_write <= !skid_write;
+      end
+      if (advance) begin
+        skid_read <= !skid_read;
+      end
+      skid_count <= skid_next_count;
+      alloc_ready <= skid_next_count != 2'd2;
+    end
+  end
+
+  assign head_valid = skid_count != 2'd0;
+  assign head_addr = skid_addr[skid_read];
+  assign head_ctx = skid_ctx[skid_read];
+
+  // Stage A1: steer and match
+
+  logic                 a2_valid;
+  logic [ADDR_BITS-1:0] a2_addr;
+  logic [CTX_BITS-1:0]  a2_ctx;
+  logic                 a2_matched;
+  logic                 a2_done;
+  logic [1:0]           head_bank;
+  logic                 head_matched;
+
+  assign head_bank = head_addr[1:0];
+  assign intake_tag = head_addr[ADDR_BITS-1:2];
+  assign head_matched = intake_hit[head_bank] || (a2_valid && (a2_addr == head_addr));
+  assign advance = head_valid && (!a2_valid || a2_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_valid <= 1'b0;
+    end else if (!a2_valid || a2_done) begin
+      a2_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a2_addr <= head_addr;
+      a2_ctx <= head_ctx;
+      a2_matched <= head_matched;
+    end
+  end
+
+  // Stage A2: allocate or refuse
+
+  logic [1:0]           a2_bank;
+  logic                 refuse;
+  logic                 allocate_go;
+  logic                 retry_go;
+  logic                 retry_full;
+
+  assign a2_bank = a2_addr[1:0];
+  assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank];
+
+  // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
+  assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];
+  assign retry_go = a2_valid && refuse && !retry_full;
+  assign a2_done = allocate_go || retry_go;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      allocate[b] = allocate_go && (a2_bank == 2'(b));
+      bank_busy[b] = a2_valid && (a2_bank == 2'(b));
+    end
+  end
+
+  assign allocate_tag = a2_addr[ADDR_BITS-1:2];
+  assign allocate_ctx = a2_ctx;
+
+  assign request_valid = allocate_go;
+  assign request_opcode = a2_ctx[0];
+  assign request_owned = a2_ctx[1];
+  assign request_addr = a2_addr;
+  assign request_txn = {generation, a2_bank, free_entry[a2_bank]};
+
+  // Retry queue
+
+  logic [RETRY_DEPTH-1:0][ADDR_BITS-1:0] retry_addr_queue;
+  logic [RETRY_DEPTH-1:0][CTX_BITS-1:0]  retry_ctx_queue;
+  logic                                  retry_write;
+  logic                                  retry_read;
+  logic [1:0]                            retry_count;
+
+  assign retry_full = retry_count == 2'(RETRY_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (retry_go) begin
+      retry_addr_queue[retry_write] <= a2_addr;
+      retry_ctx_queue[retry_write] <= a2_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_write <= 1'b0;
+      retry_read <= 1'b0;
+      retry_count <= '0;
+    end else begin
+      if (retry_go) begin
+        retry_write <= !retry_write;
+      end
+      if (retry_take) begin
+        retry_read <= !retry_read;
+      end
+      retry_count <= retry_count + 2'(retry_go) - 2'(retry_take);
+    end
+  end
+
+  assign retry_valid = retry_count != 2'd0;
+  assign retry_addr = retry_addr_queue[retry_read];
+  assign retry_ctx = retry_ctx_queue[retry_read];
+
+  assign retry_event = retry_go;
+  assign idle = !head_valid && !a2_valid && !retry_valid;
+
+endmodule

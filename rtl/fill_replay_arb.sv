@@ -1,0 +1,352 @@
+// Fill and replay arbiter
+
+module fill_replay_arb
+  import mshr_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic [7:0]                        fill_wait,
+
+  // Fast fills from stage M
+  input  logic [BANKS-1:0]                  fast_fill,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0]  fast_fill_entry,
+  input  logic [BANKS-1:0][1:0]             fast_fill_state,
+  input  logic [BANKS-1:0]                  fast_fill_epoch,
+  input  logic [BEAT_BITS-1:0]              response_data,
+  output logic                              fill_busy,
+
+  // Ack-completed fills
+  input  logic [BANKS-1:0]                  slow_fill,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0]  slow_fill_entry,
+  input  logic [BANKS-1:0][1:0]             slow_fill_state,
+  input  logic [BANKS-1:0]                  slow_fill_epoch,
+  input  logic                              data_incoming,
+  input  logic                              data_in_stage,
+  input  logic [BANKS-1:0]                  intake_busy,
+  output logic [BANKS-1:0]                  fill_read,
+  output logic                              fill_read_beat,
+  output logic [ENTRY_BITS-1:0]             fill_read_entry,
+  output logic                              credit_hold,
+
+  // Fill ends
+  output logic [BANKS-1:0]                  fill_done,
+  output logic [ENTRY_BITS-1:0]             fill_done_entry,
+
+  // SRAM outputs of the banks
+  input  logic [BANKS-1:0][BEAT_BITS-1:0]   line_data,
+  input  logic [BANKS-1:0][CTX_BITS-1:0]    context_data,
+
+  // South fill port
+  output logic                              fill_valid,
+  output logic                              fill_beat,
+  output logic [1:0]                        fill_state,
+  output logic [BEAT_BITS-1:0]              fill_data,
+  output logic [CTX_BITS-1:0]               fill_ctx,
+
+  // Replay sources
+  input  logic [BANKS-1:0]                  bank_replay_valid,
+  input  logic [BANKS-1:0][3:0]             bank_replay_type,
+  input  logic [BANKS-1:0][ADDR_BITS-1:0]   bank_replay_addr,
+  input  logic [BANKS-1:0][NODE_BITS-1:0]   bank_replay_requester,
+  input  logic [BANKS-1:0][TXN_BITS-1:0]    bank_replay_txn,
+  output logic [BANKS-1:0]                  bank_replay_take,
+  input  logic                              retry_valid,
+  input  logic [ADDR_BITS-1:0]              retry_addr,
+  input  logic [CTX_BITS-1:0]               retry_ctx,
+  output logic                              retry_take,
+
+  // South replay port
+  output logic                              replay_valid,
+  input  logic                              replay_ready,
+  output logic [3:0]                        replay_type,
+  output logic [ADDR_BITS-1:0]              replay_addr,
+  output logic [NODE_BITS-1:0]              replay_requester,
+  output logic [TXN_BITS-1:0]               replay_txn,
+  output logic [CTX_BITS-1:0]               replay_ctx,
+
+  output logic                              idle
+);
+
+  // Fast fill: beat 0 from the line SRAM at edge 3, beat 1 held since stage M at edge 4
+
+  logic                  fast_any;
+  logic [1:0]            fast_bank;
+  logic [ENTRY_BITS-1:0] fast_entry;
+  logic [1:0]            fast_state;
+  logic                  fast_epoch;
+  logic                  fast_first;
+  logic                  fast_second;
+  logic [1:0]            fast_bank_q;
+  logic [ENTRY_BITS-1:0] fast_entry_q;
+  logic [1:0]            fast_state_q;
+  logic                  fast_epoch_q;
+  logic [BEAT_BITS-1:0]  fast_beat1;
+
+  assign fast_any = |fast_fill;
+
+  always_comb begin
+    fast_bank = '0;
+    fast_entry = '0;
+    fast_state = '0;
+    fast_epoch = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (fast_fill[b]) begin
+        fast_bank = fast_bank | 2'(b);
+        fast_entry = fast_entry | fast_fill_entry[b];
+        fast_state = fast_state | fast_fill_state[b];
+        fast_epoch = fast_epoch | fast_fill_epoch[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fast_first <= 1'b0;
+      fast_second <= 1'b0;
+    end else begin
+      fast_first <= fast_any;
+      fast_second <= fast_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_any) begin
+      fast_bank_q <= fast_bank;
+      fast_entry_q <= fast_entry;
+      fast_state_q <= fast_state;
+      fast_epoch_q <= fast_epoch;
+      fast_beat1 <= response_data;
+    end
+  end
+
+  assign fill_busy = fast_first;
+
+  // Ack-completed fill: read both beats when no fast fill can claim the slots
+
+  logic [1:0]            slow_pointer;
+  logic [BANKS-1:0]      slow_candidate;
+  logic                  slow_launch;
+  logic [1:0]            slow_bank;
+  logic                  slow_first;
+  logic                  slow_second;
+  logic [1:0]            slow_bank_q;
+  logic [ENTRY_BITS-1:0] slow_entry_q;
+  logic [1:0]            slow_state_q;
+  logic                  slow_epoch_q;
+  logic                  slow_free;
+  logic                  slow_any;
+  logic [7:0]            wait_count;
+
+  // A data flit in stage I or M, or a fast fill one cycle ahead, could need the slots
+  assign slow_free = !fast_first && !data_in_stage && !data_incoming && !slow_first;
+  assign slow_candidate = slow_fill & ~intake_busy;
+  assign slow_any = |slow_fill;
+
+  // Pick a bank round-robin
+  always_comb begin
+    slow_launch = 1'b0;
+    slow_bank = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      if (slow_free && slow_candidate[2'(slow_pointer + 2'(k))]) begin
+        slow_launch = 1'b1;
+        slow_bank = slow_pointer + 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slow_pointer <= '0;
+      slow_first <= 1'b0;
+      slow_second <= 1'b0;
+    end else begin
+      if (slow_launch) begin
+        slow_pointer <= slow_bank + 2'd1;
+      end
+      slow_first <= slow_launch;
+      slow_second <= slow_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_launch) begin
+      slow_bank_q <= slow_bank;
+      slow_entry_q <= slow_fill_entry[slow_bank];
+      slow_state_q <= slow_fill_state[slow_bank];
+      slow_epoch_q <= slow_fill_epoch[slow_bank];
+    end
+  end
+
+  // Read beat 0 and the context at launch, beat 1 in the next cycle
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_read[b] = (slow_launch && (slow_bank == 2'(b))) || (slow_first && (slow_bank_q == 2'(b)));
+    end
+  end
+  assign fill_read_beat = slow_first;
+  assign fill_read_entry = slow_first ? slow_entry_q : slow_fill_entry[slow_bank];
+
+  // Hold back response credits while an ack-completed fill waits too long
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= '0;
+      credit_hold <= 1'b0;
+    end else begin
+      if (slow_launch || !slow_any) begin
+        wait_count <= '0;
+      end else if (wait_count != 8'hff) begin
+        wait_count <= wait_count + 8'd1;
+      end
+      credit_hold <= slow_any && !slow_launch && (wait_count >= fill_wait);
+    end
+  end
+
+  // Fill output registers
+
+  logic                  fill_last;
+  logic [1:0]            fill_bank;
+  logic [ENTRY_BITS-1:0] fill_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+      fill_last <= 1'b0;
+    end else begin
+      fill_valid <= fast_first || fast_second || slow_first || slow_second;
+      fill_last <= fast_second || slow_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_first) begin
+      fill_beat <= 1'b0;
+      fill_state <= fast_state_q;
+      fill_data <= line_data[fast_bank_q];
+      fill_ctx <= {context_data[fast_bank_q][CTX_BITS-1:3], fast_epoch_q, context_data[fast_bank_q][1:0]};
+      fill_bank <= fast_bank_q;
+      fill_entry <= fast_entry_q;
+    end else if (fast_second) begin
+      fill_beat <= 1'b1;
+      fill_data <= fast_beat1;
+    end else if (slow_first) begin
+      fill_beat <= 1'b0;
+      fill_state <= slow_state_q;
+      fill_data <= line_data[slow_bank_q];
+      fill_ctx <= {context_data[slow_bank_q][CTX_BITS-1:3], slow_epoch_q, context_data[slow_bank_q][1:0]};
+      fill_bank <= slow_bank_q;
+      fill_entry <= slow_entry_q;
+    end else if (slow_second) begin
+      fill_beat <= 1'b1;
+      fill_data <= line_data[slow_bank_q];
+    end
+  end
+
+  // Tell the bank in the cycle of the last beat
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_done[b] = fill_last && (fill_bank == 2'(b));
+    end
+  end
+  assign fill_done_entry = fill_entry;
+
+  // Replay: round-robin over the banks and the retry queue into an output register with one skid slot
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int ITEM_BITS = 4 + ADDR_BITS + NODE_BITS + TXN_BITS + CTX_BITS;
+
+  logic [SOURCES-1:0]                source_valid;
+  logic [SOURCES-1:0][ITEM_BITS-1:0] source_item;
+  logic [2:0]                        replay_pointer;
+  logic                              grant_any;
+  logic [2:0]                        grant;
+  logic [2*SOURCES-1:0]              doubled;
+  logic [SOURCES-1:0]                rotated;
+  logic [2:0]                        offset;
+  logic [3:0]                        grant_sum;
+  logic [ITEM_BITS-1:0]              granted_item;
+  logic                              skid_valid;
+  logic [ITEM_BITS-1:0]              skid_item;
+  logic [ITEM_BITS-1:0]              out_item;
+  logic                              out_load;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      source_valid[b] = bank_replay_valid[b];
+      source_item[b] = {bank_replay_type[b], bank_replay_addr[b], bank_replay_requester[b], bank_replay_txn[b], {CTX_BITS{1'b0}}};
+    end
+    source_valid[BANKS] = retry_valid;
+    source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
+  end
+
+  // Grant only while the skid slot is empty, so no source waits on replay_ready
+  assign doubled = {source_valid, source_valid};
+  assign rotated = SOURCES'(doubled >> replay_pointer);
+
+  always_comb begin
+    grant_any = 1'b0;
+    offset = '0;
+    for (int k = SOURCES - 1; k >= 0; k--) begin
+      if (!skid_valid && rotated[k]) begin
+        grant_any = 1'b1;
+        offset = 3'(k);
+      end
+    end
+  end
+
+  assign grant_sum = 4'(replay_pointer) + 4'(offset);
+  assign grant = (grant_sum >= 4'(SOURCES)) ? 3'(grant_sum - 4'(SOURCES)) : 3'(grant_sum);
+
+  always_comb begin
+    granted_item = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant == 3'(s)) begin
+        granted_item = granted_item | source_item[s];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_replay_take[b] = grant_any && (grant == 3'(b));
+    end
+  end
+  assign retry_take = grant_any && (grant == 3'(BANKS));
+
+  assign out_load = !replay_valid || replay_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_pointer <= '0;
+      replay_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (grant_any) begin
+        replay_pointer <= (grant == 3'(SOURCES - 1)) ? 3'd0 : grant + 3'd1;
+      end
+      if (out_load) begin
+        replay_valid <= skid_valid || grant_any;
+        skid_valid <= 1'b0;
+      end else if (grant_any) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_item <= skid_valid ? skid_item : granted_item;
+    end
+    if (!out_load && grant_any) begin
+      skid_item <= granted_item;
+    end
+  end
+
+  assign replay_type = out_item[ITEM_BITS-1 -: 4];
+  assign replay_addr = out_item[ITEM_BITS-5 -: ADDR_BITS];
+  assign replay_requester = out_item[CTX_BITS+TXN_BITS+NODE_BITS-1 -: NODE_BITS];
+  assign replay_txn = out_item[CTX_BITS+TXN_BITS-1 -: TXN_BITS];
+  assign replay_ctx = out_item[CTX_BITS-1:0];
+
+  assign idle = !replay_valid && !skid_valid && !fast_first && !fast_second && !slow_first && !slow_second && !fill_valid;
+
+endmodule
