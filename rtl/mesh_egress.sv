@@ -40,6 +40,13 @@ module mesh_egress (
   logic        send;
   request_t    head;
   logic [6:0]  home_node;
+  logic        flit_valid;
+  logic        flit_opcode;
+  logic [6:0]  flit_destination;
+  logic [6:0]  flit_source;
+  logic [9:0]  flit_txn;
+  logic        flit_owned;
+  logic [41:0] flit_addr;
 
   // Accept a request while the queue has room
   assign request_ready = count != 4'(DEPTH);
@@ -90,19 +97,31 @@ module mesh_egress (
   // Register the flit
   always_ff @(posedge clk) begin
     if (rst) begin
-      mesh_out_valid <= 1'b0;
+      flit_valid <= 1'b0;
     end
     else begin
-      mesh_out_valid <= send;
+      flit_valid <= send;
     end
   end
 
+  // Withdraw the flit as soon as rst rises
+  // The register clears only at the next edge, and no flit may pass while the block is in reset.
+  assign mesh_out_valid = flit_valid & ~rst;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      mesh_out_flit[287:256] <= {1'b0, head.opcode, home_node, node_id, head.txn, 6'd0};
-      mesh_out_flit[255:0] <= {213'd0, head.owned, head.addr};
+      flit_opcode <= head.opcode;
+      flit_destination <= home_node;
+      flit_source <= node_id;
+      flit_txn <= head.txn;
+      flit_owned <= head.owned;
+      flit_addr <= head.addr;
     end
   end
+
+  // Fill the unused fields with zeros
+  assign mesh_out_flit[287:256] = {1'b0, flit_opcode, flit_destination, flit_source, flit_txn, 6'd0};
+  assign mesh_out_flit[255:0] = {213'd0, flit_owned, flit_addr};
 
   // Send every flit as a single on the request channel
   assign mesh_out_vc = 2'd0;
