@@ -10,8 +10,8 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Sample the pin on every edge
-  // Both assertion and release pass two flops, because the scan flops have no asynchronous clear.
+  // Pass both edges of the pin through two flops
+  // Assertion is synchronized too, because the scan flops have no asynchronous clear.
   always_ff @(posedge clk) begin
     stage1 <= ~reset_n_in;
     stage2 <= stage1;
