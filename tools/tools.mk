@@ -1,0 +1,44 @@
+# Team tools and their command lines
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" \
+	SYNTH_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+
+# A constraint that synthesis could not apply is only a warning there, so the log is searched for one.
+SYNTH_LOG_CHECK = ! grep -E 'Warning: \[SDC-' $(SYNTH_DIR)/synth.log
+
+# Lint
+LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip --portable $(foreach model,$(MACRO_MODELS),--ours $(model)) \
+	$(RTL_FILES)
+
+# Constraints on the synthesized netlist: $(call SDC_CHECK_RUN,sdc,log)
+PNR_WARNINGS := ^Warning|^Error|\[WARNING|\[ERROR
+SDC_CHECK_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(SYNTH_LIBS)" CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_TOP=$(TOP) \
+	CHECK_SDC=$(1) $(PNR) -exit tools/sdc_check.tcl > $(2) 2>&1 && ! grep -E '$(PNR_WARNINGS)' $(2)
+
+# Reference for equivalence
+REF_RUN = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	$(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+
+# Netlist for equivalence, from a netlist or a placed DEF, with the scan outputs taken off
+EQUIV_NETLIST_RUN = NETLIST_IN=$(EQUIV_SOURCE) NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_TOP=$(TOP) \
+	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_LIBS="$(SYNTH_LIBS)" REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
+	$(PNR) -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+
+# Equivalence, run in its real folder with its inputs one folder below
+EQUIV_JOB = tools/equiv_job.yaml
+EQUIV_JOB_RUN = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	-e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+EQUIV_RUN = (cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1)
+
+# Versions
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
