@@ -1,0 +1,141 @@
+# Build of the mshr block
+
+TOP := mshr
+VARIANT ?= base
+BUILD_DIR := build/$(VARIANT)
+SYNTH_DIR := $(BUILD_DIR)/synth
+EQUIV_DIR := $(BUILD_DIR)/equiv
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Thread counts, pinned
+SYNTH_THREADS := 4
+EQUIV_THREADS := 4
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all ci rtl-lint synth sdc-check sdc-check-selftest equiv signoff signoff-quick signoff-early versions \
+	check-sources FORCE
+all: synth sdc-check equiv
+
+include tools/tools.mk
+
+# Sources, as the design description lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := constraints/common.sdc $(FUNC_SDC) $(SHIFT_SDC)
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+
+# Kit views at the slow corner, LVT first and the SRAM macros last
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_64x256 fakeram_32x46 fakeram7_64x28
+SS_LVT_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(foreach kind,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_211120.lib.gz)
+SS_OTHER_VT_LIBS := $(foreach vt,RVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach kind,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+SYNTH_LIBS := $(SS_LVT_LIBS) $(SS_OTHER_VT_LIBS) $(MACRO_LIBS)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Stop every stage on an empty source list
+check-sources:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
+
+$(SYNTH_DIR) $(EQUIV_DIR):
+	@mkdir -p $@
+
+# Lint
+rtl-lint: check-sources
+	@echo "lint: $(words $(RTL_FILES)) files"
+	@$(LINT_RUN)
+
+# Synthesis
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_counts.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE check-sources | $(SYNTH_DIR)
+	@scripts/content_stamp $@ '$(SYNTH_RUN)' $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(KIT_LEFS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(TOP) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages $@
+	@$(SYNTH_RUN) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_LOG_CHECK) || { echo "synthesis could not apply every constraint"; rm -f $@; exit 1; }
+	@cat $(SYNTH_DIR)/results.txt
+
+$(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
+	@python3 scripts/cell_counts.py --top $(TOP) $(foreach macro,$(MACROS),--macro $(macro)) $< > $@
+	@cat $@
+
+# Constraints of each mode, read on the synthesized netlist
+sdc-check: $(SYNTH_DIR)/sdc_func.pass $(SYNTH_DIR)/sdc_shift.pass
+
+$(SYNTH_DIR)/sdc_%.pass: constraints/%.sdc constraints/common.sdc $(SYNTH_NETLIST) tools/sdc_check.tcl
+	@echo "constraints: $* mode on the synthesized netlist"
+	@rm -f $@
+	@$(call SDC_CHECK_RUN,$<,$(SYNTH_DIR)/sdc_$*.log) || { echo "constraint check failed: $(SYNTH_DIR)/sdc_$*.log"; exit 1; }
+	@touch $@
+
+# Show that the constraint check fails on a constraint that matches nothing
+sdc-check-selftest: $(SYNTH_NETLIST)
+	@rm -rf $(SYNTH_DIR)/sdc_damaged
+	@cp -r constraints $(SYNTH_DIR)/sdc_damaged
+	@echo 'set_load 4 [get_ports no_such_port]' >> $(SYNTH_DIR)/sdc_damaged/func.sdc
+	@if $(call SDC_CHECK_RUN,$(SYNTH_DIR)/sdc_damaged/func.sdc,$(SYNTH_DIR)/sdc_damaged/check.log) > /dev/null; then \
+		echo "constraint check passed a damaged file"; exit 1; \
+	else \
+		echo "constraint check failed on a damaged file, as it must"; \
+	fi
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:
+
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+# The layout stages name their last DEF or netlist in LAST_NETLIST; the synthesized netlist stands until then.
+LAST_NETLIST ?= $(SYNTH_NETLIST)
+
+# Equivalence of the last netlist with the RTL
+EQUIV_SOURCE ?= $(LAST_NETLIST)
+EQUIV_REMOVED_PORTS := scan_out
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/inputs.sha: FORCE check-sources | $(EQUIV_DIR) $(EQUIV_SOURCE) $(SYNTH_NETLIST)
+	@scripts/content_stamp $@ '$(REF_RUN) $(EQUIV_NETLIST_RUN) $(EQUIV_RUN)' $(RTL_FILES) $(EQUIV_SOURCE) \
+		$(SYNTH_NETLIST) $(EQUIV_JOB) tools/equiv_netlist.tcl $(SYNTH_LIBS)
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
+	@echo "equivalence: $(EQUIV_SOURCE) against the RTL, log in $(EQUIV_DIR)/equiv.log"
+	@rm -rf $(EQUIV_DIR)/in $@
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(REF_RUN) || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@$(EQUIV_NETLIST_RUN) || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@$(EQUIV_JOB_RUN)
+	@$(EQUIV_RUN) || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@grep Verdict $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# Sign-off
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: $(LAST_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAST_NETLIST)
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
+
+# Continuous integration; the layout stages add their own targets to it
+ci: signoff-quick rtl-lint sdc-check equiv signoff-early
