@@ -1,9 +1,14 @@
 # Team tools and their command lines
 
 SYNTH := gatesyn
-PNR := laypnr
+PNR_TOOL := laypnr
 SIM := poppy
 EQUIV := eqcheck
+
+# Router, as the layout stages run it, and as the checks here run it on their own threads
+PNR_THREADS ?= 8
+PNR = $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit
+PNR_CHECK = $(PNR_TOOL) -no_splash -threads $(SYNTH_THREADS) -exit
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
@@ -22,7 +27,7 @@ LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip --portable $(foreach model,$(
 # Constraints on the synthesized netlist: $(call SDC_CHECK_RUN,sdc,log)
 PNR_WARNINGS := ^Warning|^Error|\[WARNING|\[ERROR
 SDC_CHECK_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(SYNTH_LIBS)" CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_TOP=$(TOP) \
-	CHECK_SDC=$(1) $(PNR) -exit tools/sdc_check.tcl > $(2) 2>&1 && ! grep -E '$(PNR_WARNINGS)' $(2)
+	CHECK_SDC=$(1) $(PNR_CHECK) tools/sdc_check.tcl > $(2) 2>&1 && ! grep -E '$(PNR_WARNINGS)' $(2)
 
 # Reference for equivalence
 REF_RUN = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
@@ -32,7 +37,7 @@ REF_RUN = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 # Netlist for equivalence, from a netlist or a placed DEF, with the scan outputs taken off
 EQUIV_NETLIST_RUN = NETLIST_IN=$(EQUIV_SOURCE) NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_TOP=$(TOP) \
 	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_LIBS="$(SYNTH_LIBS)" REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
-	$(PNR) -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(PNR_CHECK) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 
 # Equivalence, run in its real folder with its inputs one folder below
 EQUIV_JOB = tools/equiv_job.yaml
@@ -41,4 +46,4 @@ EQUIV_JOB_RUN = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 EQUIV_RUN = (cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1)
 
 # Versions
-TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR_TOOL) -version; $(SIM) --version; $(EQUIV) --version
