@@ -5,6 +5,7 @@ VARIANT ?= base
 BUILD_DIR := build/$(VARIANT)
 SYNTH_DIR := $(BUILD_DIR)/synth
 EQUIV_DIR := $(BUILD_DIR)/equiv
+FLOW_DIR := $(BUILD_DIR)/flow
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
