@@ -209,10 +209,10 @@ four credits sustain one flit every cycle on one VC.
 
 * A response flit frees its slot when it is taken, which is in the cycle after
   it is sampled, except while credits are held back (below).
-* A forward frees its slot when it leaves the forward buffer: appended to a
-  chain, or put into a bank's replay queue. A forward that does not wait leaves
-  with the timing above. A forward that waits returns its credit in the cycle
-  after it leaves.
+* A forward frees its slot when it leaves the forward buffer for the forward
+  register in front of stage M (see `The forward buffer`_). A forward that does
+  not wait leaves with the timing above. A forward that waits returns its
+  credit from a register captured at the edge after it leaves.
 * A flit that is dropped (stale response, protocol error on VC 1 or 2) frees
   its slot like one that is taken.
 * A flit on VC 0 or VC 3 is a protocol error. It is dropped and no credit is
@@ -250,14 +250,19 @@ Handshake
 A miss transfers at an edge at which ``alloc_valid`` and ``alloc_ready`` are
 both 1. ``alloc_ready`` comes from a register in front of a two-entry skid
 buffer, so the L2 can offer a miss every cycle while ``alloc_ready`` is high.
-``alloc_ready`` is low while the block is in reset. At other times it drops
-only when the allocation pipeline holds, for these reasons:
+``alloc_ready`` is low while the block is in reset. At other times it is low
+only while two misses wait in the skid buffer, which happens one cycle after
+stage A2 starts to hold with a miss already waiting. A2 holds for these
+reasons:
 
-* the context SRAM of the bank that the miss in stage A2 allocates in is taken
-  by a latency-bound fill read in that cycle (one cycle for each such fill);
+* a data tail of its bank is in stage M, because the context SRAM can be taken
+  by a latency-bound fill read (one cycle for each tail);
 * the request FIFO to mesh egress is full (eight requests waiting for VC 0
   credits);
-* the retry queue is full because ``replay_ready`` is held low;
+* its bank has no prefetched free record yet, for a cycle after records run
+  short;
+* the retry queue (two misses) is full for a refusal, because ``replay_ready``
+  is held low;
 * in the final revision, a merge waits one cycle for a forward append.
 
 Allocation context
@@ -399,15 +404,17 @@ Chains
 Each live entry owns one empty record at the tail of its chain, taken when the
 entry is allocated. An append writes the forward into the tail record with a
 new free record as its next pointer and moves the tail to that record. After
-the fill the entry goes to DRAIN, and its chain is walked from the head, one
-record for each accepted replay item. Each record is freed as it is accepted.
-An entry in DRAIN returns to FREE when its head equals its tail and no append
-to it is made in the same cycle. Its empty tail record is freed then. An entry
-whose chain is empty at the fill leaves DRAIN by the same rule.
+the fill the entry goes to DRAIN, and its chain is walked from the head. A
+record is accepted when the replay arbiter takes it from the bank (see `Replay
+port`_), and it is freed and the head moves then. An entry in DRAIN returns to
+FREE when its head equals its tail and no append to it is made in the same
+cycle. Its empty tail record is freed then. An entry whose chain is empty at
+the fill leaves DRAIN by the same rule. A bank walks one chain at a time, that
+of the entry first in its replay order.
 
 Every change to an entry's state and chain pointers is made in stage M,
-including the acceptance of a record by the replay port. So a forward and an
-acceptance in one cycle cannot disagree about the tail.
+including the acceptance of a record. So a forward and an acceptance in one
+cycle cannot disagree about the tail.
 
 When no entry is live and every queue is empty, each bank has 128 free records,
 and FREE01 and FREE23 read 128 for every bank.
@@ -434,12 +441,18 @@ The forward buffer
 ~~~~~~~~~~~~~~~~~~
 
 Decoded forwards wait in a buffer of four in mesh ingress and leave it in
-arrival order, so a forward that waits also holds the ones behind it. A forward
-waits when it needs a record that is not there, when its bank's replay queue is
-full, or when a forward ahead of it waits. Response flits never wait, and they
-win over forwards that leave the buffer. So a response sampled after a waiting
-forward can reach stage M before it, and the forward's outcome then follows the
-entry state that the response left.
+arrival order for one forward register in front of stage M, which serves every
+bank. The register is a fifth slot that is not advertised, so a forward's
+credit is returned when it leaves the buffer for the register. A forward sampled
+while the buffer is empty goes straight to the register and reaches stage M
+like a response.
+
+A forward stays in the register when it needs a record that is not there, when
+its bank's replay queue (four forwards) is full, or for one cycle when a
+response to the same bank is in stage M, because a bank takes one event a cycle
+and responses never wait. Every forward behind it waits too, whatever its bank.
+So a response sampled after a waiting forward can reach stage M before it, and
+the forward's outcome then follows the entry state that the response left.
 
 
 Replay port
@@ -448,10 +461,14 @@ Replay port
 ``replay_valid`` and ``replay_ready`` form a valid/ready handshake. An item
 transfers at an edge at which both are 1. Once ``replay_valid`` is high, it
 stays high and every replay output holds its value until the item transfers.
-The port serves five sources round-robin: bank 0 to 3 and the retry queue. The
-pointer moves only when an item transfers, to the source after the one that
-transferred. An item from each source with work is offered within five
-transfers.
+Behind the port's output register stands a buffer of one item. The arbiter
+takes an item from one of five sources (bank 0 to 3 and the retry queue,
+round-robin) only when that buffer is empty, and the item goes to the output
+register if it is free and to the buffer otherwise. The round-robin pointer
+moves only when an item is taken, to the source after the one taken. Items
+leave the port in the order in which they were taken, and an item that has been
+taken always transfers, so at most two items wait between the banks and the
+port. A source with work is served within five items taken.
 
 =================  ==========================  ============================  ===================
 ``replay_type``    item                        ``replay_addr``,              ``replay_ctx``
@@ -494,14 +511,20 @@ Control registers
 AXI4-Lite handshake
 ~~~~~~~~~~~~~~~~~~~
 
-The port handles one write and one read at a time. ``axi_awready`` and
-``axi_wready`` are high together, in the cycle in which both ``axi_awvalid``
-and ``axi_wvalid`` are high and no write response is pending. The write
-response follows with ``axi_bvalid``. ``axi_arready`` is high when
-``axi_arvalid`` is high and no read response is pending. A response comes
-within 8 ``cfg_clk`` cycles of the handshake. A write has taken effect when
-its response is given, and a read returns the value of one ``clk`` cycle
-between the handshake and the response.
+The edges in this section are ``cfg_clk`` edges. The port serves one request
+at a time. When an edge samples ``axi_awvalid`` and ``axi_wvalid`` both high,
+with no write response pending and no request being served, ``axi_awready``
+and ``axi_wready`` are high together for the next cycle, so the handshake is at
+the following edge. ``axi_arready`` follows ``axi_arvalid`` in the same way,
+with no read response pending. If a write and a read wait together, they take
+turns, and the write goes first after reset. A read can be served while a write
+response waits for ``axi_bready``, and the other way round.
+
+For a handshake at edge h, the ``clk`` side serves the request at the next
+``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` is sampled high at edge
+h+2. The next handshake, of either kind, is at edge h+3 at the earliest. A
+write has taken effect when its response is given, and a read returns the value
+at the ``clk`` edge that serves it.
 
 The register is selected by address bits [11:2], and bits [1:0] are ignored.
 An unmapped address gives SLVERR, with read data 0. ``axi_wstrb`` is ignored,
@@ -530,8 +553,9 @@ address  name     access                  fields                                
 
 CONFIG resets to NODE_ID 0, HOME_BASE 0, HOME_MASK 0x3F and FILL_WAIT 16.
 STATUS after reset reads the generation in [2:0] (see `Resets`_), idle 1 and
-live entries 0. The idle bit is 1 when no entry is live and every queue of the
-block is empty.
+live entries 0. The idle bit is 1 when no entry is live, no flit or forward
+is inside mesh ingress, no miss is in the allocation pipeline or the retry
+queue, no fill is in progress and no replay item waits at the port.
 
 The counters are 16 bits and stop at 0xFFFF. An event in the ``clk`` cycle in
 which a clear takes effect is not counted. That cycle is not visible at the
@@ -683,12 +707,15 @@ A forward to a line with no live entry never needs a record.
 A forward in the cycle that a chain's last record is accepted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If the replay port accepts an entry's last record in the cycle in which a
-forward to the line is appended in stage M, the entry stays in DRAIN, and the
-appended forward is the next record of its chain. The same holds when the last
-record is offered and ``replay_ready`` holds it while forwards are appended.
-No record is lost or leaked in either case, and the free counts return to 128
-when the block is idle.
+If the arbiter takes an entry's last record in the cycle in which a forward
+to the line is appended in stage M, the entry stays in DRAIN, and the appended
+forward is the next record of its chain. If the last record has been taken and
+waits at the port because ``replay_ready`` is low, the entry may already be
+FREE. A forward to the line then finds no live entry, goes to the replay queue
+and leaves after that record, so the order on the line is the same as if it
+had been appended. A miss to the line in that window gets an entry. No record
+is lost or leaked in any of these cases, and the free counts return to 128 when
+the block is idle.
 
 A fill and an allocation in one bank and cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,20 +780,32 @@ Reset of ``rst_n`` alone
 
 It clears every entry, chain, queue, credit counter, CONFIG and the status
 counters, and drops the misses in flight. The directory and the peers can still
-answer those misses afterwards, so the generation keeps them apart. While the
-``clk`` domain is in reset, the AXI4-Lite port accepts nothing, and a transfer
-in progress is dropped without a response. After release, the start-up credits
-follow as above.
+answer those misses afterwards, so the generation keeps them apart. After
+release, the start-up credits follow as above.
+
+The AXI4-Lite interface clears at every ``cfg_clk`` edge that samples the
+synchronized ``rst_n`` high, and a response in progress is dropped. Let edge c
+be the first ``cfg_clk`` edge at or after edge a+2. The ready and valid outputs
+of the port are low at every ``cfg_clk`` edge after c while the ``clk`` domain
+is in reset, so a handshake at edge c is still possible. Such a transfer has no
+effect and gets no response. The outputs cannot be gated at edge c itself,
+because the synchronized reset changes at a ``clk`` edge, which can fall in the
+middle of a ``cfg_clk`` cycle. A path from there to an AXI4-Lite output would
+have 1,176 ps, less than the 1,180 ps that the port's budget leaves outside the
+block. No handshake is made at a later ``cfg_clk`` edge until the port runs
+again.
 
 Reset of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It clears only the AXI4-Lite interface and drops a transfer in progress, which
-gets no response. A write dropped in this way may or may not have taken effect.
-CONFIG, the counters and all traffic go on. The port accepts nothing from the
-first ``cfg_clk`` edge at which its logic sees the reset until the first edge
-at which it runs again, which is the third ``cfg_clk`` edge that samples
-``cfg_rst_n`` high.
+It clears only the AXI4-Lite interface and drops a response in progress.
+Every request whose handshake came before the reset has already been served by
+the ``clk`` side, so a write takes effect and only its response is lost.
+CONFIG, the counters and all traffic go on. The ready and valid outputs are low
+at every ``cfg_clk`` edge from the first at which the interface sees the reset
+until the first edge at which it runs again, which is the third ``cfg_clk``
+edge that samples ``cfg_rst_n`` high. A ready can rise at that edge, and the
+first handshake is one ``cfg_clk`` cycle later.
 
 Generation
 ~~~~~~~~~~
