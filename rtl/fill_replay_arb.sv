@@ -20,9 +20,12 @@ module fill_replay_arb
   input  logic [BANKS-1:0][ENTRY_BITS-1:0]  slow_fill_entry,
   input  logic [BANKS-1:0][1:0]             slow_fill_state,
   input  logic [BANKS-1:0]                  slow_fill_epoch,
-  input  logic                              data_incoming,
-  input  logic                              data_in_stage,
+  input  logic                              tail_incoming,
+  input  logic                              tail_in_stage,
+  input  logic [BANKS-1:0]                  data_bank_busy,
   input  logic [BANKS-1:0]                  intake_busy,
+  input  logic [BANKS-1:0]                  fill_overdue,
+  output logic                              age_tick,
   output logic [BANKS-1:0]                  fill_read,
   output logic                              fill_read_beat,
   output logic [ENTRY_BITS-1:0]             fill_read_entry,
@@ -49,7 +52,9 @@ module fill_replay_arb
   input  logic [BANKS-1:0][ADDR_BITS-1:0]   bank_replay_addr,
   input  logic [BANKS-1:0][NODE_BITS-1:0]   bank_replay_requester,
   input  logic [BANKS-1:0][TXN_BITS-1:0]    bank_replay_txn,
+  input  logic [BANKS-1:0]                  bank_replay_chained,
   output logic [BANKS-1:0]                  bank_replay_take,
+  output logic [BANKS-1:0]                  bank_replay_sent,
   input  logic                              retry_valid,
   input  logic [ADDR_BITS-1:0]              retry_addr,
   input  logic [CTX_BITS-1:0]               retry_ctx,
@@ -134,13 +139,14 @@ module fill_replay_arb
   logic [1:0]            slow_state_q;
   logic                  slow_epoch_q;
   logic                  slow_free;
-  logic                  slow_any;
-  logic [7:0]            wait_count;
+  logic [7:0]            age_period;
+  logic [7:0]            age_count;
 
-  // A data flit in stage I or M, or a fast fill one cycle ahead, could need the slots
-  assign slow_free = !fast_first && !data_in_stage && !data_incoming && !slow_first;
-  assign slow_candidate = slow_fill & ~intake_busy;
-  assign slow_any = |slow_fill;
+  // A tail in stage I or M, or a fast fill one cycle ahead, could claim the fill slots
+  assign slow_free = !fast_first && !tail_in_stage && !tail_incoming && !slow_first;
+
+  // A data flit for the bank in stage I or M, or a miss in A2, owns its SRAMs
+  assign slow_candidate = slow_fill & ~intake_busy & ~data_bank_busy;
 
   // Pick a bank round-robin
   always_comb begin
@@ -186,18 +192,22 @@ module fill_replay_arb
   assign fill_read_beat = slow_first;
   assign fill_read_entry = slow_first ? slow_entry_q : slow_fill_entry[slow_bank];
 
-  // Hold back response credits while an ack-completed fill waits too long
+  // Tick the fill ages every FILL_WAIT/2 cycles
+  // An entry is overdue after two ticks, so within FILL_WAIT cycles of its completion and never before half of it.
+  assign age_period = (fill_wait > 8'd3) ? {1'b0, fill_wait[7:1]} - 8'd1 : 8'd0;
+  assign age_tick = age_count >= age_period;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_count <= '0;
+      age_count <= '0;
       credit_hold <= 1'b0;
     end else begin
-      if (slow_launch || !slow_any) begin
-        wait_count <= '0;
-      end else if (wait_count != 8'hff) begin
-        wait_count <= wait_count + 8'd1;
+      if (age_tick) begin
+        age_count <= '0;
+      end else begin
+        age_count <= age_count + 8'd1;
       end
-      credit_hold <= slow_any && !slow_launch && (wait_count >= fill_wait);
+      credit_hold <= |fill_overdue;
     end
   end
 
@@ -268,6 +278,11 @@ module fill_replay_arb
   logic [ITEM_BITS-1:0]              skid_item;
   logic [ITEM_BITS-1:0]              out_item;
   logic                              out_load;
+  logic [2:0]                        skid_source;
+  logic [2:0]                        out_source;
+  logic                              skid_chained;
+  logic                              out_chained;
+  logic                              granted_chained;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -306,8 +321,12 @@ module fill_replay_arb
   end
 
   always_comb begin
+    granted_chained = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       bank_replay_take[b] = grant_any && (grant == 3'(b));
+      if (grant == 3'(b)) begin
+        granted_chained = bank_replay_chained[b];
+      end
     end
   end
   assign retry_take = grant_any && (grant == 3'(BANKS));
@@ -335,9 +354,20 @@ module fill_replay_arb
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_item <= skid_valid ? skid_item : granted_item;
+      out_source <= skid_valid ? skid_source : grant;
+      out_chained <= skid_valid ? skid_chained : granted_chained;
     end
     if (!out_load && grant_any) begin
       skid_item <= granted_item;
+      skid_source <= grant;
+      skid_chained <= granted_chained;
+    end
+  end
+
+  // Report each chain record as it transfers
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_replay_sent[b] = replay_valid && replay_ready && out_chained && (out_source == 3'(b));
     end
   end
 

@@ -39,6 +39,8 @@ module mesh_ingress
 
   // Data flit in stage I, for the fill slot planner
   output logic                  data_incoming,
+  output logic                  tail_incoming,
+  output logic [1:0]            incoming_bank,
 
   // Status
   output logic                  dropped_event,
@@ -141,6 +143,8 @@ module mesh_ingress
   end
 
   assign data_incoming = is_response && (in_kind != KIND_SINGLE);
+  assign tail_incoming = is_response && (in_kind == KIND_TAIL);
+  assign incoming_bank = txn[6:5];
 
   // Forward buffer, served in arrival order
 

@@ -127,7 +127,12 @@ module mshr
   logic                  forward_epoch;
   logic                  forward_done;
   logic                  data_incoming;
-  logic                  data_in_stage;
+  logic                  tail_incoming;
+  logic [1:0]            incoming_bank;
+  logic                  tail_in_stage;
+  logic [BANKS-1:0]      data_bank_busy;
+  logic                  age_tick;
+  logic [BANKS-1:0]      fill_overdue;
   logic                  credit_hold;
   logic                  ingress_dropped;
   logic                  ingress_error;
@@ -163,6 +168,8 @@ module mshr
   logic [BANKS-1:0][NODE_BITS-1:0]   bank_replay_requester;
   logic [BANKS-1:0][TXN_BITS-1:0]    bank_replay_txn;
   logic [BANKS-1:0]                  bank_replay_take;
+  logic [BANKS-1:0]                  bank_replay_chained;
+  logic [BANKS-1:0]                  bank_replay_sent;
   logic [BANKS-1:0][7:0]             bank_free_records;
   logic [BANKS-1:0][ENTRY_BITS:0]    bank_live_entries;
   logic [BANKS-1:0]                  bank_idle;
@@ -226,12 +233,14 @@ module mshr
     .forward_epoch      (forward_epoch),
     .forward_done       (forward_done),
     .data_incoming      (data_incoming),
+    .tail_incoming      (tail_incoming),
+    .incoming_bank      (incoming_bank),
     .dropped_event      (ingress_dropped),
     .error_event        (ingress_error),
     .idle               (ingress_idle)
   );
 
-  assign data_in_stage = response_valid && (response_kind != KIND_SINGLE);
+  assign tail_in_stage = response_valid && (response_kind == KIND_TAIL);
   assign forward_done = |bank_forward_done;
 
   // Banks
@@ -239,6 +248,7 @@ module mshr
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_response_valid[b] = response_valid && (response_bank == 2'(b));
     assign bank_forward_valid[b] = forward_valid && (forward_bank == 2'(b));
+    assign data_bank_busy[b] = (bank_response_valid[b] && (response_kind != KIND_SINGLE)) || (data_incoming && (incoming_bank == 2'(b)));
 
     mshr_bank #(
       .BANK (2'(b))
@@ -282,6 +292,8 @@ module mshr
       .slow_fill_entry    (slow_fill_entry[b]),
       .slow_fill_state    (slow_fill_state[b]),
       .slow_fill_epoch    (slow_fill_epoch[b]),
+      .age_tick           (age_tick),
+      .fill_overdue       (fill_overdue[b]),
       .fill_read          (fill_read[b]),
       .fill_read_beat     (fill_read_beat),
       .fill_read_entry    (fill_read_entry),
@@ -294,7 +306,9 @@ module mshr
       .replay_addr        (bank_replay_addr[b]),
       .replay_requester   (bank_replay_requester[b]),
       .replay_txn         (bank_replay_txn[b]),
+      .replay_chained     (bank_replay_chained[b]),
       .replay_take        (bank_replay_take[b]),
+      .replay_sent        (bank_replay_sent[b]),
       .free_records       (bank_free_records[b]),
       .live_entries       (bank_live_entries[b]),
       .idle               (bank_idle[b])
@@ -373,9 +387,12 @@ module mshr
     .slow_fill_entry       (slow_fill_entry),
     .slow_fill_state       (slow_fill_state),
     .slow_fill_epoch       (slow_fill_epoch),
-    .data_incoming         (data_incoming),
-    .data_in_stage         (data_in_stage),
+    .tail_incoming         (tail_incoming),
+    .tail_in_stage         (tail_in_stage),
+    .data_bank_busy        (data_bank_busy),
     .intake_busy           (intake_busy),
+    .fill_overdue          (fill_overdue),
+    .age_tick              (age_tick),
     .fill_read             (fill_read),
     .fill_read_beat        (fill_read_beat),
     .fill_read_entry       (fill_read_entry),
@@ -394,7 +411,9 @@ module mshr
     .bank_replay_addr      (bank_replay_addr),
     .bank_replay_requester (bank_replay_requester),
     .bank_replay_txn       (bank_replay_txn),
+    .bank_replay_chained   (bank_replay_chained),
     .bank_replay_take      (bank_replay_take),
+    .bank_replay_sent      (bank_replay_sent),
     .retry_valid           (retry_valid),
     .retry_addr            (retry_addr),
     .retry_ctx             (retry_ctx),

@@ -52,6 +52,8 @@ module mshr_bank
   output logic [ENTRY_BITS-1:0]   slow_fill_entry,
   output logic [1:0]              slow_fill_state,
   output logic                    slow_fill_epoch,
+  input  logic                    age_tick,
+  output logic                    fill_overdue,
   input  logic                    fill_read,
   input  logic                    fill_read_beat,
   input  logic [ENTRY_BITS-1:0]   fill_read_entry,
@@ -66,7 +68,9 @@ module mshr_bank
   output logic [ADDR_BITS-1:0]    replay_addr,
   output logic [NODE_BITS-1:0]    replay_requester,
   output logic [TXN_BITS-1:0]     replay_txn,
+  output logic                    replay_chained,
   input  logic                    replay_take,
+  input  logic                    replay_sent,
 
   // Status
   output logic [7:0]              free_records,
@@ -88,6 +92,7 @@ module mshr_bank
   logic [ENTRIES-1:0]                  entry_granted;
   logic [ENTRIES-1:0]                  entry_getm;
   logic [ENTRIES-1:0]                  entry_pending;
+  logic [ENTRIES-1:0]                  entry_overdue;
   logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_head;
   logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_tail;
   logic [ENTRIES-1:0]                  forward_hits;
@@ -138,6 +143,7 @@ module mshr_bank
   logic [RECORD_BITS-1:0]  walk_pointer;
   logic [1:0]              slot_valid;
   logic [1:0][RECORD_WIDTH-1:0] slot_data;
+  logic [1:0]              unsent;
 
   // Shared entry controls
   logic                   response_complete;
@@ -177,6 +183,7 @@ module mshr_bank
       .forward_mark       (mark_use_once),
       .append_record      (append_record),
       .fill_start         (fill_start_select[i]),
+      .age_tick           (age_tick),
       .fill_done          (fill_done_select[i]),
       .accept             (accept_select[i]),
       .accept_next        (slot_data[0][RECORD_BITS-1:0]),
@@ -194,6 +201,7 @@ module mshr_bank
       .granted            (entry_granted[i]),
       .getm_chained       (entry_getm[i]),
       .fill_pending       (entry_pending[i]),
+      .fill_overdue       (entry_overdue[i]),
       .head               (entry_head[i]),
       .tail               (entry_tail[i])
     );
@@ -704,11 +712,20 @@ module mshr_bank
   // Accept the head record, or end the drain when the chain is empty
   assign accept = replay_take && walk_active;
   assign append_active = append && |(forward_hits & active_onehot);
-  assign release_active = walk_active && (active_head == active_tail) && !append_active;
+  assign release_active = walk_active && (active_head == active_tail) && !append_active && (unsent == 2'd0);
   assign accept_select = active_onehot & {ENTRIES{accept}};
   assign release_select = active_onehot & {ENTRIES{release_active}};
   assign record_freed = accept || release_active;
   assign freed_record = release_active ? active_tail : active_head;
+
+  // Keep the entry live until its records have left the replay port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unsent <= '0;
+    end else begin
+      unsent <= unsent + 2'(accept) - 2'(replay_sent);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -796,12 +813,14 @@ module mshr_bank
   always_comb begin
     if (queue_first) begin
       replay_valid = 1'b1;
+      replay_chained = 1'b0;
       replay_type = queue_type[queue_read];
       replay_addr = {queue_tag[queue_read], BANK};
       replay_requester = queue_requester[queue_read];
       replay_txn = queue_txn[queue_read];
     end else begin
       replay_valid = walk_active && slot_valid[0];
+      replay_chained = 1'b1;
       replay_type = slot_data[0][27:24];
       replay_addr = {active_tag, BANK};
       replay_requester = slot_data[0][23:17];
@@ -837,8 +856,9 @@ module mshr_bank
     end
   end
 
-  // Status
+  assign fill_overdue = |entry_overdue;
 
+  // Status
   always_comb begin
     live_entries = '0;
     for (int i = 0; i < ENTRIES; i++) begin

@@ -39,6 +39,7 @@ module mshr_entry
 
   // Fill and drain
   input  logic                   fill_start,
+  input  logic                   age_tick,
   input  logic                   fill_done,
   input  logic                   accept,
   input  logic [RECORD_BITS-1:0] accept_next,
@@ -58,6 +59,7 @@ module mshr_entry
   output logic                   granted,
   output logic                   getm_chained,
   output logic                   fill_pending,
+  output logic                   fill_overdue,
   output logic [RECORD_BITS-1:0] head,
   output logic [RECORD_BITS-1:0] tail
 );
@@ -66,9 +68,12 @@ module mshr_entry
   logic gate_enable;
   logic gated_clk;
   logic live;
+  logic aging;
+  logic [1:0] fill_age;
 
   // Open the gate on any change and throughout reset
-  assign update = allocate | response_select | forward_select | fill_start | fill_done | accept | release_entry;
+  assign aging = age_tick && fill_pending && (state == STATE_FILL) && (fill_age != 2'd2);
+  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry;
   assign gate_enable = update | rst;
 
   clock_gate u_gate (
@@ -108,6 +113,18 @@ module mshr_entry
       end
     end
   end
+
+  // Age an ack-completed fill that waits for the fill port
+  always_ff @(posedge gated_clk) begin
+    if (response_select && response_complete) begin
+      fill_age <= '0;
+    end
+    if (aging) begin
+      fill_age <= fill_age + 2'd1;
+    end
+  end
+
+  assign fill_overdue = fill_pending && (state == STATE_FILL) && (fill_age == 2'd2);
 
   // Load the request fields
   always_ff @(posedge gated_clk) begin
