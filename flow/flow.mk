@@ -1,0 +1,81 @@
+# Layout stages
+
+FLOW_DIR ?= $(BUILD_DIR)/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_TIMED := $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
+	SDC=$(FUNC_SDC)
+VIEWER := openroad -no_splash -exit
+PLACED_DEF := $(FLOW_DIR)/6_detail_place.def
+LAST_NETLIST := $(PLACED_DEF)
+
+all: place
+ci: global-place check-floorplan
+
+.PHONY: floorplan power-grid scan-swap global-place repair detail-place place placement-picture \
+	check-floorplan check-floorplan-fails
+
+# Run one stage in the router
+# $(1) stage, $(2) output database, $(3) input files beside the scripts
+define flow_stage
+$(FLOW_DIR)/$(1).sha: FORCE $(3) | $(FLOW_DIR)/logs
+	@scripts/content_stamp $$@ '$$(FLOW_ENV)' flow/$(1).tcl $(3)
+
+$(FLOW_DIR)/$(2): $(FLOW_DIR)/$(1).sha
+	@echo "layout: $(1), log in $(FLOW_DIR)/logs/$(1).log"
+	@start=$$$$(date +%s); \
+	$$(FLOW_ENV) $$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+		|| { grep -E '^(Error|.*FAULT)' $(FLOW_DIR)/logs/$(1).log | head -20; tail -5 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/$(1).time
+endef
+
+$(FLOW_DIR)/logs:
+	mkdir -p $@
+
+$(eval $(call flow_stage,floorplan,1_floorplan.odb,$(FLOW_COMMON) $(FLOW_NETLIST)))
+$(eval $(call flow_stage,power_grid,2_power_grid.odb,$(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call flow_stage,scan_swap,3_scan_swap.odb,$(FLOW_COMMON) $(FLOW_DIR)/2_power_grid.odb))
+$(eval $(call flow_stage,global_place,4_global_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/shift.constraints))
+$(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(FLOW_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,detail_place,6_detail_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/5_repair.odb))
+
+# Check the shift constraints before placement
+# Placement times the functional mode, so the other mode's SDC is checked on its own for names that match nothing
+# and for gaps.
+$(FLOW_DIR)/shift.constraints: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_TIMED) flow/check_constraints.tcl
+	@echo "layout: constraint check of $(SHIFT_SDC)"
+	@$(FLOW_ENV) DB=$< SDC=$(SHIFT_SDC) $(PNR) flow/check_constraints.tcl > $(FLOW_DIR)/logs/shift_constraints.log 2>&1 \
+		|| { grep -E '^Error' $(FLOW_DIR)/logs/shift_constraints.log; exit 1; }
+	@touch $@
+
+$(PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+power-grid: $(FLOW_DIR)/2_power_grid.odb
+scan-swap: $(FLOW_DIR)/3_scan_swap.odb
+global-place: $(FLOW_DIR)/4_global_place.odb
+repair: $(FLOW_DIR)/5_repair.odb
+detail-place: $(FLOW_DIR)/6_detail_place.odb
+place: detail-place placement-picture check-floorplan
+
+# Draw the placement
+placement-picture: $(FLOW_DIR)/placement.png
+$(FLOW_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ PICTURE_WIDTH=1200 \
+		$(VIEWER) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_floorplan $<
+
+# Show that the check fails on a damaged copy
+# The copy turns every line SRAM to R0, so the odd banks face their pins away from their logic.
+check-floorplan-fails: $(PLACED_DEF)
+	@sed -E '/ fakeram7_64x256 /s/ FN ;/ N ;/' $< > $(FLOW_DIR)/damaged.def
+	@if PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_floorplan $(FLOW_DIR)/damaged.def > $(FLOW_DIR)/logs/damaged.log 2>&1; then \
+		echo "check_floorplan passed a damaged DEF"; exit 1; fi
+	@grep -q '^FAIL macros ' $(FLOW_DIR)/logs/damaged.log \
+		|| { echo "check_floorplan failed the damaged DEF for another reason"; cat $(FLOW_DIR)/logs/damaged.log; exit 1; }
+	@grep '^FAIL macros ' $(FLOW_DIR)/logs/damaged.log
+	@echo "check_floorplan: the damaged DEF fails as expected"

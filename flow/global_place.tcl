@@ -1,0 +1,108 @@
+# Global placement
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+set build $::env(FLOW_DIR)
+read_db $build/3_scan_swap.odb
+source $flow_dir/timing.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults {}
+
+# Check the constraints
+tee -variable setup_messages {check_setup -verbose}
+foreach gap [regexp -all -inline -line {^Warning: .*$} $setup_messages] {
+  lappend faults "constraints: $gap"
+}
+
+# Check the SRAMs
+# Each must be fixed inside the core, on the manufacturing grid, in an orientation that keeps its pins on
+# the M4 tracks (R0 or MY), with its pins on those tracks, and clear of every other SRAM.
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+set grid [$tech getManufacturingGrid]
+set m4 [$tech findLayer M4]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set origin [$inst getOrigin]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro $name lies outside the core"
+  }
+  if {[lindex $origin 0] % $grid || [lindex $origin 1] % $grid} {
+    lappend faults "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend faults "macro $name has orientation [$inst getOrient]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($centre - 12) % 48} {
+      lappend faults "macro $name pin [[$iterm getMTerm] getName] is off the M4 tracks"
+      break
+    }
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# Check the supplies
+# Every supply pin must sit on VDD or VSS, and both nets must be whole.
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$open_supplies ne {}} {
+  lappend faults "[llength $open_supplies] supply pins are not on their net, such as [lindex $open_supplies 0]"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend faults "supply $net: $message"
+  }
+}
+
+if {$faults ne {}} {
+  foreach fault $faults {
+    puts "global placement: FAULT $fault"
+  }
+  error "global placement: [llength $faults] faults before placement"
+}
+puts "global placement: constraints, macros and supplies checked"
+
+# Place the cells
+global_placement -timing_driven -routability_driven -density $place_density
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $build/4_global_place.odb

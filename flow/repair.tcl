@@ -1,0 +1,21 @@
+# Repair at placement
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+set build $::env(FLOW_DIR)
+read_db $build/4_global_place.odb
+source $flow_dir/timing.tcl
+
+# Buffer the ports
+# Sign-off wants a buffer at every port that switches, and repair keeps these.
+buffer_ports
+
+# Repair slew, capacitance and fanout, then setup
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+report_worst_slack -max
+report_tns
+
+write_db $build/5_repair.odb

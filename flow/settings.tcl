@@ -1,0 +1,79 @@
+# Layout settings
+
+# Threads
+set_thread_count 8
+
+# Platform
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L R SL}
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeram_32x46 fakeram7_64x28}
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Cells that no step may add
+# The x1p/xp sizes crowd the pins, DFFHQx4 has no scan twin, and scan flops and clock gates come only from the netlist and the scan swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+# Floorplan
+# The core is 444 rows by 4444 sites, 239.976 x 119.88 um.
+set core_rows 444
+set core_sites 4444
+set core_margin 1.08
+set west_strip_width 16.0
+set bank_count 4
+set macro_halo 2.0
+set macro_stack_gap 1.35
+set utilization_target 50
+set utilization_limit 56
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_west M4
+set pin_corner_keepout 4.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 4.456 pitch 10.0 offset 2.228}
+# Bumps of one rail stand 50 um apart, VDD at core x 25 + 50k and VSS at 50k, so M9 straps every 5 um,
+# VDD first at core x 5, put a strap of its own rail under the middle of every bump.
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
+set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
+set sram_grid_halo 0.5
+set sram_m5_strap {width 0.12 spacing 0.552 pitch 1.344 offset 0.5}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# Global placement
+set place_density 0.60
+
+# Repair at placement
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
