@@ -17,5 +17,4 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Drivers and loads outside the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [get_ports {mesh_* axi_* scan_out*} -filter "direction == output"]
-set_load 10 [get_ports {alloc_* fill_* replay_*} -filter "direction == output"]
+set_load 10 [all_outputs]
