@@ -4,8 +4,9 @@
 
 module xprop_tb;
 
+  // Hold both resets for the shortest power-on reset, and release cfg_rst_n late enough for generation 0
   localparam real CLK_PERIOD = 1.176;
-  localparam int RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 8;
   localparam int CFG_RELEASE_DELAY = 2;
   localparam int RUN_CYCLES = 40;
 
