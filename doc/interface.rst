@@ -12,7 +12,7 @@ edge.
 
 The block has four banks. A line address is 42 bits (48-bit physical address,
 64-byte lines), and its bits [1:0] select the bank. Each bank has ``ENTRIES``
-entries (24 by default, legal 16 to 32, set in ``mshr_pkg``) and 128 chain
+entries (16, legal 16 to 32, set in ``mshr_pkg``) and 128 chain
 records. Everything in this document holds for both revisions unless the last
 section says otherwise. The base revision refuses a second miss to a line that
 has a live entry. The final revision can merge it (see `Final revision:
@@ -223,12 +223,16 @@ Hold-back
 ~~~~~~~~~
 
 A fill that an InvAck completes (an ack-completed fill) waits for free cycles of
-the line SRAM and of the fill port. While any such fill has waited more than
-``FILL_WAIT`` cycles (CONFIG, reset value 16) since its line completed, the
-block returns no response-VC credit. The credits are not lost. They are counted
-and pulsed one per cycle once no fill is over the limit. The router then runs
-out of response credits, so no new latency-bound fill can take the fill port,
-and the waiting fills leave. Forward credits are never held back.
+the line SRAM and of the fill port. Its wait is counted in ticks of
+``FILL_WAIT``/2 cycles (``FILL_WAIT`` is in CONFIG, reset value 16), or of one
+cycle when ``FILL_WAIT`` is below 4, and the fill is overdue after two ticks.
+So a fill becomes overdue no earlier than ``FILL_WAIT``/2 cycles and no later
+than ``FILL_WAIT`` cycles after its line completed (after one to two cycles
+when ``FILL_WAIT`` is below 4). From the cycle after a fill becomes overdue
+until no fill is overdue, the block returns no response-VC credit. The credits
+are not lost. They are counted and pulsed one per cycle afterwards. The router
+then runs out of response credits, so no new latency-bound fill can take the
+fill port, and the waiting fills leave. Forward credits are never held back.
 
 Egress
 ~~~~~~
@@ -407,8 +411,9 @@ new free record as its next pointer and moves the tail to that record. After
 the fill the entry goes to DRAIN, and its chain is walked from the head. A
 record is accepted when the replay arbiter takes it from the bank (see `Replay
 port`_), and it is freed and the head moves then. An entry in DRAIN returns to
-FREE when its head equals its tail and no append to it is made in the same
-cycle. Its empty tail record is freed then. An entry whose chain is empty at
+FREE when its head equals its tail, every record taken from it has transferred
+at the port, and no append to it is made in the same cycle. Its empty tail
+record is freed then. An entry whose chain is empty at
 the fill leaves DRAIN by the same rule. A bank walks one chain at a time, that
 of the entry first in its replay order.
 
@@ -710,12 +715,12 @@ A forward in the cycle that a chain's last record is accepted
 If the arbiter takes an entry's last record in the cycle in which a forward
 to the line is appended in stage M, the entry stays in DRAIN, and the appended
 forward is the next record of its chain. If the last record has been taken and
-waits at the port because ``replay_ready`` is low, the entry may already be
-FREE. A forward to the line then finds no live entry, goes to the replay queue
-and leaves after that record, so the order on the line is the same as if it
-had been appended. A miss to the line in that window gets an entry. No record
-is lost or leaked in any of these cases, and the free counts return to 128 when
-the block is idle.
+waits at the port because ``replay_ready`` is low, the entry stays in DRAIN
+until that record transfers. A forward to the line in that window is appended
+and replayed after it, and a miss to the line gets a Retry. The entry returns
+to FREE in the cycle after the last record's handshake at the earliest. No
+record is lost or leaked in any of these cases, and the free counts return to
+128 when the block is idle.
 
 A fill and an allocation in one bank and cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
