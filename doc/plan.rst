@@ -13,8 +13,8 @@ interface specification (``doc/interface.rst``), and this plan does not
 repeat it.
 
 The block is built flat, as one level named ``mshr``, in ASAP7 at 850 MHz. It
-has four banks of 24 entries, 16 SRAM macros and about 48,000 placed cells
-(estimate). Two revisions share one outline, one pin placement and one macro
+has four banks of 16 entries and 16 SRAM macros, and its target is about
+48,000 placed cells. Two revisions share one outline, one pin placement and one macro
 placement: the base, which refuses a second miss to a line with a live entry,
 and the final, which merges it.
 
@@ -44,10 +44,11 @@ wrappers                 ``sram_line``,        the only places where kit cells a
                          ``reset_sync``
 =======================  ====================  ================================================================
 
-The package ``mshr_pkg`` holds ``ENTRIES`` (entries per bank, 24, legal 16 to
-32), the four banks and the 128 records of a bank. ``ENTRIES`` is set once,
-after the first synthesis count, so that the placed design comes nearest
-48,000 cells.
+The package ``mshr_pkg`` holds ``ENTRIES`` (entries per bank, legal 16 to 32),
+the four banks and the 128 records of a bank. ``ENTRIES`` was set once, after
+the first synthesis count, to the legal value nearest 48,000 placed cells. At
+24 entries the first RTL synthesized to 67,110 cells, and at 16 to 53,165, so
+``ENTRIES`` is 16.
 
 
 Pipelines
@@ -127,7 +128,7 @@ exclusive, use-once        2      decide ``fill_state``
 granted epoch              1      from the data head, replaces ``ctx[2]``
 FwdGetM chained            1      the entry no longer counts as reserved
 head, tail                 14     chain pointers, 7 bits each
-total                      72     6,912 flops in 96 entries
+total                      72     4,608 flops in 64 entries
 =========================  =====  ===============================================
 
 The final revision adds a 3-bit merge count to each entry.
@@ -200,107 +201,137 @@ interface specification.
 There are 16 scan chains, stitched after placement by location. ASAP7's scan
 flop has only QN, so the chains invert.
 
-=======  ====================  =============================  ===================
-chain    flops                 length (estimate)              balance
-=======  ====================  =============================  ===================
-0 to 14  ``clk`` domain        about 12,500 flops, about 830  within 10% of each
-                               a chain                        other
-15       ``cfg_clk`` domain    about 110                      exempt
-=======  ====================  =============================  ===================
+=======  ====================  ==============================  ===================
+chain    flops                 length (estimate)               balance
+=======  ====================  ==============================  ===================
+0 to 14  ``clk`` domain        10,428 flops, about 695 a       within 10% of each
+                               chain                           other
+15       ``cfg_clk`` domain    77                              exempt
+=======  ====================  ==============================  ===================
 
-The ``clk`` count adds 6,912 entry flops, the free maps, queues and bank
-registers (about 3,000), the north input and egress registers (about 1,000)
-and the south registers, skid buffer and retry queue (about 1,600). A shift
-through the longest chain takes about 8.3 us at 100 MHz. Synthesis gives the
-real count.
-
+The flop counts are those of the first synthesis at 16 entries (10,505 flops
+in all). The ``cfg_clk`` flops are 75 in ``cfg_regs`` and 2 in its reset
+synchronizer. A shift through the longest chain takes about 7 us at 100 MHz.
+The first stitched placement, at 24 entries, gave chains of 841 to 844 flops
+and a chain 15 of 77.
 
 Floorplan
 ---------
 
-The figures below are derived from a core of 240 x 120 um, until the floorplan
-stage of the flow fixes the die and core.
+The floorplan stage of the flow fixes the figures below. Coordinates are die
+coordinates in um.
 
 Outline and strips
 ~~~~~~~~~~~~~~~~~~
 
-The outline is twice as wide as it is tall, because the north and south edges
-carry the wide buses. A strip 16 um wide along the west edge holds
-``cfg_regs``, the reset synchronizers and the west pins. Four bank columns 56
-um wide follow from west to east in bank order. The ingress registers and
-decode sit along the north edge, above the macros, and the fill, replay and
-allocation registers along the south edge.
+The core is 444 rows by 4,444 sites, 239.976 x 119.880 um, and it stands
+1.08 um inside a die of 242.136 x 122.040 um. The outline is twice as wide as
+it is tall, because the north and south edges carry the wide buses. A strip
+16 um wide along the west edge holds ``cfg_regs``, the reset synchronizers and
+the west pins. Four bank columns of 55.994 um follow from west to east in bank
+order, with their edges on the site grid (x 17.064, 73.062, 129.060, 185.058
+and 241.056). The ingress registers and decode sit along the north edge, above
+the macros, and the fill, replay and allocation registers along the south edge.
+The outline is set at RTL freeze from the utilization below and then frozen.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Each bank's line SRAM stands at mid-height (y 36.6 to 83.4 um) with its pin
-edge toward its own logic. Banks 0 and 1 are mirrored about their common edge,
-and so are banks 2 and 3. The line SRAMs therefore stand back to back in pairs,
-and the logic channels lie at the west, the centre and the east.
+Each bank's line SRAM stands at mid-height with its pin edge toward its own
+logic. Banks 0 and 1 are mirrored about their common edge, and so are banks 2
+and 3. The line SRAMs therefore stand back to back in pairs, and the logic
+channels lie at the west, the centre and the east.
 
-======  ===========  ==============  ================  =========================
-bank    column x     line SRAM x     orientation       logic channel x
-======  ===========  ==============  ================  =========================
-0       16 to 72     38.8 to 72      R0, pins west     16 to 38.8
-1       72 to 128    72 to 105.3     MY, pins east     105.3 to 128 (centre)
-2       128 to 184   150.8 to 184    R0, pins west     128 to 150.8 (centre)
-3       184 to 240   184 to 217.3    MY, pins east     217.3 to 240
-======  ===========  ==============  ================  =========================
+======  ==================  ================  ===========================
+bank    line SRAM x         orientation       logic channel x
+======  ==================  ================  ===========================
+0       39.812 to 73.062    R0, pins west     17.064 to 39.812
+1       73.062 to 106.312   MY, pins east     106.312 to 129.060 (centre)
+2       151.808 to 185.058  R0, pins west     129.060 to 151.808 (centre)
+3       185.058 to 218.308  MY, pins east     218.308 to 241.056
+======  ==================  ================  ===========================
 
 The other macros of a bank share the line SRAM's orientation and align their
 pin edge with its pin edge, so that one channel reaches all four. The data
-flow places them:
+flow places them in each column:
 
-* the two chain SRAMs stand above the line SRAM, toward mesh ingress, because
-  appends write them from the forwards that enter on the north edge;
-* the context SRAM stands below it, toward the south edge, because the
-  allocation writes it and the fill and replay read it for ``fill_ctx`` and
-  ``replay_ctx``.
+=====================  ======================  ==================================
+macro                  y                       reason
+=====================  ======================  ==================================
+chain SRAM 1           93.216 to 99.216        appends write the chain SRAMs from
+chain SRAM 0           85.824 to 91.824        the forwards that enter on the
+                                               north edge
+line SRAM              37.632 to 84.432        mid-height, equal reach to the
+                                               north input and south output
+context SRAM           25.056 to 36.256        the allocation writes it, and the
+                                               fill and replay read it for
+                                               ``fill_ctx`` and ``replay_ctx``
+=====================  ======================  ==================================
 
-The macros obstruct M1 to M4, so the flit beats and the fill data cross the
-full height in the channels and over the macros on M5 to M7. The fakeram pins
-are on M4 on the macro's west edge before mirroring.
+The rows keep 2 um from each macro. The macros obstruct M1 to M4, so the flit
+beats and the fill data cross the full height in the channels and over the
+macros on M5 to M7. The fakeram pins are on M4 on the macro's west edge before
+mirroring.
 
 Pins
 ~~~~
 
-=====  ========================================  ====  ======  ================  ===========
-edge   order                                     pins  layer   pitch (estimate)  tracks a pin
-=====  ========================================  ====  ======  ================  ===========
-north  ``mesh_in_*`` west half, ``mesh_out_*``   592   M5      0.41 um           8.4
-       east half, in bit order
-south  ``alloc_*`` west, ``fill_*`` centre,      507   M5      0.47 um           9.9
-       ``replay_*`` east
-west   AXI4-Lite, clocks, resets, scan           144   M4/M6   0.83 um           17 (M4)
-=====  ========================================  ====  ======  ================  ===========
+Each group is spread evenly over its stretch of edge, 4 um clear of the
+corners, in bit order from west to east (north and south) and from north to
+south (west).
 
-At a uniform pitch, ``alloc_*`` takes x 0 to 43 um of the south edge,
-``fill_*`` 43 to 187 um and ``replay_*`` 187 to 240 um.
+=====  ================================  ====  =====  ===============  =====  ======
+edge   group                             pins  layer  x or y           pitch  tracks
+=====  ================================  ====  =====  ===============  =====  ======
+north  ``mesh_in_*``                     296   M5     4.0 to 121.1     0.40   8.2
+north  ``mesh_out_*``                    296   M5     121.1 to 238.1   0.40   8.2
+south  ``alloc_*``                       90    M5     13.3 to 53.2     0.44   9.2
+south  ``fill_*``                        306   M5     53.2 to 188.9    0.44   9.2
+south  ``replay_*``                      111   M5     188.9 to 238.1   0.44   9.2
+west   AXI4-Lite, clocks, resets, scan   144   M4     4.0 to 118.0     0.79   16.5
+=====  ================================  ====  =====  ===============  =====  ======
+
+The pitch is in um, and the tracks are those of the pin layer (0.048 um on M4
+and M5) between two pins. The clocks and resets are at mid-height on the west
+edge, between the write and the read channels of the AXI4-Lite port.
 
 
 Power grid and static drop
 --------------------------
 
-Signals use M1 to M7. The grid is M1 and M2 rails on the cell rows, M5 and M6
-straps, M7 straps only to step up, and an M8 and M9 mesh. The M9 straps are the
-block's supply pins. The macros get M5 and M6 straps down to their M4 supply
-pins.
+Signals use M1 to M7, and the grid uses M1, M2 and M5 to M9. The M9 straps
+are the block's supply pins, and only they reach the die's edge.
+
+=====  ==============  ===============  =============================================
+layer  width (um)      pitch (um)       use
+=====  ==============  ===============  =============================================
+M1     0.018           row              rails on the cell rows
+M2     0.018           row              rails on the cell rows
+M5     0.12            5.4              straps, and 0.12 um straps every 1.344 um
+                                        over each macro down to its M4 supply pins
+M6     0.288           5.4              straps
+M7     0.544           10               straps only to step up to M8
+M8     1.6             10               mesh
+M9     1.6             10               mesh and supply pins, VDD at core x 5 + 10k,
+                                        VSS at core x 10 + 10k
+=====  ==============  ===============  =============================================
+
+The pitch is that of one rail, and the two rails of a layer alternate.
 
 The block is fed as the chip feeds it, from a bump array, and not over every
 M9 strap. Bumps of one rail are 50 um apart in both directions, and the VSS
 array is offset from the VDD array by 25 um in x and in y. Each bump lands on
-the M9 straps of its rail under a 16 um pad, so every pad must cover at least
-one M9 strap of its own rail. The array is aligned to the core's lower left
-corner. The points below are core coordinates, to be shifted by the core
-offset once the flow fixes the die.
+the M9 straps under a 16 um pad. The array is aligned to the core's lower left
+corner, with VDD at core x 25 + 50k and VSS at core x 50k, so an M9 strap of
+each bump's own rail runs under the bump's centre. Only bumps whose pad lies
+inside the core are counted.
 
-====  ==================================  ==============  ======
-rail  x (um)                              y (um)          points
-====  ==================================  ==============  ======
-VDD   25, 75, 125, 175, 225               25, 75          10
-VSS   50, 100, 150, 200                   50, 100         8
-====  ==================================  ==============  ======
+====  ==========================================  ==============  ======
+rail  x (um)                                      y (um)          points
+====  ==========================================  ==============  ======
+VDD   26.08, 76.08, 126.08, 176.08, 226.08        26.08, 76.08    10
+VSS   51.08, 101.08, 151.08, 201.08               51.08, 101.08   8
+====  ==========================================  ==============  ======
 
 The sign-off configuration names these points as the supply sources, on M9.
 The drop is judged at the typical corner (0.7 V), within 2% per rail, which is
@@ -320,9 +351,8 @@ resistance allowed from bump to cell           about 1.8 ohm    estimate
 
 The power of the standard cells will be replaced by the workload's figure. The
 line SRAMs draw the most current and stand at mid-height, between the bump
-rows, so the M5 and M6 straps over them must be dense enough to carry their
-current to the neighbouring pads.
-
+rows, so the M5 and M6 straps over them must carry their current to the
+neighbouring pads.
 
 Sizes and margins
 -----------------
@@ -337,24 +367,39 @@ Utilization is the area of every placed cell except fill and decap (taps,
 clock tree, repair and hold buffers included) plus the SRAM area, over the core
 area, measured on the routed database.
 
-==========================================================  ==============  ===========
-item                                                        figure          source
-==========================================================  ==============  ===========
-standard cells, base, 48,000 at about 0.15 um2              7,200 um2       estimate
-SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                      7,199 um2       kit LEF
-core at 50%, (7,200 + 7,199) / 0.5                          28,798 um2      estimate
-core outline                                                240 x 120 um    estimate
-final revision, about 8% more cells, 52,000                 7,800 um2       estimate
-final utilization, (7,800 + 7,199) / 28,800                 52.1%           estimate
-margin to 56% in the same core                              3.9 points,     estimate
-                                                            about 7,500
-                                                            cells
-==========================================================  ==============  ===========
+The first layout run (trial 1 of the runs table, 24 entries) placed 67,110
+synthesized cells in 10,902 um2, about 0.1625 um2 for each synthesized cell,
+and read 62.9%. The figures below scale that to 16 entries.
 
-The outline is set at RTL freeze so that the routed base reads 50%, and is then
-frozen. The hold buffers on the SRAM inputs (about five on each input, about
-450 um2) and on the scan paths (about 175 um2) are part of that 50%, so they do
-not surprise the final.
+==========================================================  ==============  ====================
+item                                                        figure          source
+==========================================================  ==============  ====================
+synthesized cells, base, 16 entries                         53,165          synthesis, 16
+                                                                            entries
+placed cells, 53,165 x 0.1625                               8,637 um2       estimate
+hold buffers on SRAM inputs (about five each) and scan      625 um2         estimate
+paths
+SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                      7,199 um2       kit LEF
+total before the clock tree                                 16,461 um2      estimate
+utilization in the present core, 28,768 um2                 57.2%           estimate
+core for 50%, 16,461 / 0.5                                  32,922 um2,     estimate
+                                                            about 257 x
+                                                            128 um
+final revision, 8% more cells                               17,154 um2      estimate
+final utilization in a 32,922 um2 core                      52.1%           estimate
+margin to 56%                                               3.9 points,     estimate
+                                                            about 7,900
+                                                            cells
+final utilization in the present core                       59.6%           estimate
+==========================================================  ==============  ====================
+
+So the present core of about 240 x 120 um is too small for the RTL as it
+synthesizes now, and 53,165 synthesized cells are already over the 48,000
+placed cells of the target before placement adds its buffers and taps. Either
+the RTL shrinks by about a quarter, or the outline grows to about 257 x 128 um
+at RTL freeze. The outline is set then so that the routed base reads 50%, and
+is frozen. The hold buffers are part of that 50%, so they do not surprise the
+final.
 
 Timing
 ~~~~~~
@@ -363,24 +408,32 @@ A register to register path in ``clk`` has 1,176 ps less 35 ps of uncertainty,
 5% derate (about 59 ps) and about 100 ps of flop overhead, so about 980 ps of
 logic and wire. An ASAP7 gate at the slow corner takes about 30 ps.
 
-Stage M, for a forward matched against 24 entries and written to the chain
-SRAM:
+The worst path of stage M starts at the forward register, which serves all four
+banks, and ends in a bank's free record map, because an append takes a record
+in the same cycle as the match. Without wires it adds up as follows:
 
-==============================================  ======  ======
-step                                            levels  ps
-==============================================  ======  ======
-bank input register, clock to output                    70
-tag fan-out to 24 entries                       2       60
-40-bit compare (XNOR and AND tree)              4       120
-hit qualified by entry state, one-hot to state  3       90
-outcome: append, replay, or reservation         3       90
-chain SRAM address, data and enable             2       60
-wire to the macro pins                                  30
-SRAM setup                                              50
-total                                                   570
-available (1,176 - 35 - 59)                             1,082
-slack                                                   512
-==============================================  ======  ======
+=====================================================  ======  ======
+step                                                   levels  ps
+=====================================================  ======  ======
+forward register, clock to output                              70
+tag fan-out to 64 comparators in four banks            3       100
+40-bit compare (XNOR and AND tree)                     4       140
+OR of the 16 matches of a bank                         2       70
+outcome: append, replay, or reservation                3       110
+append decision to 128 map bits and 16 tails           3       120
+map and pointer next state                             2       70
+setup                                                          30
+total                                                          710
+available (1,176 - 35 - 59)                                    1,082
+slack without wires                                            372
+=====================================================  ======  ======
+
+Synthesis of the first RTL at 24 entries found this path 198 ps short before
+buffer trees, and the first placement (trial 1 of the runs table) met it with
+72 ps to spare after repair. So wires and the larger fan-out at 24 entries
+took about 300 ps. Comparing the forward's tag in stage D and registering the
+match vector into M would take about 300 ps off this path if the margin at 16
+entries proves too small.
 
 The SRAM read path of stage R starts at the line SRAM's clock to output, 218 ps
 in the typical view and 240 ps with the 10% derate.
@@ -409,22 +462,22 @@ ports                                      external  internal  used    margin
 ``alloc_*`` in to the A0 register          530       646       125     521
 ``alloc_ready`` (register and reset gate)  530       646       175     471
 ``fill_*``, ``replay_*`` out               590       586       145     441
-``replay_ready`` to the accept register    590       586       255     331
+``replay_ready`` to the output registers   590       586       285     301
 ``axi_*`` on ``cfg_clk`` (2,352 ps)        1,180     1,172     145     1,027
 =========================================  ========  ========  ======  ======
 
 "Used" is clock to output or setup (70 and 30 ps), the 35 ps uncertainty and
-the wire and gates to the pin. ``replay_ready`` goes through the round-robin
-hold logic before it is registered, and its effect on a bank is made in the
-next cycle. Paths between ``clk`` and ``cfg_clk`` have one ``clk`` period.
+the wire and gates to the pin. ``replay_ready`` loads the port's output
+register and its one-item buffer, about 300 flops, through a buffer tree of
+about four levels. Without its tree, synthesis found this path 147 ps short. Paths between ``clk`` and ``cfg_clk`` have one ``clk`` period.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
-allowed on the paths that need it, up to 32% of the cells. The stage M budget
-above leaves about 500 ps of slack at LVT, so the share is expected to stay
-small. Synthesis reports it.
+allowed on the paths that need it, up to 32% of the cells. The first
+synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT), and 4.1% at 24
+entries. The placed figure comes from the layout runs.
 
 
 Revisions
