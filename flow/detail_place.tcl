@@ -24,7 +24,7 @@ write_def $build/6_detail_place.def
 set reports $build/reports
 file mkdir $reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]

@@ -13,7 +13,7 @@ LAST_NETLIST := $(PLACED_DEF)
 all: place
 ci: global-place check-floorplan
 
-.PHONY: floorplan power-grid scan-swap global-place repair detail-place place placement-picture \
+.PHONY: floorplan power-grid scan-swap global-place repair detail-place congestion place placement-picture \
 	check-floorplan check-floorplan-fails
 
 # Run one stage in the router
@@ -51,19 +51,31 @@ $(FLOW_DIR)/shift.constraints: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_TIMED) flow/ch
 
 $(PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb
 
+# Estimate the congestion of the placement
+$(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/6_detail_place.odb flow/congestion.tcl $(FLOW_TIMED)
+	@echo "layout: congestion, log in $(FLOW_DIR)/logs/congestion.log"
+	@$(FLOW_ENV) $(PNR) flow/congestion.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 \
+		|| { grep -E '^Error' $(FLOW_DIR)/logs/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 power-grid: $(FLOW_DIR)/2_power_grid.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
 repair: $(FLOW_DIR)/5_repair.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
-place: detail-place placement-picture check-floorplan
+congestion: $(FLOW_DIR)/reports/congestion.rpt
+place: detail-place congestion placement-picture check-floorplan
 
 # Draw the placement
-placement-picture: $(FLOW_DIR)/placement.png
+# The viewer draws cells only at a fifth of a micron a pixel or finer, so the picture is drawn large and a
+# small copy is made for the records.
+placement-picture: $(FLOW_DIR)/placement_small.png
 $(FLOW_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.2 \
 		$(VIEWER) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+$(FLOW_DIR)/placement_small.png: $(FLOW_DIR)/placement.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)

@@ -99,8 +99,29 @@ if {$faults ne {}} {
 }
 puts "global placement: constraints, macros and supplies checked"
 
+# Keep room for hold buffers beside the SRAM pins
+# Every SRAM input needs about five hold buffers once the clock tree is built, so the placer keeps a strip along
+# each SRAM's pin edge below full density. The strips go again before legalization, because taps lie in them.
+set strips {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set x0 [expr {$x1 - $hold_room_width}]
+  } else {
+    set x0 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set x1 [expr {$x0 + $hold_room_width}]
+  }
+  lappend strips [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $hold_room_density]
+}
+
 # Place the cells
 global_placement -timing_driven -routability_driven -density $place_density
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 report_design_area
 report_worst_slack -max
 report_tns

@@ -25,4 +25,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

@@ -50,6 +50,7 @@ set pin_corner_keepout 4.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set routing_adjustment 0.25
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -72,6 +73,8 @@ set supply_pin_layer M9
 
 # Global placement
 set place_density 0.60
+set hold_room_width 6.0
+set hold_room_density 40
 
 # Repair at placement
 set setup_margin 0.0
