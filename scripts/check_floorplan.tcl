@@ -270,28 +270,37 @@ result scan-flops [expr {$plain_flops eq {} && $scan_flops ne {}}] [expr {$plain
 # Trace the scan chains
 # A chain runs from scan_in[i] through SI and QN of each flop, and through buffers, to scan_out[i].
 proc next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [next_flop [$output getNet]]
+  set nets [list $net]
+  set found {}
+  for {set depth 0} {$nets ne {} && $depth < 16} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+          lappend found [list out $chain]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
         }
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
-      return [list out $chain]
+    if {$found ne {}} {
+      return [expr {[llength $found] == 1 ? [lindex $found 0] : [list fork [llength $found]]}]
     }
+    set nets $next_nets
   }
   return {}
 }
@@ -341,7 +350,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     continue
   }
   set on_chain [expr {$on_chain + $count}]
-  if {[lindex $step 0] ne "out" || [lindex $step 1] != $chain} {
+  if {[lindex $step 0] eq "fork"} {
+    lappend chain_faults "chain $chain forks into [lindex $step 1] scan inputs after $count flops"
+  } elseif {[lindex $step 0] ne "out" || [lindex $step 1] != $chain} {
     lappend chain_faults "chain $chain does not end at scan_out\[$chain\]"
   }
   if {$chain == 15 && [dict keys $roots] ne {cfg_clk}} {
