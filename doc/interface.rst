@@ -239,8 +239,8 @@ Egress
 
 The block's VC 0 credit counter resets to 0 and counts the pulses on
 ``mesh_out_credit[0]``. A request flit is sent only while the counter is
-non-zero, and sending it takes one credit. The counter holds at least 15, and
-the router must not return more VC 0 credits than its depth. The block sends at
+non-zero, and sending it takes one credit. The counter is four bits wide, so
+the router must not advertise more than 15 VC 0 credits. The block sends at
 most one flit a cycle and ignores ``mesh_out_credit[1]`` and
 ``mesh_out_credit[2]``.
 
@@ -374,7 +374,8 @@ Ack-completed fill
 
 When an InvAck completes a line, both beats are read from the line SRAM in
 cycles when it is idle, and the fill goes out in two consecutive free cycles of
-the fill port. The banks take round-robin turns. No latency bound applies. The
+the fill port. The banks take round-robin turns, and in a bank the
+lowest-numbered waiting entry goes first. No latency bound applies. The
 hold-back of response credits limits the wait (see `Hold-back`_).
 
 
@@ -398,9 +399,9 @@ FILL or DRAIN     any                                                  appended 
 ================  ===================================================  ============================================
 
 An Inv is never chained behind a waiting entry, because the node whose request
-caused it may be the one that the block's own request waits for, and it needs the ack
-first. An Inv to a FILL or DRAIN entry is appended, because the line is being
-installed and must be invalidated after the fill.
+caused it may be the one that the block's own request waits for, and it needs
+the ack first. An Inv to a FILL or DRAIN entry is appended, because the line is
+being installed and must be invalidated after the fill.
 
 Chains
 ~~~~~~
@@ -413,9 +414,9 @@ record is accepted when the replay arbiter takes it from the bank (see `Replay
 port`_), and it is freed and the head moves then. An entry in DRAIN returns to
 FREE when its head equals its tail, every record taken from it has transferred
 at the port, and no append to it is made in the same cycle. Its empty tail
-record is freed then. An entry whose chain is empty at
-the fill leaves DRAIN by the same rule. A bank walks one chain at a time, that
-of the entry first in its replay order.
+record is freed then. An entry whose chain is empty at the fill leaves DRAIN by
+the same rule. A bank walks one chain at a time, that of the entry first in its
+replay order.
 
 Every change to an entry's state and chain pointers is made in stage M,
 including the acceptance of a record. So a forward and an acceptance in one
@@ -438,7 +439,7 @@ reserved the number of such entries:
 * a FwdGetS to a WAIT entry that finds free <= reserved is not chained. It goes
   to the replay queue at once as type 4 (refused), counted in REFUSED, and the
   L2 tells the requester to reissue;
-* any other append that finds no record waits in the forward buffer;
+* any other append that finds no record waits in the forward register;
 * an allocation needs free >= reserved + 2 (its tail record and its own
   reservation), or the miss gets a Retry.
 
@@ -504,10 +505,11 @@ order as a whole when its fill ends: the items decided before then go first,
 and then the chain's records in chain order, including records appended while
 it drains. So for one line, a forward that is replayed at once (an Inv, or a
 forward for the held ownership) leaves before the records already chained on
-the line's entry, even though it arrived after them. The first record of a chain is offered no earlier than the cycle
-after the one in which the L2 samples its last fill beat. The order between
-banks is free, and so is the order between Retries and the items of the banks.
-Retries leave in acceptance order.
+the line's entry, even though it arrived after them. If the L2 samples a
+chain's last fill beat at edge e, the port offers the chain's first record for
+sampling at edge e+1 at the earliest. The order between banks is free, and so
+is the order between Retries and the items of the banks. Retries leave in
+acceptance order.
 
 
 Control registers
@@ -617,8 +619,9 @@ a second head, or a tail before a head     ERRORS
 Forwards and data to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table assumes that the forward does not wait in the forward buffer. If it
-does wait, the outcome is the one for the entry state when it leaves.
+The table assumes that the forward does not wait in the forward buffer or the
+forward register. If it does wait, the outcome is the one for the entry state
+when it reaches stage M.
 
 =============================================  ==============================================================
 order at the north pins                        outcome
@@ -643,9 +646,11 @@ Allocation against live and in-flight entries
 * A miss is compared with the entries in stage A1, after it leaves the skid
   buffer. If the line's entry returns to FREE close to the time the miss is
   accepted, the miss gets either a Retry or a new entry. The order is free.
-* A forward and a miss to a line with no live entry in the same cycle: the
-  forward goes to the replay queue, and the miss is allocated. The order
-  between the forward's replay and the request flit is free.
+* A forward and a miss to a line with no live entry, close together: the order
+  between the allocation in A2 and the forward's stage M is free. The forward
+  either finds no entry and is replayed as it came, or finds the new WAIT
+  entry and follows the outcome table. An Inv is replayed at once in both
+  cases, and so is a forward for the held ownership of an owned upgrade.
 * A response can never find a freed entry of its own generation, because an
   entry is freed only after its data and every ack are in. A response that the
   peers send beyond that count is dropped if its entry is not in WAIT. If the
