@@ -13,7 +13,7 @@ LAST_NETLIST := $(PLACED_DEF)
 all: place
 ci: global-place check-floorplan
 
-.PHONY: floorplan power-grid scan-swap global-place repair detail-place congestion place placement-picture \
+.PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion place placement-picture \
 	check-floorplan check-floorplan-fails
 
 # Run one stage in the router
@@ -37,7 +37,8 @@ $(eval $(call flow_stage,floorplan,1_floorplan.odb,$(FLOW_COMMON) $(FLOW_NETLIST
 $(eval $(call flow_stage,power_grid,2_power_grid.odb,$(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,scan_swap,3_scan_swap.odb,$(FLOW_COMMON) $(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call flow_stage,global_place,4_global_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/shift.constraints))
-$(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(FLOW_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,scan_stitch,4_1_scan_stitch.odb,$(FLOW_COMMON) $(FLOW_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(FLOW_DIR)/4_1_scan_stitch.odb))
 $(eval $(call flow_stage,detail_place,6_detail_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/5_repair.odb))
 
 # Check the shift constraints before placement
@@ -50,6 +51,7 @@ $(FLOW_DIR)/shift.constraints: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_TIMED) flow/ch
 	@touch $@
 
 $(PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_1_scan_stitch.odb
 
 # Estimate the congestion of the placement
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/6_detail_place.odb flow/congestion.tcl $(FLOW_TIMED)
@@ -62,6 +64,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 power-grid: $(FLOW_DIR)/2_power_grid.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
+scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 repair: $(FLOW_DIR)/5_repair.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
 congestion: $(FLOW_DIR)/reports/congestion.rpt
@@ -91,3 +94,6 @@ check-floorplan-fails: $(PLACED_DEF)
 		|| { echo "check_floorplan failed the damaged DEF for another reason"; cat $(FLOW_DIR)/logs/damaged.log; exit 1; }
 	@grep '^FAIL macros ' $(FLOW_DIR)/logs/damaged.log
 	@echo "check_floorplan: the damaged DEF fails as expected"
+
+# Stages after placement
+-include flow/route.mk

@@ -4,7 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 set build $::env(FLOW_DIR)
-read_db $build/4_global_place.odb
+read_db $build/4_1_scan_stitch.odb
 source $flow_dir/timing.tcl
 
 # Buffer the ports
