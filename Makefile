@@ -16,6 +16,7 @@ EQUIV_THREADS := 4
 empty :=
 space := $(empty) $(empty)
 comma := ,
+quote = $(subst ','\'',$(1))
 
 .PHONY: all ci rtl-lint synth sdc-check sdc-check-selftest equiv signoff signoff-quick signoff-early versions \
 	check-sources FORCE
@@ -62,7 +63,7 @@ rtl-lint: check-sources
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_counts.txt
 
 $(SYNTH_DIR)/inputs.sha: FORCE check-sources | $(SYNTH_DIR)
-	@scripts/content_stamp $@ '$(SYNTH_RUN)' $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(KIT_LEFS)
+	@scripts/content_stamp $@ '$(call quote,$(SYNTH_RUN))' $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(KIT_LEFS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(TOP) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
@@ -78,10 +79,16 @@ $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
 # Constraints of each mode, read on the synthesized netlist
 sdc-check: $(SYNTH_DIR)/sdc_func.pass $(SYNTH_DIR)/sdc_shift.pass
 
-$(SYNTH_DIR)/sdc_%.pass: constraints/%.sdc constraints/common.sdc $(SYNTH_NETLIST) tools/sdc_check.tcl
+.PRECIOUS: $(SYNTH_DIR)/sdc_%.sha
+$(SYNTH_DIR)/sdc_%.sha: FORCE | $(SYNTH_NETLIST)
+	@scripts/content_stamp $@ '$(call quote,$(call SDC_CHECK_RUN,constraints/$*.sdc,$(SYNTH_DIR)/sdc_$*.log))' \
+		$(SDC_FILES) $(SYNTH_NETLIST) tools/sdc_check.tcl
+
+$(SYNTH_DIR)/sdc_%.pass: $(SYNTH_DIR)/sdc_%.sha
 	@echo "constraints: $* mode on the synthesized netlist"
 	@rm -f $@
-	@$(call SDC_CHECK_RUN,$<,$(SYNTH_DIR)/sdc_$*.log) || { echo "constraint check failed: $(SYNTH_DIR)/sdc_$*.log"; exit 1; }
+	@$(call SDC_CHECK_RUN,constraints/$*.sdc,$(SYNTH_DIR)/sdc_$*.log) \
+		|| { echo "constraint check failed: $(SYNTH_DIR)/sdc_$*.log"; exit 1; }
 	@touch $@
 
 # Show that the constraint check fails on a constraint that matches nothing
@@ -113,7 +120,8 @@ EQUIV_REMOVED_PORTS := scan_out
 equiv: $(EQUIV_DIR)/equiv.pass
 
 $(EQUIV_DIR)/inputs.sha: FORCE check-sources | $(EQUIV_DIR) $(EQUIV_SOURCE) $(SYNTH_NETLIST)
-	@scripts/content_stamp $@ '$(REF_RUN) $(EQUIV_NETLIST_RUN) $(EQUIV_RUN)' $(RTL_FILES) $(EQUIV_SOURCE) \
+	@scripts/content_stamp $@ '$(call quote,$(REF_RUN) $(EQUIV_NETLIST_RUN) $(EQUIV_JOB_RUN) $(EQUIV_RUN))' \
+		$(RTL_FILES) $(EQUIV_SOURCE) \
 		$(SYNTH_NETLIST) $(EQUIV_JOB) tools/equiv_netlist.tcl $(SYNTH_LIBS)
 
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
