@@ -126,15 +126,17 @@ module mshr_bank
   logic [REPLAY_DEPTH-1:0][TAG_BITS-1:0]  queue_tag;
   logic [REPLAY_DEPTH-1:0][NODE_BITS-1:0] queue_requester;
   logic [REPLAY_DEPTH-1:0][TXN_BITS-1:0]  queue_txn;
-  logic [REPLAY_DEPTH-1:0][4:0]           queue_order;
+  logic [REPLAY_DEPTH-1:0][TOKEN_INDEX_BITS:0] queue_order;
   logic [1:0]                             queue_write;
   logic [1:0]                             queue_read;
   logic [2:0]                             queue_count;
 
   // Drain tokens
   logic [TOKEN_DEPTH-1:0][ENTRY_BITS-1:0] token_entry;
-  logic [4:0]                             token_write;
-  logic [4:0]                             token_read;
+  logic [TOKEN_INDEX_BITS:0]              token_write;
+  logic [TOKEN_INDEX_BITS:0]              token_read;
+  logic [TOKEN_INDEX_BITS:0]              token_after;
+  logic [ENTRY_BITS-1:0]                  token_head;
 
   // Chain walk
   logic                    walk_started;
@@ -427,20 +429,20 @@ module mshr_bank
   end
 
   // Free records
+  // Each prefetch register serves one chain SRAM, so one search per half refills both in the same cycle.
+  localparam int HALF = RECORDS / 2;
 
   logic                   allocate_uses_spare;
   logic                   spare_taken;
   logic                   other_taken;
   logic                   spare_refill;
   logic                   other_refill;
-  logic [RECORDS-1:0]     low_onehot;
-  logic [RECORDS-1:0]     high_onehot;
-  logic [RECORDS-1:0]     map_reversed;
-  logic [RECORDS-1:0]     high_reversed;
-  logic [RECORD_BITS-1:0] low_index;
-  logic [RECORD_BITS-1:0] high_index;
-  logic                   map_any;
-  logic                   map_single;
+  logic [HALF-1:0]        low_map;
+  logic [HALF-1:0]        high_map;
+  logic [HALF-1:0]        low_onehot;
+  logic [HALF-1:0]        high_onehot;
+  logic [5:0]             low_index;
+  logic [5:0]             high_index;
   logic                   record_freed;
   logic [RECORD_BITS-1:0] freed_record;
   logic [RECORDS-1:0]     freed_onehot;
@@ -449,35 +451,24 @@ module mshr_bank
   logic                   release_active;
   logic [ENTRIES-1:0]     reserved_vector;
 
-  // Find the lowest and the highest free record
-  assign low_onehot = free_map & (~free_map + 1'b1);
-  always_comb begin
-    for (int i = 0; i < RECORDS; i++) begin
-      map_reversed[i] = free_map[RECORDS-1-i];
-    end
-  end
-  assign high_reversed = map_reversed & (~map_reversed + 1'b1);
-  always_comb begin
-    for (int i = 0; i < RECORDS; i++) begin
-      high_onehot[i] = high_reversed[RECORDS-1-i];
-    end
-  end
+  // Find the lowest free record of each half
+  assign low_map = free_map[HALF-1:0];
+  assign high_map = free_map[RECORDS-1:HALF];
+  assign low_onehot = low_map & (~low_map + 1'b1);
+  assign high_onehot = high_map & (~high_map + 1'b1);
 
   always_comb begin
     low_index = '0;
     high_index = '0;
-    for (int i = 0; i < RECORDS; i++) begin
+    for (int i = 0; i < HALF; i++) begin
       if (low_onehot[i]) begin
-        low_index = low_index | RECORD_BITS'(i);
+        low_index = low_index | 6'(i);
       end
       if (high_onehot[i]) begin
-        high_index = high_index | RECORD_BITS'(i);
+        high_index = high_index | 6'(i);
       end
     end
   end
-
-  assign map_any = |free_map;
-  assign map_single = low_index == high_index;
 
   // Hand out the prefetched records
   assign allocate_uses_spare = spare_valid;
@@ -488,15 +479,15 @@ module mshr_bank
   assign other_taken = (allocate && !allocate_uses_spare) || (append && !append_uses_spare);
 
   // Refill from the map
-  assign spare_refill = (!spare_valid || spare_taken) && map_any;
-  assign other_refill = (!other_valid || other_taken) && map_any && !(spare_refill && map_single);
+  assign spare_refill = (!spare_valid || spare_taken) && (|low_map);
+  assign other_refill = (!other_valid || other_taken) && (|high_map);
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
       freed_onehot[i] = record_freed && (freed_record == RECORD_BITS'(i));
     end
   end
-  assign taken_onehot = (low_onehot & {RECORDS{spare_refill}}) | (high_onehot & {RECORDS{other_refill}});
+  assign taken_onehot = {high_onehot & {HALF{other_refill}}, low_onehot & {HALF{spare_refill}}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -522,10 +513,10 @@ module mshr_bank
 
   always_ff @(posedge clk) begin
     if (spare_refill) begin
-      spare_record <= low_index;
+      spare_record <= {1'b0, low_index};
     end
     if (other_refill) begin
-      other_record <= high_index;
+      other_record <= {1'b1, high_index};
     end
   end
 
@@ -601,7 +592,7 @@ module mshr_bank
   assign token_any = token_write != token_read;
   assign queue_first = (queue_count != 3'd0) && (queue_order[queue_read] == token_read);
   assign walk_active = token_any && !queue_first;
-  assign active_entry = token_entry[token_read];
+  assign active_entry = token_head;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -654,7 +645,7 @@ module mshr_bank
   // Queue a drain token when a fill ends
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      token_entry[token_write] <= fill_done_entry;
+      token_entry[token_write[TOKEN_INDEX_BITS-1:0]] <= fill_done_entry;
     end
   end
 
@@ -664,11 +655,23 @@ module mshr_bank
       token_read <= '0;
     end else begin
       if (fill_done) begin
-        token_write <= token_write + 5'd1;
+        token_write <= token_write + 1'b1;
       end
       if (release_active) begin
-        token_read <= token_read + 5'd1;
+        token_read <= token_read + 1'b1;
       end
+    end
+  end
+
+  // Keep the entry of the oldest token in a register
+  // The walk and the drain end start from it, so the token lookup stays off the path to the entry clock gates.
+  assign token_after = token_read + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (release_active && (token_after != token_write)) begin
+      token_head <= token_entry[token_after[TOKEN_INDEX_BITS-1:0]];
+    end else if (release_active || !token_any) begin
+      token_head <= fill_done_entry;
     end
   end
 

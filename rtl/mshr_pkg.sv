@@ -20,7 +20,8 @@ package mshr_pkg;
   // Queue depths
   localparam int FORWARD_DEPTH = 4;
   localparam int REPLAY_DEPTH = 4;
-  localparam int TOKEN_DEPTH = 32;
+  localparam int TOKEN_INDEX_BITS = $clog2(ENTRIES);
+  localparam int TOKEN_DEPTH = 1 << TOKEN_INDEX_BITS;
   localparam int RETRY_DEPTH = 2;
 
   // Entry states
