@@ -82,13 +82,13 @@ $(FLOW_DIR)/placement_small.png: $(FLOW_DIR)/placement.png scripts/shrink_png.py
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_floorplan $<
+	PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) scripts/check_floorplan $<
 
 # Show that the check fails on a damaged copy
 # The copy turns every line SRAM to R0, so the odd banks face their pins away from their logic.
 check-floorplan-fails: $(PLACED_DEF)
 	@sed -E '/ fakeram7_64x256 /s/ FN ;/ N ;/' $< > $(FLOW_DIR)/damaged.def
-	@if PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_floorplan $(FLOW_DIR)/damaged.def > $(FLOW_DIR)/logs/damaged.log 2>&1; then \
+	@if PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) scripts/check_floorplan $(FLOW_DIR)/damaged.def > $(FLOW_DIR)/logs/damaged.log 2>&1; then \
 		echo "check_floorplan passed a damaged DEF"; exit 1; fi
 	@grep -q '^FAIL macros ' $(FLOW_DIR)/logs/damaged.log \
 		|| { echo "check_floorplan failed the damaged DEF for another reason"; cat $(FLOW_DIR)/logs/damaged.log; exit 1; }

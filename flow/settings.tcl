@@ -30,9 +30,9 @@ set site_width 0.054
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # Floorplan
-# The core is 444 rows by 4444 sites, 239.976 x 119.88 um.
-set core_rows 444
-set core_sites 4444
+# The core is 480 rows by 4815 sites, 260.01 x 129.6 um, sized so that the routed base reads about 50%.
+set core_rows 480
+set core_sites 4815
 set core_margin 1.08
 set west_strip_width 16.0
 set bank_count 4
