@@ -83,11 +83,14 @@ foreach inst [concat $cells $macros] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
+# The base must read at most the 50% target, which routing only raises, and the final revision at most 56%.
 set utilization [expr {100.0 * $area / $core_area}]
 set aspect [expr {[$core dx] / double([$core dy])}]
-result utilization [expr {$utilization <= $utilization_limit}] \
-  [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% routed, limit %.0f%%)" $utilization \
-    [microns [$core dx]] [microns [$core dy]] $utilization_target $utilization_limit]
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set ceiling [expr {$variant eq "final" ? $utilization_limit : $utilization_target}]
+result utilization [expr {$utilization <= $ceiling}] \
+  [format "%.2f%% of a %.1f x %.1f um core (%s revision, at most %.0f%%)" $utilization \
+    [microns [$core dx]] [microns [$core dy]] $variant $ceiling]
 result outline [expr {abs($aspect - 2.0) <= 0.05}] [format "core width over height %.3f (2:1)" $aspect]
 
 # Check the keep-outs
