@@ -1,0 +1,35 @@
+Layout runs
+===========
+
+Each row is one run of the layout stages. Timing is the setup slack of the
+``func`` mode at the slow corner with ideal clocks, 35 ps uncertainty and 5%
+derates, on wires estimated from the placement. Overflow is the global
+router's count of tracks over capacity on the placed design, before the clock
+tree. Area is the placed cell area plus the SRAM area, and utilization is that
+area over the core. A dash marks a figure that the run did not reach, because
+hold, routing and its checks come after placement.
+
+==================  ================  =========  ==================  ========  ===  ====  ========  ===  =============  ===========  ======================
+run                 netlist           core (um)  stage reached       WNS (ps)  TNS  hold  overflow  DRC  area (um2)     utilization  record
+==================  ================  =========  ==================  ========  ===  ====  ========  ===  =============  ===========  ======================
+stub                stub, 36,000      240 x 120  detailed placement  0 (+109)  0    --    37        --   6,081 + 7,199  46.2%        `stub_power_grid.rst`_
+                    cells
+trial 1             24 entries,       240 x 120  detailed placement  0 (+58)   0    --    558       --   10,902 +       62.9%        `trial_placement.rst`_
+                    67,110 cells                                                                         7,199
+trial 1, strips     24 entries        240 x 120  detailed placement  0 (+59)   0    --    354       --   10,804 +       62.6%        `trial_placement.rst`_
+and chains                                                                                               7,199
+trial 1, larger     24 entries        269 x 135  detailed placement  0 (+72)   0    --    259       --   10,821 +       49.8%        `trial_placement.rst`_
+core                                                                                                     7,199
+trial 1, larger     24 entries        269 x 135  detailed placement  0 (+57)   0    --    88        --   10,805 +       49.8%        `trial_placement.rst`_
+core, strips                                                                                             7,199
+trial 2             16 entries,       240 x 120  detailed placement  0 (+54)   0    --    362       --   8,704 + 7,199  55.3%        `outline.rst`_
+                    53,165 cells
+trial 2             16 entries        257 x 128  detailed placement  0 (+72)   0    --    171       --   8,711 + 7,199  48.4%        `outline.rst`_
+trial 2             16 entries        260 x 130  detailed placement  0 (+76)   0    --    94        --   8,714 + 7,199  47.2%        `outline.rst`_
+==================  ================  =========  ==================  ========  ===  ====  ========  ===  =============  ===========  ======================
+
+The slack in brackets is the worst setup slack where no path fails.
+
+.. _stub_power_grid.rst: stub_power_grid.rst
+.. _trial_placement.rst: trial_placement.rst
+.. _outline.rst: outline.rst
