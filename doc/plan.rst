@@ -224,15 +224,17 @@ coordinates in um.
 Outline and strips
 ~~~~~~~~~~~~~~~~~~
 
-The core is 444 rows by 4,444 sites, 239.976 x 119.880 um, and it stands
-1.08 um inside a die of 242.136 x 122.040 um. The outline is twice as wide as
+The core is 480 rows by 4,815 sites, 260.010 x 129.600 um, and it stands
+1.08 um inside a die of 262.170 x 131.760 um. The outline is twice as wide as
 it is tall, because the north and south edges carry the wide buses. A strip
 16 um wide along the west edge holds ``cfg_regs``, the reset synchronizers and
-the west pins. Four bank columns of 55.994 um follow from west to east in bank
-order, with their edges on the site grid (x 17.064, 73.062, 129.060, 185.058
-and 241.056). The ingress registers and decode sit along the north edge, above
+the west pins. Four bank columns of 61.002 um follow from west to east in bank
+order, with their edges on the site grid (x 17.064, 78.084, 139.104, 200.070
+and 261.090). The ingress registers and decode sit along the north edge, above
 the macros, and the fill, replay and allocation registers along the south edge.
-The outline is set at RTL freeze from the utilization below and then frozen.
+The core was grown from the planned 240 x 120 um for the utilization below
+(see `Area and utilization`_). The outline is set again at RTL freeze and then
+frozen.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -245,10 +247,10 @@ channels lie at the west, the centre and the east.
 ======  ==================  ================  ===========================
 bank    line SRAM x         orientation       logic channel x
 ======  ==================  ================  ===========================
-0       39.812 to 73.062    R0, pins west     17.064 to 39.812
-1       73.062 to 106.312   MY, pins east     106.312 to 129.060 (centre)
-2       151.808 to 185.058  R0, pins west     129.060 to 151.808 (centre)
-3       185.058 to 218.308  MY, pins east     218.308 to 241.056
+0       44.834 to 78.084    R0, pins west     17.064 to 44.834
+1       78.084 to 111.334   MY, pins east     111.334 to 139.104 (centre)
+2       166.820 to 200.070  R0, pins west     139.104 to 166.820 (centre)
+3       200.070 to 233.320  MY, pins east     233.320 to 261.090
 ======  ==================  ================  ===========================
 
 The other macros of a bank share the line SRAM's orientation and align their
@@ -258,17 +260,20 @@ flow places them in each column:
 =====================  ======================  ==================================
 macro                  y                       reason
 =====================  ======================  ==================================
-chain SRAM 1           93.216 to 99.216        appends write the chain SRAMs from
-chain SRAM 0           85.824 to 91.824        the forwards that enter on the
+chain SRAM 1           98.064 to 104.064       appends write the chain SRAMs from
+chain SRAM 0           90.672 to 96.672        the forwards that enter on the
                                                north edge
-line SRAM              37.632 to 84.432        mid-height, equal reach to the
+line SRAM              42.480 to 89.280        mid-height, equal reach to the
                                                north input and south output
-context SRAM           25.056 to 36.256        the allocation writes it, and the
+context SRAM           29.904 to 41.104        the allocation writes it, and the
                                                fill and replay read it for
                                                ``fill_ctx`` and ``replay_ctx``
 =====================  ======================  ==================================
 
-The rows keep 2 um from each macro. The macros obstruct M1 to M4, so the flit
+The rows keep 2 um from each macro. During global placement a strip 6 um wide
+along each macro's pin edge is held to 40% cell density, which eases the
+congestion where the 512 data pins of a line SRAM turn into the channel and
+keeps room for the hold buffers of the SRAM inputs. The macros obstruct M1 to M4, so the flit
 beats and the fill data cross the full height in the channels and over the
 macros on M5 to M7. The fakeram pins are on M4 on the macro's west edge before
 mirroring.
@@ -283,12 +288,12 @@ south (west).
 =====  ================================  ====  =====  ===============  =====  ======
 edge   group                             pins  layer  x or y           pitch  tracks
 =====  ================================  ====  =====  ===============  =====  ======
-north  ``mesh_in_*``                     296   M5     4.0 to 121.1     0.40   8.2
-north  ``mesh_out_*``                    296   M5     121.1 to 238.1   0.40   8.2
-south  ``alloc_*``                       90    M5     13.3 to 53.2     0.44   9.2
-south  ``fill_*``                        306   M5     53.2 to 188.9    0.44   9.2
-south  ``replay_*``                      111   M5     188.9 to 238.1   0.44   9.2
-west   AXI4-Lite, clocks, resets, scan   144   M4     4.0 to 118.0     0.79   16.5
+north  ``mesh_in_*``                     296   M5     4.0 to 131.1     0.43   8.9
+north  ``mesh_out_*``                    296   M5     131.1 to 258.2   0.43   8.9
+south  ``alloc_*``                       90    M5     14.1 to 57.4     0.48   10.0
+south  ``fill_*``                        306   M5     57.4 to 204.7    0.48   10.0
+south  ``replay_*``                      111   M5     204.7 to 258.2   0.48   10.0
+west   AXI4-Lite, clocks, resets, scan   144   M4     4.0 to 127.8     0.86   17.9
 =====  ================================  ====  =====  ===============  =====  ======
 
 The pitch is in um, and the tracks are those of the pin layer (0.048 um on M4
@@ -323,15 +328,15 @@ M9 strap. Bumps of one rail are 50 um apart in both directions, and the VSS
 array is offset from the VDD array by 25 um in x and in y. Each bump lands on
 the M9 straps under a 16 um pad. The array is aligned to the core's lower left
 corner, with VDD at core x 25 + 50k and VSS at core x 50k, so an M9 strap of
-each bump's own rail runs under the bump's centre. Only bumps whose pad lies
-inside the core are counted.
+each bump's own rail runs under the bump's centre. Every bump whose centre lies
+inside the core is a feed point. The table gives die coordinates.
 
-====  ==========================================  ==============  ======
-rail  x (um)                                      y (um)          points
-====  ==========================================  ==============  ======
-VDD   26.08, 76.08, 126.08, 176.08, 226.08        26.08, 76.08    10
-VSS   51.08, 101.08, 151.08, 201.08               51.08, 101.08   8
-====  ==========================================  ==============  ======
+====  ==============================================  =======================  ======
+rail  x (um)                                          y (um)                   points
+====  ==============================================  =======================  ======
+VDD   26.08, 76.08, 126.08, 176.08, 226.08            26.08, 76.08, 126.08     15
+VSS   51.08, 101.08, 151.08, 201.08, 251.08           51.08, 101.08            10
+====  ==============================================  =======================  ======
 
 The sign-off configuration names these points as the supply sources, on M9.
 The drop is judged at the typical corner (0.7 V), within 2% per rail, which is
@@ -345,8 +350,8 @@ twelve smaller macros at 0.8 mW                9.6 mW           specification
 standard cells and clock tree                  about 20 mW      estimate
 total                                          about 44 mW      estimate
 supply current                                 about 63 mA      estimate
-current per VSS bump (8)                       about 7.9 mA     estimate
-resistance allowed from bump to cell           about 1.8 ohm    estimate
+current per VSS bump (10)                      about 6.3 mA     estimate
+resistance allowed from bump to cell           about 2.2 ohm    estimate
 =============================================  ===============  ===========
 
 The power of the standard cells will be replaced by the workload's figure. The
@@ -367,39 +372,33 @@ Utilization is the area of every placed cell except fill and decap (taps,
 clock tree, repair and hold buffers included) plus the SRAM area, over the core
 area, measured on the routed database.
 
-The first layout run (trial 1 of the runs table, 24 entries) placed 67,110
-synthesized cells in 10,902 um2, about 0.1625 um2 for each synthesized cell,
-and read 62.9%. The figures below scale that to 16 entries.
+The layout runs (``runs/runs.rst``) give the placed area. Trial 1 placed the
+24-entry RTL (67,110 synthesized cells) at 62.9% of the planned 240 x 120 um
+core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) in 8,714 um2,
+which read 55.3% there, so the core was grown to 260 x 130 um.
 
-==========================================================  ==============  ====================
-item                                                        figure          source
-==========================================================  ==============  ====================
-synthesized cells, base, 16 entries                         53,165          synthesis, 16
-                                                                            entries
-placed cells, 53,165 x 0.1625                               8,637 um2       estimate
-hold buffers on SRAM inputs (about five each) and scan      625 um2         estimate
-paths
-SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                      7,199 um2       kit LEF
-total before the clock tree                                 16,461 um2      estimate
-utilization in the present core, 28,768 um2                 57.2%           estimate
-core for 50%, 16,461 / 0.5                                  32,922 um2,     estimate
-                                                            about 257 x
-                                                            128 um
-final revision, 8% more cells                               17,154 um2      estimate
-final utilization in a 32,922 um2 core                      52.1%           estimate
-margin to 56%                                               3.9 points,     estimate
-                                                            about 7,900
-                                                            cells
-final utilization in the present core                       59.6%           estimate
-==========================================================  ==============  ====================
+===========================================================  ==============  ====================
+item                                                         figure          source
+===========================================================  ==============  ====================
+placed cells, base, 16 entries                               8,714 um2       trial 2
+SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                       7,199 um2       kit LEF
+core, 260.010 x 129.600 um                                   33,697 um2      floorplan
+placed utilization                                           47.2%           trial 2
+hold buffers on SRAM inputs (about five each) and on scan    625 um2,        estimate
+paths                                                        1.9 points
+clock tree and the repair after it                           about 1 point   estimate
+routed base                                                  about 50%       estimate
+final revision, 8% more cells (about 700 um2)                about 52%       estimate
+margin of the final to 56%                                   about 4         estimate
+                                                             points, about
+                                                             7,900 cells
+===========================================================  ==============  ====================
 
-So the present core of about 240 x 120 um is too small for the RTL as it
-synthesizes now, and 53,165 synthesized cells are already over the 48,000
-placed cells of the target before placement adds its buffers and taps. Either
-the RTL shrinks by about a quarter, or the outline grows to about 257 x 128 um
-at RTL freeze. The outline is set then so that the routed base reads 50%, and
-is frozen. The hold buffers are part of that 50%, so they do not surprise the
-final.
+The cells are about 0.164 um2 each after placement (8,714 um2 for 53,165
+synthesized cells). The planned core of 240 x 120 um would have read about 58%
+routed for the base and 61% for the final, over both targets. The outline is
+set again at RTL freeze so that the routed base reads 50%, and is then frozen.
+The hold buffers are part of that 50%, so they do not surprise the final.
 
 Timing
 ~~~~~~
@@ -429,11 +428,12 @@ slack without wires                                            372
 =====================================================  ======  ======
 
 Synthesis of the first RTL at 24 entries found this path 198 ps short before
-buffer trees, and the first placement (trial 1 of the runs table) met it with
-72 ps to spare after repair. So wires and the larger fan-out at 24 entries
-took about 300 ps. Comparing the forward's tag in stage D and registering the
-match vector into M would take about 300 ps off this path if the margin at 16
-entries proves too small.
+buffer trees. After placement and repair no path failed: the worst slack was
++58 ps at 24 entries (trial 1) and +76 ps at 16 entries (trial 2), and the
+worst paths then ran from a bank's replay queue through the replay multiplexer
+of the four banks to the arbiter's output register in the south. Comparing the
+forward's tag in stage D and registering the match vector into M would take
+about 300 ps off the stage M path if its margin shrinks after the clock tree.
 
 The SRAM read path of stage R starts at the line SRAM's clock to output, 218 ps
 in the typical view and 240 ps with the 10% derate.
