@@ -7,7 +7,9 @@ and the interface specification now carry its fix. A second review of the plan
 worked six further cases, and the protocol models add what they found. The
 last column names the bench run and case, or the flow run, that covers each
 row as it stands in the repository. A bench case is written
-``test=RUN/CASE``, the run being selected by the ``+test`` plusarg.
+``test=RUN/CASE``, the run being selected by the ``+test`` plusarg. Make
+targets are named as ``make TARGET``, and the floorplan check's items as
+``check_floorplan ITEM``.
 
 First review
 ------------
@@ -40,7 +42,10 @@ First review
      - Every change to an entry's chain pointers and state is made in stage M,
        replay acceptance and merges included. DRAIN ends when head equals
        tail and no append or merge to the entry is in stage M.
-     - not yet covered
+     - The idle check (free records back to 128 in FREE01 and FREE23) at the
+       end of ``test=workload`` and ``test=registers``. The append in the
+       acceptance cycle and the last record held by ``replay_ready``: not yet
+       covered.
    * - R3
      - A tail completes bank 1 entry 4 in stage M while A2 allocates bank 1
        entry 11. The fill reads the context SRAM at edge 2 and the allocation
@@ -73,7 +78,8 @@ First review
        mid-traffic a DRAIN entry keeps its pointers while the free map clears.
      - high
      - The synchronized reset is ORed into every clock gate's enable.
-     - not yet covered
+     - ``make xprop`` (four-state reset check of the synthesized and the
+       placed netlist). The mid-traffic reset cases: not yet covered.
    * - R7
      - The block and the router port leave reset one edge apart, and credits
        returned in the first cycle are lost. The forward VC then no longer
@@ -98,7 +104,8 @@ First review
      - medium
      - Chain 15 holds the ``cfg_clk`` flops alone and is exempt. Chains 0 to
        14 are balanced within 10%.
-     - not yet covered
+     - ``check_floorplan chains`` and ``make scan-shift`` (a shift through
+       every chain of the placed netlist)
    * - R10
      - SRAM input hold buffers (about 450 um2), scan hold buffers (about 175
        um2) and taps bring the final near 55% before clock tree and repair,
@@ -106,7 +113,9 @@ First review
      - medium
      - Utilization is measured on the routed database with every cell but
        fill and decap, and the outline is set for 50% on the routed base.
-     - not yet covered
+     - ``check_floorplan utilization`` on the placed base (47.2%, runs table
+       trial 2). On the routed databases of both revisions: not yet
+       covered.
    * - R11
      - Fed over every M9 strap, the drop reads under 1% whatever the grid.
        Fed from bumps at 50 um, a similar power density gave up to 2.7%.
