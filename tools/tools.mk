@@ -44,6 +44,7 @@ EQUIV_JOB = tools/equiv_job.yaml
 EQUIV_JOB_RUN = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	-e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 EQUIV_RUN = (cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1)
+EQUIV_VERDICT = grep Verdict $(EQUIV_DIR)/equiv.log
 
 # Versions
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR_TOOL) -version; $(SIM) --version; $(EQUIV) --version
