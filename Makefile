@@ -133,18 +133,20 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@$(EQUIV_JOB_RUN)
 	@$(EQUIV_RUN) || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
-	@grep Verdict $(EQUIV_DIR)/equiv.log
+	@$(EQUIV_VERDICT)
 	@touch $@
 
 # Sign-off
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT)
+
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF_RUN) --only lock,design,bench
 
 signoff-early: $(LAST_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(LAST_NETLIST)
+	$(SIGNOFF_RUN) --early $(LAST_NETLIST)
 
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF_RUN)
 
 # Continuous integration; the layout stages add their own targets to it
 ci: signoff-quick rtl-lint sdc-check equiv signoff-early
