@@ -13,7 +13,7 @@ LAST_NETLIST := $(PLACED_DEF)
 all: place
 ci: global-place check-floorplan
 
-.PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion place placement-picture \
+.PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion ir-estimate place placement-picture \
 	check-floorplan check-floorplan-fails
 
 # Run one stage in the router
@@ -68,7 +68,17 @@ scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 repair: $(FLOW_DIR)/5_repair.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
 congestion: $(FLOW_DIR)/reports/congestion.rpt
-place: detail-place congestion placement-picture check-floorplan
+place: detail-place congestion ir-estimate placement-picture check-floorplan
+
+# Estimate the static drop
+# The figures rest on the timer's default activity at the slow corner and on the SRAM powers of the
+# specification, so they are estimates. Sign-off judges the drop with the workload's activity.
+ir-estimate: $(FLOW_DIR)/reports/power.txt
+$(FLOW_DIR)/reports/power.txt: $(FLOW_DIR)/6_detail_place.odb flow/ir_estimate.tcl $(FLOW_TIMED)
+	@echo "layout: drop estimate, log in $(FLOW_DIR)/logs/ir_estimate.log"
+	@$(FLOW_ENV) $(PNR) flow/ir_estimate.tcl > $(FLOW_DIR)/logs/ir_estimate.log 2>&1 \
+		|| { grep -E '^Error' $(FLOW_DIR)/logs/ir_estimate.log; exit 1; }
+	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(FLOW_DIR)/logs/ir_estimate.log
 
 # Draw the placement
 # The viewer draws cells only at a fifth of a micron a pixel or finer, so the picture is drawn large and a

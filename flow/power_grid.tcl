@@ -36,7 +36,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Reach the SRAM supply pins
 # Their VDD and VSS run along M4 over the whole macro. Each SRAM gets M5 straps of its own, set from its
-# outline, so that no strap ends over the last micron of a pin where the two line SRAMs stand back to back.
+# outline, because core straps landed on the last 42 nm of the rails where two line SRAMs stand back to back
+# and got no via.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5_strap width] -spacing [dict get $sram_m5_strap spacing] \
   -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]

@@ -6,9 +6,8 @@ set_thread_count 8
 # Platform
 set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set vt_flavors {L R SL}
 set cell_lefs {}
-foreach vt $vt_flavors {
+foreach vt {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_masters {fakeram7_64x256 fakeram_32x46 fakeram7_64x28}
@@ -26,7 +25,8 @@ set row_height 0.270
 set site_width 0.054
 
 # Cells that no step may add
-# The x1p/xp sizes crowd the pins, DFFHQx4 has no scan twin, and scan flops and clock gates come only from the netlist and the scan swap.
+# The x1p and xp sizes crowd the pins, and DFFHQx4 has no scan twin. Scan flops and clock gates come only
+# from the netlist and the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # Floorplan
@@ -60,16 +60,23 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 4.456 pitch 10.0 offset 2.228}
-# Bumps of one rail stand 50 um apart, VDD at core x 25 + 50k and VSS at 50k, so M9 straps every 5 um,
-# VDD first at core x 5, put a strap of its own rail under the middle of every bump.
-set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
-set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
+set m7_strap {width 0.544 spacing 1.956 pitch 5.0 offset 2.228}
+# The bumps of a rail are 50 um apart, VDD at core x 25 + 50k um and VSS at 50k um. M9 straps every 5 um,
+# VDD first at core x 5 um, put a strap of the bump's own rail under every bump's centre.
+set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 5.0}
+set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 5.0}
 set sram_grid_halo 0.5
 set sram_m5_strap {width 0.12 spacing 0.552 pitch 1.344 offset 0.5}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
+
+# Static drop estimate
+set supply_voltage 0.63
+set bump_pitch 50.0
+set bump_pad 16.0
+set upper_layer_resistance 0.01
+set sram_power_mw {fakeram7_64x256 3.5 fakeram_32x46 0.8 fakeram7_64x28 0.8}
 
 # Global placement
 set place_density 0.60
