@@ -26,6 +26,10 @@ trial 2             16 entries,       240 x 120  detailed placement  0 (+54)   0
                     53,165 cells
 trial 2             16 entries        257 x 128  detailed placement  0 (+72)   0    --    171       --   8,711 + 7,199  48.4%        `outline.rst`_
 trial 2             16 entries        260 x 130  detailed placement  0 (+76)   0    --    94        --   8,714 + 7,199  47.2%        `outline.rst`_
+trial 2, stronger   16 entries        260 x 130  detailed placement  0 (+82)   0    --    125       --   8,717 + 7,199  47.2%        `power_grid_drop.rst`_
+grid
+committed RTL,      24 entries,       260 x 130  detailed placement  0 (+49)   0    --    244       --   10,844 +       53.5%        --  
+clean checkout      66,637 cells                                                                         7,199
 ==================  ================  =========  ==================  ========  ===  ====  ========  ===  =============  ===========  ======================
 
 The slack in brackets is the worst setup slack where no path fails.
@@ -33,3 +37,4 @@ The slack in brackets is the worst setup slack where no path fails.
 .. _stub_power_grid.rst: stub_power_grid.rst
 .. _trial_placement.rst: trial_placement.rst
 .. _outline.rst: outline.rst
+.. _power_grid_drop.rst: power_grid_drop.rst
