@@ -3,7 +3,7 @@
 package mshr_pkg;
 
   // Sizes
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 16;
   localparam int BANKS = 4;
   localparam int RECORDS = 128;
   localparam int ENTRY_BITS = 5;
