@@ -14,7 +14,7 @@ all: place
 ci: global-place check-floorplan
 
 .PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion ir-estimate place placement-picture \
-	check-floorplan check-floorplan-fails
+	global-place-fails check-floorplan check-floorplan-fails
 
 # Run one stage in the router
 # $(1) stage, $(2) output database, $(3) input files beside the scripts
@@ -89,6 +89,27 @@ $(FLOW_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
 		$(VIEWER) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 $(FLOW_DIR)/placement_small.png: $(FLOW_DIR)/placement.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@
+
+# Show that global placement stops on bad input
+# The first copy of the functional SDC names a port that does not exist, and the second leaves the fill outputs
+# without a delay. The damaged database holds an SRAM turned to MX, two SRAMs on one spot and a cell off VDD.
+DAMAGED_DIR := $(FLOW_DIR)/damaged
+global-place-fails: $(FLOW_DIR)/3_scan_swap.odb flow/damage.tcl flow/global_place.tcl
+	@mkdir -p $(DAMAGED_DIR)
+	@$(FLOW_ENV) DAMAGED_DIR=$(DAMAGED_DIR) $(PNR) flow/damage.tcl > $(DAMAGED_DIR)/damage.log 2>&1 \
+		|| { tail -5 $(DAMAGED_DIR)/damage.log; exit 1; }
+	@cp constraints/common.sdc $(DAMAGED_DIR)/common.sdc
+	@{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(DAMAGED_DIR)/unmatched.sdc
+	@grep -v 'set_output_delay.*south_outputs' $(FUNC_SDC) > $(DAMAGED_DIR)/gaps.sdc
+	@if $(FLOW_ENV) FLOW_DIR=$(FLOW_DIR) SDC=$(DAMAGED_DIR)/unmatched.sdc $(PNR) flow/global_place.tcl \
+		> $(DAMAGED_DIR)/unmatched.log 2>&1; then echo "global placement passed an SDC that names nothing"; exit 1; fi
+	@grep -q "not found" $(DAMAGED_DIR)/unmatched.log || { echo "global placement failed for another reason"; exit 1; }
+	@if $(FLOW_ENV) FLOW_DIR=$(DAMAGED_DIR) SDC=$(DAMAGED_DIR)/gaps.sdc $(PNR) flow/global_place.tcl \
+		> $(DAMAGED_DIR)/faults.log 2>&1; then echo "global placement passed a damaged design"; exit 1; fi
+	@for fault in 'unconstrained endpoints' 'orientation MX' 'overlaps' 'not on their net'; do \
+		grep -q "FAULT.*$$fault" $(DAMAGED_DIR)/faults.log || { echo "global placement missed: $$fault"; exit 1; }; done
+	@grep -E 'not found|FAULT' $(DAMAGED_DIR)/unmatched.log $(DAMAGED_DIR)/faults.log | cut -c1-160
+	@echo "global placement: the damaged inputs stop it as expected"
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
