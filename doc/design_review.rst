@@ -123,7 +123,9 @@ First review
      - A bump array with 50 um between bumps of one rail and 16 um pads,
        listed by coordinate in the plan and given to sign-off as the supply
        sources.
-     - not yet covered
+     - ``make ir-estimate`` (``runs/power_grid_drop.rst``) fed at those bumps:
+       1.89% on each rail after the M7, M8 and M9 straps were strengthened. The
+       sign-off drop check with those sources: not yet run.
 
 Second review
 -------------

@@ -315,9 +315,9 @@ M2     0.018           row              rails on the cell rows
 M5     0.12            5.4              straps, and 0.12 um straps every 1.344 um
                                         over each macro down to its M4 supply pins
 M6     0.288           5.4              straps
-M7     0.544           10               straps only to step up to M8
-M8     1.6             10               mesh
-M9     1.6             10               mesh and supply pins, VDD at core x 5 + 10k,
+M7     0.544           5                straps only to step up to M8
+M8     2.0             10               mesh
+M9     2.0             10               mesh and supply pins, VDD at core x 5 + 10k,
                                         VSS at core x 10 + 10k
 =====  ==============  ===============  =============================================
 
@@ -339,25 +339,34 @@ VSS   51.08, 101.08, 151.08, 201.08, 251.08           51.08, 101.08            1
 ====  ==============================================  =======================  ======
 
 The sign-off configuration names these points as the supply sources, on M9.
-The drop is judged at the typical corner (0.7 V), within 2% per rail, which is
-14 mV.
+The drop is judged at the typical corner (0.7 V) with the workload's activity,
+within 2% per rail, which is 14 mV.
 
-=============================================  ===============  ===========
-item                                           figure           source
-=============================================  ===============  ===========
-four 64x256 macros at 3.5 mW                   14.0 mW          specification
-twelve smaller macros at 0.8 mW                9.6 mW           specification
-standard cells and clock tree                  about 20 mW      estimate
-total                                          about 44 mW      estimate
-supply current                                 about 63 mA      estimate
-current per VSS bump (10)                      about 6.3 mA     estimate
-resistance allowed from bump to cell           about 2.2 ohm    estimate
-=============================================  ===============  ===========
+==========================================  =================  ==================
+item                                        figure             source
+==========================================  =================  ==================
+four 64x256 macros at 3.5 mW                14.0 mW            specification
+twelve smaller macros at 0.8 mW             9.6 mW             specification
+standard cells and clock tree               about 20 mW        estimate
+total                                       about 44 mW        estimate
+supply current at 0.7 V                     about 63 mA        estimate
+current per VSS bump (10)                   about 6.3 mA       estimate
+resistance allowed from bump to cell        about 2.2 ohm      estimate
+drop estimate, first grid                   2.01% VDD,         drop estimate run
+                                            2.53% VSS
+drop estimate, present grid                 1.89% each rail    drop estimate run
+==========================================  =================  ==================
 
-The power of the standard cells will be replaced by the workload's figure. The
-line SRAMs draw the most current and stand at mid-height, between the bump
-rows, so the M5 and M6 straps over them must carry their current to the
-neighbouring pads.
+The drop estimate run (``make ir-estimate``, recorded in
+``runs/power_grid_drop.rst``) feeds the grid at these bumps on the 16-entry
+placement. It takes the cell power from the timer at the slow corner (0.63 V)
+with an activity of 0.1 on every net and no clock tree, 77 mW in all, so it is
+pessimistic against the sign-off check. The worst point of the first grid lay
+on the south edge midway between VSS bump rows. Doubling the M7 straps and
+widening the M8 and M9 straps to 2.0 um brought both rails under 2%, while
+denser M5 and M6 straps took M3 and M4 tracks and doubled the routing overflow,
+so they were not kept. The line SRAMs draw the most current and stand at
+mid-height, between the bump rows.
 
 Sizes and margins
 -----------------
