@@ -204,13 +204,13 @@ flop has only QN, so the chains invert.
 =======  ====================  ==============================  ===================
 chain    flops                 length (estimate)               balance
 =======  ====================  ==============================  ===================
-0 to 14  ``clk`` domain        10,428 flops, about 695 a       within 10% of each
+0 to 14  ``clk`` domain        10,128 flops, about 675 a       within 10% of each
                                chain                           other
 15       ``cfg_clk`` domain    77                              exempt
 =======  ====================  ==============================  ===================
 
-The flop counts are those of the first synthesis at 16 entries (10,505 flops
-in all). The ``cfg_clk`` flops are 75 in ``cfg_regs`` and 2 in its reset
+The flop counts are those of the latest synthesis at 16 entries (10,205 flops
+in all, 50,452 cells). The ``cfg_clk`` flops are 75 in ``cfg_regs`` and 2 in its reset
 synchronizer. A shift through the longest chain takes about 7 us at 100 MHz.
 The first stitched placement, at 24 entries, gave chains of 841 to 844 flops
 and a chain 15 of 77.
