@@ -28,8 +28,10 @@ trial 2             16 entries        257 x 128  detailed placement  0 (+72)   0
 trial 2             16 entries        260 x 130  detailed placement  0 (+76)   0    --    94        --   8,714 + 7,199  47.2%        `outline.rst`_
 trial 2, stronger   16 entries        260 x 130  detailed placement  0 (+82)   0    --    125       --   8,717 + 7,199  47.2%        `power_grid_drop.rst`_
 grid
-committed RTL,      24 entries,       260 x 130  detailed placement  0 (+49)   0    --    244       --   10,844 +       53.5%        --  
+committed RTL,      24 entries,       260 x 130  detailed placement  0 (+49)   0    --    244       --   10,844 +       53.5%        --
 clean checkout      66,637 cells                                                                         7,199
+committed RTL,      16 entries        260 x 130  detailed placement  0 (+70)   0    --    57        --   8,313 + 7,199  46.0%        --
+clean checkout
 ==================  ================  =========  ==================  ========  ===  ====  ========  ===  =============  ===========  ======================
 
 The slack in brackets is the worst setup slack where no path fails.
