@@ -23,7 +23,8 @@ foreach gap [regexp -all -inline -line {^Warning: .*$} $setup_messages] {
 set core [$block getCoreArea]
 set tech [ord::get_db_tech]
 set grid [$tech getManufacturingGrid]
-set m4 [$tech findLayer M4]
+set m4_offset 12
+set m4_pitch 48
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -52,7 +53,7 @@ foreach inst $macros {
     }
     set pin_box [$iterm getBBox]
     set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {($centre - 12) % 48} {
+    if {($centre - $m4_offset) % $m4_pitch} {
       lappend faults "macro $name pin [[$iterm getMTerm] getName] is off the M4 tracks"
       break
     }
