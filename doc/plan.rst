@@ -383,31 +383,36 @@ area, measured on the routed database.
 
 The layout runs (``runs/runs.rst``) give the placed area. Trial 1 placed the
 24-entry RTL (67,110 synthesized cells) at 62.9% of the planned 240 x 120 um
-core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) in 8,714 um2,
-which read 55.3% there, so the core was grown to 260 x 130 um.
+core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) at 55.3%
+there, so the core was grown to 260 x 130 um. The figures below are those of
+the committed 16-entry RTL (50,452 synthesized cells), placed from a clean
+checkout.
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
 ===========================================================  ==============  ====================
-placed cells, base, 16 entries                               8,714 um2       trial 2
+placed cells, base                                           8,313 um2       committed RTL, clean
+                                                                             checkout
 SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                       7,199 um2       kit LEF
 core, 260.010 x 129.600 um                                   33,697 um2      floorplan
-placed utilization                                           47.2%           trial 2
+placed utilization                                           46.0%           committed RTL, clean
+                                                                             checkout
 hold buffers on SRAM inputs (about five each) and on scan    625 um2,        estimate
 paths                                                        1.9 points
 clock tree and the repair after it                           about 1 point   estimate
-routed base                                                  about 50%       estimate
-final revision, 8% more cells (about 700 um2)                about 52%       estimate
-margin of the final to 56%                                   about 4         estimate
+routed base                                                  about 49%       estimate
+final revision, 8% more cells (about 670 um2)                about 51%       estimate
+margin of the final to 56%                                   about 5         estimate
                                                              points, about
-                                                             7,900 cells
+                                                             10,500 cells
 ===========================================================  ==============  ====================
 
-The cells are about 0.164 um2 each after placement (8,714 um2 for 53,165
+The cells are about 0.165 um2 each after placement (8,313 um2 for 50,452
 synthesized cells). The planned core of 240 x 120 um would have read about 58%
-routed for the base and 61% for the final, over both targets. The outline is
-set again at RTL freeze so that the routed base reads 50%, and is then frozen.
-The hold buffers are part of that 50%, so they do not surprise the final.
+routed for the base and 61% for the final at the time of trial 2, over both
+targets. The outline is set again at RTL freeze so that the routed base reads
+50%, and is then frozen. The hold buffers are part of that 50%, so they do not
+surprise the final.
 
 Timing
 ~~~~~~
