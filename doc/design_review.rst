@@ -113,9 +113,9 @@ First review
      - medium
      - Utilization is measured on the routed database with every cell but
        fill and decap, and the outline is set for 50% on the routed base.
-     - ``check_floorplan utilization`` on the placed base (47.2%, runs table
-       trial 2). On the routed databases of both revisions: not yet
-       covered.
+     - ``check_floorplan utilization`` on the placed base (46.0% for the
+       committed 16-entry RTL in the runs table). On the routed databases of
+       both revisions: not yet covered.
    * - R11
      - Fed over every M9 strap, the drop reads under 1% whatever the grid.
        Fed from bumps at 50 um, a similar power density gave up to 2.7%.
