@@ -1,0 +1,45 @@
+# Detailed routing
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count $::env(ROUTE_THREADS)
+source $flow_dir/corners.tcl
+set build $::env(FLOW_DIR)
+read_db $build/8_global_route.odb
+set ::clock_tree_built 1
+source $flow_dir/timing.tcl
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Route on M2 to M7
+# Pins on M1 are reached from M2, and M8 and M9 carry only the grid.
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -output_drc $reports/route_drc.rpt -verbose 1
+
+# Count the violations afresh
+tee -variable check_messages [list detailed_route -check_only -output_drc $reports/route_drc_check.rpt]
+set counts [regexp -all -inline {Number of violations = (\d+)} $check_messages]
+if {$counts eq {}} {
+  write_db $build/9_detail_route_failed.odb
+  error "detailed route: the check gave no violation count"
+}
+set violations [lindex $counts end]
+set file [open $reports/route_drc_count.txt w]
+puts $file "router_violations $violations"
+close $file
+puts "detailed route: $violations violations"
+
+# Save, and stop on violations
+# The database is written ahead of extraction, which drops the router's patches.
+if {$violations > 0} {
+  write_db $build/9_detail_route_failed.odb
+  error "detailed route: $violations violations left, listed in reports/route_drc_check.rpt"
+}
+write_db $build/9_detail_route.odb
+
+# Time the extracted routes
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/detail_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/detail_route_hold_paths.txt
+report_corners detail_route

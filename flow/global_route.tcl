@@ -1,0 +1,73 @@
+# Global routing
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count $::env(ROUTE_THREADS)
+source $flow_dir/corners.tcl
+set build $::env(FLOW_DIR)
+read_db $build/7_cts.odb
+set ::clock_tree_built 1
+source $flow_dir/timing.tcl
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Derate the routing layers
+# M2 keeps the largest reserve for pin access beside the rails. The congestion map of the trial layout
+# showed overflow only on the horizontal layers, in the channels where the SRAM pins face their logic, so
+# M4 and M6 keep the least.
+set layer_adjustments {M2 0.4 M3 0.25 M4 0.15 M5 0.2 M6 0.1 M7 0.2}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, and stop on overflow
+# The router ends with an error where a gcell edge has more routes than tracks. Edges over the derated
+# capacity that still have free tracks only spend the reserve, and are counted in the report.
+set route_command [list global_route -congestion_report_file $reports/congestion_route.rpt -verbose]
+if {[catch {tee -variable route_messages $route_command} message]} {
+  write_db $build/8_global_route_failed.odb
+  error "global route: $message; the congestion map is reports/congestion_route.rpt"
+}
+set reserve_edges 0
+set reserve_tracks 0
+regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $route_messages -> reserve_edges reserve_tracks
+if {[regexp {exceed the adjusted capacity} $route_messages] && ![regexp {all have free tracks} $route_messages]} {
+  write_db $build/8_global_route_failed.odb
+  error "global route: gcell edges without a free track; the congestion map is reports/congestion_route.rpt"
+}
+set file [open $reports/global_route_overflow.txt w]
+puts $file "overflow_tracks 0"
+puts $file "reserve_edges $reserve_edges"
+puts $file "reserve_tracks $reserve_tracks"
+close $file
+puts "global route: no overflow, $reserve_edges gcell edges use $reserve_tracks tracks of the reserve"
+
+# Repair timing on the routes
+# Edits are routed again incrementally at the end of the session.
+estimate_parasitics -global_routing
+report_corners global_route_before_repair
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
+  write_db $build/8_global_route_failed.odb
+  error "global route: the repaired design overflows ($message)"
+}
+
+# Report timing on the routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+set misses [report_corners global_route]
+
+# Save, and stop on a repair that did not close
+if {$misses ne {}} {
+  write_db $build/8_global_route_failed.odb
+  error "global route: repair left [join $misses {, }]; the database is 8_global_route_failed.odb"
+}
+write_db $build/8_global_route.odb
