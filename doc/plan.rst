@@ -190,6 +190,16 @@ in the ``clk`` domain, and the ``cfg_clk`` domain holds only the AXI4-Lite
 interface. The modes are ``func`` and ``shift``. In ``shift`` both clocks run
 at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
+The clock trees are built of LVT BUFx12 buffers with a skew bound of 25 ps, so
+that the registers on port paths stay near the mean clock arrival from which
+the port budgets count. The SRAM clock pins are hung on leaves of the register
+tree once it stands, because a tree of their own would clock them well ahead of
+the registers and cost hold buffers at every SRAM input. The ``cfg_clk`` tree
+is then delayed at its root by a chain of buffers until the mean arrival of its
+registers at the slow corner matches that of ``clk``. Hold is repaired at
+three corners, with the RVT delay cells allowed at the SRAM inputs, the input
+ports and the scan links.
+
 Each reset pin passes through a ``reset_sync`` of two flops on its clock, which
 synchronizes both assertion and release. The flops take a synchronous reset,
 because ASAP7's scan flops have no asynchronous one. The synchronized reset is
