@@ -196,9 +196,9 @@ the port budgets count. The SRAM clock pins are hung on leaves of the register
 tree once it stands, because a tree of their own would clock them well ahead of
 the registers and cost hold buffers at every SRAM input. The ``cfg_clk`` tree
 is then delayed at its root by a chain of buffers until the mean arrival of its
-registers at the slow corner matches that of ``clk``. Hold is repaired at
-three corners, with the RVT delay cells allowed at the SRAM inputs, the input
-ports and the scan links.
+registers at the slow corner matches that of ``clk``. Setup is repaired at
+the slow corner and hold at the slow and fast corners, with the RVT delay
+cells allowed at the SRAM inputs, the input ports and the scan links.
 
 Each reset pin passes through a ``reset_sync`` of two flops on its clock, which
 synchronizes both assertion and release. The flops take a synchronous reset,
