@@ -32,9 +32,11 @@ foreach corner $corner_names {
 # warning comes when the timing graph is first built, which can be inside the strict read of the constraints.
 suppress_message STA 1122
 
-# Report setup and hold at each corner
-# Writes one line a corner to reports/STAGE_timing.txt and to the log, in ps, and returns the corners that
-# miss setup or hold.
+# Report setup, hold and the electrical limits at each corner
+# Writes one line a corner to reports/STAGE_timing.txt and to the log, in ps, lists the pins over a slew or
+# load limit in reports/STAGE_electrical.txt, writes the slowest clock edge at TT to STAGE_clock_slew.txt,
+# and returns what misses.
+set clock_slew_limit 60.0
 proc report_corners {stage} {
   set misses {}
   set reports $::env(FLOW_DIR)/reports
@@ -59,5 +61,35 @@ proc report_corners {stage} {
     }
   }
   close $file
+  report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
+  set file [open $reports/${stage}_electrical.txt]
+  set over [regexp -all {VIOLATED} [read $file]]
+  close $file
+  puts "$stage: $over pins over a slew or load limit"
+  if {$over} {
+    lappend misses "$over pins over a slew or load limit"
+  }
+
+  # Find the slowest clock edge at a register or SRAM at TT, against sign-off's limit for ASAP7
+  set worst_slew 0.0
+  set worst_pin ""
+  set typical [sta::find_scene TT]
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [sta::Vertex_slew_scenes_string $vertex $edge [list $typical] max 0 2]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  set file [open $reports/${stage}_clock_slew.txt w]
+  puts $file "clock_slew_tt_ps $worst_slew $worst_pin"
+  close $file
+  puts "$stage: clock pin slew at TT at most $worst_slew ps, at $worst_pin"
+  if {$worst_slew > $::clock_slew_limit} {
+    lappend misses "clock pin slew at TT of $worst_slew ps at $worst_pin"
+  }
   return $misses
 }

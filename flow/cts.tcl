@@ -44,9 +44,11 @@ foreach clock {clk cfg_clk} {
   }
 }
 
-# Hang each SRAM on the nearest leaf of the register tree
+# Hang each SRAM beside the nearest leaf of the register tree
 # A leaf is a net of the clk tree, reached from the port through buffers and inverters alone, that clocks
-# registers directly. Nets behind the entries' clock gates are never chosen.
+# registers directly. Nets behind the entries' clock gates are never chosen. An SRAM clock pin loads as much
+# as 50 flops, so each SRAM gets a copy of the leaf's driver, fed from the same net, which keeps it level
+# with the leaf's registers without slowing their edges.
 set leaves {}
 set visited {}
 set pending [list [$block findNet clk]]
@@ -80,6 +82,7 @@ while {$pending ne {}} {
   }
 }
 puts "clock tree: [llength $leaves] leaf nets of clk"
+set sram_count 0
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set best_net NULL
@@ -92,10 +95,26 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best_net
-  puts [format "clock tree: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best_net getName] \
+  set leaf_driver [[$best_net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$sram_count]
+  set copy_net [odb::dbNet_create $block clknet_sram_$sram_count]
+  $copy_net setSigType CLOCK
+  foreach driver_pin [$leaf_driver getITerms] {
+    set copy_pin [$copy findITerm [[$driver_pin getMTerm] getName]]
+    if {[$driver_pin isInputSignal]} {
+      $copy_pin connect [$driver_pin getNet]
+    } elseif {[$driver_pin isOutputSignal]} {
+      $copy_pin connect $copy_net
+    }
+  }
+  $iterm connect $copy_net
+  $copy setLocation {*}[$leaf_driver getLocation]
+  $copy setPlacementStatus PLACED
+  incr sram_count
+  puts [format "clock tree: %s beside %s, driver %.1f um away" [[$iterm getInst] getName] [$best_net getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # Balance the cfg_clk tree to the clk tree
 # The two clocks are related, so cfg_clk is delayed at its root by a chain of buffers until its registers'
@@ -142,7 +161,7 @@ repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Legalize
 detailed_placement

@@ -49,6 +49,5 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_latency > $reports/final_latency.txt
 report_corners final

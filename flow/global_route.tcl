@@ -50,7 +50,12 @@ report_corners global_route_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
+
+# Repair the slew of new hold cells
+# Hold repair can leave a delay cell driving a net that runs to two banks, far over the slew limit.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
@@ -62,7 +67,6 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/global_route_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
 set misses [report_corners global_route]
 
 # Save, and stop on a repair that did not close
