@@ -192,9 +192,11 @@ at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 The clock trees are built of LVT BUFx12 buffers with a skew bound of 25 ps, so
 that the registers on port paths stay near the mean clock arrival from which
-the port budgets count. The SRAM clock pins are hung on leaves of the register
-tree once it stands, because a tree of their own would clock them well ahead of
-the registers and cost hold buffers at every SRAM input. The ``cfg_clk`` tree
+the port budgets count. Once the register tree stands, each SRAM is clocked by
+a copy of the driver of the nearest leaf, fed from the same net. A tree of
+their own would clock the SRAMs well ahead of the registers and cost hold
+buffers at every SRAM input, and an SRAM clock pin loads as much as about 50
+flops, so it gets its own driver to keep the leaf's edges sharp. The ``cfg_clk`` tree
 is then delayed at its root by a chain of buffers until the mean arrival of its
 registers at the slow corner matches that of ``clk``. Setup is repaired at
 the slow corner and hold at the slow and fast corners, with the RVT delay
