@@ -32,6 +32,20 @@ foreach corner $corner_names {
 # warning comes when the timing graph is first built, which can be inside the strict read of the constraints.
 suppress_message STA 1122
 
+# Run a command with scan_en free
+# The functional constraints hold scan_en at 0, which leaves its buffer tree without slews in the timer,
+# while sign-off holds that tree to the slew and load limits too. The case analysis is lifted for the
+# command and then set again as the constraints set it.
+proc with_scan_enable_free {command} {
+  unset_case_analysis [get_ports scan_en]
+  set failed [catch {uplevel 1 $command} result]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$failed} {
+    error $result
+  }
+  return $result
+}
+
 # Report setup, hold and the electrical limits at each corner
 # Writes one line a corner to reports/STAGE_timing.txt and to the log, in ps, lists the pins over a slew or
 # load limit in reports/STAGE_electrical.txt, writes the slowest clock edge at TT to STAGE_clock_slew.txt,
@@ -61,7 +75,7 @@ proc report_corners {stage} {
     }
   }
   close $file
-  report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
+  with_scan_enable_free [list report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt]
   set file [open $reports/${stage}_electrical.txt]
   set over [regexp -all {VIOLATED} [read $file]]
   close $file

@@ -141,6 +141,10 @@ foreach corner $corner_names {
     $delay_chain $corner [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]
 }
 
+# Repair slew and load, the scan enable tree included
+estimate_parasitics -placement
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
+
 # Read the constraints again
 # Port budgets now count from the registers' mean clock arrival.
 source $flow_dir/timing.tcl
@@ -148,11 +152,6 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners cts_built
-
-# Repair slew and load, the scan enable included
-# Both modes hold scan_en by case analysis, and repair leaves the nets of such ports alone unless told, so
-# the enables of the entries' clock gates would keep the slew of one long net.
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup, then hold at every corner
 # Hold repair may use the RVT delay cells, which the placement stages bar with the other narrow sizes: they

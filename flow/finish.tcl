@@ -41,12 +41,56 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
+# Report area and threshold voltages
+# Utilization counts every cell but fill and decap, taps included, plus the SRAMs, over the core.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+set summary [list \
+  [format "cells %d" $cells] \
+  [format "hold_cells %d" $hold_cells] \
+  [format "cell_area_um2 %.1f" $cell_area] \
+  [format "macro_area_um2 %.1f" $macro_area] \
+  [format "core_area_um2 %.1f" $core_area] \
+  [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+  [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]]
+set reports $build/reports
+file mkdir $reports
+set file [open $reports/final_area.txt w]
+puts $file [join $summary \n]
+close $file
+puts "finish: [join $summary {, }]"
+
 # Time the extracted layout
 set ::clock_tree_built 1
 source $flow_dir/timing.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_paths.txt
 report_clock_latency > $reports/final_latency.txt

@@ -54,7 +54,7 @@ repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # Repair the slew of new hold cells
 # Hold repair can leave a delay cell driving a net that runs to two banks, far over the slew limit.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
