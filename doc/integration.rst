@@ -42,9 +42,10 @@ Power-on:
    the generation starts at 0.
 
 The router's credit counters for the block's forward and response VCs must
-start at zero. The block returns four credits on each, starting in the fourth
-cycle after its logic leaves reset. The router must not send a flit on a VC for
-which it holds no credit.
+start at zero. The block returns its start-up credits on each of them a few
+cycles after its logic leaves reset, at the edges that the interface
+specification gives. The router must not send a flit on a VC for which it
+holds no credit.
 
 A reset of ``rst_n`` alone, in mid-traffic, drops every miss in flight. Reset
 the router port that faces the block and the L2 cluster with it, and release
@@ -52,7 +53,10 @@ the router port within two cycles of the block as at power-on. Do not assert
 ``cfg_rst_n`` with it, or the generation is cleared and responses to the
 dropped misses can be taken as new ones. The directory and the peers may still
 answer the dropped misses after the release, and the block drops and counts
-those responses.
+those responses. An AXI4-Lite transfer in progress, or one whose handshake
+falls at the first ``cfg_clk`` edge of the reset, gets no response, so the
+AXI4-Lite master must be reset with ``rst_n`` too, or give up on a response
+that does not come.
 
 A reset of ``cfg_rst_n`` alone clears only the AXI4-Lite interface. Traffic and
 configuration go on, and a transfer in progress gets no response, so the
