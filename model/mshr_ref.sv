@@ -178,11 +178,15 @@ package mshr_ref_pkg;
     replay_t item;
     ref_entry owner;
     int decided;
+    int held_bank;
+    int held_index;
 
     function new(replay_t r, ref_entry e, int cycle);
       item = r;
       owner = e;
       decided = cycle;
+      held_bank = -1;
+      held_index = -1;
     endfunction
   endclass
 
@@ -212,6 +216,7 @@ package mshr_ref_pkg;
     ref_replay replay_expect[$];
     ref_entry fill_expect[$];
     int freed_at[bit [41:0]];
+    int freed_slot[bit [41:0]];
     bit [41:0] freed_lines[$];
     bit [1:0] filled_state[bit [41:0]];
 
@@ -498,6 +503,12 @@ package mshr_ref_pkg;
       r.ctx = '0;
       if (!live.exists(r.addr)) begin
         queue_replay(cycle, r);
+        // The design may still have appended it to the entry that just left DRAIN
+        if (freed_at.exists(r.addr) && freed_at[r.addr] + 3 >= cycle && freed_slot[r.addr] >= 0) begin
+          replay_expect[$].held_bank = freed_slot[r.addr] / MAX_ENTRIES;
+          replay_expect[$].held_index = freed_slot[r.addr] % MAX_ENTRIES;
+          freed_cycle[replay_expect[$].held_bank][replay_expect[$].held_index] = 1 << 30;
+        end
         return 1;
       end
       e = live[r.addr];
@@ -563,6 +574,7 @@ package mshr_ref_pkg;
       e.state = ST_FREE;
       live.delete(e.addr);
       freed_at[e.addr] = cycle;
+      freed_slot[e.addr] = e.bank * MAX_ENTRIES + e.index;
       freed_lines.push_back(e.addr);
       live_count[e.bank]--;
       records_used[e.bank]--;
@@ -581,11 +593,22 @@ package mshr_ref_pkg;
         miss_t m;
         replay_t expected;
         retries_seen++;
-        if (retry_expect.size() == 0) begin
+        found = -1;
+        for (int i = 0; i < retry_expect.size(); i++) begin
+          if (retry_expect[i].ctx == r.ctx) begin
+            found = i;
+            break;
+          end
+        end
+        if (found < 0) begin
           fail(cycle, $sformatf("retry with no refused miss: %s", replay_text(r)));
           return;
         end
-        m = retry_expect.pop_front();
+        if (found > 0)
+          fail(cycle, $sformatf("retry of line %h before the retry of line %h, accepted earlier", r.addr,
+                                retry_expect[0].addr));
+        m = retry_expect[found];
+        retry_expect.delete(found);
         expected.kind = REPLAY_RETRY;
         expected.addr = m.addr;
         expected.requester = m.ctx[9:3];
@@ -610,6 +633,10 @@ package mshr_ref_pkg;
       replay_expect.delete(found);
       if (r !== item.item)
         fail(cycle, $sformatf("replay %s, expected %s", replay_text(r), replay_text(item.item)));
+      if (item.held_bank >= 0) begin
+        freed_cycle[item.held_bank][item.held_index] = cycle;
+        freed_at[item.item.addr] = cycle;
+      end
       if (item.owner != null) begin
         item.owner.released--;
         records_used[item.owner.bank]--;
@@ -723,6 +750,21 @@ package mshr_ref_pkg;
         default: return 0;
       endcase
       return 1;
+    endfunction
+
+    // Forget what is still expected, so that later cases are judged on their own
+    function void resync();
+      retry_expect.delete();
+      replay_expect.delete();
+      fill_expect.delete();
+      pending_request.delete();
+    endfunction
+
+    function bit replay_pending(bit [41:0] addr);
+      foreach (replay_expect[i])
+        if (replay_expect[i].item.addr == addr)
+          return 1;
+      return 0;
     endfunction
 
     function void report_left(int cycle);

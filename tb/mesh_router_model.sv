@@ -28,6 +28,7 @@ module mesh_router_model (
   send_t queue[$];
   int cycle;
   int since_release;
+  int held_in_reset;
   int credits[3];
   int first_credit_cycle[3];
   int initial_pulses[3];
@@ -47,6 +48,7 @@ module mesh_router_model (
   initial begin
     cycle = 0;
     since_release = 0;
+    held_in_reset = 0;
     strict_order = 1;
     paused = 0;
     idle_percent = 0;
@@ -91,6 +93,18 @@ module mesh_router_model (
     queue.push_back(s);
   endfunction
 
+  // Flits driven while the router itself is held in reset, to check that the block ignores them
+  send_t reset_inject[$];
+
+  function automatic void inject_in_reset(bit [1:0] vc, bit [1:0] kind, bit [287:0] flit);
+    send_t s;
+    s.not_before = 0;
+    s.vc = vc;
+    s.kind = kind;
+    s.flit = flit;
+    reset_inject.push_back(s);
+  endfunction
+
   function automatic int backlog();
     return queue.size();
   endfunction
@@ -99,13 +113,16 @@ module mesh_router_model (
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (checks_on && mesh_in_credit !== 3'd0)
+      // The block may still pulse in the two edges before its own reset acts
+      held_in_reset++;
+      if (checks_on && held_in_reset > 3 && mesh_in_credit !== 3'd0)
         fail("credit pulse while the router is in reset");
       clear_state();
       since_release = 0;
     end
     else begin
       since_release++;
+      held_in_reset = 0;
       if (mesh_in_credit[0] !== 1'b0)
         fail("credit pulse on the request VC");
       for (int v = 1; v < 3; v++) begin
@@ -143,6 +160,14 @@ module mesh_router_model (
     mesh_in_kind = 2'($urandom);
     mesh_in_flit = {9{$urandom}};
     mesh_out_credit = 3'd0;
+    if (!rst_n && reset_inject.size() != 0) begin
+      send_t s;
+      s = reset_inject.pop_front();
+      mesh_in_valid = 1'b1;
+      mesh_in_vc = s.vc;
+      mesh_in_kind = s.kind;
+      mesh_in_flit = s.flit;
+    end
     if (rst_n) begin
       mesh_out_credit[2:1] = 2'($urandom);
       if (!paused && !($urandom_range(99, 0) < idle_percent))

@@ -216,7 +216,6 @@ module mshr_tb;
   int trace_from;
   int trace_to;
   bit model_on;
-  bit strict_records;
   int reset_fall_cycle;
   int reset_release_cycle;
   bit core_in_reset;
@@ -238,10 +237,12 @@ module mshr_tb;
   } seen_miss_t;
 
   seen_flit_t forward_wait[$];
+  seen_flit_t forward_register[$];
   seen_flit_t response_pipe[$];
   seen_miss_t alloc_pipe[$];
   int start_credits[3];
   int forward_credit_cycles[$];
+  int first_accept_cycle;
 
   // Logs for the throughput windows and the directed checks
   int ingress_log[$];
@@ -259,7 +260,6 @@ module mshr_tb;
     cycle = 0;
     failures = 0;
     model_on = 0;
-    strict_records = 1;
     checks_on = 0;
     axi_quiet = 1;
     core_in_reset = 1;
@@ -355,26 +355,34 @@ module mshr_tb;
         model.bad_vc(cycle);
     end
 
-    // A forward is in stage M in the cycle before its credit is sampled
+    // A forward's credit is sampled one edge after it enters the forward register in front of stage M
     if (mesh_in_credit[1] === 1'b1) begin
       if (start_credits[1] > 0)
         start_credits[1]--;
       else if (forward_wait.size() == 0)
         fail("forward credit with no forward inside the block");
       else begin
+        // The register is free again, so a forward that the model still holds has gone
+        while (forward_register.size() != 0) begin
+          f = forward_register.pop_front();
+          model.forward_anyway(cycle, f.kind, f.flit);
+        end
         f = forward_wait.pop_front();
         forward_credit_cycles.push_back(cycle - f.sample);
         if (forwards_outstanding.exists(f.flit[41:0]))
           forwards_outstanding[f.flit[41:0]]--;
-        if (!model.forward(cycle, f.kind, f.flit)) begin
-          if (strict_records)
-            fail($sformatf("forward to line %h left the buffer with no record to spare", f.flit[41:0]));
-          model.forward_anyway(cycle, f.kind, f.flit);
-        end
+        forward_register.push_back(f);
       end
     end
     if (mesh_in_credit[2] === 1'b1 && start_credits[2] > 0)
       start_credits[2]--;
+
+    // The forward in the register goes once a record is there
+    if (forward_register.size() != 0) begin
+      f = forward_register[0];
+      if (model.forward(cycle, f.kind, f.flit))
+        void'(forward_register.pop_front());
+    end
 
     // Misses reach A2 two edges after acceptance
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
@@ -395,6 +403,8 @@ module mshr_tb;
         response_pipe.push_back(f);
     end
     if (alloc_valid === 1'b1 && alloc_ready === 1'b1) begin
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
       m.accepted = cycle;
       m.addr = alloc_addr;
       m.ctx = alloc_ctx;
@@ -476,11 +486,13 @@ module mshr_tb;
     l2_rst_n = 1'b1;
     reset_release_cycle = cycle;
     forward_wait.delete();
+    forward_register.delete();
     response_pipe.delete();
     alloc_pipe.delete();
     fill_beat0_seen = 0;
     start_credits[1] = 4;
     start_credits[2] = 4;
+    first_accept_cycle = -1;
     model_on = 1;
     core_in_reset = 0;
     if (router_delay == 0)
@@ -505,9 +517,9 @@ module mshr_tb;
     core_in_reset = 1;
     model_on = 0;
     axi_quiet = 0;
-    repeat (3) @(negedge clk);
+    repeat (5) @(negedge clk);
     axi_quiet = 1;
-    repeat (cycles - 3) @(negedge clk);
+    repeat (cycles - 5) @(negedge clk);
     if (cfg_rst_n)
       model.reset_alone(cycle);
     else

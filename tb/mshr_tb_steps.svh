@@ -50,6 +50,15 @@
     u_router.push(vc, kind, flit, delay);
   endfunction
 
+  // Send at an absolute cycle (the flit is sampled at the edge after it)
+  function automatic void send_at(int at, bit [1:0] vc, bit [1:0] kind, flit_t flit);
+    send(vc, kind, flit, at - cycle);
+  endfunction
+
+  function automatic flit_t some_forward(bit [1:0] opcode, bit [41:0] addr, bit epoch);
+    return forward_flit(opcode, addr, 7'($urandom), 10'($urandom), epoch, 7'($urandom));
+  endfunction
+
   function automatic void send_forward(bit [1:0] opcode, bit [41:0] addr, bit epoch, int delay);
     send(VC_FORWARD, KIND_SINGLE, forward_flit(opcode, addr, 7'($urandom), 10'($urandom), epoch, 7'($urandom)), delay);
   endfunction
@@ -75,6 +84,18 @@
     send(VC_RESPONSE, KIND_SINGLE, ack_flit(txn, home_directory::random_beat()), delay);
   endfunction
 
+  // Allocate a line and wait for its request
+  task automatic open_line(int bank, bit getm, bit owned, bit epoch, output bit [41:0] addr, output bit [9:0] txn);
+    bit automatic_before;
+    automatic_before = directory.automatic_answers;
+    directory.automatic_answers = 0;
+    addr = fresh_line(bank);
+    miss(addr, new_ctx(getm, owned, epoch), 0);
+    wait_request(addr, txn);
+    directory.automatic_answers = automatic_before;
+    directory.plans.delete(addr);
+  endtask
+
   // Transaction ID that the block gave a line's request
   task automatic wait_request(bit [41:0] addr, output bit [9:0] txn);
     int waited;
@@ -93,7 +114,7 @@
   function automatic bit block_busy();
     if (u_router.backlog() != 0 || u_l2.backlog() != 0 || directory.pending() != 0)
       return 1;
-    if (forward_wait.size() != 0 || response_pipe.size() != 0 || alloc_pipe.size() != 0)
+    if (forward_wait.size() != 0 || forward_register.size() != 0 || response_pipe.size() != 0 || alloc_pipe.size() != 0)
       return 1;
     return model.outstanding() != 0;
   endfunction
@@ -117,7 +138,22 @@
                      where, limit, model.pending_request.size(), model.retry_expect.size(),
                      model.replay_expect.size(), model.fill_expect.size(), forward_wait.size()));
       model.report_left(cycle);
+      model.resync();
     end
+  endtask
+
+  // Wait until every miss offered has its outcome, answers held or not
+  task automatic wait_requests(string where, int limit);
+    int waited;
+    waited = 0;
+    while ((u_l2.backlog() != 0 || alloc_pipe.size() != 0 || model.pending_request.size() != 0
+            || model.retry_expect.size() != 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: misses without an outcome after %0d cycles", where, limit));
+    wait_cycles(4);
   endtask
 
   // Registers
@@ -258,7 +294,8 @@
       addr = model.freed_lines[0];
       if (model.freed_at[addr] + 40 < cycle) begin
         void'(model.freed_lines.pop_front());
-        if (model.line_state(addr) == ST_FREE && (!forwards_outstanding.exists(addr) || forwards_outstanding[addr] == 0))
+        if (model.line_state(addr) == ST_FREE && !model.replay_pending(addr)
+            && (!forwards_outstanding.exists(addr) || forwards_outstanding[addr] == 0))
           miss(addr, new_ctx(getm, getm && pick(0, 1) == 0, pick(0, 1)), 0);
       end
     end
@@ -271,7 +308,8 @@
     bit epoch;
     opcode = 2'(pick(0, 2));
     epoch = pick(0, 1);
-    if (pick(0, 99) < 55 && pick_live(addr, -1)) begin
+    if (pick(0, 99) < 55 && u_l2.ready_low_until + 40 < cycle && pick_live(addr, -1)) begin
+      last_live_forward = cycle;
       if (model.live[addr].ctx[1] && pick(0, 1) == 0)
         epoch = model.live[addr].ctx[2];
       send_forward(opcode, addr, epoch, pick(0, 2));
@@ -280,17 +318,22 @@
       send_forward(opcode, forward_line(pick(0, 3), pick(0, 15)), epoch, pick(0, 2));
   endfunction
 
-  // Random traffic for a number of cycles
+  bit traffic_stop = 0;
+  int last_live_forward = 0;
+
+  // Random traffic for a number of cycles, or until traffic_stop
   task automatic random_traffic(int cycles, int miss_percent, int forward_percent, int hold_permille);
     u_router.strict_order = 0;
     directory.automatic_answers = 1;
-    for (int i = 0; i < cycles; i++) begin
+    traffic_stop = 0;
+    for (int i = 0; i < cycles && !traffic_stop; i++) begin
       @(negedge clk);
       if (pick(0, 99) < miss_percent && u_l2.backlog() < 3)
         random_miss();
       if (pick(0, 99) < forward_percent && u_router.backlog() < 6)
         random_forward();
-      if (pick(0, 999) < hold_permille)
+      // A forward that waits for a full replay queue reaches stage M late, so holds avoid forwards to live lines
+      if (pick(0, 999) < hold_permille && last_live_forward + 30 < cycle)
         u_l2.hold_replay(pick(5, 40));
     end
   endtask

@@ -9,13 +9,11 @@
     int waited;
     real rate;
 
-    // Fill the request FIFO while the router holds VC 0, then release it
+    // One miss per entry back to back; requests leave one a cycle from the first
     $display("workload: egress window");
     directory.automatic_answers = 0;
-    u_router.egress_stall = 1;
-    count = 4 * ENTRIES - 4;
-    if (count > 92)
-      count = 92;
+    count = 4 * ENTRIES;
+    start = cycle;
     for (int i = 0; i < count; i++) begin
       bit [41:0] addr;
       bit getm;
@@ -24,19 +22,7 @@
       lines.push_back(addr);
       miss(addr, new_ctx(getm, getm && pick(0, 3) == 0, pick(0, 1)), 0);
     end
-    waited = 0;
-    while (egress_log.size() < 8 && waited < 200) begin
-      wait_cycles(1);
-      waited++;
-    end
-    wait_cycles(20);
-    start = cycle;
-    u_router.egress_stall = 0;
-    waited = 0;
-    while (egress_log.size() < count && waited < 1000) begin
-      wait_cycles(1);
-      waited++;
-    end
+    wait_requests("workload requests", 1000);
     rate = window_rate(egress_log, start, 64, first);
     $display("FIGURE egress_flits_per_cycle %0.3f", rate);
     if (rate < 1.0)
@@ -149,10 +135,814 @@
     check_idle("registers end");
   endtask
 
+  // Data beats, acks and forwards to one line in every order, the Inv cases and the epoch rule
+  task automatic run_ordering();
+    bit [41:0] a;
+    bit [9:0] t;
+    int base;
+    int since;
+
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+
+    // Acks before, between and after the data, back to back and spaced
+    $display("case data_acks_orders");
+    for (int order = 0; order < 6; order++) begin
+      for (int spacing = 0; spacing < 3; spacing++) begin
+        open_line(order % 4, order[0], 0, 0, a, t);
+        base = cycle + 2;
+        case (order)
+          0: begin
+            send_at(base, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            send_at(base + 1 + spacing, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            send_at(base + 2 + 2 * spacing, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd2, 1, home_directory::random_beat()));
+            send_at(base + 3 + 2 * spacing, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd2, 1, home_directory::random_beat()));
+          end
+          1: begin
+            send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd2, 0, home_directory::random_beat()));
+            send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd2, 0, home_directory::random_beat()));
+            send_at(base + 2 + spacing, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            send_at(base + 3 + 2 * spacing, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+          end
+          2: begin
+            send_at(base, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            send_at(base + 1 + spacing, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd2, 0, home_directory::random_beat()));
+            send_at(base + 2 + spacing, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd2, 0, home_directory::random_beat()));
+            send_at(base + 3 + 2 * spacing, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+          end
+          3: begin
+            send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 1, home_directory::random_beat()));
+            send_at(base + 1 + spacing, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 1, home_directory::random_beat()));
+          end
+          4: begin
+            for (int k = 0; k < 5; k++)
+              send_at(base + k * (spacing + 1), VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            send_at(base + 5 * (spacing + 1), VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd5, 1, home_directory::random_beat()));
+            send_at(base + 5 * (spacing + 1) + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd5, 1, home_directory::random_beat()));
+          end
+          5: begin
+            send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd63, 0, home_directory::random_beat()));
+            send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd63, 0, home_directory::random_beat()));
+            for (int k = 0; k < 63; k++)
+              send_at(base + 2 + k * (spacing % 2 + 1), VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+          end
+        endcase
+        wait_quiet("data_acks_orders", 500);
+      end
+    end
+
+    // Two lines of one bank answered back to back, flits interleaved where the link allows
+    $display("case two_lines_back_to_back");
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [41:0] b;
+      bit [9:0] u;
+      open_line(bank, 0, 0, 0, a, t);
+      open_line(bank, 1, 0, 0, b, u);
+      base = cycle + 2;
+      send_at(base, VC_RESPONSE, KIND_SINGLE, ack_flit(u, '0));
+      send_at(base + 1, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 2, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 3, VC_RESPONSE, KIND_HEAD, data_flit(1, u, 6'd1, 1, home_directory::random_beat()));
+      send_at(base + 4, VC_RESPONSE, KIND_TAIL, data_flit(1, u, 6'd1, 1, home_directory::random_beat()));
+      wait_quiet("two_lines_back_to_back", 500);
+    end
+
+    // Forwards against the completing flit, in each order, with no gap and with gaps
+    $display("case forward_and_completion");
+    for (int order = 0; order < 4; order++) begin
+      for (int opcode = 0; opcode < 3; opcode++) begin
+        for (int spacing = 0; spacing < 2; spacing++) begin
+          flit_t fwd;
+          open_line(opcode, 0, 0, 0, a, t);
+          since = cycle;
+          fwd = some_forward(2'(opcode), a, 1);
+          base = cycle + 2;
+          case (order)
+            0: begin
+              send_at(base, VC_FORWARD, KIND_SINGLE, fwd);
+              send_at(base + 1 + spacing, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+              send_at(base + 2 + spacing, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+            end
+            1: begin
+              send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+              send_at(base + 1 + spacing, VC_FORWARD, KIND_SINGLE, fwd);
+              send_at(base + 2 + spacing, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+            end
+            2: begin
+              send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+              send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+              send_at(base + 2 + spacing, VC_FORWARD, KIND_SINGLE, fwd);
+            end
+            3: begin
+              send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd1, 0, home_directory::random_beat()));
+              send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd1, 0, home_directory::random_beat()));
+              send_at(base + 2 + spacing, VC_FORWARD, KIND_SINGLE, fwd);
+              send_at(base + 3 + spacing, VC_RESPONSE, KIND_SINGLE, ack_flit(t, '0));
+            end
+          endcase
+          wait_quiet("forward_and_completion", 500);
+          if (opcode == 2 && (order == 0 || order == 1 || order == 3))
+            expect_fill_state(a, FILL_USE_ONCE, "Inv before completion of a GetS");
+          else
+            expect_fill_state(a, FILL_SHARED, "forward around completion");
+        end
+      end
+    end
+
+    // An Inv against each entry state
+    $display("case inv_no_entry");
+    since = cycle;
+    a = forward_line(1, 1);
+    send_forward(OP_INV, a, 0, 2);
+    wait_quiet("inv_no_entry", 200);
+    expect_replays(a, since, "2", "inv_no_entry");
+
+    $display("case inv_wait_gets");
+    open_line(2, 0, 0, 0, a, t);
+    since = cycle;
+    send_forward(OP_INV, a, 0, 2);
+    send_data(t, 0, 0, 1, 4);
+    wait_quiet("inv_wait_gets", 200);
+    expect_fill_state(a, FILL_USE_ONCE, "inv_wait_gets");
+    expect_replays(a, since, "2", "inv_wait_gets");
+
+    $display("case inv_wait_gets_datae_in");
+    open_line(3, 0, 0, 0, a, t);
+    send_head(t, 1, 1, 0, 2);
+    send_forward(OP_INV, a, 0, 3);
+    send_tail(t, 1, 1, 0, 4);
+    send_ack(t, 6);
+    wait_quiet("inv_wait_gets_datae_in", 200);
+    expect_fill_state(a, FILL_EXCLUSIVE, "inv_wait_gets_datae_in");
+
+    $display("case inv_wait_gets_datae_later");
+    open_line(0, 0, 0, 0, a, t);
+    send_forward(OP_INV, a, 0, 2);
+    send_data(t, 1, 0, 1, 5);
+    wait_quiet("inv_wait_gets_datae_later", 200);
+    expect_fill_state(a, FILL_EXCLUSIVE, "inv_wait_gets_datae_later");
+
+    $display("case inv_wait_getm");
+    open_line(1, 1, 0, 0, a, t);
+    send_forward(OP_INV, a, 0, 2);
+    send_data(t, 0, 0, 0, 5);
+    wait_quiet("inv_wait_getm", 200);
+    expect_fill_state(a, FILL_SHARED, "inv_wait_getm");
+
+    $display("case inv_fill_and_drain");
+    for (int gap = 0; gap < 8; gap++) begin
+      open_line(gap % 4, 0, 0, 0, a, t);
+      since = cycle;
+      base = cycle + 2;
+      send_at(base, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETM, a, 0));
+      send_at(base + 1, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 2, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 3 + gap, VC_FORWARD, KIND_SINGLE, some_forward(OP_INV, a, 0));
+      send_at(base + 4 + gap, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETS, a, 0));
+      wait_quiet("inv_fill_and_drain", 200);
+      expect_replays(a, since, "120", "inv_fill_and_drain");
+      expect_fill_state(a, FILL_SHARED, "inv_fill_and_drain");
+    end
+
+    // Ownership epoch of an owned upgrade
+    $display("case epoch_rule");
+    for (int held = 0; held < 2; held++) begin
+      open_line(held + 1, 1, 1, held[0], a, t);
+      since = cycle;
+      send_forward(OP_FWDGETS, a, held[0], 2);
+      send_forward(OP_FWDGETM, a, !held[0], 3);
+      send_forward(OP_FWDGETM, a, held[0], 4);
+      send_data(t, 1, 0, !held[0], 6);
+      send_forward(OP_FWDGETS, a, held[0], 9);
+      wait_quiet("epoch_rule", 200);
+      expect_replays(a, since, "0110", "epoch_rule");
+      expect_fill_state(a, FILL_EXCLUSIVE, "epoch_rule");
+    end
+    $display("case epoch_not_owned");
+    open_line(3, 1, 0, 1, a, t);
+    since = cycle;
+    send_forward(OP_FWDGETS, a, 1, 2);
+    send_data(t, 1, 0, 0, 4);
+    wait_quiet("epoch_not_owned", 200);
+    expect_replays(a, since, "0", "epoch_not_owned");
+
+    // A forward in the cycle that the last record of a chain is accepted, and while it waits on replay_ready
+    $display("case r2_accept_append");
+    for (int offset = -6; offset <= 4; offset++) begin
+      int release_at;
+      open_line((offset + 8) % 4, 0, 0, 0, a, t);
+      since = cycle;
+      send_forward(OP_FWDGETS, a, 0, 1);
+      wait_cycles(8);
+      u_l2.hold_replay(40);
+      send_data(t, 0, 0, 0, 1);
+      wait_cycles(20);
+      release_at = cycle + 10;
+      u_l2.ready_low_until = release_at;
+      send_at(release_at + offset, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETM, a, 0));
+      send_at(release_at + offset + 1, VC_FORWARD, KIND_SINGLE, some_forward(OP_INV, a, 0));
+      wait_quiet("r2_accept_append", 300);
+      expect_replays(a, since, "012", "r2_accept_append");
+    end
+
+    $display("case r2_empty_chain");
+    for (int offset = 0; offset <= 9; offset++) begin
+      open_line(offset % 4, 0, 0, 0, a, t);
+      since = cycle;
+      base = cycle + 2;
+      send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 2 + offset, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETS, a, 0));
+      wait_quiet("r2_empty_chain", 300);
+      expect_replays(a, since, "0", "r2_empty_chain");
+    end
+
+    $display("case r2_wait_ready");
+    open_line(2, 1, 0, 0, a, t);
+    since = cycle;
+    send_forward(OP_FWDGETS, a, 0, 1);
+    send_forward(OP_FWDGETM, a, 0, 2);
+    wait_cycles(6);
+    u_l2.hold_replay(60);
+    send_data(t, 1, 0, 0, 1);
+    wait_cycles(25);
+    send_forward(OP_FWDGETS, a, 0, 0);
+    send_forward(OP_INV, a, 0, 3);
+    send_forward(OP_FWDGETM, a, 0, 9);
+    wait_quiet("r2_wait_ready", 300);
+    expect_replays(a, since, "01021", "r2_wait_ready");
+    check_idle("ordering end");
+  endtask
+
+  // Allocation against live and in-flight entries, entry choice, full bank, and R3
+  task automatic run_alloc();
+    bit [41:0] a;
+    bit [41:0] b;
+    bit [9:0] t;
+    bit [9:0] u;
+    bit [41:0] opened[$];
+    bit [9:0] txns[$];
+    int base;
+
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+
+    $display("case alloc_live_wait");
+    open_line(0, 0, 0, 0, a, t);
+    miss(a, new_ctx(1, 0, 0), 0);
+    miss(a, new_ctx(0, 0, 1), 3);
+    wait_quiet("alloc_live_wait", 200);
+    send_data(t, 0, 0, 0, 0);
+    wait_quiet("alloc_live_wait", 200);
+
+    $display("case alloc_live_drain");
+    open_line(1, 0, 0, 0, a, t);
+    send_forward(OP_FWDGETS, a, 0, 1);
+    wait_cycles(6);
+    u_l2.hold_replay(60);
+    send_data(t, 0, 0, 0, 0);
+    wait_cycles(20);
+    miss(a, new_ctx(1, 0, 0), 0);
+    wait_quiet("alloc_live_drain", 300);
+
+    $display("case alloc_around_completion");
+    for (int offset = -3; offset <= 3; offset++) begin
+      open_line(2, 1, 0, 0, a, t);
+      send_forward(OP_FWDGETS, a, 0, 1);
+      wait_cycles(6);
+      base = cycle + 4;
+      send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 0, home_directory::random_beat()));
+      u_l2.hold_replay(base + 30 - cycle);
+      miss(a, new_ctx(0, 0, 0), base + 1 + offset - cycle);
+      wait_quiet("alloc_around_completion", 300);
+    end
+
+    $display("case alloc_back_to_back");
+    for (int between = 0; between < 4; between++) begin
+      a = fresh_line(3);
+      miss(a, new_ctx(0, 0, 0), 0);
+      for (int k = 0; k < between; k++)
+        miss(fresh_line(k), new_ctx(1, 0, 0), 0);
+      miss(a, new_ctx(1, 0, 0), 0);
+      wait_quiet("alloc_back_to_back", 300);
+    end
+
+    // Lowest FREE entry
+    $display("case alloc_lowest_free");
+    directory.automatic_answers = 0;
+    opened.delete();
+    for (int k = 0; k < 6; k++) begin
+      a = fresh_line(0);
+      opened.push_back(a);
+      miss(a, new_ctx(0, 0, 0), 0);
+    end
+    wait_requests("alloc_lowest_free open", 300);
+    txns.delete();
+    foreach (opened[k])
+      txns.push_back(directory.plans[opened[k]].txn);
+    send_data(txns[4], 0, 0, 0, 0);
+    send_data(txns[1], 0, 0, 0, 2);
+    wait_requests("alloc_lowest_free complete", 300);
+    wait_cycles(30);
+    wait_cycles(10);
+    for (int k = 0; k < 3; k++)
+      miss(fresh_line(0), new_ctx(1, 0, 0), 0);
+    wait_requests("alloc_lowest_free reuse", 300);
+    directory.automatic_answers = 1;
+    foreach (directory.plans[p])
+      directory.release_line(p, cycle);
+    wait_quiet("alloc_lowest_free drain", 300);
+
+    // A bank with no FREE entry
+    $display("case alloc_no_entry");
+    directory.automatic_answers = 0;
+    for (int k = 0; k < ENTRIES + 2; k++)
+      miss(fresh_line(2), new_ctx(k[0], 0, 0), 0);
+    miss(fresh_line(1), new_ctx(0, 0, 0), 0);
+    wait_requests("alloc_no_entry", 500);
+    check_register(REG_STATUS, "alloc_no_entry");
+    check_register(REG_FREE23, "alloc_no_entry");
+    directory.automatic_answers = 1;
+    foreach (directory.plans[p])
+      directory.release_line(p, cycle);
+    wait_quiet("alloc_no_entry drain", 500);
+
+    // A completing tail and an allocation in one bank and cycle
+    $display("case r3_fill_alloc");
+    for (int offset = -3; offset <= 3; offset++) begin
+      open_line(1, 0, 0, 0, a, t);
+      wait_cycles(4);
+      u_l2.longest_ready_low = 0;
+      base = cycle + 4;
+      send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(0, t, 6'd0, 0, home_directory::random_beat()));
+      miss(fresh_line(1), new_ctx(1, 0, 0), base + 1 + offset - cycle);
+      miss(fresh_line(1), new_ctx(0, 0, 0), base + 1 + offset - cycle);
+      wait_quiet("r3_fill_alloc", 300);
+      if (u_l2.longest_ready_low > 1)
+        fail($sformatf("r3_fill_alloc: alloc_ready low for %0d cycles", u_l2.longest_ready_low));
+    end
+    directory.automatic_answers = 1;
+
+    // Retry queue full while replay_ready is low
+    $display("case retry_queue_full");
+    open_line(3, 0, 0, 0, a, t);
+    u_l2.hold_replay(80);
+    for (int k = 0; k < 8; k++)
+      miss(a, new_ctx(k[0], 0, 0), 0);
+    wait_cycles(40);
+    if (u_l2.backlog() == 0)
+      fail("retry_queue_full: eight refused misses taken while replay_ready was low");
+    wait_quiet("retry_queue_full", 400);
+    send_data(t, 0, 0, 0, 0);
+    wait_quiet("retry_queue_full", 200);
+
+    // Egress credits exhausted
+    $display("case egress_exhausted");
+    u_router.egress_stall = 1;
+    for (int k = 0; k < 24; k++)
+      miss(fresh_line(k % 4), new_ctx(k[0], 0, 0), 0);
+    wait_cycles(60);
+    if (u_l2.backlog() == 0)
+      fail("egress_exhausted: every miss was taken with the request FIFO full");
+    u_router.egress_stall = 0;
+    wait_quiet("egress_exhausted", 600);
+    check_idle("alloc end");
+  endtask
+
+  // Chain records, the reservation, the forward buffer and replay_ready held low
+  task automatic run_resources();
+    bit [41:0] a;
+    bit [41:0] b;
+    bit [41:0] c;
+    bit [9:0] ta;
+    bit [9:0] tb;
+    bit [9:0] tc;
+    int since;
+    int credit_before;
+
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+
+    // Two WAIT entries reserve two records of bank 0
+    $display("case record_fill");
+    open_line(0, 1, 0, 0, a, ta);
+    open_line(0, 1, 0, 0, b, tb);
+    since = cycle;
+    for (int k = 0; k < RECORDS - 4; k++)
+      send_forward(OP_FWDGETS, a, 0, 0);
+    wait_quiet("record_fill", 600);
+    check_register(REG_FREE01, "record_fill");
+    check_register(REG_STATUS, "record_fill");
+
+    $display("case refused_fwdgets");
+    send_forward(OP_FWDGETS, a, 0, 0);
+    send_forward(OP_FWDGETS, b, 0, 1);
+    wait_quiet("refused_fwdgets", 200);
+    check_register(REG_REFUSED, "refused_fwdgets");
+
+    $display("case alloc_no_record");
+    miss(fresh_line(0), new_ctx(0, 0, 0), 0);
+    miss(fresh_line(1), new_ctx(0, 0, 0), 0);
+    wait_quiet("alloc_no_record", 200);
+    check_register(REG_RETRIES, "alloc_no_record");
+
+    $display("case fwdgetm_reservation");
+    send_forward(OP_FWDGETM, b, 0, 0);
+    send_forward(OP_FWDGETS, b, 0, 1);
+    send_forward(OP_FWDGETM, a, 0, 2);
+    wait_quiet("fwdgetm_reservation", 200);
+    check_register(REG_FREE01, "fwdgetm_reservation");
+    check_register(REG_REFUSED, "fwdgetm_reservation");
+
+    // A second FwdGetM to a WAIT entry waits for a record and holds the forwards behind it
+    $display("case forward_waits");
+    credit_before = u_router.credits[1];
+    send_forward(OP_FWDGETM, a, 0, 0);
+    c = forward_line(0, 7);
+    send_forward(OP_FWDGETS, c, 0, 1);
+    send_forward(OP_INV, forward_line(1, 7), 0, 2);
+    wait_cycles(40);
+    if (forward_wait.size() + forward_register.size() != 3)
+      fail($sformatf("forward_waits: %0d forwards inside the block, expected 3 waiting",
+                     forward_wait.size() + forward_register.size()));
+    if (model.replay_pending(c) == 0 && replays_of(c, since) != "")
+      fail("forward_waits: a forward behind a waiting one was replayed");
+
+    // Responses overtake the waiting forwards; completing b frees its records
+    $display("case response_overtakes");
+    send_data(tb, 1, 0, 0, 0);
+    wait_quiet("response_overtakes", 600);
+    expect_replays(b, since, "441", "response_overtakes");
+
+    // Complete a, whose chain of 126 records drains
+    $display("case long_chain_drain");
+    send_data(ta, 1, 0, 1, 0);
+    wait_quiet("long_chain_drain", 1000);
+    check_idle("resources records");
+
+    // replay_ready held low fills the replay queues and then the forward buffer
+    $display("case replay_ready_low");
+    since = cycle;
+    u_l2.hold_replay(120);
+    for (int k = 0; k < 16; k++)
+      send_forward(2'(k % 3), forward_line(2, k), k[0], 0);
+    wait_cycles(60);
+    if (u_router.backlog() == 0)
+      fail("replay_ready_low: every forward was taken with the replay port held");
+    if (replay_valid !== 1'b1)
+      fail("replay_ready_low: nothing offered on the replay port");
+    open_line(1, 0, 0, 0, a, ta);
+    send_data(ta, 0, 0, 0, 0);
+    wait_quiet("replay_ready_low", 600);
+
+    // Alternating replay_ready with forwards to every bank
+    $display("case replay_ready_pattern");
+    u_l2.ready_percent = 30;
+    for (int k = 0; k < 40; k++)
+      send_forward(2'(k % 3), forward_line(k % 4, k % 5), 0, 0);
+    wait_quiet("replay_ready_pattern", 800);
+    u_l2.ready_percent = 100;
+    check_idle("resources end");
+  endtask
+
+  // Protocol errors and unexpected responses, each counted once
+  task automatic run_errors();
+    bit [41:0] a;
+    bit [9:0] t;
+    bit [41:0] b;
+    bit [9:0] u;
+
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+    open_line(0, 1, 0, 0, a, t);
+    open_line(1, 0, 0, 0, b, u);
+
+    $display("case bad_vc");
+    send(2'd0, KIND_SINGLE, ack_flit(t, '0), 0);
+    send(2'd3, KIND_SINGLE, ack_flit(t, '0), 1);
+    send(2'd0, KIND_HEAD, data_flit(0, t, 6'd0, 0, '1), 2);
+    send(2'd3, KIND_TAIL, data_flit(0, t, 6'd0, 0, '1), 3);
+    wait_quiet("bad_vc", 200);
+    check_counters("bad_vc");
+
+    $display("case bad_opcode");
+    send(VC_FORWARD, KIND_SINGLE, forward_flit(2'd3, a, 7'h11, 10'h22, 0, 0), 0);
+    send(VC_RESPONSE, KIND_SINGLE, header(2'd3, 0, 0, t, 0), 1);
+    send(VC_RESPONSE, KIND_HEAD, header(2'd3, 0, 0, t, 0), 2);
+    wait_quiet("bad_opcode", 200);
+    check_counters("bad_opcode");
+
+    $display("case bad_kind");
+    send(VC_FORWARD, KIND_HEAD, some_forward(OP_FWDGETS, a, 0), 0);
+    send(VC_FORWARD, KIND_BODY, some_forward(OP_INV, a, 0), 1);
+    send(VC_RESPONSE, KIND_HEAD, ack_flit(t, '0), 2);
+    send(VC_RESPONSE, KIND_BODY, data_flit(0, t, 6'd0, 0, '0), 3);
+    send(VC_RESPONSE, KIND_SINGLE, data_flit(1, t, 6'd0, 0, '0), 4);
+    wait_quiet("bad_kind", 200);
+    check_counters("bad_kind");
+
+    $display("case stale_generation");
+    send_ack({t[9:7] + 3'd1, t[6:0]}, 0);
+    send_data({t[9:7] + 3'd5, t[6:0]}, 0, 0, 0, 1);
+    wait_quiet("stale_generation", 200);
+    check_counters("stale_generation");
+
+    $display("case not_waiting");
+    send_ack({t[9:7], 2'd2, 5'd20}, 0);
+    send_ack({t[9:7], 2'd3, 5'd30}, 1);
+    send_data({t[9:7], 2'd1, 5'd31}, 0, 0, 0, 2);
+    wait_quiet("not_waiting", 200);
+    check_counters("not_waiting");
+
+    $display("case beat_errors");
+    send_tail(u, 0, 0, 0, 0);
+    send_head(u, 0, 1, 0, 1);
+    send_head(u, 0, 0, 0, 2);
+    send_tail(u, 0, 0, 0, 3);
+    send_tail(u, 0, 0, 0, 4);
+    send_ack(u, 5);
+    wait_quiet("beat_errors", 200);
+    check_counters("beat_errors");
+
+    $display("case after_completion");
+    send_data(t, 1, 0, 0, 0);
+    send_ack(t, 1);
+    send_ack(t, 8);
+    send_data(t, 1, 0, 0, 10);
+    send_ack(u, 12);
+    wait_quiet("after_completion", 200);
+    check_counters("after_completion");
+    check_idle("errors end");
+  endtask
+
+  // A reset of rst_n alone in mid-traffic, stale answers after release, and accesses in the first cycle
+  task automatic run_reset_core();
+    bit [9:0] stale[$];
+    bit [41:0] a;
+    bit [9:0] t;
+    bit [31:0] data;
+    int first_accept;
+
+    reg_write(REG_CONFIG, 32'h1820_3A05);
+    $display("case rst_mid_traffic");
+    directory.min_delay = 30;
+    directory.max_delay = 80;
+    fork
+      random_traffic(600, 50, 25, 2);
+    join_none
+    wait_cycles(400);
+    stale.delete();
+    foreach (model.live[x])
+      if (model.live[x].index >= 0 && model.live[x].state == ST_WAIT)
+        stale.push_back({model.generation, model.live[x].bank[1:0], model.live[x].index[4:0]});
+    $display("rst_mid_traffic: %0d entries waiting at reset", stale.size());
+    u_router.inject_in_reset(2'd0, KIND_SINGLE, ack_flit(10'h0, '0));
+    u_router.inject_in_reset(VC_RESPONSE, KIND_SINGLE, ack_flit(stale.size() ? stale[0] : 10'h0, '0));
+    traffic_stop = 1;
+    core_reset(6, 0);
+
+    // A miss offered in the first cycle after release
+    $display("case rst_first_cycle");
+    a = fresh_line(2);
+    miss(a, new_ctx(0, 0, 0), 0);
+    wait_cycles(10);
+    first_accept = first_accept_cycle - reset_release_cycle;
+    $display("rst_first_cycle: first miss accepted at edge p+%0d", first_accept - 1);
+    if (first_accept != 4)
+      fail($sformatf("rst_first_cycle: first miss accepted at edge p+%0d, expected r+1 = p+3", first_accept - 1));
+    wait_request(a, t);
+    wait_cycles(12);
+    if (u_router.first_credit_cycle[1] != 8 || u_router.first_credit_cycle[2] != 8)
+      fail($sformatf("start-up credits sampled first at p+%0d and p+%0d, expected p+7", u_router.first_credit_cycle[1] - 1,
+                     u_router.first_credit_cycle[2] - 1));
+    wait_quiet("after rst_n", 1500);
+    check_register(REG_CONFIG, "after rst_n");
+    check_register(REG_STATUS, "after rst_n");
+    check_counters("after rst_n");
+
+    // Stale data and acks of the old generation reach entries that were allocated again
+    $display("case r4_stale_answers");
+    for (int k = 0; k < 8; k++)
+      miss(fresh_line(k % 4), new_ctx(k[0], 0, 0), 0);
+    directory.automatic_answers = 0;
+    wait_cycles(30);
+    foreach (stale[i]) begin
+      send_ack(stale[i], 0);
+      send_data(stale[i], 0, 0, 0, 0);
+      send_ack(stale[i], 0);
+    end
+    directory.automatic_answers = 1;
+    foreach (directory.plans[p])
+      directory.release_line(p, cycle);
+    directory.min_delay = 2;
+    directory.max_delay = 40;
+    wait_quiet("r4_stale_answers", 1500);
+    check_counters("r4_stale_answers");
+
+    // An AXI read in flight when rst_n falls is dropped
+    $display("case rst_axi_dropped");
+    begin
+      bit ok;
+      u_axi.start_read(REG_ID, ok);
+    end
+    core_reset(8, 1);
+    wait_cycles(10);
+    if (axi_rvalid === 1'b1)
+      fail("rst_axi_dropped: the read in flight was answered after rst_n");
+    reg_read(REG_STATUS, data);
+    if (data[2:0] != model.generation)
+      fail($sformatf("generation %0d after the second reset, expected %0d", data[2:0], model.generation));
+    check_idle("reset_core end");
+  endtask
+
+  // A reset of cfg_rst_n alone: traffic and configuration go on, the AXI transfer is dropped
+  task automatic run_reset_cfg();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit ok;
+
+    reg_write(REG_CONFIG, 32'h1011_3F22);
+    $display("case cfg_rst_mid_traffic");
+    fork
+      random_traffic(800, 50, 25, 2);
+    join_none
+    wait_cycles(200);
+    u_axi.start_write(REG_CONFIG, 32'h1011_3F22, ok);
+    if (!ok)
+      fail("cfg_rst_mid_traffic: write not accepted");
+    cfg_rst_n = 1'b0;
+    cfg_fall_cycle = cycle;
+    repeat (3) @(posedge cfg_clk);
+    @(negedge clk);
+    axi_quiet = 1;
+    wait_cycles(8);
+    u_axi.axi_bready = 1'b1;
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    cfg_release_cycle = cycle;
+    $display("cfg_rst_n released at cycle %0d", cycle);
+
+    // The AXI side runs at the third cfg_clk edge that samples cfg_rst_n high
+    $display("case cfg_first_cycle");
+    repeat (2) @(posedge cfg_clk);
+    fork
+      begin
+        @(posedge cfg_clk);
+        @(negedge clk);
+        axi_quiet = 0;
+      end
+    join_none
+    if (axi_bvalid === 1'b1)
+      fail("cfg_first_cycle: the dropped write was answered after cfg_rst_n");
+    u_axi.axi_bready = 1'b0;
+    u_axi.read(REG_CONFIG, data, resp);
+    if (resp !== 2'd0 || data !== model.config_value())
+      fail($sformatf("cfg_first_cycle: CONFIG reads %h resp %0d, expected %h", data, resp, model.config_value()));
+    u_axi.read(REG_STATUS, data, resp);
+    if (data[2:0] != model.generation)
+      fail($sformatf("generation %0d after cfg_rst_n, expected %0d", data[2:0], model.generation));
+    wait_cycles(400);
+    traffic_stop = 1;
+    check_idle("reset_cfg end");
+  endtask
+
+  // The router leaves reset two cycles after the block, then the throughput windows
+  task automatic run_router_late();
+    bit [41:0] lines[$];
+    int start;
+    int first;
+    real rate;
+
+    $display("case r7_router_late");
+    core_reset(6, 2);
+    wait_cycles(14);
+    if (u_router.credits[1] != 4 || u_router.credits[2] != 4)
+      fail($sformatf("r7_router_late: router holds %0d and %0d credits after start-up, expected 4 and 4",
+                     u_router.credits[1], u_router.credits[2]));
+
+    // Forward VC alone: forwards to lines with no entry, one a cycle
+    $display("case r7_forward_window");
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+    start = cycle;
+    for (int k = 0; k < 96; k++)
+      send_forward(2'(k % 3), forward_line(k % 4, k), k[1], 0);
+    wait_quiet("r7_forward_window", 600);
+    rate = window_rate(ingress_log, start, 64, first);
+    $display("FIGURE ingress_flits_per_cycle %0.3f", rate);
+    if (rate < 1.0)
+      fail($sformatf("forward window from cycle %0d carried %0.3f flits a cycle", first, rate));
+
+    // Response VC: data to lines that wait
+    $display("case r7_response_window");
+    directory.automatic_answers = 0;
+    for (int k = 0; k < 40; k++) begin
+      bit [41:0] addr;
+      addr = fresh_line(k % 4);
+      lines.push_back(addr);
+      miss(addr, new_ctx(k[0], 0, 0), 0);
+    end
+    wait_requests("r7 requests", 400);
+    start = cycle;
+    foreach (lines[i])
+      send_data(directory.plans[lines[i]].txn, i[0], 0, i[1], 0);
+    directory.clear();
+    directory.automatic_answers = 1;
+    wait_quiet("r7_response_window", 600);
+    rate = window_rate(ingress_log, start, 64, first);
+    $display("FIGURE ingress_flits_per_cycle %0.3f", rate);
+    if (rate < 1.0)
+      fail($sformatf("response window from cycle %0d carried %0.3f flits a cycle", first, rate));
+    rate = window_rate(fill_log, start, 64, first);
+    if (rate < 0.5)
+      fail($sformatf("fill window from cycle %0d carried %0.3f lines a cycle", first, rate));
+    check_idle("router_late end");
+  endtask
+
+  // Ack-completed fills against a stream of latency-bound fills, and FILL_WAIT
+  task automatic run_fill_wait();
+    bit [41:0] lines[$];
+    bit [9:0] txns[$];
+    int wait_values[3] = '{16, 4, 60};
+
+    u_router.strict_order = 1;
+    u_l2.ready_percent = 100;
+    foreach (wait_values[w]) begin
+      $display("case ack_fill_fill_wait_%0d", wait_values[w]);
+      reg_write(REG_CONFIG, {8'(wait_values[w]), 24'h3F0000});
+      directory.automatic_answers = 0;
+      lines.delete();
+      txns.delete();
+      for (int k = 0; k < 4 * ENTRIES; k++) begin
+        bit [41:0] addr;
+        addr = fresh_line(k % 4);
+        lines.push_back(addr);
+        miss(addr, new_ctx(0, 0, 0), 0);
+      end
+      wait_requests("fill_wait requests", 600);
+      foreach (lines[i]) begin
+        if (!directory.plans.exists(lines[i]))
+          fail($sformatf("no request for line %h", lines[i]));
+        else
+          txns.push_back(directory.plans[lines[i]].txn);
+      end
+      directory.clear();
+      directory.automatic_answers = 1;
+
+      // Some lines complete by their ack, in between a stream of lines that complete by their tail
+      for (int i = 0; i < txns.size(); i++) begin
+        if (i % 12 == 5) begin
+          send_data(txns[i], 0, 1, 0, 0);
+          send_ack(txns[i], 0);
+        end
+        else
+          send_data(txns[i], i[0], 0, 0, 0);
+      end
+      wait_quiet("ack_fill", 1200);
+    end
+
+    // An ack-completed fill on an idle port goes at once
+    $display("case ack_fill_idle");
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [41:0] a;
+      bit [9:0] t;
+      open_line(bank, 1, 0, 0, a, t);
+      send_data(t, 1, 2, 0, 0);
+      send_ack(t, 3);
+      send_ack(t, 5);
+      wait_quiet("ack_fill_idle", 200);
+    end
+    check_idle("fill_wait end");
+  endtask
+
+  // Random traffic with heavy forwards and replay_ready held low often
+  task automatic run_random();
+    $display("case random_mixed");
+    directory.ack_percent = 60;
+    random_traffic(3000, 40, 45, 10);
+    check_idle("random mixed");
+    $display("case random_light");
+    directory.ack_percent = 20;
+    directory.max_delay = 10;
+    random_traffic(2000, 25, 15, 2);
+    check_idle("random end");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
       "registers": run_registers();
+      "ordering": run_ordering();
+      "alloc": run_alloc();
+      "resources": run_resources();
+      "errors": run_errors();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "router_late": run_router_late();
+      "fill_wait": run_fill_wait();
+      "random": run_random();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
