@@ -47,15 +47,18 @@ puts "global route: no overflow, $reserve_edges gcell edges use $reserve_tracks 
 # Edits are routed again incrementally at the end of the session.
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
+# The hold margin covers what detailed routing and sign-off's extraction add: 5 ps left an SRAM input 1 ps
+# short at FF in sign-off.
+set hold_margin 10
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Repair the slew of new hold cells
 # Hold repair can leave a delay cell driving a net that runs to two banks, far over the slew limit.
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
