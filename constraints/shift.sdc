@@ -32,9 +32,9 @@ set_output_delay {*}$cfg_outside -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # Other ports, held to the tester's budget
-set clk_inputs [get_ports {mesh_* alloc_* replay_* rst_n} -filter "direction == input"]
+set clk_inputs [get_ports {mesh_* alloc_* replay_*} -filter "direction == input"]
 set clk_outputs [get_ports {mesh_* alloc_* fill_* replay_*} -filter "direction == output"]
-set cfg_inputs [get_ports {axi_* cfg_rst_n} -filter "direction == input"]
+set cfg_inputs [get_ports axi_* -filter "direction == input"]
 set cfg_outputs [get_ports axi_* -filter "direction == output"]
 set_input_delay {*}$clk_outside -max 3000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
@@ -44,3 +44,13 @@ set_input_delay {*}$cfg_outside -max 3000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 3000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Resets
+# With test_mode high the resets pass straight to the logic, and the tester changes them only while the clocks are
+# stopped. The placeholder delay keeps the endpoints constrained, and the bound below replaces the budget.
+set reset_inputs [get_ports {rst_n cfg_rst_n}]
+set_input_delay {*}$clk_outside 0 $reset_inputs
+# Bound the resets through the bypass to the tester's budget, from the pins alone.
+set_max_delay -ignore_clock_latency 3000 -from $reset_inputs
+# The tester holds the resets steady around every shift edge, so these inputs have no hold check.
+set_false_path -hold -from $reset_inputs
