@@ -18,9 +18,12 @@ space := $(empty) $(empty)
 comma := ,
 quote = $(subst ','\'',$(1))
 
-.PHONY: all ci rtl-lint synth sdc-check sdc-check-selftest equiv signoff signoff-quick signoff-early versions \
+.PHONY: all ci rtl-lint synth sdc-check sdc-check-selftest equiv signoff signoff-quick signoff-function signoff-early versions \
 	check-sources FORCE
 all: synth sdc-check equiv
+
+# Continuous integration: each check is a target, run in turn; the layout stages and tests add theirs
+CI_CHECKS := signoff-function rtl-lint synth sdc-check sdc-check-selftest
 
 include tools/tools.mk
 
@@ -142,11 +145,21 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT)
 signoff-quick:
 	$(SIGNOFF_RUN) --only lock,design,bench
 
+# The function checks that CI runs: bench, mutants and coverage
+signoff-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 signoff-early: $(LAST_NETLIST)
 	$(SIGNOFF_RUN) --early $(LAST_NETLIST)
 
 signoff: all
 	$(SIGNOFF_RUN)
 
-# Continuous integration; the layout stages add their own targets to it
-ci: signoff-quick rtl-lint sdc-check equiv signoff-early
+
+# Scan-shift and four-state reset simulations
+-include tests/tests.mk
+
+CI_CHECKS += equiv signoff-early
+
+ci:
+	@scripts/run_checks $(CI_CHECKS)

@@ -11,7 +11,7 @@ PLACED_DEF := $(FLOW_DIR)/6_detail_place.def
 LAST_NETLIST := $(PLACED_DEF)
 
 all: place
-ci: global-place global-place-fails check-floorplan check-floorplan-fails
+CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fails
 
 .PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion ir-estimate place placement-picture \
 	global-place-fails check-floorplan check-floorplan-fails

@@ -88,5 +88,5 @@ xprop-selftest: $(SYNTH_NETLIST) $(CELL_MODELS)
 	fi
 	@echo "xprop failed on a netlist without rst_n, as it must"
 
-ci: scan-shift xprop
+CI_CHECKS += scan-shift scan-shift-selftest xprop xprop-selftest
 signoff: scan-shift xprop
