@@ -42,10 +42,11 @@ First review
      - Every change to an entry's chain pointers and state is made in stage M,
        replay acceptance and merges included. DRAIN ends when head equals
        tail and no append or merge to the entry is in stage M.
-     - The idle check (free records back to 128 in FREE01 and FREE23) at the
-       end of ``test=workload`` and ``test=registers``. The append in the
-       acceptance cycle and the last record held by ``replay_ready``: not yet
-       covered.
+     - ``test=ordering/r2_accept_append`` (forwards at eleven offsets around
+       the acceptance of the last record), ``test=ordering/r2_wait_ready``,
+       ``test=ordering/r2_empty_chain``, ``test=alloc/alloc_live_drain``, and
+       the idle check (free records back to 128 in FREE01 and FREE23) at the
+       end of every run. The pipeline model: not yet committed.
    * - R3
      - A tail completes bank 1 entry 4 in stage M while A2 allocates bank 1
        entry 11. The fill reads the context SRAM at edge 2 and the allocation
@@ -53,7 +54,8 @@ First review
      - high
      - The latency-bound fill read wins, the allocation write is next and
        other reads come last. A2 holds a cycle and ``alloc_ready`` can drop.
-     - not yet covered
+     - ``test=alloc/r3_fill_alloc`` (misses to the bank at seven offsets
+       around a completing tail, ``alloc_ready`` low for at most one cycle)
    * - R4
      - Entry {0,5} waits for a DataE with two acks owed, and ``rst_n`` pulses.
        A miss to line Y then takes {0,5}, and the old DataE and acks complete
@@ -62,7 +64,7 @@ First review
      - A 3-bit generation in the transaction ID advances at each release of
        ``rst_n`` alone and is cleared only by the power-on reset. Responses of
        another generation are dropped, counted and their credits returned.
-     - not yet covered
+     - ``test=reset_core/r4_stale_answers``, ``test=errors/stale_generation``
    * - R5
      - We hold A shared. Core X's GetM wins at the directory, which sends us
        an Inv and names X owner. Our GetM(A), allocated before the Inv
@@ -71,7 +73,9 @@ First review
      - high
      - An Inv to a WAIT entry goes to the L2 at once, and a GetS entry's fill
        becomes use-once. An Inv to a FILL or DRAIN entry is appended.
-     - not yet covered
+     - ``test=ordering/inv_wait_getm`` (this race), ``test=ordering/inv_wait_gets``,
+       ``test=ordering/inv_fill_and_drain``. The message model: not yet
+       committed.
    * - R6
      - Each entry's clock gate opens only on the entry's update, and nothing
        updates in reset. At power-up the 96 entries stay unknown, and in
@@ -79,7 +83,8 @@ First review
      - high
      - The synchronized reset is ORed into every clock gate's enable.
      - ``make xprop`` (four-state reset check of the synthesized and the
-       placed netlist). The mid-traffic reset cases: not yet covered.
+       placed netlist), ``test=reset_core/rst_mid_traffic``,
+       ``test=reset_cfg/cfg_rst_mid_traffic``
    * - R7
      - The block and the router port leave reset one edge apart, and credits
        returned in the first cycle are lost. The forward VC then no longer
@@ -89,7 +94,9 @@ First review
      - Credits start in the fourth cycle after reset, the router leaves reset
        within two cycles of the block, and the block advertises four credits
        on each of the forward and response VCs.
-     - not yet covered
+     - ``test=router_late/r7_router_late``,
+       ``test=router_late/r7_forward_window``,
+       ``test=router_late/r7_response_window``
    * - R8
      - Final revision. Forwards to bank 0 arrive every cycle, a merge to bank
        0 loses to an append each cycle, the skid buffer fills and
@@ -148,7 +155,8 @@ Second review
      - Ownership epoch. The context carries the epoch of the held copy, each
        forward the epoch it is for, and the data header the granted epoch. A
        forward to an owned WAIT entry with the held epoch is replayed at once.
-     - not yet covered
+     - ``test=ordering/epoch_rule``, ``test=ordering/epoch_not_owned``. The
+       message model: not yet committed.
    * - S2
      - An Inv for an old copy reaches a GetS entry before its DataE. The fill
        is marked use-once, and the L2 drops a line that the directory granted
@@ -156,7 +164,8 @@ Second review
      - high
      - A DataE clears the use-once mark, and an exclusive fill is always
        state 1.
-     - not yet covered
+     - ``test=ordering/inv_wait_gets_datae_in``,
+       ``test=ordering/inv_wait_gets_datae_later``
    * - S3
      - Final revision. An Inv reaches a GetS entry after a merge. The fill is
        use-once, the L2 drops the line at the fill, and the merged miss is
@@ -182,14 +191,17 @@ Second review
        chained a FwdGetM. A FwdGetS that finds no spare record is replayed at
        once as type 4 (refused), and a miss is refused unless two records are
        spare.
-     - not yet covered
+     - ``test=resources/refused_fwdgets``, ``test=resources/fwdgetm_reservation``,
+       ``test=resources/forward_waits``, ``test=resources/alloc_no_record``
    * - S6
      - An asynchronous reset assertion drives synchronous logic directly, so
        flops can see it arrive close to a clock edge.
      - medium
      - Both edges of each reset are synchronized, and the logic sees the
        assertion two edges after the pin.
-     - not yet covered
+     - ``test=reset_core/rst_mid_traffic`` (``rst_n`` falls between clock
+       edges, and the outputs are checked low from the edge at which the
+       logic sees the reset), ``make xprop``
 
 Protocol models
 ---------------
