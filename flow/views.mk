@@ -1,0 +1,101 @@
+# Hand-off views and the block's own checks
+
+VIEWS_DIR := $(FLOW_DIR)/views
+REPORTS_DIR := $(FLOW_DIR)/reports
+VIEWS_THREADS := 4
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+all: views
+
+.PHONY: views own-checks utilization vt-share utilization-fails vt-share-fails
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR) $(REPORTS_DIR):
+	@mkdir -p $@
+
+# Run one view script in the router
+# $(1) script, $(2) log name, $(3) settings beside the environment
+define view_run
+	@echo "views: $(1), log in $(FLOW_DIR)/logs/$(2).log"
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(3) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)' $(FLOW_DIR)/logs/$(2).log | head -20; tail -5 $(FLOW_DIR)/logs/$(2).log; exit 1; }; \
+	grep '^views: ' $(FLOW_DIR)/logs/$(2).log; \
+	echo "views: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Copy the layout and netlist of the finish stage
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v | $(VIEWS_DIR)
+	cp $< $@
+
+# Write the LEF abstract
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl $(FLOW_COMMON) | $(VIEWS_DIR)
+	$(call view_run,views_abstract,views_abstract)
+
+# Derive the constraints of the timing model
+# The model takes the functional constraints without the outside driving cell, which would otherwise be counted
+# into every arc of the model and again by the integrator's own driver.
+MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
+MODEL_SDC := $(MODEL_SDC_DIR)/$(notdir $(FUNC_SDC))
+$(MODEL_SDC): $(SDC_FILES) | $(VIEWS_DIR)
+	@mkdir -p $(MODEL_SDC_DIR)
+	@for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(MODEL_SDC_DIR)/$$(basename $$sdc); done
+	@! grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc || { echo "views: a driving cell is left in the model's constraints"; exit 1; }
+	@echo "views: model constraints in $(MODEL_SDC_DIR), without the driving cell lines:"
+	@grep -h '^[[:space:]]*set_driving_cell' $(SDC_FILES) || echo "none"
+
+# Write the timing model and parasitics of each corner, one corner a session
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb $(MODEL_SDC) flow/views_timing.tcl $(FLOW_TIMED)
+	$(call view_run,views_timing,views_timing_$*,CORNER=$* SDC=$(MODEL_SDC))
+
+# Write the constraints of each mode
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views_sdc.tcl $(FLOW_TIMED) | $(VIEWS_DIR)
+	$(call view_run,views_sdc,views_sdc_$*,MODE=$* SDC=constraints/$*.sdc)
+
+# Run the view scripts on their own thread count
+$(filter-out %.gds %.v,$(VIEW_FILES)): private PNR_THREADS := $(VIEWS_THREADS)
+
+# Measure utilization and SLVT share on the routed DEF
+UTILIZATION_LIMIT := $(if $(filter final,$(VARIANT)),56,50)
+SLVT_LIMIT := 32
+CELL_CHECK_LEFS := $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+own-checks: utilization vt-share utilization-fails vt-share-fails
+
+utilization: $(FINAL_DEF) scripts/utilization scripts/layout_cells.py | $(REPORTS_DIR)
+	@scripts/utilization --limit $(UTILIZATION_LIMIT) $(CELL_CHECK_LEFS) $< > $(REPORTS_DIR)/utilization.txt 2>&1; \
+		status=$$?; cat $(REPORTS_DIR)/utilization.txt; exit $$status
+
+vt-share: $(FINAL_DEF) scripts/vt_share scripts/layout_cells.py | $(REPORTS_DIR)
+	@scripts/vt_share --limit $(SLVT_LIMIT) $(CELL_CHECK_LEFS) $< > $(REPORTS_DIR)/vt_share.txt 2>&1; \
+		status=$$?; cat $(REPORTS_DIR)/vt_share.txt; exit $$status
+
+# Show that both checks fail on a damaged DEF
+# The first copy loses the rows of the upper half of the die, which halves the core. The second turns every RVT
+# cell into its SLVT twin. Neither copy is written to disk.
+utilization-fails: $(FINAL_DEF) scripts/utilization scripts/layout_cells.py | $(REPORTS_DIR)
+	@if awk '/^DIEAREA/ { top = $$8 } $$1 == "ROW" && $$5 >= top / 2 { next } { print }' $< \
+		| scripts/utilization --pending /dev/null --limit $(UTILIZATION_LIMIT) $(CELL_CHECK_LEFS) - \
+		> $(REPORTS_DIR)/utilization_damaged.txt 2>&1; then \
+		echo "utilization passed a damaged DEF"; exit 1; fi
+	@grep '^FAIL utilization ' $(REPORTS_DIR)/utilization_damaged.txt \
+		|| { echo "utilization failed the damaged DEF for another reason"; cat $(REPORTS_DIR)/utilization_damaged.txt; exit 1; }
+	@echo "utilization: the damaged DEF fails as expected"
+
+vt-share-fails: $(FINAL_DEF) scripts/vt_share scripts/layout_cells.py | $(REPORTS_DIR)
+	@if sed -E '/^END COMPONENTS/,$$!s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< \
+		| scripts/vt_share --pending /dev/null --limit $(SLVT_LIMIT) $(CELL_CHECK_LEFS) - \
+		> $(REPORTS_DIR)/vt_share_damaged.txt 2>&1; then \
+		echo "vt_share passed a damaged DEF"; exit 1; fi
+	@grep '^FAIL vt_share ' $(REPORTS_DIR)/vt_share_damaged.txt \
+		|| { echo "vt_share failed the damaged DEF for another reason"; cat $(REPORTS_DIR)/vt_share_damaged.txt; exit 1; }
+	@echo "vt_share: the damaged DEF fails as expected"
