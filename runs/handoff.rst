@@ -1,0 +1,135 @@
+Hand-off views and the block's own checks
+=========================================
+
+The hand-off views are built from the routed database of the finish stage by
+``make views``, and land in ``$(FLOW_DIR)/views`` (``build/base/flow/views``
+for the base revision, ``build/final/flow/views`` with ``VARIANT=final``).
+Every file is written again whenever the routed database changes.
+
+=======================  ====================================================
+file                     content
+=======================  ====================================================
+``mshr.gds``             the merged GDS of the finish stage, copied
+``mshr.v``               the final netlist of the finish stage, copied
+``mshr.lef``             abstract with the signal pins on M4 and M5, the
+                         supply pins on the M9 straps, and each layer in use
+                         blocked over the whole block
+``mshr_CORNER.lib``      timing model of SS, TT or FF, written in a session
+                         that has only that corner's libraries loaded
+``mshr_CORNER.spef``     parasitics of SS, TT or FF, extracted from the routed
+                         database with the platform's RC rules
+``mshr_MODE.sdc``        constraints of ``func`` or ``shift`` as the timer
+                         holds them on the routed block, written out whole
+=======================  ====================================================
+
+The timing models are written from the functional constraints with the
+``set_driving_cell`` line taken out. The derived copy is made at build time in
+``views/model_sdc`` and is never committed. With the driving cell left in, the
+model would count it into every arc, and the integrator's own driver would
+count it again. The build stops if a ``set_driving_cell`` survives the edit,
+which was seen once on a copy of the constraints that sets the driving cell
+inside a ``foreach`` loop::
+
+    .../model_sdc/common.sdc:20:foreach port [all_inputs] { set_driving_cell -lib_cell BUFx2_ASAP7_75t_L $port }
+    views: a driving cell is left in the model's constraints
+
+The written mode constraints hold the port budgets at this layout's mean clock
+arrival, as a ``-reference_pin`` on one register, so you can read them without
+the sign-off helper that the committed constraints source. Read back on the
+routed block at SS, they give the same worst slack as the committed ones
+(+44.7 ps in ``func``).
+
+Running the checks
+------------------
+
+``make own-checks`` measures the routed DEF of the current revision. The
+utilization limit is 50% for the base revision and 56% for the final one
+(``VARIANT=final``), and the SLVT limit is 32%. Both scripts also run on their
+own, with the kit's LEF files named once each::
+
+    scripts/utilization --limit 50 --lef TECH.lef --lef CELLS.lef ... ROUTED.def
+    scripts/vt_share --lef TECH.lef --lef CELLS.lef ... ROUTED.def
+
+Each prints its counts and a PASS or FAIL line, and exits with 1 on a miss and
+with 2 when it cannot measure (a missing file, a master that no LEF defines, an
+unplaced cell, or a DEF cut short). A miss that ``signoff/pending`` lists under
+the key ``utilization`` or ``vt_share`` is printed as OPEN and passes, and a
+listed key whose check passes fails, so that its row is removed. Utilization
+counts every placed cell but fill and decap, taps, clock tree, repair and hold
+cells included, plus the SRAMs, over the bounding box of the rows. The SLVT
+share counts the standard cells but fill and decap, taps and ties included.
+
+Figures on the routed trial
+---------------------------
+
+The figures come from the routed trial of the 16-entry RTL (68,272 cells, no
+setup or hold miss at any corner after extraction). The base revision's own
+build under ``build/base/flow`` did not exist yet.
+
+``make own-checks`` runs both checks on the routed DEF and then shows each of
+them failing on a damaged copy::
+
+    PASS utilization 48.47% against a limit of 50%
+    PASS vt_share 5.86% SLVT against a limit of 32%
+    FAIL utilization 96.93% against a limit of 50%
+    utilization: the damaged DEF fails as expected
+    FAIL vt_share 67.93% SLVT against a limit of 32%
+    vt_share: the damaged DEF fails as expected
+
+The first damaged copy lost the rows of the upper half of the die, which
+halves the core. In the second, every RVT cell became its SLVT twin. Both
+figures equal those of the finish stage's own report, which counts the same
+cells from the database:
+
+=====================  ==================  ==================
+figure                 finish stage        own scripts (DEF)
+=====================  ==================  ==================
+standard cells         68,272              68,272
+cell area              9,132.4 um2         9,132.4 um2
+SRAM area              7,199.0 um2         7,199.0 um2
+core area              33,697.3 um2        33,697.3 um2
+utilization            48.47%              48.47%
+SLVT share             5.86%               5.86%
+=====================  ==================  ==================
+
+The 68,272 cells hold 4,220 taps, 21,894 LVT, 42,376 RVT and 4,002 SLVT cells.
+Without the taps, the SLVT share is 6.25%. The 550,340 fill cells and the 16
+SRAMs are left out of the share.
+
+Each timing model session reads its corner alone and reports the slack of the
+routed block under the model's constraints:
+
+======  ===========  ==========  ==================  ==============================
+corner  setup slack  hold slack  ``clk`` min period  ``fill_valid`` clock to output
+======  ===========  ==========  ==================  ==============================
+SS      +44.7 ps     +11.0 ps    1,131 ps            408 ps
+TT      +216.4 ps    +5.4 ps     811 ps              296 ps
+FF      +282.5 ps    +0.3 ps     640 ps              233 ps
+======  ===========  ==========  ==================  ==============================
+
+The clock to output is the model's value at the smallest load.
+
+The first attempt at the FF model stopped, because the kit holds two fast RVT
+libraries of simple cells (dated 211120 and 250407). The sessions now read the
+dated libraries that the layout stages and sign-off time with.
+
+Run times on 4 threads: 1 s for the abstract, 18 to 25 s for each corner's
+model and parasitics, 4 s for each mode's constraints, about 65 s for
+``make views`` in all. Each check reads the 125 MB DEF in about 4 s, and
+``make own-checks`` takes about 21 s with both damaged copies.
+
+Not checked
+-----------
+
+The kit has one set of RC rules, so the three SPEF files differ only in
+rounding. The SRAMs have a typical view only, so the SRAM paths in every model
+are estimates under the doubled derate of the constraints. No top was built
+on the views, so the models were not compared with flat timing across the
+boundary. The abstract blocks all of M9 over the block, the supply straps
+included, as the writer does for every layer in use. The final netlist holds
+the fill and tap cells and no supply connections.
+
+Reading back the written ``shift`` constraints gives a setup miss of -695 ps
+at SS, the same as the committed ones. The path runs from ``rst_n`` through
+the test-mode bypass to ``replay_valid``, where the 3,000 ps bound of the
+reset inputs meets an output delay of 3,000 ps.
