@@ -50,7 +50,8 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # stopped. The placeholder delay keeps the endpoints constrained, and the bound below replaces the budget.
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_input_delay {*}$clk_outside 0 $reset_inputs
-# Bound the resets through the bypass to the tester's budget, from the pins alone.
-set_max_delay -ignore_clock_latency 3000 -from $reset_inputs
+# Bound the resets through the bypass, from the pins alone. 7 ns is the tester's 10 ns cycle less the 3 ns that an
+# output keeps, since the bypass also reaches the outputs that the reset gates.
+set_max_delay -ignore_clock_latency 7000 -from $reset_inputs
 # The tester holds the resets steady around every shift edge, so these inputs have no hold check.
 set_false_path -hold -from $reset_inputs
