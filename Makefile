@@ -111,6 +111,7 @@ versions:
 FORCE:
 
 -include flow/flow.mk
+-include flow/views.mk
 -include model/murphi/model.mk
 
 # The layout stages name their last DEF or netlist in LAST_NETLIST; the synthesized netlist stands until then.
@@ -152,7 +153,7 @@ signoff-function:
 signoff-early: $(LAST_NETLIST)
 	$(SIGNOFF_RUN) --early $(LAST_NETLIST)
 
-signoff: all
+signoff: all own-checks
 	$(SIGNOFF_RUN)
 
 
