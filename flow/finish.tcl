@@ -39,7 +39,9 @@ foreach net {VDD VSS} {
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+
+# Write the netlist without the cells that carry no logic
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build/final.v
 
 # Report area and threshold voltages
 # Utilization counts every cell but fill and decap, taps included, plus the SRAMs, over the core.
