@@ -137,19 +137,34 @@ budget, because the drops of the levels add.
 Hand-off views
 --------------
 
-For each revision the Makefile builds:
+``make views`` builds the views of the base revision from its routed database
+into ``build/base/flow/views``, and ``make views VARIANT=final`` those of the
+final revision into ``build/final/flow/views``. They are written again
+whenever the routed database changes.
 
-=================  ==================================================================
-view               contents
-=================  ==================================================================
-GDS                the routed block merged with the cell and macro layouts
-LEF abstract       outline, signal pins on M5 (north and south) and M4 or M6 (west),
-                   supply pins on the M9 straps, obstructions
-Liberty            timing model of the block at the slow and fast corners
-netlist            the routed gate netlist in Verilog
-SPEF               extracted parasitics of the routed block
-SDC                the constraints of the ``func`` and ``shift`` modes
-=================  ==================================================================
+=======================  ==================================================================
+file                     contents
+=======================  ==================================================================
+``mshr.gds``             the routed block merged with the cell and macro layouts
+``mshr.lef``             abstract: outline, signal pins on M5 (north and south) and M4
+                         (west), supply pins on the M9 straps, and every layer in use
+                         blocked over the whole block
+``mshr_SS.lib``,         timing models at the slow, typical and fast corners, each written
+``mshr_TT.lib``,         with only its own corner loaded and without an outside driving
+``mshr_FF.lib``          cell, so that your own driver is not counted twice
+``mshr.v``               the routed gate netlist, with fill and tap cells and without
+                         supply connections
+``mshr_SS.spef`` and     parasitics of the routed block at each corner. The kit has one set
+the others               of RC rules, so the three differ only in rounding
+``mshr_func.sdc``,       the constraints of each mode as the timer holds them on the routed
+``mshr_shift.sdc``       block, with the port budgets counted from this layout's mean clock
+                         arrival, so that you can read them without the sign-off helper
+=======================  ==================================================================
+
+The abstract blocks M9 over the whole block, supply straps included, so route
+nothing of the chip across the block. The SRAMs have a typical view only, so
+their paths in every timing model are estimates under the doubled derate of
+the constraints.
 
 The base and the final revision have the same outline, pins and macro
 placement, so either set of views fits the same slot of the chip.

@@ -396,35 +396,35 @@ area, measured on the routed database.
 The layout runs (``runs/runs.rst``) give the placed area. Trial 1 placed the
 24-entry RTL (67,110 synthesized cells) at 62.9% of the planned 240 x 120 um
 core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) at 55.3%
-there, so the core was grown to 260 x 130 um. The figures below are those of
-the committed 16-entry RTL (50,452 synthesized cells), placed from a clean
-checkout.
+there, so the core was grown to 260 x 130 um. The committed 16-entry RTL
+(50,452 synthesized cells) placed at 46.0% from a clean checkout, and its
+routed trial, measured by the utilization check (``runs/handoff.rst``), reads
+48.47%.
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
 ===========================================================  ==============  ====================
-placed cells, base                                           8,313 um2       committed RTL, clean
-                                                                             checkout
 SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                       7,199 um2       kit LEF
 core, 260.010 x 129.600 um                                   33,697 um2      floorplan
+placed cells, base                                           8,313 um2       committed RTL, clean
+                                                                             checkout
 placed utilization                                           46.0%           committed RTL, clean
                                                                              checkout
-hold buffers on SRAM inputs (about five each) and on scan    625 um2,        estimate
-paths                                                        1.9 points
-clock tree and the repair after it                           about 1 point   estimate
-routed base                                                  about 49%       estimate
-final revision, 8% more cells (about 670 um2)                about 51%       estimate
-margin of the final to 56%                                   about 5         estimate
+routed cells, base (68,272 with 3,604 hold cells and 4,220   9,132 um2       routed trial
+taps)
+routed utilization, base                                     48.47%          routed trial
+final revision, 8% more cells (about 730 um2)                about 50.6%     estimate
+margin of the final to 56%                                   about 5.4       estimate
                                                              points, about
-                                                             10,500 cells
+                                                             1,800 um2
 ===========================================================  ==============  ====================
 
-The cells are about 0.165 um2 each after placement (8,313 um2 for 50,452
-synthesized cells). The planned core of 240 x 120 um would have read about 58%
-routed for the base and 61% for the final at the time of trial 2, over both
-targets. The outline is set again at RTL freeze so that the routed base reads
-50%, and is then frozen. The hold buffers are part of that 50%, so they do not
-surprise the final.
+The hold buffers, the clock tree and the repair after it took the base from
+46.0% placed to 48.47% routed, and they are part of the figure that the 50%
+target holds, so they do not surprise the final. The planned core of 240 x 120
+um would have read about 58% routed for the base and 61% for the final, over
+both targets. The outline is set again at RTL freeze so that the routed base
+reads 50%, and is then frozen.
 
 Timing
 ~~~~~~
@@ -457,7 +457,9 @@ Synthesis of the first RTL at 24 entries found this path 198 ps short before
 buffer trees. After placement and repair no path failed: the worst slack was
 +58 ps at 24 entries (trial 1) and +76 ps at 16 entries (trial 2), and the
 worst paths then ran from a bank's replay queue through the replay multiplexer
-of the four banks to the arbiter's output register in the south. Comparing the
+of the four banks to the arbiter's output register in the south. The routed
+trial met setup and hold at every corner after extraction, with +44.7 ps of
+setup slack at the slow corner in the timing model's session. Comparing the
 forward's tag in stage D and registering the match vector into M would take
 about 300 ps off the stage M path if its margin shrinks after the clock tree.
 
@@ -502,8 +504,9 @@ Threshold voltages
 
 LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
 allowed on the paths that need it, up to 32% of the cells. The first
-synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT), and 4.1% at 24
-entries. The placed figure comes from the layout runs.
+synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT). The routed
+trial reads 5.86% SLVT over its 68,272 cells, taps included, which the SLVT
+check measures (``runs/handoff.rst``).
 
 
 Revisions
