@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below has a failing case, and the plan
 and the interface specification now carry its fix. A second review of the plan
 worked six further cases, and the protocol models add what they found. The
-last column names the bench run and case, or the flow run, that covers each
-row as it stands in the repository. A bench case is written
+last column names the bench run and case, the model check, or the flow run,
+that covers each row as it stands in the repository. A model check is named as
+``make model`` or ``make model-broken`` with the check's name in brackets. The
+broken checks break the rule on purpose and pass only when the model finds the
+failing case. A bench case is written
 ``test=RUN/CASE``, the run being selected by the ``+test`` plusarg. Make
 targets are named as ``make TARGET``, and the floorplan check's items as
 ``check_floorplan ITEM``.
@@ -31,7 +34,8 @@ First review
      - high
      - A merge is refused once a forward has been chained on the entry or its
        fill is use-once, so merged records always precede forwards.
-     - not yet covered
+     - ``make model`` (messages_final), ``make model-broken``
+       (merge_after_forward). The final revision's bench: not yet covered.
    * - R2
      - The replay port accepts an entry's last record in the cycle in which a
        forward to the line is appended, or while replay_ready holds the last
@@ -46,7 +50,9 @@ First review
        the acceptance of the last record), ``test=ordering/r2_wait_ready``,
        ``test=ordering/r2_empty_chain``, ``test=alloc/alloc_live_drain``, and
        the idle check (free records back to 128 in FREE01 and FREE23) at the
-       end of every run. The pipeline model: not yet committed.
+       end of every run. ``make model`` (pipeline_base, pipeline_final),
+       ``make model-broken`` (exit_despite_append, last_decided_at_read,
+       exit_only_on_accept).
    * - R3
      - A tail completes bank 1 entry 4 in stage M while A2 allocates bank 1
        entry 11. The fill reads the context SRAM at edge 2 and the allocation
@@ -55,7 +61,8 @@ First review
      - The latency-bound fill read wins, the allocation write is next and
        other reads come last. A2 holds a cycle and ``alloc_ready`` can drop.
      - ``test=alloc/r3_fill_alloc`` (misses to the bank at seven offsets
-       around a completing tail, ``alloc_ready`` low for at most one cycle)
+       around a completing tail, ``alloc_ready`` low for at most one cycle),
+       ``make model-broken`` (allocation_wins_context)
    * - R4
      - Entry {0,5} waits for a DataE with two acks owed, and ``rst_n`` pulses.
        A miss to line Y then takes {0,5}, and the old DataE and acks complete
@@ -74,8 +81,8 @@ First review
      - An Inv to a WAIT entry goes to the L2 at once, and a GetS entry's fill
        becomes use-once. An Inv to a FILL or DRAIN entry is appended.
      - ``test=ordering/inv_wait_getm`` (this race), ``test=ordering/inv_wait_gets``,
-       ``test=ordering/inv_fill_and_drain``. The message model: not yet
-       committed.
+       ``test=ordering/inv_fill_and_drain``, ``make model`` (messages_base),
+       ``make model-broken`` (inv_chained_on_wait, use_once_dropped)
    * - R6
      - Each entry's clock gate opens only on the entry's update, and nothing
        updates in reset. At power-up the 96 entries stay unknown, and in
@@ -104,7 +111,8 @@ First review
      - medium
      - A merge waits at most one cycle, then wins, and the forward waits in
        the forward buffer.
-     - not yet covered
+     - ``make model`` (pipeline_final) plays the wait. The final revision's
+       bench: not yet covered.
    * - R9
      - Scan chain 15 holds about 110 ``cfg_clk`` flops against more than 400
        ``clk`` flops in each other chain, so it cannot be balanced.
@@ -155,8 +163,8 @@ Second review
      - Ownership epoch. The context carries the epoch of the held copy, each
        forward the epoch it is for, and the data header the granted epoch. A
        forward to an owned WAIT entry with the held epoch is replayed at once.
-     - ``test=ordering/epoch_rule``, ``test=ordering/epoch_not_owned``. The
-       message model: not yet committed.
+     - ``test=ordering/epoch_rule``, ``test=ordering/epoch_not_owned``,
+       ``make model-broken`` (owned_upgrade_chains_all, epoch_check_dropped)
    * - S2
      - An Inv for an old copy reaches a GetS entry before its DataE. The fill
        is marked use-once, and the L2 drops a line that the directory granted
@@ -165,7 +173,8 @@ Second review
      - A DataE clears the use-once mark, and an exclusive fill is always
        state 1.
      - ``test=ordering/inv_wait_gets_datae_in``,
-       ``test=ordering/inv_wait_gets_datae_later``
+       ``test=ordering/inv_wait_gets_datae_later``, ``make model-broken``
+       (datae_keeps_use_once)
    * - S3
      - Final revision. An Inv reaches a GetS entry after a merge. The fill is
        use-once, the L2 drops the line at the fill, and the merged miss is
@@ -174,7 +183,8 @@ Second review
      - The fill is marked ``fill_state`` 3, the L2 holds the line closed, and
        the last merged record is replayed as type 6, after which the L2 drops
        the line.
-     - not yet covered
+     - ``make model-broken`` (held_fill_dropped, merge_when_use_once). The
+       final revision's bench: not yet covered.
    * - S4
      - Final revision. A merge accepted in A2 is written in stage M to an
        entry that was freed, allocated to another line or given a forward in
@@ -182,7 +192,9 @@ Second review
      - high
      - Stage M checks the merge rules again against the state that it
        updates, and the miss gets a Retry if they no longer hold.
-     - not yet covered
+     - ``make model`` (pipeline_final_one_line), ``make model-broken``
+       (merge_recheck_dropped). The final revision's bench: not yet
+       covered.
    * - S5
      - Forwards waiting in the forward buffer for a chain record block the
        forwards that would complete the entries whose chains free records.
@@ -192,7 +204,8 @@ Second review
        once as type 4 (refused), and a miss is refused unless two records are
        spare.
      - ``test=resources/refused_fwdgets``, ``test=resources/fwdgetm_reservation``,
-       ``test=resources/forward_waits``, ``test=resources/alloc_no_record``
+       ``test=resources/forward_waits``, ``test=resources/alloc_no_record``,
+       ``make model`` (pipeline_base: free records cover the reservations)
    * - S6
      - An asynchronous reset assertion drives synchronous logic directly, so
        flops can see it arrive close to a clock edge.
@@ -206,4 +219,111 @@ Second review
 Protocol models
 ---------------
 
-No finding has been recorded yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The L2 holds A in O at epoch 1 and upgrades it. A peer's GetM is
+       ordered first (FwdGetM at epoch 1 to us), then ours (we own A again at
+       epoch 1, the bit having moved twice). The FwdGetM goes at once, and so
+       does a later FwdGetS for our coming ownership, which reaches the L2
+       after it gave the line away.
+     - high
+     - A FwdGetM replayed at once under the held-epoch rule clears the entry's
+       owned flag, and later forwards are appended.
+     - ``make model`` (messages_base), ``make model-broken``
+       (owned_kept_after_fwdgetm). Bench: not yet covered.
+   * - M2
+     - A FwdGetM for the L2's held epoch waits in the replay queue with no
+       entry. The L2, still owner in its own view, upgrades the line, and the
+       held-epoch rule then sends a forward for the next ownership at once,
+       to an L2 that has given the line away. The same happens when the miss
+       is allocated in the cycle in which the forward goes to the queue.
+     - high
+     - A miss is refused while a forward of its line is in its bank's replay
+       queue or the port's output stage, or goes there in the same cycle.
+     - ``make model-broken`` (miss_over_queued_forward,
+       allocate_beside_forward). Bench: not yet covered.
+   * - M3
+     - A FwdGetS sent for an earlier ownership arrives after the block's
+       upgrade completed and a second one started. It is appended, and a
+       later forward for the held epoch overtakes it.
+     - none
+     - None needed, because the upgrade invalidated its requester. The
+       interface states the order: only a FwdGetS can be overtaken.
+     - ``make model`` (messages_base asserts that no FwdGetM or Inv is
+       overtaken)
+   * - M4
+     - A FwdGetS for the held epoch goes at once, but the fill does not wait
+       for the replay queue. The L2 sees it after the fill of its own upgrade
+       and turns its modified line into O. In the final revision a merged
+       write behind the fill then finds no writable line.
+     - high
+     - Forwards carry their epoch to the L2 in ``replay_ctx[2]``, and the L2
+       answers a FwdGetS of another epoch with data and keeps its state.
+     - ``make model-broken`` (stale_fwdgets_downgrades). Bench: not yet
+       covered.
+   * - M5
+     - An Inv replayed at once reaches the L2 after the fill of a merged GetS
+       entry, whose line the L2 holds closed (state 3).
+     - medium
+     - The L2 acks it and keeps the line closed until the type 6 record.
+       After a use-once fill it holds nothing and only acks.
+     - ``make model`` (messages_final)
+   * - M6
+     - Final revision. The L2 evicts a shared line silently while its entry
+       drains, and a merged read behind the fill finds no line.
+     - high
+     - The L2 keeps a line from a fill until every miss that it issued to
+       the line has its answer.
+     - ``make model`` (messages_final)
+   * - M7
+     - A FwdGetS is appended to a WAIT entry in the cycle in which A2
+       allocates in the same bank. Each check passes alone, but together free
+       falls below reserved, and a later FwdGetM cannot be chained.
+     - high
+     - In a cycle in which A2 allocates, an append that uses no reservation
+       needs free > reserved + 2. Otherwise a FwdGetS to a WAIT entry is
+       refused (type 4).
+     - ``make model`` (pipeline_base), ``make model-broken``
+       (reserve_ignores_allocation). Bench: not yet covered.
+   * - M8
+     - A forward waits in stage M for a record while the next forward is
+       already issued behind it, and the next one is taken first.
+     - high
+     - Forwards leave in arrival order. The block holds a waiting forward in
+       its forward register, so nothing passes it.
+     - ``test=resources/forward_waits``, ``make model-broken``
+       (squash_dropped)
+   * - M9
+     - The router interleaves two data messages on the response VC (head A,
+       head B, tail A, tail B), and two latency-bound fills want the fill port
+       in one cycle.
+     - medium
+     - The router keeps a data message's head and tail together on the
+       response VC, and the interface states it as the router's duty.
+     - The bench's router model keeps the rule. Not checked at the block.
+   * - M10
+     - A replay queue with no room for a chain walk when a fill ends, so the
+       fill cannot finish.
+     - high
+     - A bank's replay order holds four forwards and one walk for every
+       entry.
+     - ``make model`` (pipeline_base, pipeline_ack_fills)
+   * - M11
+     - The L2 holds a line in O with sharers, and a peer's GetM makes the
+       directory send Invs to the sharers and a FwdGetM to us. The replay
+       port gave the L2 no ack count, so the requester's DataE carries none
+       and it writes before the sharers are invalidated.
+     - high
+     - A FwdGetM's header carries the ack count, the block keeps it with the
+       entry or the queued forward, and the replay port gives it in
+       ``replay_ctx[8:3]``.
+     - The message model carries the count in the forward. Bench: not yet
+       covered.

@@ -103,10 +103,18 @@ Replays
 
 Handle replay items in the order in which they transfer. For each type:
 
-* FwdGetS and FwdGetM (0 and 1): answer the requester named by
-  ``replay_requester`` and ``replay_txn`` from the line that the L2 holds, and
-  downgrade or give up the line;
-* Inv (2): invalidate the line if the L2 holds it, and send the InvAck;
+* FwdGetS (0): answer the requester named by ``replay_requester`` and
+  ``replay_txn`` with data from the line that the L2 holds. Downgrade the line
+  to owner only if the forward's epoch (``replay_ctx[2]``) equals the line's.
+  A FwdGetS of another epoch was sent for an earlier ownership and can arrive
+  after the fill of the L2's own upgrade, so answer it with data and keep the
+  line's state;
+* FwdGetM (1): give the line to the requester with a DataE whose ack count is
+  ``replay_ctx[8:3]``, and invalidate it;
+* Inv (2): invalidate the line if the L2 holds it, and send the InvAck. An Inv
+  can arrive after the fill of its line. After a use-once fill the L2 holds
+  nothing and only acks, and after a fill of state 3 it acks and keeps the
+  line closed until the type 6 record;
 * Retry (3): offer the miss again later. A Retry means that the block could not
   take the miss then, and a miss can be retried several times;
 * refused FwdGetS (4): tell the requester to reissue its request. The block
@@ -115,6 +123,11 @@ Handle replay items in the order in which they transfer. For each type:
 * merged miss (5 and 6, final revision): answer the miss named by
   ``replay_requester`` and ``replay_txn`` from the line installed for the
   primary, whose set and way are in ``replay_ctx``.
+
+Keep a line that a fill installed until every miss that the L2 issued to that
+line has its answer (a fill, a Retry or a merged record), and write back an
+owned line only while no miss to it is outstanding. The protocol models assume
+both.
 
 ``replay_ready`` can be held low, but the L2 must take every offered item
 eventually, and its ``replay_ready`` must not wait for a fill, an allocation or

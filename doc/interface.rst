@@ -136,7 +136,9 @@ bits         field
              bit [278] is the granted ownership epoch (DataS and DataE) and
              bits [277:272] are 0
 [271:262]    transaction ID
-[261:256]    ack count, unsigned 0 to 63 (DataS and DataE), 0 otherwise
+[261:256]    ack count, unsigned 0 to 63. In DataS and DataE the acks that the
+             block must collect, in FwdGetM the acks that the forward's
+             requester must collect, 0 otherwise
 ===========  =================================================================
 
 ====  ==========  ==========  =========
@@ -161,7 +163,8 @@ message                VC    kind                header transaction ID         p
 =====================  ====  ==================  ============================  ===========================================================
 GetS, GetM (out)       0     single              the block's                   [41:0] line address, [42] owned flag from the context, rest 0
 FwdGetS, FwdGetM, Inv  1     single              the requester's               [41:0] line address, [48:42] requester node, [49] ownership
-                                                                               epoch that the forward is for, rest ignored
+                                                                               epoch that the forward is for, rest ignored. A FwdGetM's
+                                                                               header carries an ack count
 DataS, DataE           2     head, then tail     the block's, in both flits    beat 0 in the head, beat 1 in the tail
 InvAck                 2     single              the block's                   ignored
 =====================  ====  ==================  ============================  ===========================================================
@@ -302,8 +305,17 @@ The base revision refuses a miss with a Retry when:
 * its line equals that of the miss in stage A2, which is the miss accepted just
   before it in the same bank;
 * its bank has no FREE entry;
+* its line matches a forward that its bank has put, or puts in the same
+  cycle, into the replay queue and that has not yet transferred at the replay
+  port (in the bank's replay queue or in the port's output register or
+  buffer);
 * its bank cannot spare a record, that is free records < reserved + 2 (see
   `Record reservation`_).
+
+The L2 cannot see the forwards that the block still holds for it. Without the
+refusal by a queued forward, the L2 could upgrade a line that a FwdGetM in the
+replay queue is about to take from it, and the held-epoch rule would then
+match forwards for the ownership that follows.
 
 A miss that is allocated takes the lowest-numbered FREE entry of its bank, the
 entry's tail record and a context SRAM write. The entry is in WAIT from then
@@ -441,7 +453,12 @@ reserved the number of such entries:
   L2 tells the requester to reissue;
 * any other append that finds no record waits in the forward register;
 * an allocation needs free >= reserved + 2 (its tail record and its own
-  reservation), or the miss gets a Retry.
+  reservation), or the miss gets a Retry;
+* in a cycle in which stage A2 allocates in the same bank, an append that
+  does not use a reservation needs free > reserved + 2, because the
+  allocation takes a record and adds a reservation in the same cycle.
+
+The reservation keeps free >= reserved at every cycle.
 
 The forward buffer
 ~~~~~~~~~~~~~~~~~~
@@ -481,20 +498,30 @@ port. A source with work is served within five items taken.
                                                ``replay_requester``,
                                                ``replay_txn``
 =================  ==========================  ============================  ===================
-0                  FwdGetS                     the forward's                 0
-1                  FwdGetM                     the forward's                 0
-2                  Inv                         the forward's                 0
+0                  FwdGetS                     the forward's                 forward fields
+1                  FwdGetM                     the forward's                 forward fields
+2                  Inv                         the forward's                 forward fields
 3                  Retry of a refused miss     the miss's address,           the miss's context
                                                ``ctx[9:3]``, ``ctx[19:10]``
-4                  FwdGetS refused, no record  the forward's                 0
+4                  FwdGetS refused, no record  the forward's                 forward fields
 5                  merged miss (final)         see the last section          see the last section
 6                  merged miss, the last of    see the last section          see the last section
                    its entry (final)
 =================  ==========================  ============================  ===================
 
 A forward's fields are its line address (payload [41:0]), its requester node
-(payload [48:42]) and its transaction ID (header [271:262]). Types 7 to 15 are
-never sent, and the base revision never sends 5 or 6.
+(payload [48:42]) and its transaction ID (header [271:262]). Its
+``replay_ctx`` is 0 except for two fields:
+
+===============  ===================================================================
+bits             field
+===============  ===================================================================
+[2]              the ownership epoch that the forward is for (payload [49])
+[8:3]            for a FwdGetM, the ack count of its header, which the L2 puts into
+                 its data to the requester. 0 for the other types
+===============  ===================================================================
+
+Types 7 to 15 are never sent, and the base revision never sends 5 or 6.
 
 Order
 ~~~~~
@@ -510,6 +537,19 @@ chain's last fill beat at edge e, the port offers the chain's first record for
 sampling at edge e+1 at the earliest. The order between banks is free, and so
 is the order between Retries and the items of the banks. Retries leave in
 acceptance order.
+
+A bank's replay order holds up to four forwards and one chain walk for every
+entry, so a fill never waits for room in it. The fill itself does not wait for
+the replay queue, so a forward replayed at once, an Inv for instance, can leave
+the port after the fill of its line.
+
+Under the protocol of `Protocol assumptions`_, this gives the L2 the forwards of one
+line in arrival order, except that a FwdGetS can be overtaken by a later
+forward. A FwdGetM or an Inv is never overtaken. A FwdGetS sent while the
+block owned a line at one epoch can arrive after the block's upgrade has
+completed and a second upgrade has started. It is then appended, because its
+epoch differs from the held one, and a later forward for the held epoch
+overtakes it. That is harmless, because the upgrade invalidated its requester.
 
 
 Control registers
@@ -592,6 +632,43 @@ RETRIES counts every Retry and REFUSED every type 4 replay. A flit sampled
 while the block is in reset is ignored and not counted.
 
 
+Protocol assumptions
+--------------------
+
+The rules of this specification were checked with two protocol models
+(``make model``), one of the messages between a home directory, this node and
+two peers, and one of a bank's pipeline cycle by cycle. The rules hold for this
+protocol around the block:
+
+* The home directory orders the requests of a line. It grants a GetS to an
+  uncached line exclusively (DataE) and forwards later requests at once to the
+  owner. An owner that answers a FwdGetS keeps the line as owner (O state), so
+  the L2 can upgrade a line that it owns.
+* The ownership epoch is one bit, and it changes at every exclusive grant.
+* The forward VC is in order from the directory to each node. Requests, data
+  and acks are not ordered, so forwards, data and acks reach the block in any
+  order.
+* For a GetM to a line in O with sharers, the directory sends the Invs to the
+  sharers and a FwdGetM with their count to the owner, which puts the count
+  into its DataE.
+* After a FwdGetM the block no longer owns the line, so at most one FwdGetM is
+  appended to the chain of one entry. The block keeps the ack count of that
+  FwdGetM with the entry and relies on this rule.
+* The peers follow the same rules as the block. A writeback of an owned line
+  is taken as atomic and is made only while no miss of the L2 to the line is
+  outstanding and no forward for the line is on its way. Writeback races are
+  outside the models.
+
+The L2's part, which the bench's L2 model follows, is in the integration
+notes (``doc/integration.rst``, L2 duties). The message model holds one line
+(lines share only the replay queue, whose order across lines is free), lets no
+chain run out of records, and leaves out resets, the generation and upgrades by
+the peers. The pipeline model holds one bank with two entries and four records,
+and leaves out the forward epoch, the other banks at the fill and replay ports,
+the skid buffer and more than one merge for each entry. Both are cut down in
+places to finish within five minutes, as their README says.
+
+
 Ordering and collisions
 -----------------------
 
@@ -628,8 +705,9 @@ order at the north pins                        outcome
 =============================================  ==============================================================
 FwdGetS or FwdGetM, then the completing flit   appended while WAIT, replayed after the fill
 the completing flit, then FwdGetS or FwdGetM   appended while FILL, replayed after the fill
-Inv, then the completing flit                  replayed at once, before the fill. A GetS entry's fill is
-                                               use-once unless the data is DataE
+Inv, then the completing flit                  replayed at once, which can be before or after the fill
+                                               beats. A GetS entry's fill is use-once unless the data is
+                                               DataE
 the completing flit, then Inv                  appended while FILL, replayed after the fill
 a forward while the entry drains               appended, replayed after the records already in the chain
 a forward after the entry returned to FREE     replay queue, replayed after the whole chain of that entry
@@ -694,6 +772,13 @@ owned, forward epoch = ``ctx[2]``          replayed at once (the L2 answers from
 owned, another forward epoch               appended, replayed after the fill
 not owned                                  appended, replayed after the fill
 =========================================  ===================================================
+
+A FwdGetM that is replayed at once under this rule takes the held ownership
+away, so it also clears the entry's owned flag, and every later forward to the
+entry is appended. The epoch is one bit, so without that the grant of the
+block's own upgrade could carry the held epoch again when another node's grant
+came in between. A later FwdGetS for the coming ownership would then match the
+held epoch, go at once, and reach the L2 after it gave the line away.
 
 ``fill_ctx[2]`` carries the granted epoch, so the L2 tags the installed line
 with it. The rule applies only to a WAIT entry. In FILL and DRAIN every forward
@@ -860,7 +945,8 @@ of these hold:
 * it is compatible: a GetS onto any live entry, or a GetM onto a GetM entry;
 * the entry has fewer than four merged records;
 * no forward has been chained on the entry, and its fill is not use-once;
-* the bank has a free record, free > reserved, as for an append.
+* the bank has a record for it under the rules of an append that uses no
+  reservation (see `Record reservation`_).
 
 Otherwise the miss gets a Retry as in the base. A merged miss takes no entry
 and sends no request. It is written into the tail record like an append and
@@ -897,7 +983,14 @@ merges are refused. The L2 installs the line closed, so no new access hits it,
 answers the primary miss and the merged misses, and drops the line after the
 last merged record, which is replayed as type 6. A DataE still clears the mark
 and gives state 1. Type 6 appears only on entries filled with state 3. Every
-other merged record is type 5.
+other merged record is type 5. The Inv itself can reach the L2 after the fill
+(see `Order`_). The L2 then acks it and keeps the line closed until the type 6
+record.
+
+The L2 must keep a line installed by a fill until it has an answer for every
+miss that it issued to the line, because a merged record behind the fill is
+answered from that line. A silent eviction of a shared line while its entry
+drains would leave a merged read with no line.
 
 Merged replay items
 ~~~~~~~~~~~~~~~~~~~

@@ -123,12 +123,15 @@ tag                        40     line address [41:2]
 state                      2      FREE, WAIT, FILL, DRAIN
 ack counter                7      signed, acks before the data count below zero
 beat flags                 2      beat 0 and beat 1 present
-opcode, owned, epoch       3      copies of ``ctx[2:0]``, read in stage M
+opcode, owned, epoch       3      copies of ``ctx[2:0]``, read in stage M. Owned
+                                  is cleared by a FwdGetM replayed at once
 exclusive, use-once        2      decide ``fill_state``
 granted epoch              1      from the data head, replaces ``ctx[2]``
 FwdGetM chained            1      the entry no longer counts as reserved
+FwdGetM ack count          6      the ack count of the chained FwdGetM, replayed
+                                  with it
 head, tail                 14     chain pointers, 7 bits each
-total                      72     4,608 flops in 64 entries
+total                      78     4,992 flops in 64 entries
 =========================  =====  ===============================================
 
 The final revision adds a 3-bit merge count to each entry.
@@ -139,11 +142,17 @@ word r[5:0] of SRAM r[6].
 =============  =====
 field          bits
 =============  =====
-forward type   4
+type           3
+epoch          1
 requester      7
 transaction    10
 next pointer   7
 =============  =====
+
+The type needs three bits for the five kinds of record (FwdGetS, FwdGetM, Inv
+and, in the final revision, the two kinds of merged miss). Of the four bits
+that a record has for its type, the fourth therefore holds the forward's
+epoch, which the replay port passes to the L2.
 
 The free records of a bank are kept in a 128-bit map. Two free record numbers
 are found ahead of use, enough for an append and an allocation in the same
