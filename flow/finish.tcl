@@ -95,5 +95,8 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_paths.txt
-report_clock_latency > $reports/final_latency.txt
+file delete $reports/final_latency.txt
+foreach corner $corner_names {
+  report_clock_latency -corner $corner >> $reports/final_latency.txt
+}
 report_corners final
