@@ -1,12 +1,11 @@
 #!/bin/bash
 # Protocol model check
-#
-# usage: check.sh [--expect TEXT] NAME SOURCE [CONSTANT=VALUE ...]
-# With --expect, the variant breaks a rule on purpose and passes only when
-# the verifier fails with TEXT in its report.
 
 set -euo pipefail
 
+# Take the arguments: [--expect TEXT] NAME SOURCE [CONSTANT=VALUE ...]. A run
+# with --expect breaks a rule on purpose and passes only when the verifier
+# fails with TEXT in its report.
 expect=""
 if [ "${1:-}" = "--expect" ]; then
   expect=$2
