@@ -6,6 +6,7 @@ package mshr_ref_pkg;
   localparam int RECORDS = 128;
   localparam int MAX_ENTRIES = 32;
   localparam int FILL_BOUND = 6;
+  localparam int FILL_EDGES = 5;
 
   // Flit fields
   localparam bit [1:0] VC_REQUEST = 2'd0;
@@ -225,6 +226,7 @@ package mshr_ref_pkg;
     int max_fill_latency;
     int tail_fills;
     int ack_fills;
+    ref_entry last_ack_fill;
     int requests_seen;
     int replays_seen;
     int retries_seen;
@@ -237,6 +239,7 @@ package mshr_ref_pkg;
       max_fill_latency = 0;
       tail_fills = 0;
       ack_fills = 0;
+      last_ack_fill = null;
       requests_seen = 0;
       replays_seen = 0;
       retries_seen = 0;
@@ -673,10 +676,13 @@ package mshr_ref_pkg;
         if (latency > max_fill_latency)
           max_fill_latency = latency;
         if (latency > FILL_BOUND)
-          fail(cycle, $sformatf("fill of line %h took %0d cycles from its tail", e.addr, latency));
+          fail(cycle, $sformatf("fill of line %h took %0d cycles from its tail, beyond the bound", e.addr, latency));
+        else if (latency != FILL_EDGES)
+          fail(cycle, $sformatf("fill of line %h took %0d cycles from its tail; beat 1 is due at edge 5", e.addr, latency));
       end
       else begin
         ack_fills++;
+        last_ack_fill = e;
         latency = cycle - e.complete_cycle;
         if (latency > int'(fill_wait) + 32)
           fail(cycle, $sformatf("ack-completed fill of line %h (entry %0d.%0d, complete at %0d) waited %0d cycles",

@@ -25,6 +25,8 @@ module axi_lite_master (
 );
 
   localparam int TIMEOUT = 200;
+  localparam int ACCEPT_CYCLES = 4;
+  localparam int RESPONSE_CYCLES = 8;
 
   int failures;
   int writes;
@@ -86,6 +88,7 @@ module axi_lite_master (
       end
       waited++;
     end
+    accept_waited = waited;
     @(negedge clk);
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
@@ -110,14 +113,20 @@ module axi_lite_master (
       axi_bready = 1'b1;
       waited++;
     end
+    response_waited = waited;
     @(negedge clk);
     axi_bready = 1'b0;
   endtask
+
+  int accept_waited;
+  int response_waited;
 
   task automatic write(input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp);
     bit ok;
     writes++;
     start_write(addr, data, ok);
+    if (ok && accept_waited > ACCEPT_CYCLES)
+      fail($sformatf("write to %h accepted after %0d cfg_clk cycles", addr, accept_waited));
     if (!ok) begin
       fail($sformatf("write to %h never accepted", addr));
       resp = 2'd3;
@@ -128,6 +137,8 @@ module axi_lite_master (
       fail($sformatf("write to %h never answered", addr));
       resp = 2'd3;
     end
+    else if (response_waited > RESPONSE_CYCLES)
+      fail($sformatf("write to %h answered after %0d cfg_clk cycles", addr, response_waited));
   endtask
 
   task automatic start_read(input bit [11:0] addr, output bit ok);
@@ -145,6 +156,7 @@ module axi_lite_master (
       end
       waited++;
     end
+    accept_waited = waited;
     @(negedge clk);
     axi_arvalid = 1'b0;
     axi_araddr = 12'($urandom);
@@ -169,6 +181,7 @@ module axi_lite_master (
       axi_rready = 1'b1;
       waited++;
     end
+    response_waited = waited;
     @(negedge clk);
     axi_rready = 1'b0;
   endtask
@@ -177,6 +190,8 @@ module axi_lite_master (
     bit ok;
     reads++;
     start_read(addr, ok);
+    if (ok && accept_waited > ACCEPT_CYCLES)
+      fail($sformatf("read of %h accepted after %0d cfg_clk cycles", addr, accept_waited));
     if (!ok) begin
       fail($sformatf("read of %h never accepted", addr));
       resp = 2'd3;
@@ -188,6 +203,8 @@ module axi_lite_master (
       fail($sformatf("read of %h never answered", addr));
       resp = 2'd3;
     end
+    else if (response_waited > RESPONSE_CYCLES)
+      fail($sformatf("read of %h answered after %0d cfg_clk cycles", addr, response_waited));
   endtask
 
 endmodule

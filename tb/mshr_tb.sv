@@ -243,6 +243,7 @@ module mshr_tb;
   int start_credits[3];
   int forward_credit_cycles[$];
   int first_accept_cycle;
+  int response_credit_log[$];
 
   // Logs for the throughput windows and the directed checks
   int ingress_log[$];
@@ -374,8 +375,12 @@ module mshr_tb;
         forward_register.push_back(f);
       end
     end
-    if (mesh_in_credit[2] === 1'b1 && start_credits[2] > 0)
-      start_credits[2]--;
+    if (mesh_in_credit[2] === 1'b1) begin
+      if (start_credits[2] > 0)
+        start_credits[2]--;
+      else
+        response_credit_log.push_back(cycle);
+    end
 
     // The forward in the register goes once a record is there
     if (forward_register.size() != 0) begin
@@ -440,7 +445,10 @@ module mshr_tb;
     end
     else if (fill_valid === 1'b1 && fill_beat === 1'b1 && fill_beat0_seen) begin
       fill_beat0_seen = 0;
+      model.last_ack_fill = null;
       model.fill_out(cycle, fill_state, fill_ctx, fill_beat0_data, fill_data);
+      if (model.last_ack_fill != null)
+        check_hold_back(model.last_ack_fill.complete_cycle, cycle - 1);
     end
     else
       fill_beat0_seen = 0;
@@ -452,6 +460,21 @@ module mshr_tb;
       foreach (due[i])
         u_router.push(due[i].vc, due[i].kind, due[i].flit, 0);
     end
+  endfunction
+
+  // No response credit while an ack-completed fill is overdue, which is FILL_WAIT cycles after completion at the latest
+  function automatic void check_hold_back(int complete, int beat0);
+    int overdue;
+    overdue = complete + ((model.fill_wait < 4) ? 2 : int'(model.fill_wait)) + 3;
+    foreach (response_credit_log[i]) begin
+      if (response_credit_log[i] > overdue && response_credit_log[i] <= beat0 - 4) begin
+        fail($sformatf("response credit at edge %0d while an ack-completed fill (complete at %0d, beat 0 at %0d) was overdue",
+                       response_credit_log[i], complete, beat0));
+        break;
+      end
+    end
+    while (response_credit_log.size() > 64)
+      void'(response_credit_log.pop_front());
   endfunction
 
   // Power-on reset: both pins low, rst_n released first so that the generation starts at 0
@@ -478,7 +501,19 @@ module mshr_tb;
     repeat (12) @(negedge clk);
     axi_quiet = 0;
     $display("power-on reset released at cycle %0d", reset_release_cycle);
+    check_start_credits(0, 1);
   endtask
+
+  // Start-up credits are sampled at edges r+5 to r+8, that is p+7 to p+10
+  function automatic void check_start_credits(int router_delay, bit count_too);
+    for (int v = 1; v < 3; v++) begin
+      if (u_router.first_credit_cycle[v] != 8 - router_delay)
+        fail($sformatf("start-up credit of VC %0d first sampled at edge p+%0d, expected p+7", v,
+                       u_router.first_credit_cycle[v] + router_delay - 1));
+      if (count_too && u_router.credits[v] != 4)
+        fail($sformatf("router holds %0d credits of VC %0d after start-up, expected 4", u_router.credits[v], v));
+    end
+  endfunction
 
   // Release rst_n at a falling edge, with the router late by the given cycles
   task automatic release_core(int router_delay);
@@ -545,6 +580,8 @@ module mshr_tb;
   function automatic void finish_run();
     int total;
     total = failures + model.failures + u_router.failures + u_l2.failures + u_axi.failures;
+    if (model.tail_fills > 0)
+      $display("FIGURE fill_latency_cycles %0d", model.max_fill_latency);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");

@@ -2,6 +2,8 @@
 
   int line_counter = 0;
   int ctx_counter = 0;
+  bit traffic_stop = 0;
+  int last_live_forward = 0;
 
   function automatic int pick(int low, int high);
     return $urandom_range(high, low);
@@ -130,8 +132,11 @@
       waited++;
       if (block_busy())
         still = 0;
-      else
+      else begin
         still++;
+        if (still == 8 && alloc_ready !== 1'b1 && !core_in_reset)
+          fail($sformatf("%s: alloc_ready low while the block is quiet", where));
+      end
     end
     if (still < 16) begin
       fail($sformatf("%s: block not quiet after %0d cycles (%0d requests, %0d retries, %0d replays, %0d fills awaited, %0d forwards inside)",
@@ -318,8 +323,6 @@
       send_forward(opcode, forward_line(pick(0, 3), pick(0, 15)), epoch, pick(0, 2));
   endfunction
 
-  bit traffic_stop = 0;
-  int last_live_forward = 0;
 
   // Random traffic for a number of cycles, or until traffic_stop
   task automatic random_traffic(int cycles, int miss_percent, int forward_percent, int hold_permille);

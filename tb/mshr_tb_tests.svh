@@ -714,9 +714,7 @@
       fail($sformatf("rst_first_cycle: first miss accepted at edge p+%0d, expected r+1 = p+3", first_accept - 1));
     wait_request(a, t);
     wait_cycles(12);
-    if (u_router.first_credit_cycle[1] != 8 || u_router.first_credit_cycle[2] != 8)
-      fail($sformatf("start-up credits sampled first at p+%0d and p+%0d, expected p+7", u_router.first_credit_cycle[1] - 1,
-                     u_router.first_credit_cycle[2] - 1));
+    check_start_credits(0, 0);
     wait_quiet("after rst_n", 1500);
     check_register(REG_CONFIG, "after rst_n");
     check_register(REG_STATUS, "after rst_n");
@@ -818,9 +816,7 @@
     $display("case r7_router_late");
     core_reset(6, 2);
     wait_cycles(14);
-    if (u_router.credits[1] != 4 || u_router.credits[2] != 4)
-      fail($sformatf("r7_router_late: router holds %0d and %0d credits after start-up, expected 4 and 4",
-                     u_router.credits[1], u_router.credits[2]));
+    check_start_credits(2, 1);
 
     // Forward VC alone: forwards to lines with no entry, one a cycle
     $display("case r7_forward_window");
