@@ -48,50 +48,45 @@ module alloc_intake
 );
 
   // Stage A0: two-entry skid behind a registered ready
-
-  logic [1:0][ADDR_BITS-1:0] skid_addr;
-  logic [1:0][CTX_BITS-1:0]  skid_ctx;
-  logic                      skid_write;
-  logic                      skid_read;
-  logic [1:0]                skid_count;
-  logic [1:0]                skid_next_count;
-  logic                      accept;
-  logic                      advance;
-  logic [ADDR_BITS-1:0]      head_addr;
-  logic [CTX_BITS-1:0]       head_ctx;
-  logic                      head_valid;
+  // The skid shifts, so the oldest miss always sits in the head register that feeds the compares of A1.
+  logic [ADDR_BITS-1:0] head_addr;
+  logic [CTX_BITS-1:0]  head_ctx;
+  logic [ADDR_BITS-1:0] second_addr;
+  logic [CTX_BITS-1:0]  second_ctx;
+  logic [1:0]           skid_count;
+  logic [1:0]           skid_next_count;
+  logic                 accept;
+  logic                 advance;
+  logic                 head_valid;
+  logic                 head_load;
+  logic                 second_load;
 
   assign accept = alloc_valid && alloc_ready;
   assign skid_next_count = skid_count + 2'(accept) - 2'(advance);
+  assign head_valid = skid_count != 2'd0;
+  assign head_load = (skid_count == 2'd0) || advance;
+  assign second_load = accept && (skid_count == 2'd1) && !advance;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_addr[skid_write] <= alloc_addr;
-      skid_ctx[skid_write] <= alloc_ctx;
+    if (head_load) begin
+      head_addr <= (skid_count == 2'd2) ? second_addr : alloc_addr;
+      head_ctx <= (skid_count == 2'd2) ? second_ctx : alloc_ctx;
+    end
+    if (second_load) begin
+      second_addr <= alloc_addr;
+      second_ctx <= alloc_ctx;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_write <= 1'b0;
-      skid_read <= 1'b0;
       skid_count <= '0;
       alloc_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        skid_write <= !skid_write;
-      end
-      if (advance) begin
-        skid_read <= !skid_read;
-      end
       skid_count <= skid_next_count;
       alloc_ready <= skid_next_count != 2'd2;
     end
   end
-
-  assign head_valid = skid_count != 2'd0;
-  assign head_addr = skid_addr[skid_read];
-  assign head_ctx = skid_ctx[skid_read];
 
   // Stage A1: steer and match
 

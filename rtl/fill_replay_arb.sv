@@ -5,6 +5,7 @@ module fill_replay_arb
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic [7:0]                        fill_wait,
 
   // Fast fills from stage M
@@ -269,10 +270,11 @@ module fill_replay_arb
   logic [2:0]                        replay_pointer;
   logic                              grant_any;
   logic [2:0]                        grant;
-  logic [2*SOURCES-1:0]              doubled;
-  logic [SOURCES-1:0]                rotated;
-  logic [2:0]                        offset;
-  logic [3:0]                        grant_sum;
+  logic [SOURCES-1:0]                at_or_after;
+  logic [SOURCES-1:0]                upper_valid;
+  logic [SOURCES-1:0]                upper_grant;
+  logic [SOURCES-1:0]                lower_grant;
+  logic [SOURCES-1:0]                grant_onehot;
   logic [ITEM_BITS-1:0]              granted_item;
   logic                              skid_valid;
   logic [ITEM_BITS-1:0]              skid_item;
@@ -294,27 +296,46 @@ module fill_replay_arb
   end
 
   // Grant only while the skid slot is empty, so no source waits on replay_ready
-  assign doubled = {source_valid, source_valid};
-  assign rotated = SOURCES'(doubled >> replay_pointer);
+  // The first valid source at or after the pointer wins, else the first valid source overall.
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      at_or_after[k] = 3'(k) >= replay_pointer;
+    end
+  end
+
+  assign upper_valid = source_valid & at_or_after;
 
   always_comb begin
-    grant_any = 1'b0;
-    offset = '0;
+    upper_grant = '0;
+    lower_grant = '0;
     for (int k = SOURCES - 1; k >= 0; k--) begin
-      if (!skid_valid && rotated[k]) begin
-        grant_any = 1'b1;
-        offset = 3'(k);
+      if (upper_valid[k]) begin
+        upper_grant = '0;
+        upper_grant[k] = 1'b1;
+      end
+      if (source_valid[k]) begin
+        lower_grant = '0;
+        lower_grant[k] = 1'b1;
       end
     end
   end
 
-  assign grant_sum = 4'(replay_pointer) + 4'(offset);
-  assign grant = (grant_sum >= 4'(SOURCES)) ? 3'(grant_sum - 4'(SOURCES)) : 3'(grant_sum);
+  assign grant_onehot = (|upper_valid) ? upper_grant : lower_grant;
+  assign grant_any = !skid_valid && (|source_valid);
+
+  always_comb begin
+    grant = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (grant_onehot[k]) begin
+        grant = grant | 3'(k);
+      end
+    end
+  end
 
   always_comb begin
     granted_item = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (grant == 3'(s)) begin
+      if (grant_onehot[s]) begin
         granted_item = granted_item | source_item[s];
       end
     end
@@ -323,13 +344,13 @@ module fill_replay_arb
   always_comb begin
     granted_chained = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      bank_replay_take[b] = grant_any && (grant == 3'(b));
-      if (grant == 3'(b)) begin
+      bank_replay_take[b] = grant_any && grant_onehot[b];
+      if (grant_onehot[b]) begin
         granted_chained = bank_replay_chained[b];
       end
     end
   end
-  assign retry_take = grant_any && (grant == 3'(BANKS));
+  assign retry_take = grant_any && grant_onehot[BANKS];
 
   assign out_load = !replay_valid || replay_ready;
 
@@ -351,17 +372,38 @@ module fill_replay_arb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_item <= skid_valid ? skid_item : granted_item;
-      out_source <= skid_valid ? skid_source : grant;
-      out_chained <= skid_valid ? skid_chained : granted_chained;
-    end
-    if (!out_load && grant_any) begin
-      skid_item <= granted_item;
-      skid_source <= grant;
-      skid_chained <= granted_chained;
-    end
+  // Clock the output and skid registers through gates
+  // replay_ready arrives late, so it opens two clock gates instead of steering 230 register inputs.
+  logic out_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = grant_any && !out_load;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_item <= skid_valid ? skid_item : granted_item;
+    out_source <= skid_valid ? skid_source : grant;
+    out_chained <= skid_valid ? skid_chained : granted_chained;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_item <= granted_item;
+    skid_source <= grant;
+    skid_chained <= granted_chained;
   end
 
   // Report each chain record as it transfers

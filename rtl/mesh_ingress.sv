@@ -5,6 +5,7 @@ module mesh_ingress
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic [2:0]            generation,
 
   // North input
@@ -30,11 +31,11 @@ module mesh_ingress
   // Forward in stage M
   output logic                  forward_valid,
   output logic [1:0]            forward_bank,
-  output logic [1:0]            forward_type,
-  output logic [TAG_BITS-1:0]   forward_tag,
+  output logic [BANKS-1:0][1:0] forward_type,
+  output logic [BANKS-1:0][TAG_BITS-1:0] forward_tag,
   output logic [NODE_BITS-1:0]  forward_requester,
   output logic [TXN_BITS-1:0]   forward_txn,
-  output logic                  forward_epoch,
+  output logic [BANKS-1:0]      forward_epoch,
   input  logic                  forward_done,
 
   // Data flit in stage I, for the fill slot planner
@@ -170,8 +171,11 @@ module mesh_ingress
   assign push = forward_in && !bypass;
   assign next_forward = buffer_any ? buffer[buffer_read] : decoded;
 
+  // Write every decoded forward into the free slot
+  // Only the pointer depends on the bypass, which comes late from stage M. The buffer never holds four forwards when a
+  // fifth arrives, because only four credits exist.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (forward_in) begin
       buffer[buffer_write] <= decoded;
     end
   end
@@ -201,15 +205,25 @@ module mesh_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_free) begin
-      forward_type <= next_forward[61:60];
-      forward_bank <= next_forward[19:18];
-      forward_tag <= next_forward[59:20];
-      forward_requester <= next_forward[17:11];
-      forward_txn <= next_forward[10:1];
-      forward_epoch <= next_forward[0];
-    end
+  // Clock the forward fields only when the register moves on
+  // The bank's decision comes late in the cycle, so it opens one clock gate instead of steering 300 register inputs.
+  logic forward_clk;
+
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (stage_free),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  // Give each bank its own copy of the fields that fan out to every entry
+  always_ff @(posedge forward_clk) begin
+    forward_type <= {BANKS{next_forward[61:60]}};
+    forward_bank <= next_forward[19:18];
+    forward_tag <= {BANKS{next_forward[59:20]}};
+    forward_requester <= next_forward[17:11];
+    forward_txn <= next_forward[10:1];
+    forward_epoch <= {BANKS{next_forward[0]}};
   end
 
   // Credits

@@ -120,11 +120,11 @@ module mshr
   logic [BEAT_BITS-1:0]  response_data;
   logic                  forward_valid;
   logic [1:0]            forward_bank;
-  logic [1:0]            forward_type;
-  logic [TAG_BITS-1:0]   forward_tag;
+  logic [BANKS-1:0][1:0] forward_type;
+  logic [BANKS-1:0][TAG_BITS-1:0] forward_tag;
   logic [NODE_BITS-1:0]  forward_requester;
   logic [TXN_BITS-1:0]   forward_txn;
-  logic                  forward_epoch;
+  logic [BANKS-1:0]      forward_epoch;
   logic                  forward_done;
   logic                  data_incoming;
   logic                  tail_incoming;
@@ -209,6 +209,7 @@ module mshr
   mesh_ingress u_ingress (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .generation         (generation),
     .mesh_in_valid      (mesh_in_valid),
     .mesh_in_vc         (mesh_in_vc),
@@ -271,11 +272,11 @@ module mshr
       .fast_fill_state    (fast_fill_state[b]),
       .fast_fill_epoch    (fast_fill_epoch[b]),
       .forward_valid      (bank_forward_valid[b]),
-      .forward_type       (forward_type),
-      .forward_tag        (forward_tag),
+      .forward_type       (forward_type[b]),
+      .forward_tag        (forward_tag[b]),
       .forward_requester  (forward_requester),
       .forward_txn        (forward_txn),
-      .forward_epoch      (forward_epoch),
+      .forward_epoch      (forward_epoch[b]),
       .forward_done       (bank_forward_done[b]),
       .forward_refused    (bank_refused[b]),
       .intake_tag         (intake_tag),
@@ -376,6 +377,7 @@ module mshr
   fill_replay_arb u_arbiter (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .fill_wait             (fill_wait),
     .fast_fill             (fast_fill),
     .fast_fill_entry       (fast_fill_entry),
@@ -459,6 +461,27 @@ module mshr
     end
   end
 
+  // Register the counter events
+  // They come from the end of stage M, and counting them one cycle later changes nothing that is visible.
+  logic dropped_pulse;
+  logic error_pulse;
+  logic retry_pulse;
+  logic refused_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_pulse <= 1'b0;
+      error_pulse <= 1'b0;
+      retry_pulse <= 1'b0;
+      refused_pulse <= 1'b0;
+    end else begin
+      dropped_pulse <= ingress_dropped || (|bank_dropped);
+      error_pulse <= ingress_error || (|bank_error);
+      retry_pulse <= retry_event;
+      refused_pulse <= |bank_refused;
+    end
+  end
+
   // Control registers
 
   cfg_regs u_cfg (
@@ -491,10 +514,10 @@ module mshr
     .generation    (generation),
     .idle          (status_idle),
     .live_entries  (status_live),
-    .dropped_event (ingress_dropped || (|bank_dropped)),
-    .error_event   (ingress_error || (|bank_error)),
-    .retry_event   (retry_event),
-    .refused_event (|bank_refused),
+    .dropped_event (dropped_pulse),
+    .error_event   (error_pulse),
+    .retry_event   (retry_pulse),
+    .refused_event (refused_pulse),
     .free_records  (bank_free_records)
   );
 

@@ -100,7 +100,6 @@ module mshr_bank
 
   // Per-entry controls
   logic [ENTRIES-1:0] allocate_select;
-  logic [ENTRIES-1:0] response_select;
   logic [ENTRIES-1:0] forward_select;
   logic [ENTRIES-1:0] fill_start_select;
   logic [ENTRIES-1:0] fill_done_select;
@@ -114,7 +113,7 @@ module mshr_bank
   logic [RECORD_BITS-1:0] spare_record;
   logic                   other_valid;
   logic [RECORD_BITS-1:0] other_record;
-  logic [4:0]             reserved;
+  logic signed [8:0]      margin;
 
   // Record taken by an append, written one cycle later
   logic                    chain_write_valid;
@@ -136,7 +135,9 @@ module mshr_bank
   logic [TOKEN_INDEX_BITS:0]              token_write;
   logic [TOKEN_INDEX_BITS:0]              token_read;
   logic [TOKEN_INDEX_BITS:0]              token_after;
-  logic [ENTRY_BITS-1:0]                  token_head;
+  logic [ENTRIES-1:0]                     token_head_onehot;
+  logic [ENTRIES-1:0]                     token_head_next;
+  logic [ENTRIES-1:0]                     token_head_filled;
 
   // Chain walk
   logic                    walk_started;
@@ -147,12 +148,20 @@ module mshr_bank
   logic [1:0][RECORD_WIDTH-1:0] slot_data;
   logic [1:0]              unsent;
 
+  // Fill ends
+  logic [RECORD_BITS-1:0] filled_head;
+  logic [RECORD_BITS-1:0] filled_tail;
+  logic                   filled_append;
+  logic                   fill_release;
+  logic                   push_token;
+
   // Shared entry controls
+  logic [ENTRIES-1:0]     response_onehot;
+  logic [ENTRIES-1:0]     append_ok;
+  logic [ENTRIES-1:0]     mark_ok;
+  logic [ENTRIES-1:0]     append_getm;
   logic                   response_complete;
-  logic                   response_slow;
   logic                   append;
-  logic                   append_getm;
-  logic                   mark_use_once;
   logic [RECORD_BITS-1:0] append_record;
   logic [RECORD_BITS-1:0] allocate_record;
 
@@ -172,17 +181,16 @@ module mshr_bank
       .allocate_owned     (allocate_ctx[1]),
       .allocate_epoch     (allocate_ctx[2]),
       .allocate_record    (allocate_record),
-      .response_select    (response_select[i]),
+      .response_hit       (response_onehot[i]),
       .response_kind      (response_kind),
       .response_count     (response_count),
       .response_exclusive (response_exclusive),
       .response_epoch     (response_epoch),
-      .response_complete  (response_complete),
-      .response_slow      (response_slow),
+      .fill_busy          (fill_busy),
       .forward_select     (forward_select[i]),
-      .forward_append     (append),
-      .forward_getm       (append_getm),
-      .forward_mark       (mark_use_once),
+      .forward_append     (append_ok[i]),
+      .forward_getm       (append_getm[i]),
+      .forward_mark       (mark_ok[i]),
       .append_record      (append_record),
       .fill_start         (fill_start_select[i]),
       .age_tick           (age_tick),
@@ -211,7 +219,6 @@ module mshr_bank
 
   // Response: index the entry by transaction ID
 
-  logic [ENTRIES-1:0] response_onehot;
   logic [1:0]         response_state;
   logic               response_beat0;
   logic               response_beat1;
@@ -219,6 +226,7 @@ module mshr_bank
   logic               response_entry_exclusive;
   logic               response_entry_use_once;
   logic               response_entry_granted;
+  logic               response_getm;
   logic               response_wait;
   logic               response_ok;
   logic               response_take;
@@ -242,6 +250,7 @@ module mshr_bank
     response_entry_exclusive = 1'b0;
     response_entry_use_once = 1'b0;
     response_entry_granted = 1'b0;
+    response_getm = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (response_onehot[i]) begin
         response_state = response_state | entry_state[i];
@@ -251,6 +260,7 @@ module mshr_bank
         response_entry_exclusive = response_entry_exclusive | entry_exclusive[i];
         response_entry_use_once = response_entry_use_once | entry_use_once[i];
         response_entry_granted = response_entry_granted | entry_granted[i];
+        response_getm = response_getm | entry_getm[i];
       end
     end
   end
@@ -268,7 +278,6 @@ module mshr_bank
   assign response_take = response_valid && response_wait && response_ok;
   assign response_dropped = response_valid && !response_wait;
   assign response_error = response_valid && response_wait && !response_ok;
-  assign response_select = response_onehot & {ENTRIES{response_take}};
 
   // Decide completion
   // A tail right behind another fast fill would collide with it at the fill port, so it is written and leaves by the ack-completed path.
@@ -276,7 +285,6 @@ module mshr_bank
   assign ack_complete = response_take && (response_kind == KIND_SINGLE) && response_beat0 && response_beat1 && (response_ack == 7'd1);
   assign fast_fill = tail_complete && !fill_busy;
   assign response_complete = tail_complete || ack_complete;
-  assign response_slow = ack_complete || (tail_complete && fill_busy);
 
   assign fast_fill_entry = response_entry;
   assign fast_fill_epoch = response_entry_granted;
@@ -341,25 +349,21 @@ module mshr_bank
   );
 
   // Forward: match the line against live entries
+  // Each entry works out its outcome beside the tag compare, so the hit only gates the result.
 
   logic                   forward_active;
   logic                   forward_any;
-  logic [1:0]             forward_state;
-  logic                   forward_opcode;
-  logic                   forward_owned;
-  logic                   forward_entry_epoch;
-  logic                   forward_getm_chained;
-  logic                   forward_exclusive;
   logic [RECORD_BITS-1:0] forward_tail;
   logic                   forward_is_inv;
   logic                   forward_is_getm;
   logic                   forward_is_gets;
-  logic                   forward_in_wait;
-  logic                   forward_in_fill;
-  logic                   forward_owned_match;
-  logic                   to_queue;
-  logic                   reserved_append;
-  logic                   plain_append;
+  logic [ENTRIES-1:0]     entry_wait;
+  logic [ENTRIES-1:0]     owned_match;
+  logic [ENTRIES-1:0]     reserved_append;
+  logic [ENTRIES-1:0]     plain_append;
+  logic [ENTRIES-1:0]     queue_ok;
+  logic [ENTRIES-1:0]     refuse_ok;
+  logic [ENTRIES-1:0]     append_hits;
   logic                   refuse;
   logic                   spare_free;
   logic                   record_available;
@@ -369,56 +373,48 @@ module mshr_bank
   logic [3:0]             enqueue_type;
 
   assign forward_active = forward_valid && !response_valid;
+  assign forward_is_inv = forward_type == OP_INV;
+  assign forward_is_getm = forward_type == OP_FWD_GETM;
+  assign forward_is_gets = forward_type == OP_FWD_GETS;
 
-  // Select the hit entry
+  // Count an allocation in the same cycle as taking one record and one reservation
+  assign spare_free = allocate ? (margin > 9'sd2) : (margin > 9'sd0);
+  assign record_available = allocate ? (spare_valid && other_valid) : (spare_valid || other_valid);
+  assign queue_full = queue_count == 3'(REPLAY_DEPTH);
+
+  // Decide per entry what a hit would do
   always_comb begin
-    forward_any = 1'b0;
-    forward_state = '0;
-    forward_opcode = 1'b0;
-    forward_owned = 1'b0;
-    forward_entry_epoch = 1'b0;
-    forward_getm_chained = 1'b0;
-    forward_exclusive = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_wait[i] = entry_state[i] == STATE_WAIT;
+      owned_match[i] = entry_owned[i] && (forward_epoch == entry_epoch[i]) && !forward_is_inv;
+      reserved_append[i] = entry_wait[i] && forward_is_getm && !entry_getm[i] && !owned_match[i];
+      plain_append[i] = !entry_wait[i] || (!forward_is_inv && !owned_match[i] && !reserved_append[i]);
+      append_ok[i] = record_available && (reserved_append[i] || (plain_append[i] && spare_free));
+      refuse_ok[i] = entry_wait[i] && plain_append[i] && forward_is_gets && !spare_free;
+      queue_ok[i] = (entry_wait[i] && (forward_is_inv || owned_match[i])) || refuse_ok[i];
+      mark_ok[i] = entry_wait[i] && forward_is_inv && !entry_opcode[i] && !entry_exclusive[i];
+      append_getm[i] = entry_wait[i] && forward_is_getm;
+    end
+  end
+
+  // Gate the outcome by the hit
+  assign forward_any = |forward_hits;
+  assign append_hits = forward_hits & append_ok & {ENTRIES{forward_active}};
+  assign append = |append_hits;
+  assign refuse = |(forward_hits & refuse_ok);
+  assign enqueue = forward_active && (!forward_any || |(forward_hits & queue_ok)) && !queue_full;
+  assign forward_done = append || enqueue;
+  assign forward_refused = enqueue && refuse;
+  assign forward_select = append_hits | (forward_hits & mark_ok & {ENTRIES{forward_active && !queue_full}});
+
+  always_comb begin
     forward_tail = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (forward_hits[i]) begin
-        forward_any = 1'b1;
-        forward_state = forward_state | entry_state[i];
-        forward_opcode = forward_opcode | entry_opcode[i];
-        forward_owned = forward_owned | entry_owned[i];
-        forward_entry_epoch = forward_entry_epoch | entry_epoch[i];
-        forward_getm_chained = forward_getm_chained | entry_getm[i];
-        forward_exclusive = forward_exclusive | entry_exclusive[i];
         forward_tail = forward_tail | entry_tail[i];
       end
     end
   end
-
-  assign forward_is_inv = forward_type == OP_INV;
-  assign forward_is_getm = forward_type == OP_FWD_GETM;
-  assign forward_is_gets = forward_type == OP_FWD_GETS;
-  assign forward_in_wait = forward_any && (forward_state == STATE_WAIT);
-  assign forward_in_fill = forward_any && (forward_state != STATE_WAIT);
-  assign forward_owned_match = forward_owned && (forward_epoch == forward_entry_epoch) && !forward_is_inv;
-
-  // Choose the outcome
-  assign to_queue = !forward_any || (forward_in_wait && (forward_is_inv || forward_owned_match));
-  assign reserved_append = forward_in_wait && forward_is_getm && !forward_getm_chained && !forward_owned_match;
-  assign plain_append = forward_in_fill || (forward_in_wait && !forward_is_inv && !forward_owned_match && !reserved_append);
-
-  // Count an allocation in the same cycle as taking one record and one reservation
-  assign spare_free = allocate ? (free_count > ({3'b0, reserved} + 8'd2)) : (free_count > {3'b0, reserved});
-  assign record_available = allocate ? (spare_valid && other_valid) : (spare_valid || other_valid);
-  assign refuse = plain_append && !spare_free && forward_in_wait && forward_is_gets;
-  assign queue_full = queue_count == 3'(REPLAY_DEPTH);
-
-  assign append = forward_active && record_available && (reserved_append || (plain_append && spare_free));
-  assign enqueue = forward_active && (to_queue || refuse) && !queue_full;
-  assign forward_done = append || enqueue;
-  assign forward_refused = enqueue && refuse;
-  assign append_getm = forward_in_wait && forward_is_getm;
-  assign mark_use_once = enqueue && forward_in_wait && forward_is_inv && !forward_opcode && !forward_exclusive;
-  assign forward_select = forward_hits & {ENTRIES{append || mark_use_once}};
 
   always_comb begin
     if (refuse) begin
@@ -443,30 +439,66 @@ module mshr_bank
   logic [HALF-1:0]        high_onehot;
   logic [5:0]             low_index;
   logic [5:0]             high_index;
+  logic [7:0]             low_group_any;
+  logic [7:0]             high_group_any;
+  logic [7:0][2:0]        low_group_index;
+  logic [7:0][2:0]        high_group_index;
   logic                   record_freed;
   logic [RECORD_BITS-1:0] freed_record;
+  logic                   returning;
+  logic                   returning_filled;
+  logic [RECORD_BITS-1:0] returned_filled;
+  logic [RECORD_BITS-1:0] returned_record;
   logic [RECORDS-1:0]     freed_onehot;
   logic [RECORDS-1:0]     taken_onehot;
   logic                   accept;
   logic                   release_active;
-  logic [ENTRIES-1:0]     reserved_vector;
+  logic                   reservation_ended;
+  logic [7:0]             free_base;
+  logic [7:0]             free_less;
+  logic signed [8:0]      margin_base;
+  logic signed [8:0]      margin_less;
+  logic signed [8:0]      margin_more;
+  logic                   plain_taken;
 
-  // Find the lowest free record of each half
+  // Find the lowest free record of each half, by groups of eight
   assign low_map = free_map[HALF-1:0];
   assign high_map = free_map[RECORDS-1:HALF];
-  assign low_onehot = low_map & (~low_map + 1'b1);
-  assign high_onehot = high_map & (~high_map + 1'b1);
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      low_group_any[g] = |low_map[8*g +: 8];
+      high_group_any[g] = |high_map[8*g +: 8];
+      low_group_index[g] = '0;
+      high_group_index[g] = '0;
+      for (int k = 7; k >= 0; k--) begin
+        if (low_map[8*g + k]) begin
+          low_group_index[g] = 3'(k);
+        end
+        if (high_map[8*g + k]) begin
+          high_group_index[g] = 3'(k);
+        end
+      end
+    end
+  end
 
   always_comb begin
     low_index = '0;
     high_index = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (low_group_any[g]) begin
+        low_index = {3'(g), low_group_index[g]};
+      end
+      if (high_group_any[g]) begin
+        high_index = {3'(g), high_group_index[g]};
+      end
+    end
+  end
+
+  always_comb begin
     for (int i = 0; i < HALF; i++) begin
-      if (low_onehot[i]) begin
-        low_index = low_index | 6'(i);
-      end
-      if (high_onehot[i]) begin
-        high_index = high_index | 6'(i);
-      end
+      low_onehot[i] = low_index == 6'(i);
+      high_onehot[i] = high_index == 6'(i);
     end
   end
 
@@ -478,13 +510,31 @@ module mshr_bank
   assign spare_taken = (allocate && allocate_uses_spare) || (append && append_uses_spare);
   assign other_taken = (allocate && !allocate_uses_spare) || (append && !append_uses_spare);
 
-  // Refill from the map
-  assign spare_refill = (!spare_valid || spare_taken) && (|low_map);
-  assign other_refill = (!other_valid || other_taken) && (|high_map);
+  // Refill an empty register from the map
+  // A register taken in this cycle refills in the next one, so the late append decision stays off the map.
+  assign spare_refill = !spare_valid && (|low_group_any);
+  assign other_refill = !other_valid && (|high_group_any);
+
+  // Return freed records to the map one cycle later
+  // The walk frees one record a cycle, and an entry that ends its fill with an empty chain frees its tail.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returning <= 1'b0;
+      returning_filled <= 1'b0;
+    end else begin
+      returning <= record_freed;
+      returning_filled <= fill_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_record <= freed_record;
+    returned_filled <= filled_tail;
+  end
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
-      freed_onehot[i] = record_freed && (freed_record == RECORD_BITS'(i));
+      freed_onehot[i] = (returning && (returned_record == RECORD_BITS'(i))) || (returning_filled && (returned_filled == RECORD_BITS'(i)));
     end
   end
   assign taken_onehot = {high_onehot & {HALF{other_refill}}, low_onehot & {HALF{spare_refill}}};
@@ -507,7 +557,7 @@ module mshr_bank
       end else if (other_taken) begin
         other_valid <= 1'b0;
       end
-      free_count <= free_count - 8'(allocate) - 8'(append) + 8'(record_freed);
+      free_count <= append ? free_less : free_base;
     end
   end
 
@@ -520,21 +570,35 @@ module mshr_bank
     end
   end
 
-  // Count reservations of waiting entries
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      reserved_vector[i] = (entry_state[i] == STATE_WAIT) && !entry_getm[i];
-    end
-  end
-  always_comb begin
-    reserved = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      reserved = reserved + 5'(reserved_vector[i]);
+  // Count the early changes first, so that the append only picks one of two sums
+  assign free_base = free_count - 8'(allocate) + 8'(returning) + 8'(returning_filled);
+  assign free_less = free_base - 8'd1;
+  assign margin_base = margin + 9'(returning) + 9'(returning_filled) - {7'd0, allocate, 1'b0};
+  assign margin_less = margin_base - 9'sd1;
+  assign margin_more = margin_base + 9'sd1;
+  assign plain_taken = |(append_hits & ~reserved_append);
+
+  // Track free records beyond the reservations
+  // A waiting entry without a chained FwdGetM reserves one record. The margin (free records less reservations) is
+  // counted as it changes, to keep a 24-way sum and a subtraction out of the append decision.
+  assign reservation_ended = response_complete && !response_getm;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      margin <= 9'(RECORDS);
+    end else begin
+      if (reservation_ended) begin
+        margin <= margin_more;
+      end else if (plain_taken) begin
+        margin <= margin_less;
+      end else begin
+        margin <= margin_base;
+      end
     end
   end
 
   assign free_records = free_count;
-  assign record_spare = free_count >= ({3'b0, reserved} + 8'd2);
+  assign record_spare = margin >= 9'sd2;
   assign record_ready = spare_valid || other_valid;
 
   // Allocation: lowest free entry
@@ -581,7 +645,6 @@ module mshr_bank
   logic                   queue_first;
   logic                   token_any;
   logic                   walk_active;
-  logic [ENTRY_BITS-1:0]  active_entry;
   logic [ENTRIES-1:0]     active_onehot;
   logic [RECORD_BITS-1:0] active_head;
   logic [RECORD_BITS-1:0] active_tail;
@@ -589,23 +652,63 @@ module mshr_bank
   logic                   dequeue;
   logic                   append_active;
 
-  assign token_any = token_write != token_read;
-  assign queue_first = (queue_count != 3'd0) && (queue_order[queue_read] == token_read);
   assign walk_active = token_any && !queue_first;
-  assign active_entry = token_head;
 
+  // Keep the order flags in registers
+  // They gate the replay source and the walk, so they are worked out for every outcome of this cycle and chosen
+  // by the late take, append and release.
+  logic [TOKEN_INDEX_BITS:0] token_read_after;
+  logic [TOKEN_INDEX_BITS:0] token_write_after;
+  logic [TOKEN_INDEX_BITS:0] order_now;
+  logic [TOKEN_INDEX_BITS:0] order_after;
+  logic                      queue_left;
+  logic                      head_match;
+  logic                      tokens_left;
+
+  assign token_read_after = token_read + 1'b1;
+  assign token_write_after = token_write + 1'b1;
+  assign order_now = queue_order[queue_read];
+  assign order_after = queue_order[queue_read + 2'd1];
+
+  // Compare every candidate head order against both token positions
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      active_onehot[i] = walk_active && (active_entry == ENTRY_BITS'(i));
+    if (dequeue) begin
+      queue_left = (queue_count >= 3'd2) || enqueue;
+      head_match = (queue_count >= 3'd2) ? (release_active ? (order_after == token_read_after) : (order_after == token_read))
+                                         : (release_active ? (token_write == token_read_after) : (token_write == token_read));
+    end else begin
+      queue_left = (queue_count != 3'd0) || enqueue;
+      head_match = (queue_count != 3'd0) ? (release_active ? (order_now == token_read_after) : (order_now == token_read))
+                                         : (release_active ? (token_write == token_read_after) : (token_write == token_read));
     end
   end
+
+  always_comb begin
+    case ({push_token, release_active})
+      2'b10: tokens_left = token_write_after != token_read;
+      2'b01: tokens_left = token_write != token_read_after;
+      default: tokens_left = token_write != token_read;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_first <= 1'b0;
+      token_any <= 1'b0;
+    end else begin
+      queue_first <= queue_left && head_match;
+      token_any <= tokens_left;
+    end
+  end
+
+  assign active_onehot = token_head_onehot & {ENTRIES{walk_active}};
 
   always_comb begin
     active_head = '0;
     active_tail = '0;
     active_tag = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (active_onehot[i]) begin
+      if (token_head_onehot[i]) begin
         active_head = active_head | entry_head[i];
         active_tail = active_tail | entry_tail[i];
         active_tag = active_tag | entry_tag[i];
@@ -642,7 +745,24 @@ module mshr_bank
     end
   end
 
-  // Queue a drain token when a fill ends
+  // Free an entry whose chain is empty when its fill ends, else queue a drain token
+  // Such an entry adds nothing to the replay order, so it does not wait for the tokens ahead of it.
+
+  always_comb begin
+    filled_head = '0;
+    filled_tail = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fill_done_select[i]) begin
+        filled_head = filled_head | entry_head[i];
+        filled_tail = filled_tail | entry_tail[i];
+      end
+    end
+  end
+
+  assign filled_append = |(append_hits & fill_done_select);
+  assign fill_release = fill_done && (filled_head == filled_tail) && !filled_append;
+  assign push_token = fill_done && !fill_release;
+
   always_ff @(posedge clk) begin
     if (fill_done) begin
       token_entry[token_write[TOKEN_INDEX_BITS-1:0]] <= fill_done_entry;
@@ -654,7 +774,7 @@ module mshr_bank
       token_write <= '0;
       token_read <= '0;
     end else begin
-      if (fill_done) begin
+      if (push_token) begin
         token_write <= token_write + 1'b1;
       end
       if (release_active) begin
@@ -667,11 +787,18 @@ module mshr_bank
   // The walk and the drain end start from it, so the token lookup stays off the path to the entry clock gates.
   assign token_after = token_read + 1'b1;
 
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      token_head_next[i] = token_entry[token_after[TOKEN_INDEX_BITS-1:0]] == ENTRY_BITS'(i);
+      token_head_filled[i] = fill_done_entry == ENTRY_BITS'(i);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (release_active && (token_after != token_write)) begin
-      token_head <= token_entry[token_after[TOKEN_INDEX_BITS-1:0]];
+      token_head_onehot <= token_head_next;
     end else if (release_active || !token_any) begin
-      token_head <= fill_done_entry;
+      token_head_onehot <= token_head_filled;
     end
   end
 
@@ -714,10 +841,10 @@ module mshr_bank
 
   // Accept the head record, or end the drain when the chain is empty
   assign accept = replay_take && walk_active;
-  assign append_active = append && |(forward_hits & active_onehot);
+  assign append_active = |(append_hits & active_onehot);
   assign release_active = walk_active && (active_head == active_tail) && !append_active && (unsent == 2'd0);
   assign accept_select = active_onehot & {ENTRIES{accept}};
-  assign release_select = active_onehot & {ENTRIES{release_active}};
+  assign release_select = (active_onehot & {ENTRIES{release_active}}) | (fill_done_select & {ENTRIES{fill_release}});
   assign record_freed = accept || release_active;
   assign freed_record = release_active ? active_tail : active_head;
 
@@ -831,32 +958,52 @@ module mshr_bank
     end
   end
 
-  // Ack-completed fill candidate
+  // Ack-completed fill candidate, registered
+  // A launch clears the entry's flag at once, and the arbiter never launches in the cycle after a launch, so the
+  // one-cycle-old candidate is never launched twice.
+  logic                  candidate_valid;
+  logic [ENTRY_BITS-1:0] candidate_entry;
+  logic [1:0]            candidate_state;
+  logic                  candidate_epoch;
 
   always_comb begin
-    slow_fill = 1'b0;
-    slow_fill_entry = '0;
+    candidate_valid = 1'b0;
+    candidate_entry = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if ((entry_state[i] == STATE_FILL) && entry_pending[i]) begin
-        slow_fill = 1'b1;
-        slow_fill_entry = ENTRY_BITS'(i);
+        candidate_valid = 1'b1;
+        candidate_entry = ENTRY_BITS'(i);
       end
     end
   end
 
   always_comb begin
-    slow_fill_state = FILL_SHARED;
-    slow_fill_epoch = 1'b0;
+    candidate_state = FILL_SHARED;
+    candidate_epoch = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (slow_fill_entry == ENTRY_BITS'(i)) begin
-        slow_fill_epoch = entry_granted[i];
+      if (candidate_entry == ENTRY_BITS'(i)) begin
+        candidate_epoch = entry_granted[i];
         if (entry_exclusive[i]) begin
-          slow_fill_state = FILL_EXCLUSIVE;
+          candidate_state = FILL_EXCLUSIVE;
         end else if (entry_use_once[i]) begin
-          slow_fill_state = FILL_USE_ONCE;
+          candidate_state = FILL_USE_ONCE;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slow_fill <= 1'b0;
+    end else begin
+      slow_fill <= candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slow_fill_entry <= candidate_entry;
+    slow_fill_state <= candidate_state;
+    slow_fill_epoch <= candidate_epoch;
   end
 
   assign fill_overdue = |entry_overdue;

@@ -22,13 +22,12 @@ module mshr_entry
   input  logic [RECORD_BITS-1:0] allocate_record,
 
   // Responses
-  input  logic                   response_select,
+  input  logic                   response_hit,
   input  logic [1:0]             response_kind,
   input  logic [5:0]             response_count,
   input  logic                   response_exclusive,
   input  logic                   response_epoch,
-  input  logic                   response_complete,
-  input  logic                   response_slow,
+  input  logic                   fill_busy,
 
   // Forwards
   input  logic                   forward_select,
@@ -68,8 +67,27 @@ module mshr_entry
   logic gate_enable;
   logic gated_clk;
   logic live;
+  logic response_ok;
+  logic response_select;
+  logic response_complete;
+  logic response_slow;
   logic aging;
   logic [1:0] fill_age;
+
+  // Check the response against this entry's own flags
+  // The bank makes the same checks for its counters and SRAMs; doing them here keeps the entry index mux off
+  // the update path.
+  always_comb begin
+    case (response_kind)
+      KIND_HEAD: response_ok = !beat0;
+      KIND_TAIL: response_ok = beat0 && !beat1;
+      default:   response_ok = 1'b1;
+    endcase
+  end
+
+  assign response_select = response_hit && (state == STATE_WAIT) && response_ok;
+  assign response_complete = ((response_kind == KIND_TAIL) && (ack == 7'd0)) || ((response_kind == KIND_SINGLE) && beat0 && beat1 && (ack == 7'd1));
+  assign response_slow = (response_kind == KIND_SINGLE) || fill_busy;
 
   // Open the gate on any change and throughout reset
   assign aging = age_tick && fill_pending && (state == STATE_FILL) && (fill_age != 2'd2);
