@@ -266,8 +266,8 @@ reasons:
   by a latency-bound fill read (one cycle for each tail);
 * the request FIFO to mesh egress is full (eight requests waiting for VC 0
   credits);
-* its bank has no prefetched free record yet, for a cycle after records run
-  short;
+* its bank has no prefetched free record, for one cycle after an allocation
+  and an append in the bank took both;
 * the retry queue (two misses) is full for a refusal, because ``replay_ready``
   is held low;
 * in the final revision, a merge waits one cycle for a forward append.
@@ -375,8 +375,9 @@ Latency-bound fill
 
 When a data tail sampled at edge 0 completes its line, beat 0 is captured in
 the south output register at edge 3 and beat 1 at edge 4. The L2 samples them
-at edges 4 and 5. The bound is 6 cycles from edge 0 to the edge at which the L2
-samples beat 1, so the path is one cycle inside it. Latency-bound fills have
+at edges 4 and 5. These edges are exact for every fill that a tail completes.
+The bound is 6 cycles from edge 0 to the edge at which the L2 samples beat 1,
+so the path is one cycle inside it. Latency-bound fills have
 absolute priority at the fill port. Because the tails of two data messages are
 at least two cycles apart on the response VC, two latency-bound fills never
 meet, and the fill port sustains one line every two cycles.
@@ -387,8 +388,9 @@ Ack-completed fill
 When an InvAck completes a line, both beats are read from the line SRAM in
 cycles when it is idle, and the fill goes out in two consecutive free cycles of
 the fill port. The banks take round-robin turns, and in a bank the
-lowest-numbered waiting entry goes first. No latency bound applies. The
-hold-back of response credits limits the wait (see `Hold-back`_).
+lowest-numbered waiting entry goes first. No latency bound applies, and the
+wait depends on the fills ahead. The hold-back of response credits keeps new
+latency-bound fills off the port while a fill is overdue (see `Hold-back`_).
 
 
 Forwards and chains
@@ -426,9 +428,10 @@ record is accepted when the replay arbiter takes it from the bank (see `Replay
 port`_), and it is freed and the head moves then. An entry in DRAIN returns to
 FREE when its head equals its tail, every record taken from it has transferred
 at the port, and no append to it is made in the same cycle. Its empty tail
-record is freed then. An entry whose chain is empty at the fill leaves DRAIN by
-the same rule. A bank walks one chain at a time, that of the entry first in its
-replay order.
+record is freed then. An entry whose chain is empty when its fill ends goes
+from FILL straight to FREE at the edge after its last fill beat, unless a
+forward is appended to it in that cycle. A bank walks one chain at a time,
+that of the entry first in its replay order.
 
 Every change to an entry's state and chain pointers is made in stage M,
 including the acceptance of a record. So a forward and an acceptance in one
@@ -471,11 +474,14 @@ while the buffer is empty goes straight to the register and reaches stage M
 like a response.
 
 A forward stays in the register when it needs a record that is not there, when
-its bank's replay queue (four forwards) is full, or for one cycle when a
-response to the same bank is in stage M, because a bank takes one event a cycle
-and responses never wait. Every forward behind it waits too, whatever its bank.
-So a response sampled after a waiting forward can reach stage M before it, and
-the forward's outcome then follows the entry state that the response left.
+its bank's replay queue (four forwards) is full, for one cycle when a response
+to the same bank is in stage M, because a bank takes one event a cycle and
+responses never wait, and for one cycle after an allocation and an append in
+its bank took both prefetched records. Every forward behind it waits too,
+whatever its bank. So a response sampled after a waiting forward can reach
+stage M before it, and the forward's outcome then follows the entry state that
+the response left. The pins do not show the cycle in which a waiting forward
+reaches stage M.
 
 
 Replay port
@@ -922,10 +928,10 @@ is returned.
 Transfers in the first cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A port that is out of reset takes a transfer from its first cycle. A miss
-offered at edge r+1 is accepted if ``alloc_ready`` is high, and an AXI4-Lite
-request offered in the first ``cfg_clk`` cycle after the AXI side runs is
-accepted under the handshake rules.
+A port that is out of reset takes a transfer from its first cycle.
+``alloc_ready`` rises after edge r, so a miss offered from the release is
+accepted at edge r+1. An AXI4-Lite request offered in the first ``cfg_clk``
+cycle after the AXI side runs is accepted under the handshake rules.
 
 
 Final revision: secondary-miss merge
