@@ -216,8 +216,10 @@ synchronizes both assertion and release. The flops take a synchronous reset,
 because ASAP7's scan flops have no asynchronous one. The synchronized reset is
 ORed into every clock gate's enable so that gated flops see it. ``test_mode``
 bypasses the synchronizers with a multiplexer after the flops, and ``scan_en``
-drives every gate's test enable. The reset rules at the ports are in the
-interface specification.
+drives every gate's test enable. There are 67 clock gates: one for each of the
+64 entries, one for the forward register in front of stage M, and two for the
+replay port's output register and its buffer. The reset rules at the ports are
+in the interface specification.
 
 There are 16 scan chains, stitched after placement by location. ASAP7's scan
 flop has only QN, so the chains invert.
