@@ -139,8 +139,9 @@ First review
        listed by coordinate in the plan and given to sign-off as the supply
        sources.
      - ``make ir-estimate`` (``runs/power_grid_drop.rst``) fed at those bumps:
-       1.89% on each rail after the M7, M8 and M9 straps were strengthened. The
-       sign-off drop check with those sources: not yet run.
+       1.89% on each rail after the M7, M8 and M9 straps were strengthened.
+       The sign-off drop check names the same 25 points as its sources
+       (``signoff/mshr.toml``), and has not yet been run.
 
 Second review
 -------------
