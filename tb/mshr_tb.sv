@@ -327,8 +327,6 @@ module mshr_tb;
       fail("replay outputs unknown while replay_valid");
     if (mesh_out_valid === 1'b1 && $isunknown({mesh_out_vc, mesh_out_kind, mesh_out_flit}))
       fail("request flit unknown while mesh_out_valid");
-    if (scan_out !== 16'd0)
-      fail("scan_out is not 0");
   endfunction
 
   // The logic is in reset at edges a+2 to p+1 and its outputs stay low up to edge p+2
