@@ -26,6 +26,8 @@ module alloc_intake
   input  logic [BANKS-1:0]                  record_spare,
   input  logic [BANKS-1:0]                  record_ready,
   input  logic [BANKS-1:0]                  context_busy,
+  input  logic [BANKS-1:0]                  queued_hit,
+  input  logic                              port_hit,
   output logic [BANKS-1:0]                  bank_busy,
 
   // Request to mesh egress
@@ -128,7 +130,8 @@ module alloc_intake
   logic                 retry_full;
 
   assign a2_bank = a2_addr[1:0];
-  assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank];
+  // Refuse a line that is live, has no entry or record, or has a forward waiting for the replay port
+  assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank] || queued_hit[a2_bank] || port_hit;
 
   // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
   assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];

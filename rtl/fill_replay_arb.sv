@@ -53,6 +53,8 @@ module fill_replay_arb
   input  logic [BANKS-1:0][ADDR_BITS-1:0]   bank_replay_addr,
   input  logic [BANKS-1:0][NODE_BITS-1:0]   bank_replay_requester,
   input  logic [BANKS-1:0][TXN_BITS-1:0]    bank_replay_txn,
+  input  logic [BANKS-1:0]                  bank_replay_epoch,
+  input  logic [BANKS-1:0][5:0]             bank_replay_count,
   input  logic [BANKS-1:0]                  bank_replay_chained,
   output logic [BANKS-1:0]                  bank_replay_take,
   output logic [BANKS-1:0]                  bank_replay_sent,
@@ -69,6 +71,10 @@ module fill_replay_arb
   output logic [NODE_BITS-1:0]              replay_requester,
   output logic [TXN_BITS-1:0]               replay_txn,
   output logic [CTX_BITS-1:0]               replay_ctx,
+
+  // Forwards waiting at the port, checked against the miss in A2
+  input  logic [ADDR_BITS-1:0]              check_addr,
+  output logic                              port_hit,
 
   output logic                              idle
 );
@@ -289,7 +295,7 @@ module fill_replay_arb
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       source_valid[b] = bank_replay_valid[b];
-      source_item[b] = {bank_replay_type[b], bank_replay_addr[b], bank_replay_requester[b], bank_replay_txn[b], {CTX_BITS{1'b0}}};
+      source_item[b] = {bank_replay_type[b], bank_replay_addr[b], bank_replay_requester[b], bank_replay_txn[b], 37'd0, bank_replay_count[b], bank_replay_epoch[b], 2'b00};
     end
     source_valid[BANKS] = retry_valid;
     source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
@@ -418,6 +424,10 @@ module fill_replay_arb
   assign replay_requester = out_item[CTX_BITS+TXN_BITS+NODE_BITS-1 -: NODE_BITS];
   assign replay_txn = out_item[CTX_BITS+TXN_BITS-1 -: TXN_BITS];
   assign replay_ctx = out_item[CTX_BITS-1:0];
+
+  // Match the miss in A2 against queued forwards in the output and skid registers
+  assign port_hit = (replay_valid && !out_chained && (out_source != 3'(BANKS)) && (out_item[CTX_BITS+TXN_BITS+NODE_BITS +: ADDR_BITS] == check_addr))
+                 || (skid_valid && !skid_chained && (skid_source != 3'(BANKS)) && (skid_item[CTX_BITS+TXN_BITS+NODE_BITS +: ADDR_BITS] == check_addr));
 
   assign idle = !replay_valid && !skid_valid && !fast_first && !fast_second && !slow_first && !slow_second && !fill_valid;
 

@@ -36,6 +36,7 @@ module mesh_ingress
   output logic [NODE_BITS-1:0]  forward_requester,
   output logic [TXN_BITS-1:0]   forward_txn,
   output logic [BANKS-1:0]      forward_epoch,
+  output logic [5:0]            forward_count,
   input  logic                  forward_done,
 
   // Data flit in stage I, for the fill slot planner
@@ -149,7 +150,7 @@ module mesh_ingress
 
   // Forward buffer, served in arrival order
 
-  localparam int FORWARD_WIDTH = 2 + ADDR_BITS + NODE_BITS + TXN_BITS + 1;
+  localparam int FORWARD_WIDTH = 6 + 2 + ADDR_BITS + NODE_BITS + TXN_BITS + 1;
 
   logic [FORWARD_DEPTH-1:0][FORWARD_WIDTH-1:0] buffer;
   logic [1:0]                                  buffer_write;
@@ -163,7 +164,7 @@ module mesh_ingress
   logic                                        push;
   logic                                        pop;
 
-  assign decoded = {opcode, in_payload[41:0], in_payload[48:42], txn, in_payload[49]};
+  assign decoded = {in_count, opcode, in_payload[41:0], in_payload[48:42], txn, in_payload[49]};
   assign buffer_any = buffer_count != 3'd0;
   assign stage_free = !forward_valid || forward_done;
   assign pop = stage_free && buffer_any;
@@ -224,6 +225,7 @@ module mesh_ingress
     forward_requester <= next_forward[17:11];
     forward_txn <= next_forward[10:1];
     forward_epoch <= {BANKS{next_forward[0]}};
+    forward_count <= next_forward[67:62];
   end
 
   // Credits

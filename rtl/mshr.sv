@@ -125,6 +125,11 @@ module mshr
   logic [NODE_BITS-1:0]  forward_requester;
   logic [TXN_BITS-1:0]   forward_txn;
   logic [BANKS-1:0]      forward_epoch;
+  logic [5:0]            forward_count;
+  logic [BANKS-1:0]      queued_hit;
+  logic                  port_hit;
+  logic [BANKS-1:0]      bank_replay_epoch;
+  logic [BANKS-1:0][5:0] bank_replay_count;
   logic                  forward_done;
   logic                  data_incoming;
   logic                  tail_incoming;
@@ -232,6 +237,7 @@ module mshr
     .forward_requester  (forward_requester),
     .forward_txn        (forward_txn),
     .forward_epoch      (forward_epoch),
+    .forward_count      (forward_count),
     .forward_done       (forward_done),
     .data_incoming      (data_incoming),
     .tail_incoming      (tail_incoming),
@@ -277,6 +283,7 @@ module mshr
       .forward_requester  (forward_requester),
       .forward_txn        (forward_txn),
       .forward_epoch      (forward_epoch[b]),
+      .forward_count      (forward_count),
       .forward_done       (bank_forward_done[b]),
       .forward_refused    (bank_refused[b]),
       .intake_tag         (intake_tag),
@@ -289,6 +296,7 @@ module mshr
       .record_spare       (record_spare[b]),
       .record_ready       (record_ready[b]),
       .context_busy       (context_busy[b]),
+      .queued_hit         (queued_hit[b]),
       .slow_fill          (slow_fill[b]),
       .slow_fill_entry    (slow_fill_entry[b]),
       .slow_fill_state    (slow_fill_state[b]),
@@ -307,6 +315,8 @@ module mshr
       .replay_addr        (bank_replay_addr[b]),
       .replay_requester   (bank_replay_requester[b]),
       .replay_txn         (bank_replay_txn[b]),
+      .replay_epoch       (bank_replay_epoch[b]),
+      .replay_count       (bank_replay_count[b]),
       .replay_chained     (bank_replay_chained[b]),
       .replay_take        (bank_replay_take[b]),
       .replay_sent        (bank_replay_sent[b]),
@@ -336,6 +346,8 @@ module mshr
     .record_spare   (record_spare),
     .record_ready   (record_ready),
     .context_busy   (context_busy),
+    .queued_hit     (queued_hit),
+    .port_hit       (port_hit),
     .bank_busy      (intake_busy),
     .request_valid  (request_valid),
     .request_ready  (request_ready),
@@ -413,6 +425,8 @@ module mshr
     .bank_replay_addr      (bank_replay_addr),
     .bank_replay_requester (bank_replay_requester),
     .bank_replay_txn       (bank_replay_txn),
+    .bank_replay_epoch     (bank_replay_epoch),
+    .bank_replay_count     (bank_replay_count),
     .bank_replay_chained   (bank_replay_chained),
     .bank_replay_take      (bank_replay_take),
     .bank_replay_sent      (bank_replay_sent),
@@ -427,6 +441,8 @@ module mshr
     .replay_requester      (replay_requester),
     .replay_txn            (replay_txn),
     .replay_ctx            (replay_ctx),
+    .check_addr            (request_addr),
+    .port_hit              (port_hit),
     .idle                  (arbiter_idle)
   );
 

@@ -32,6 +32,7 @@ module mshr_bank
   input  logic [NODE_BITS-1:0]    forward_requester,
   input  logic [TXN_BITS-1:0]     forward_txn,
   input  logic                    forward_epoch,
+  input  logic [5:0]              forward_count,
   output logic                    forward_done,
   output logic                    forward_refused,
 
@@ -46,6 +47,7 @@ module mshr_bank
   output logic                    record_spare,
   output logic                    record_ready,
   output logic                    context_busy,
+  output logic                    queued_hit,
 
   // Ack-completed fills
   output logic                    slow_fill,
@@ -68,6 +70,8 @@ module mshr_bank
   output logic [ADDR_BITS-1:0]    replay_addr,
   output logic [NODE_BITS-1:0]    replay_requester,
   output logic [TXN_BITS-1:0]     replay_txn,
+  output logic                    replay_epoch,
+  output logic [5:0]              replay_count,
   output logic                    replay_chained,
   input  logic                    replay_take,
   input  logic                    replay_sent,
@@ -91,6 +95,7 @@ module mshr_bank
   logic [ENTRIES-1:0]                  entry_use_once;
   logic [ENTRIES-1:0]                  entry_granted;
   logic [ENTRIES-1:0]                  entry_getm;
+  logic [ENTRIES-1:0][5:0]             entry_getm_count;
   logic [ENTRIES-1:0]                  entry_pending;
   logic [ENTRIES-1:0]                  entry_overdue;
   logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_head;
@@ -125,6 +130,8 @@ module mshr_bank
   logic [REPLAY_DEPTH-1:0][TAG_BITS-1:0]  queue_tag;
   logic [REPLAY_DEPTH-1:0][NODE_BITS-1:0] queue_requester;
   logic [REPLAY_DEPTH-1:0][TXN_BITS-1:0]  queue_txn;
+  logic [REPLAY_DEPTH-1:0]                queue_epoch;
+  logic [REPLAY_DEPTH-1:0][5:0]           queue_count_field;
   logic [REPLAY_DEPTH-1:0][TOKEN_INDEX_BITS:0] queue_order;
   logic [1:0]                             queue_write;
   logic [1:0]                             queue_read;
@@ -159,6 +166,8 @@ module mshr_bank
   logic [ENTRIES-1:0]     response_onehot;
   logic [ENTRIES-1:0]     append_ok;
   logic [ENTRIES-1:0]     mark_ok;
+  logic [ENTRIES-1:0]     disown_ok;
+  logic                   forward_is_getm;
   logic [ENTRIES-1:0]     append_getm;
   logic                   response_complete;
   logic                   append;
@@ -191,6 +200,9 @@ module mshr_bank
       .forward_append     (append_ok[i]),
       .forward_getm       (append_getm[i]),
       .forward_mark       (mark_ok[i]),
+      .forward_disown     (disown_ok[i]),
+      .forward_is_getm    (forward_is_getm),
+      .forward_count      (forward_count),
       .append_record      (append_record),
       .fill_start         (fill_start_select[i]),
       .age_tick           (age_tick),
@@ -210,6 +222,7 @@ module mshr_bank
       .use_once           (entry_use_once[i]),
       .granted            (entry_granted[i]),
       .getm_chained       (entry_getm[i]),
+      .getm_count         (entry_getm_count[i]),
       .fill_pending       (entry_pending[i]),
       .fill_overdue       (entry_overdue[i]),
       .head               (entry_head[i]),
@@ -355,7 +368,6 @@ module mshr_bank
   logic                   forward_any;
   logic [RECORD_BITS-1:0] forward_tail;
   logic                   forward_is_inv;
-  logic                   forward_is_getm;
   logic                   forward_is_gets;
   logic [ENTRIES-1:0]     entry_wait;
   logic [ENTRIES-1:0]     owned_match;
@@ -393,6 +405,7 @@ module mshr_bank
       refuse_ok[i] = entry_wait[i] && plain_append[i] && forward_is_gets && !spare_free;
       queue_ok[i] = (entry_wait[i] && (forward_is_inv || owned_match[i])) || refuse_ok[i];
       mark_ok[i] = entry_wait[i] && forward_is_inv && !entry_opcode[i] && !entry_exclusive[i];
+      disown_ok[i] = entry_wait[i] && forward_is_getm && owned_match[i];
       append_getm[i] = entry_wait[i] && forward_is_getm;
     end
   end
@@ -405,7 +418,7 @@ module mshr_bank
   assign enqueue = forward_active && (!forward_any || |(forward_hits & queue_ok)) && !queue_full;
   assign forward_done = append || enqueue;
   assign forward_refused = enqueue && refuse;
-  assign forward_select = append_hits | (forward_hits & mark_ok & {ENTRIES{forward_active && !queue_full}});
+  assign forward_select = append_hits | (forward_hits & (mark_ok | disown_ok) & {ENTRIES{forward_active && !queue_full}});
 
   always_comb begin
     forward_tail = '0;
@@ -636,7 +649,7 @@ module mshr_bank
   always_ff @(posedge clk) begin
     if (append) begin
       chain_write_record <= forward_tail;
-      chain_write_data <= {2'b00, forward_type, forward_requester, forward_txn, append_record};
+      chain_write_data <= {forward_epoch, 1'b0, forward_type, forward_requester, forward_txn, append_record};
     end
   end
 
@@ -723,6 +736,8 @@ module mshr_bank
       queue_tag[queue_write] <= forward_tag;
       queue_requester[queue_write] <= forward_requester;
       queue_txn[queue_write] <= forward_txn;
+      queue_epoch[queue_write] <= forward_epoch;
+      queue_count_field[queue_write] <= forward_count;
       queue_order[queue_write] <= token_write;
     end
   end
@@ -939,6 +954,17 @@ module mshr_bank
   end
 
   // Replay source
+  // Forwards carry their epoch, and a FwdGetM its ack count, to the replay context.
+  logic [5:0] active_count;
+
+  always_comb begin
+    active_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (token_head_onehot[i]) begin
+        active_count = active_count | entry_getm_count[i];
+      end
+    end
+  end
 
   always_comb begin
     if (queue_first) begin
@@ -948,13 +974,35 @@ module mshr_bank
       replay_addr = {queue_tag[queue_read], BANK};
       replay_requester = queue_requester[queue_read];
       replay_txn = queue_txn[queue_read];
+      replay_epoch = queue_epoch[queue_read];
+      replay_count = (queue_type[queue_read] == 4'd1) ? queue_count_field[queue_read] : 6'd0;
     end else begin
       replay_valid = walk_active && slot_valid[0];
       replay_chained = 1'b1;
-      replay_type = slot_data[0][27:24];
+      replay_type = {1'b0, slot_data[0][26:24]};
       replay_addr = {active_tag, BANK};
       replay_requester = slot_data[0][23:17];
       replay_txn = slot_data[0][16:7];
+      replay_epoch = slot_data[0][27];
+      replay_count = (slot_data[0][26:24] == 3'd1) ? active_count : 6'd0;
+    end
+  end
+
+  // Match a miss in A2 against forwards queued here or in stage M on their way to the queue
+  logic [REPLAY_DEPTH-1:0] queue_live;
+
+  always_comb begin
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      queue_live[k] = 3'(2'(2'(k) - queue_read)) < queue_count;
+    end
+  end
+
+  always_comb begin
+    queued_hit = forward_valid && (forward_tag == allocate_tag);
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      if (queue_live[k] && (queue_tag[k] == allocate_tag)) begin
+        queued_hit = 1'b1;
+      end
     end
   end
 

@@ -34,6 +34,9 @@ module mshr_entry
   input  logic                   forward_append,
   input  logic                   forward_getm,
   input  logic                   forward_mark,
+  input  logic                   forward_disown,
+  input  logic                   forward_is_getm,
+  input  logic [5:0]             forward_count,
   input  logic [RECORD_BITS-1:0] append_record,
 
   // Fill and drain
@@ -57,6 +60,7 @@ module mshr_entry
   output logic                   use_once,
   output logic                   granted,
   output logic                   getm_chained,
+  output logic [5:0]             getm_count,
   output logic                   fill_pending,
   output logic                   fill_overdue,
   output logic [RECORD_BITS-1:0] head,
@@ -145,12 +149,16 @@ module mshr_entry
   assign fill_overdue = fill_pending && (state == STATE_FILL) && (fill_age == 2'd2);
 
   // Load the request fields
+  // A FwdGetM for the held ownership, replayed at once, gives that ownership away.
   always_ff @(posedge gated_clk) begin
     if (allocate) begin
       tag <= allocate_tag;
       opcode <= allocate_opcode;
       owned <= allocate_owned;
       epoch <= allocate_epoch;
+    end
+    if (forward_select && forward_disown) begin
+      owned <= 1'b0;
     end
   end
 
@@ -201,6 +209,13 @@ module mshr_entry
     end
     if (accept) begin
       head <= accept_next;
+    end
+  end
+
+  // Keep the ack count of the chained FwdGetM for its replay
+  always_ff @(posedge gated_clk) begin
+    if (forward_select && forward_append && forward_is_getm) begin
+      getm_count <= forward_count;
     end
   end
 
