@@ -305,10 +305,11 @@ The base revision refuses a miss with a Retry when:
 * its line equals that of the miss in stage A2, which is the miss accepted just
   before it in the same bank;
 * its bank has no FREE entry;
-* its line matches a forward that its bank has put, or puts in the same
-  cycle, into the replay queue and that has not yet transferred at the replay
-  port (in the bank's replay queue or in the port's output register or
-  buffer);
+* its line matches a forward in its bank's replay queue, in the forward
+  register in front of its bank's stage M, or a forward item in the replay
+  port's output register or buffer. A forward still in the forward buffer is
+  not compared. It reaches stage M after the allocation and follows the
+  outcome table;
 * its bank cannot spare a record, that is free records < reserved + 2 (see
   `Record reservation`_).
 
@@ -856,7 +857,8 @@ Both are active low and asynchronous at the pins. Each passes through a
 synchronizer of two flops on its own clock, so both assertion and release reach
 the logic two edges after the pin. A third synchronizer brings ``cfg_rst_n``
 into the ``clk`` domain for the generation rule. With ``test_mode`` at 1 the
-pins bypass the synchronizers.
+pins bypass the synchronizers, so the logic sees each reset pin directly. That
+is for scan only, and the timing below holds with ``test_mode`` at 0.
 
 Timing
 ~~~~~~
