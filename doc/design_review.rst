@@ -248,7 +248,8 @@ Protocol models
        is allocated in the cycle in which the forward goes to the queue.
      - high
      - A miss is refused while a forward of its line is in its bank's replay
-       queue or the port's output stage, or goes there in the same cycle.
+       queue, in the forward register in front of its bank's stage M, or in
+       the replay port's output stage.
      - ``make model-broken`` (miss_over_queued_forward,
        allocate_beside_forward). Bench: not yet covered.
    * - M3
