@@ -21,6 +21,7 @@ module alloc_intake
   output logic [BANKS-1:0]                  allocate,
   output logic [TAG_BITS-1:0]               allocate_tag,
   output logic [CTX_BITS-1:0]               allocate_ctx,
+  output logic [ADDR_BITS-1:0]              check_addr,
   input  logic [BANKS-1:0]                  entry_free,
   input  logic [BANKS-1:0][ENTRY_BITS-1:0]  free_entry,
   input  logic [BANKS-1:0]                  record_spare,
@@ -110,6 +111,14 @@ module alloc_intake
       a2_valid <= 1'b0;
     end else if (!a2_valid || a2_done) begin
       a2_valid <= head_valid;
+    end
+  end
+
+  // Keep a copy of the A2 address for the compares against queued forwards
+  // It spares the allocation path the fan-out of about twenty 42-bit compares.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      check_addr <= head_addr;
     end
   end
 

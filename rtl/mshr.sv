@@ -128,6 +128,7 @@ module mshr
   logic [5:0]            forward_count;
   logic [BANKS-1:0]      queued_hit;
   logic                  port_hit;
+  logic [ADDR_BITS-1:0]  check_addr;
   logic [BANKS-1:0]      bank_replay_epoch;
   logic [BANKS-1:0][5:0] bank_replay_count;
   logic                  forward_done;
@@ -296,6 +297,7 @@ module mshr
       .record_spare       (record_spare[b]),
       .record_ready       (record_ready[b]),
       .context_busy       (context_busy[b]),
+      .check_tag          (check_addr[ADDR_BITS-1:2]),
       .queued_hit         (queued_hit[b]),
       .slow_fill          (slow_fill[b]),
       .slow_fill_entry    (slow_fill_entry[b]),
@@ -341,6 +343,7 @@ module mshr
     .allocate       (allocate),
     .allocate_tag   (allocate_tag),
     .allocate_ctx   (allocate_ctx),
+    .check_addr     (check_addr),
     .entry_free     (entry_free),
     .free_entry     (free_entry),
     .record_spare   (record_spare),
@@ -441,7 +444,7 @@ module mshr
     .replay_requester      (replay_requester),
     .replay_txn            (replay_txn),
     .replay_ctx            (replay_ctx),
-    .check_addr            (request_addr),
+    .check_addr            (check_addr),
     .port_hit              (port_hit),
     .idle                  (arbiter_idle)
   );

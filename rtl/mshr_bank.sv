@@ -47,6 +47,7 @@ module mshr_bank
   output logic                    record_spare,
   output logic                    record_ready,
   output logic                    context_busy,
+  input  logic [TAG_BITS-1:0]     check_tag,
   output logic                    queued_hit,
 
   // Ack-completed fills
@@ -998,9 +999,9 @@ module mshr_bank
   end
 
   always_comb begin
-    queued_hit = forward_valid && (forward_tag == allocate_tag);
+    queued_hit = forward_valid && (forward_tag == check_tag);
     for (int k = 0; k < REPLAY_DEPTH; k++) begin
-      if (queue_live[k] && (queue_tag[k] == allocate_tag)) begin
+      if (queue_live[k] && (queue_tag[k] == check_tag)) begin
         queued_hit = 1'b1;
       end
     end
