@@ -30,9 +30,9 @@ set site_width 0.054
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # Floorplan
-# The core is 480 rows by 4815 sites, 260.01 x 129.6 um, sized so that the routed base reads about 50%.
-set core_rows 480
-set core_sites 4815
+# The core is 484 rows by 4850 sites, 261.9 x 130.68 um, sized at RTL freeze so that the routed base reads about 50%.
+set core_rows 484
+set core_sites 4850
 set core_margin 1.08
 set west_strip_width 16.0
 set bank_count 4
