@@ -47,9 +47,9 @@ puts "global route: no overflow, $reserve_edges gcell edges use $reserve_tracks 
 # Edits are routed again incrementally at the end of the session.
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
-# The hold margin covers what detailed routing and sign-off's extraction add: 5 ps left an SRAM input 1 ps
-# short at FF in sign-off.
-set hold_margin 10
+# The hold margin covers what detailed routing and sign-off's extraction take from the short paths, up to
+# 9 ps at an SRAM input at FF on the 16-entry trial, which kept 6 ps of the 15 in sign-off.
+set hold_margin 15
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
