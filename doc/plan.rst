@@ -247,16 +247,16 @@ coordinates in um.
 Outline and strips
 ~~~~~~~~~~~~~~~~~~
 
-The core is 480 rows by 4,815 sites, 260.010 x 129.600 um, and it stands
-1.08 um inside a die of 262.170 x 131.760 um. The outline is twice as wide as
+The core is 484 rows by 4,850 sites, 261.900 x 130.680 um, and it stands
+1.08 um inside a die of 264.060 x 132.840 um. The outline is twice as wide as
 it is tall, because the north and south edges carry the wide buses. A strip
 16 um wide along the west edge holds ``cfg_regs``, the reset synchronizers and
-the west pins. Four bank columns of 61.002 um follow from west to east in bank
-order, with their edges on the site grid (x 17.064, 78.084, 139.104, 200.070
-and 261.090). The ingress registers and decode sit along the north edge, above
+the west pins. Four bank columns of about 61.5 um follow from west to east in
+bank order, with their edges on the site grid (x 17.064, 78.570, 140.022,
+201.528 and 262.980). The ingress registers and decode sit along the north edge, above
 the macros, and the fill, replay and allocation registers along the south edge.
 The core was grown from the planned 240 x 120 um for the utilization below
-(see `Area and utilization`_). The outline is set again at RTL freeze and then
+(see `Area and utilization`_), and this size was set at RTL freeze and is now
 frozen.
 
 Macro placement
@@ -270,10 +270,10 @@ channels lie at the west, the centre and the east.
 ======  ==================  ================  ===========================
 bank    line SRAM x         orientation       logic channel x
 ======  ==================  ================  ===========================
-0       44.834 to 78.084    R0, pins west     17.064 to 44.834
-1       78.084 to 111.334   MY, pins east     111.334 to 139.104 (centre)
-2       166.820 to 200.070  R0, pins west     139.104 to 166.820 (centre)
-3       200.070 to 233.320  MY, pins east     233.320 to 261.090
+0       45.320 to 78.570    R0, pins west     17.064 to 45.320
+1       78.570 to 111.820   MY, pins east     111.820 to 140.022 (centre)
+2       168.278 to 201.528  R0, pins west     140.022 to 168.278 (centre)
+3       201.528 to 234.778  MY, pins east     234.778 to 262.980
 ======  ==================  ================  ===========================
 
 The other macros of a bank share the line SRAM's orientation and align their
@@ -283,12 +283,12 @@ flow places them in each column:
 =====================  ======================  ==================================
 macro                  y                       reason
 =====================  ======================  ==================================
-chain SRAM 1           98.064 to 104.064       appends write the chain SRAMs from
-chain SRAM 0           90.672 to 96.672        the forwards that enter on the
+chain SRAM 1           98.592 to 104.592       appends write the chain SRAMs from
+chain SRAM 0           91.200 to 97.200        the forwards that enter on the
                                                north edge
-line SRAM              42.480 to 89.280        mid-height, equal reach to the
+line SRAM              43.008 to 89.808        mid-height, equal reach to the
                                                north input and south output
-context SRAM           29.904 to 41.104        the allocation writes it, and the
+context SRAM           30.432 to 41.632        the allocation writes it, and the
                                                fill and replay read it for
                                                ``fill_ctx`` and ``replay_ctx``
 =====================  ======================  ==================================
@@ -311,12 +311,12 @@ south (west).
 =====  ================================  ====  =====  ===============  =====  ======
 edge   group                             pins  layer  x or y           pitch  tracks
 =====  ================================  ====  =====  ===============  =====  ======
-north  ``mesh_in_*``                     296   M5     4.0 to 131.1     0.43   8.9
-north  ``mesh_out_*``                    296   M5     131.1 to 258.2   0.43   8.9
-south  ``alloc_*``                       90    M5     14.1 to 57.4     0.48   10.0
-south  ``fill_*``                        306   M5     57.4 to 204.7    0.48   10.0
-south  ``replay_*``                      111   M5     204.7 to 258.2   0.48   10.0
-west   AXI4-Lite, clocks, resets, scan   144   M4     4.0 to 127.8     0.86   17.9
+north  ``mesh_in_*``                     296   M5     4.0 to 132.0     0.43   9.0
+north  ``mesh_out_*``                    296   M5     132.0 to 260.1   0.43   9.0
+south  ``alloc_*``                       90    M5     14.2 to 57.8     0.48   10.1
+south  ``fill_*``                        306   M5     57.8 to 206.2    0.48   10.1
+south  ``replay_*``                      111   M5     206.2 to 260.1   0.48   10.1
+west   AXI4-Lite, clocks, resets, scan   144   M4     4.0 to 128.8     0.87   18.1
 =====  ================================  ====  =====  ===============  =====  ======
 
 The pitch is in um, and the tracks are those of the pin layer (0.048 um on M4
@@ -407,35 +407,32 @@ area, measured on the routed database.
 The layout runs (``runs/runs.rst``) give the placed area. Trial 1 placed the
 24-entry RTL (67,110 synthesized cells) at 62.9% of the planned 240 x 120 um
 core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) at 55.3%
-there, so the core was grown to 260 x 130 um. The committed 16-entry RTL
-(50,452 synthesized cells) placed at 46.0% from a clean checkout, and its
-routed trial, measured by the utilization check (``runs/handoff.rst``), reads
-48.47%.
+there, so the core was grown to 260 x 130 um. An earlier committed RTL placed
+at 46.0% in that core and routed at 48.47%, as the utilization check measured
+it (``runs/handoff.rst``). The routing stages thus added about 2.5 points of
+hold cells, clock tree and repair. At RTL freeze the outline was set to
+261.9 x 130.68 um, where the frozen RTL places at 47.6%.
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
 ===========================================================  ==============  ====================
 SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                       7,199 um2       kit LEF
-core, 260.010 x 129.600 um                                   33,697 um2      floorplan
-placed cells, base                                           8,313 um2       committed RTL, clean
-                                                                             checkout
-placed utilization                                           46.0%           committed RTL, clean
-                                                                             checkout
-routed cells, base (68,272 with 3,604 hold cells and 4,220   9,132 um2       routed trial
-taps)
-routed utilization, base                                     48.47%          routed trial
-final revision, 8% more cells (about 730 um2)                about 50.6%     estimate
-margin of the final to 56%                                   about 5.4       estimate
+core at freeze, 261.900 x 130.680 um                         34,225 um2      floorplan
+placed utilization of the frozen RTL                         47.6%           placement at freeze
+placed cells of the frozen RTL                               about 9,090     placement at freeze
+                                                             um2
+routed trial of an earlier RTL in the 260 x 130 um core      48.47%          routed trial
+routed base at freeze, 47.6% and about 2.5 points            about 50%       estimate
+final revision, 8% more cells (about 730 um2)                about 52%       estimate
+margin of the final to 56%                                   about 4         estimate
                                                              points, about
-                                                             1,800 um2
+                                                             1,400 um2
 ===========================================================  ==============  ====================
 
-The hold buffers, the clock tree and the repair after it took the base from
-46.0% placed to 48.47% routed, and they are part of the figure that the 50%
-target holds, so they do not surprise the final. The planned core of 240 x 120
-um would have read about 58% routed for the base and 61% for the final, over
-both targets. The outline is set again at RTL freeze so that the routed base
-reads 50%, and is then frozen.
+The hold cells, the clock tree and the repair after it are part of the figure
+that the 50% target holds, so they do not surprise the final. The planned core
+of 240 x 120 um would have read about 58% routed for the base and 61% for the
+final, over both targets.
 
 Timing
 ~~~~~~
