@@ -426,7 +426,7 @@ routed base at freeze, 47.6% and about 2.5 points            about 50%       est
 final revision, 8% more cells (about 730 um2)                about 52%       estimate
 margin of the final to 56%                                   about 4         estimate
                                                              points, about
-                                                             1,400 um2
+                                                             1,300 um2
 ===========================================================  ==============  ====================
 
 The hold cells, the clock tree and the repair after it are part of the figure
