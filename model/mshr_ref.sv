@@ -128,6 +128,7 @@ package mshr_ref_pkg;
     bit use_once;
     bit granted_epoch;
     bit fwdm_chained;
+    bit held_owner;
     replay_t chain[$];
     int released;
     bit by_tail;
@@ -151,6 +152,7 @@ package mshr_ref_pkg;
       use_once = 0;
       granted_epoch = 0;
       fwdm_chained = 0;
+      held_owner = line_ctx[1];
       released = 0;
       by_tail = 0;
       tail_sample = 0;
@@ -348,6 +350,9 @@ package mshr_ref_pkg;
         refuse = 1;
       if (free_records(bank) < reserved(bank) + 2)
         refuse = 1;
+      foreach (replay_expect[i])
+        if (replay_expect[i].item.addr == addr && replay_expect[i].item.kind != REPLAY_RETRY)
+          refuse = 1;
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
@@ -503,7 +508,7 @@ package mshr_ref_pkg;
       r.addr = f[41:0];
       r.requester = f[48:42];
       r.txn = f[271:262];
-      r.ctx = '0;
+      r.ctx = forward_ctx(f);
       if (!live.exists(r.addr)) begin
         queue_replay(cycle, r);
         // The design may still have appended it to the entry that just left DRAIN
@@ -522,7 +527,9 @@ package mshr_ref_pkg;
           queue_replay(cycle, r);
           return 1;
         end
-        if (e.ctx[1] && f[49] == e.ctx[2]) begin
+        if (e.held_owner && f[49] == e.ctx[2]) begin
+          if (opcode == OP_FWDGETM)
+            e.held_owner = 0;
           queue_replay(cycle, r);
           return 1;
         end
@@ -550,6 +557,16 @@ package mshr_ref_pkg;
       return 1;
     endfunction
 
+    // Replay context of a forward: its epoch, and a FwdGetM's ack count
+    function bit [45:0] forward_ctx(flit_t f);
+      bit [45:0] c;
+      c = '0;
+      c[2] = f[49];
+      if (f[287:286] == OP_FWDGETM)
+        c[8:3] = f[261:256];
+      return c;
+    endfunction
+
     function void append(int cycle, ref_entry e, replay_t r);
       records_used[e.bank]++;
       if (e.state == ST_DRAIN)
@@ -566,7 +583,7 @@ package mshr_ref_pkg;
       r.addr = f[41:0];
       r.requester = f[48:42];
       r.txn = f[271:262];
-      r.ctx = '0;
+      r.ctx = forward_ctx(f);
       e = live[r.addr];
       if (e.state == ST_WAIT && r.kind == REPLAY_FWDGETM)
         e.fwdm_chained = 1;
