@@ -128,9 +128,11 @@ First review
      - medium
      - Utilization is measured on the routed database with every cell but
        fill and decap, and the outline is set for 50% on the routed base.
-     - ``check_floorplan utilization`` on the placed base (46.0% for the
-       committed 16-entry RTL in the runs table). On the routed databases of
-       both revisions: not yet covered.
+     - ``make own-checks`` (the utilization check on the routed DEF), which
+       read 47.4% on the routed base of the first whole sign-off
+       (``runs/signoff_run1.rst``), and ``check_floorplan utilization`` on the
+       placed design. On the final revision's routed database: not yet
+       covered.
    * - R11
      - Fed over every M9 strap, the drop reads under 1% whatever the grid.
        Fed from bumps at 50 um, a similar power density gave up to 2.7%.
@@ -141,7 +143,9 @@ First review
      - ``make ir-estimate`` (``runs/power_grid_drop.rst``) fed at those bumps:
        1.89% on each rail after the M7, M8 and M9 straps were strengthened.
        The sign-off drop check names the same 25 points as its sources
-       (``signoff/mshr.toml``), and has not yet been run.
+       (``signoff/mshr.toml``). It could not run in the first whole sign-off,
+       because the workload on the final netlist failed on a bench check of
+       ``scan_out`` that no longer applies after stitching.
 
 Second review
 -------------

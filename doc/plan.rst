@@ -207,7 +207,10 @@ their own would clock the SRAMs well ahead of the registers and cost hold
 buffers at every SRAM input, and an SRAM clock pin loads as much as about 50
 flops, so it gets its own driver to keep the leaf's edges sharp. The ``cfg_clk`` tree
 is then delayed at its root by a chain of buffers until the mean arrival of its
-registers at the slow corner matches that of ``clk``. Setup is repaired at
+registers at the slow corner matches that of ``clk``. At the first whole
+sign-off the ``clk`` arrival was 291 ps at the slow corner, 218.5 ps at the
+typical and 177.3 ps at the fast one, with 33.9 ps of skew and 9.8 ps of skew
+between the port registers. Setup is repaired at
 the slow corner and hold at the slow and fast corners, with the RVT delay
 cells allowed at the SRAM inputs, the input ports and the scan links.
 
@@ -410,8 +413,9 @@ core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) at 55.3%
 there, so the core was grown to 260 x 130 um. An earlier committed RTL placed
 at 46.0% in that core and routed at 48.47%, as the utilization check measured
 it (``runs/handoff.rst``). The routing stages thus added about 2.5 points of
-hold cells, clock tree and repair. At RTL freeze the outline was set to
-261.9 x 130.68 um, where the frozen RTL places at 47.6%.
+hold cells, clock tree and repair. The first whole sign-off of the routed base
+(``runs/signoff_run1.rst``) read 47.4% in the same core. At RTL freeze the
+outline was set to 261.9 x 130.68 um, where the frozen RTL places at 47.6%.
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
@@ -422,6 +426,7 @@ placed utilization of the frozen RTL                         47.6%           pla
 placed cells of the frozen RTL                               about 9,090     placement at freeze
                                                              um2
 routed trial of an earlier RTL in the 260 x 130 um core      48.47%          routed trial
+routed base at the first sign-off, 260 x 130 um core         47.4%           first sign-off
 routed base at freeze, 47.6% and about 2.5 points            about 50%       estimate
 final revision, 8% more cells (about 730 um2)                about 52%       estimate
 margin of the final to 56%                                   about 4         estimate
@@ -467,7 +472,11 @@ buffer trees. After placement and repair no path failed: the worst slack was
 worst paths then ran from a bank's replay queue through the replay multiplexer
 of the four banks to the arbiter's output register in the south. The routed
 trial met setup and hold at every corner after extraction, with +44.7 ps of
-setup slack at the slow corner in the timing model's session. Comparing the
+setup slack at the slow corner in the timing model's session. The first whole
+sign-off (``runs/signoff_run1.rst``) met setup at every corner in both modes,
+with +48.5 ps at the slow corner, and missed hold at the fast corner by 0.4 ps
+on one input-port path. The hold margin at global routing was raised from 10
+to 15 ps after it. Comparing the
 forward's tag in stage D and registering the match vector into M would take
 about 300 ps off the stage M path if its margin shrinks after the clock tree.
 
@@ -513,8 +522,9 @@ Threshold voltages
 LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
 allowed on the paths that need it, up to 32% of the cells. The first
 synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT). The routed
-trial reads 5.86% SLVT over its 68,272 cells, taps included, which the SLVT
-check measures (``runs/handoff.rst``).
+trial read 5.86% SLVT over its 68,272 cells, taps included, as the SLVT check
+measures it (``runs/handoff.rst``), and the routed base of the first whole
+sign-off read 1.22%.
 
 
 Revisions
