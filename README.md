@@ -1,0 +1,110 @@
+# Ottrelite-MSHR
+
+Ottrelite-MSHR is the requester-side miss buffer of one L2 port of a
+forwarding-directory cache. It sits between a mesh router and a two-core L2
+cluster. It takes L2 misses, sends one GetS or GetM per miss to the line's
+home directory, and collects the data, the invalidation acks and any forwards
+that arrive for the line, in any order. When a line is complete it fills the
+L2 within a fixed latency and then replays the forwards that it chained for
+the line, in arrival order.
+
+The block is one flat level, `mshr`, in ASAP7 at 850 MHz: four
+address-interleaved banks of 16 entries, each with a 64x256 line SRAM, a
+32x46 context SRAM and two 64x28 chain SRAMs, behind mesh ingress and egress
+on the north edge, allocation, fill and replay on the south edge, and an
+AXI4-Lite control port on the west edge.
+
+![Routed base revision, first whole sign-off run](runs/routed.png)
+
+The routed base of the first whole sign-off run ([runs/signoff_run1.rst](runs/signoff_run1.rst)): the four bank
+columns with their line SRAMs at mid-height, the control strip and west pins on the left, the mesh pins
+on the top edge and the allocation, fill and replay pins on the bottom edge.
+
+## Targets and results
+
+The figures come from the first whole sign-off run of commit 4bb62be
+([runs/signoff_run1.rst](runs/signoff_run1.rst)), from the bench runs of the
+sign-off command on the RTL of the same commit, and from the layout stages
+([runs/runs.rst](runs/runs.rst)). Slow corner SS, 0.63 V, 100 C, with 5% OCV;
+hold also at FF. Sign-off's timing of the SRAMs rests on their typical-only
+views, so every path through an SRAM is an estimate.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +48.5 ps (`func`), +3.17 ns (`shift`) | first whole sign-off |
+| hold slack at FF | >= 0 | -0.4 ps at one input-port endpoint, open | first whole sign-off |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc check passes | first whole sign-off |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; port skew 9.8 ps | first whole sign-off |
+| SLVT share | at most 32% | 1.22% | first whole sign-off, `scripts/vt_share` |
+| utilization, routed base | 50% | 47.4% in the 260 x 130 um core | first whole sign-off, `scripts/utilization` |
+| utilization, final revision | at most 56% | not built yet | |
+| signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; routing check passes | first whole sign-off |
+| static drop per rail | 2% | not measured by sign-off yet; 1.53% VDD, 1.78% VSS estimated at placement | `make ir-estimate` |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | first whole sign-off |
+| fill latency of a completing beat | at most 6 cycles | 5 cycles | bench, every run that fills by data |
+| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | bench run `test=workload` |
+| line fills | 1 every 2 cycles | 0.5 a cycle | bench run `test=workload` |
+| line and branch coverage | 90% | 99.6%, 99.4% | first whole sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 19 of 30, 12 of 20, open | first whole sign-off |
+| placed cells | about 48,000 | 60,747 at 16 entries a bank | first whole sign-off, [runs/entries.rst](runs/entries.rst) |
+
+The design is one flat level, so there is no flat timing across a hierarchy to
+add to these figures.
+
+## Status
+
+The base revision is **not signed off**. Its first whole sign-off run ended
+in SIGNOFF FAIL with 20 checks passed, and every miss is listed in
+[signoff/pending](signoff/pending) with its figure and cause. The outline for
+RTL freeze, a 261.9 x 130.68 um core in a 264.06 x 132.84 um die (35,078 um2),
+was set after that run. The final revision, with its secondary-miss merge, is
+specified in [doc/interface.rst](doc/interface.rst) but not built.
+
+## Using the repository
+
+You need the installed sign-off command `signoff`, which is the project's
+sign-off: only its `SIGNOFF PASS` counts as signed off. You also need the
+team's synthesis, layout, simulation and equivalence tools, which
+[tools/README.rst](tools/README.rst) lists with their versions and the step
+each one runs, and the open tools OpenROAD, KLayout, Verilator, Python 3 and
+GNU make. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+
+The test command, which continuous integration runs, is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, the
+flow through placement (synthesis, floorplan, power grid, scan swap and
+stitch, global placement, repair, detailed placement), the equivalence proof
+of the placed netlist against the RTL, the early sign-off run on the placed
+DEF, the floorplan check, the scan-shift and four-state reset simulations, and
+the runs that show the project's own checks failing on a damaged input.
+
+Other targets:
+
+| target | what it builds |
+|---|---|
+| `make synth` | the synthesized netlist, `build/base/synth/mshr.v` |
+| `make place` | the layout stages through detailed placement, with the placement picture and the floorplan check |
+| `make equiv` | the equivalence proof of the last netlist against the RTL |
+| `make model` | the protocol models (outside CI) |
+| `make signoff` | every stage, then the whole sign-off run and the project's own checks |
+
+Build results go to `build/`, which is never committed. Every stage is redone
+when the content of one of its inputs changes.
+
+## Where things are
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `mshr_pkg` sets `ENTRIES` |
+| `tb/` | the self-checking testbench and the SRAM simulation models |
+| `model/` | the reference model and the protocol models |
+| `tests/` | the project's own test inputs, the scan-shift and four-state harnesses |
+| `constraints/` | the SDC of the `func` and `shift` modes |
+| `flow/` | the layout stages |
+| `scripts/` | the floorplan check and small helpers |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `tools/` | everything that names the team's tools: command lines, the synthesis script, log excerpts |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), the review table and the integration notes |
+| `runs/` | the table of layout runs and a record of each run that decided something |
