@@ -40,3 +40,32 @@ The slack in brackets is the worst setup slack where no path fails.
 .. _trial_placement.rst: trial_placement.rst
 .. _outline.rst: outline.rst
 .. _power_grid_drop.rst: power_grid_drop.rst
+
+Routed runs
+-----------
+
+Each row below went through the clock tree, routing and the finish stage.
+Timing here is sign-off's or the finish stage's extracted setup slack at SS
+and hold slack at the worst corner; overflow is the global router's and DRC
+the router's count after detailed routing.
+
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+run                   netlist                core (um)  stage reached    WNS (ps)  hold (ps)   overflow  DRC  area (um2)     utilization  record
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+route e16             16 entries, earlier    260 x 130  finish           0         0           0         0    --             --           route trials, below
+                      RTL
+route e16d            16 entries, earlier    260 x 130  finish           0         0           0         0    9,132 + 7,199  48.47%       route trials, below
+                      RTL
+first sign-off        commit 4bb62be         260 x 130  whole sign-off   0 (+49)   -0.4 at FF  0         0    8,650 + 7,199  47.4%        `signoff_run1.rst`_
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+
+The route trials took the layout stages' 16-entry placement through the new
+stages: 78 s for the clock tree, 37 to 49 s for global routing, 40 to 51 s for
+detailed routing and about 20 s for the finish stage on 4 threads. Hanging the
+SRAM clock pins straight on a register leaf pushed clock-pin slew to 101 ps at
+SS and 75 ps at TT; each SRAM now gets a copy of its leaf's driver, and the
+worst clock-pin slew at TT fell to 28.7 ps. Hold repair first padded ends that
+already met hold (5,589 hold cells); padding only the ends that miss cut that
+to 3,788 with hold still met after extraction.
+
+.. _signoff_run1.rst: signoff_run1.rst
