@@ -411,8 +411,8 @@ The layout runs (``runs/runs.rst``) give the placed area. Trial 1 placed the
 24-entry RTL (67,110 synthesized cells) at 62.9% of the planned 240 x 120 um
 core. Trial 2 placed the 16-entry RTL (53,165 synthesized cells) at 55.3%
 there, so the core was grown to 260 x 130 um. An earlier committed RTL placed
-at 46.0% in that core and routed at 48.47%, as the utilization check measured
-it (``runs/handoff.rst``). The routing stages thus added about 2.5 points of
+at 46.0% in that core and routed at 48.47% (route e16d of the runs table), as
+the utilization check measured it (``runs/handoff.rst``). The routing stages thus added about 2.5 points of
 hold cells, clock tree and repair. The first whole sign-off of the routed base
 (``runs/signoff_run1.rst``) read 47.4% in the same core. At RTL freeze the
 outline was set to 261.9 x 130.68 um, where the frozen RTL places at 47.6%.
@@ -425,7 +425,7 @@ core at freeze, 261.900 x 130.680 um                         34,225 um2      flo
 placed utilization of the frozen RTL                         47.6%           placement at freeze
 placed cells of the frozen RTL                               about 9,090     placement at freeze
                                                              um2
-routed trial of an earlier RTL in the 260 x 130 um core      48.47%          routed trial
+routed trial of an earlier RTL in the 260 x 130 um core      48.47%          route e16d
 routed base at the first sign-off, 260 x 130 um core         47.4%           first sign-off
 routed base at freeze, 47.6% and about 2.5 points            about 50%       estimate
 final revision, 8% more cells (about 730 um2)                about 52%       estimate
