@@ -470,8 +470,8 @@ Synthesis of the first RTL at 24 entries found this path 198 ps short before
 buffer trees. After placement and repair no path failed: the worst slack was
 +58 ps at 24 entries (trial 1) and +76 ps at 16 entries (trial 2), and the
 worst paths then ran from a bank's replay queue through the replay multiplexer
-of the four banks to the arbiter's output register in the south. The routed
-trial met setup and hold at every corner after extraction, with +44.7 ps of
+of the four banks to the arbiter's output register in the south. Route e16d
+met setup and hold at every corner after extraction, with +44.7 ps of
 setup slack at the slow corner in the timing model's session. The first whole
 sign-off (``runs/signoff_run1.rst``) met setup at every corner in both modes,
 with +48.5 ps at the slow corner, and missed hold at the fast corner by 0.4 ps
@@ -521,8 +521,8 @@ Threshold voltages
 
 LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
 allowed on the paths that need it, up to 32% of the cells. The first
-synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT). The routed
-trial read 5.86% SLVT over its 68,272 cells, taps included, as the SLVT check
+synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT). Route e16d
+read 5.86% SLVT over its 68,272 cells, taps included, as the SLVT check
 measures it (``runs/handoff.rst``), and the routed base of the first whole
 sign-off read 1.22%.
 
