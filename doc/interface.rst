@@ -39,7 +39,7 @@ port                   dir  width  use
 ``mesh_in_vc``         in   2      virtual channel: 0 request, 1 forward, 2 response, 3 illegal
 ``mesh_in_kind``       in   2      0 head, 1 body, 2 tail, 3 single
 ``mesh_in_flit``       in   288    header [287:256], payload [255:0]
-``mesh_in_credit``     out  3      one-cycle pulse for each freed slot of VC 1 and 2; bit 0 is always 0
+``mesh_in_credit``     out  3      one-cycle pulse for each freed slot of VC 1 and 2, bit 0 always 0
 ``mesh_out_valid``     out  1      a flit is present
 ``mesh_out_vc``        out  2      always 0
 ``mesh_out_kind``      out  2      always 3 (single)
