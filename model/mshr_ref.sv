@@ -84,9 +84,9 @@ package mshr_ref_pkg;
   endfunction
 
   function automatic flit_t forward_flit(bit [1:0] opcode, bit [41:0] addr, bit [6:0] requester, bit [9:0] txn,
-                                         bit epoch, bit [6:0] dest);
+                                         bit epoch, bit [6:0] dest, bit [5:0] acks = 6'd0);
     flit_t f;
-    f = header(opcode, dest, 7'h55, txn, 6'd0);
+    f = header(opcode, dest, 7'h55, txn, (opcode == OP_FWDGETM) ? acks : 6'd0);
     f[41:0] = addr;
     f[48:42] = requester;
     f[49] = epoch;
@@ -129,6 +129,7 @@ package mshr_ref_pkg;
     bit granted_epoch;
     bit fwdm_chained;
     bit held_owner;
+    bit [5:0] fwdm_acks;
     replay_t chain[$];
     int released;
     bit by_tail;
@@ -153,6 +154,7 @@ package mshr_ref_pkg;
       granted_epoch = 0;
       fwdm_chained = 0;
       held_owner = line_ctx[1];
+      fwdm_acks = 6'd0;
       released = 0;
       by_tail = 0;
       tail_sample = 0;
@@ -337,6 +339,10 @@ package mshr_ref_pkg;
       return pending_request.size() + retry_expect.size() + replay_expect.size() + fill_expect.size();
     endfunction
 
+    // The forward in the register in front of stage M
+    bit register_valid;
+    bit [41:0] register_addr;
+
     // Miss in stage A2
     function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
       int bank;
@@ -353,6 +359,8 @@ package mshr_ref_pkg;
       foreach (replay_expect[i])
         if (replay_expect[i].item.addr == addr && replay_expect[i].item.kind != REPLAY_RETRY)
           refuse = 1;
+      if (register_valid && register_addr == addr)
+        refuse = 1;
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
@@ -486,8 +494,11 @@ package mshr_ref_pkg;
       replay_expect.push_back(item);
     endfunction
 
+    // The entry keeps the ack count of its one FwdGetM
     function void release_record(int cycle, ref_entry e, replay_t r);
       ref_replay item;
+      if (r.kind == REPLAY_FWDGETM)
+        r.ctx[8:3] = e.fwdm_acks;
       item = new(r, e, cycle);
       replay_expect.push_back(item);
       e.released++;
@@ -568,6 +579,8 @@ package mshr_ref_pkg;
     endfunction
 
     function void append(int cycle, ref_entry e, replay_t r);
+      if (r.kind == REPLAY_FWDGETM)
+        e.fwdm_acks = r.ctx[8:3];
       records_used[e.bank]++;
       if (e.state == ST_DRAIN)
         release_record(cycle, e, r);

@@ -333,7 +333,7 @@ module mshr_tb;
   function automatic void check_reset_outputs();
     if (!checks_on)
       return;
-    if (cycle >= reset_fall_cycle + 3 && cycle <= reset_release_cycle + 3) begin
+    if (cycle >= reset_fall_cycle + 3 && cycle <= reset_release_cycle + (test_mode ? 1 : 3)) begin
       if (alloc_ready !== 1'b0 || fill_valid !== 1'b0 || replay_valid !== 1'b0 || mesh_out_valid !== 1'b0
           || mesh_in_credit !== 3'd0)
         fail($sformatf("south or north output high while the block is in reset (%b%b%b%b %b)", alloc_ready,
@@ -388,13 +388,16 @@ module mshr_tb;
     end
 
     // Misses reach A2 two edges after acceptance
+    model.register_valid = forward_register.size() != 0;
+    if (model.register_valid)
+      model.register_addr = forward_register[0].flit[41:0];
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
       m = alloc_pipe.pop_front();
       model.miss(cycle, m.addr, m.ctx);
     end
 
     // Inputs sampled at this edge
-    if (mesh_in_valid === 1'b1 && cycle > reset_release_cycle + 3) begin
+    if (mesh_in_valid === 1'b1 && cycle > reset_release_cycle + (test_mode ? 1 : 3)) begin
       f.sample = cycle;
       f.vc = mesh_in_vc;
       f.kind = mesh_in_kind;

@@ -3,6 +3,7 @@
   int line_counter = 0;
   int ctx_counter = 0;
   bit traffic_stop = 0;
+  int fwdm_sent[bit [41:0]];
   int last_live_forward = 0;
 
   function automatic int pick(int low, int high);
@@ -61,8 +62,9 @@
     return forward_flit(opcode, addr, 7'($urandom), 10'($urandom), epoch, 7'($urandom));
   endfunction
 
-  function automatic void send_forward(bit [1:0] opcode, bit [41:0] addr, bit epoch, int delay);
-    send(VC_FORWARD, KIND_SINGLE, forward_flit(opcode, addr, 7'($urandom), 10'($urandom), epoch, 7'($urandom)), delay);
+  function automatic void send_forward(bit [1:0] opcode, bit [41:0] addr, bit epoch, int delay, int acks = 0);
+    send(VC_FORWARD, KIND_SINGLE, forward_flit(opcode, addr, 7'($urandom), 10'($urandom), epoch, 7'($urandom), 6'(acks)),
+         delay);
   endfunction
 
   function automatic void send_data(bit [9:0] txn, bit exclusive, int acks, bit epoch, int delay);
@@ -317,10 +319,18 @@
       last_live_forward = cycle;
       if (model.live[addr].ctx[1] && pick(0, 1) == 0)
         epoch = model.live[addr].ctx[2];
-      send_forward(opcode, addr, epoch, pick(0, 2));
+
+      // After a FwdGetM the node no longer owns the line, so an entry sees at most one
+      if (opcode == OP_FWDGETM) begin
+        if (fwdm_sent.exists(addr) && fwdm_sent[addr] == model.live[addr].accept_cycle)
+          opcode = OP_FWDGETS;
+        else
+          fwdm_sent[addr] = model.live[addr].accept_cycle;
+      end
+      send_forward(opcode, addr, epoch, pick(0, 2), pick(0, 63));
     end
     else
-      send_forward(opcode, forward_line(pick(0, 3), pick(0, 15)), epoch, pick(0, 2));
+      send_forward(opcode, forward_line(pick(0, 3), pick(0, 15)), epoch, pick(0, 2), pick(0, 63));
   endfunction
 
 

@@ -326,6 +326,89 @@
     wait_quiet("epoch_not_owned", 200);
     expect_replays(a, since, "0", "epoch_not_owned");
 
+    // Forward fields on the replay port: the epoch and a FwdGetM's ack count
+    $display("case forward_fields");
+    open_line(1, 1, 0, 1, a, t);
+    since = cycle;
+    send_forward(OP_FWDGETM, a, 1, 2, 37);
+    send_forward(OP_FWDGETS, forward_line(2, 3), 1, 3);
+    send_forward(OP_FWDGETM, forward_line(3, 3), 0, 4, 63);
+    send_forward(OP_INV, forward_line(0, 3), 1, 5);
+    send_data(t, 1, 0, 0, 8);
+    wait_quiet("forward_fields", 200);
+    expect_replays(a, since, "1", "forward_fields");
+
+    // A FwdGetM for the held ownership clears the owned flag, so later forwards are appended
+    $display("case owned_cleared");
+    for (int held = 0; held < 2; held++) begin
+      open_line(held * 2, 1, 1, held[0], a, t);
+      since = cycle;
+      send_forward(OP_FWDGETM, a, held[0], 2, 3);
+      send_forward(OP_FWDGETS, a, held[0], 3);
+      send_forward(OP_INV, a, held[0], 4);
+      send_data(t, 1, 0, !held[0], 7);
+      wait_quiet("owned_cleared", 200);
+      expect_replays(a, since, "120", "owned_cleared");
+    end
+
+    // Every entry of every bank, twice, so that each takes both opcodes, both epochs and the Inv and epoch rules
+    $display("case entry_sweep");
+    for (int round = 0; round < 4; round++) begin
+      bit [41:0] lines[$];
+      bit [9:0] txns[$];
+      directory.automatic_answers = 0;
+      for (int k = 0; k < 4 * ENTRIES; k++) begin
+        bit getm;
+        getm = round[0] ^ k[2];
+        a = fresh_line(k % 4);
+        lines.push_back(a);
+        miss(a, new_ctx(getm, getm, round[1] ^ k[3]), 0);
+      end
+      wait_requests("entry_sweep requests", 600);
+      foreach (lines[i]) begin
+        bit [45:0] ctx;
+        if (!directory.plans.exists(lines[i]) || !model.live.exists(lines[i]))
+          continue;
+        t = directory.plans[lines[i]].txn;
+        ctx = model.live[lines[i]].ctx;
+        send_forward(OP_FWDGETS, lines[i], ctx[2], 0);
+        send_forward(OP_INV, lines[i], 0, 0);
+        send_forward(OP_FWDGETM, lines[i], !ctx[2], 0);
+        send_data(t, i[4] & ctx[0], (i % 3 == 0) ? 1 : 0, i[3], 0);
+        if (i % 3 == 0)
+          send_ack(t, 0);
+      end
+      directory.clear();
+      directory.automatic_answers = 1;
+      wait_quiet("entry_sweep", 1500);
+    end
+
+    // Several chains of one bank wait for the replay port, then drain in fill order
+    $display("case drain_order");
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [41:0] lines[$];
+      bit [9:0] txns[$];
+      lines.delete();
+      txns.delete();
+      for (int k = 0; k < 6; k++) begin
+        open_line(bank, k[0], 0, 0, a, t);
+        lines.push_back(a);
+        txns.push_back(t);
+        send_forward(OP_FWDGETS, a, 0, 1);
+        send_forward(OP_FWDGETM, a, 1, 2, k);
+      end
+      wait_cycles(12);
+      u_l2.hold_replay(80);
+      foreach (lines[i])
+        send_data(txns[5 - i], i[0], 0, 0, 0);
+      wait_cycles(30);
+      send_forward(OP_INV, lines[2], 0, 0);
+      send_forward(OP_FWDGETS, forward_line(bank, 9), 0, 0);
+      u_l2.ready_percent = 50;
+      wait_quiet("drain_order", 600);
+      u_l2.ready_percent = 100;
+    end
+
     // A forward in the cycle that the last record of a chain is accepted, and while it waits on replay_ready
     $display("case r2_accept_append");
     for (int offset = -6; offset <= 4; offset++) begin
@@ -396,14 +479,34 @@
     wait_quiet("alloc_live_wait", 200);
 
     $display("case alloc_live_drain");
-    open_line(1, 0, 0, 0, a, t);
-    send_forward(OP_FWDGETS, a, 0, 1);
-    wait_cycles(6);
-    u_l2.hold_replay(60);
-    send_data(t, 0, 0, 0, 0);
-    wait_cycles(20);
-    miss(a, new_ctx(1, 0, 0), 0);
-    wait_quiet("alloc_live_drain", 300);
+    for (int bank = 0; bank < 4; bank++) begin
+      open_line(bank, 0, 0, 0, a, t);
+      send_forward(OP_FWDGETS, a, 0, 1);
+      wait_cycles(6);
+      u_l2.hold_replay(60);
+      send_data(t, 0, 0, 0, 0);
+      wait_cycles(20);
+      miss(a, new_ctx(1, 0, 0), 0);
+      wait_quiet("alloc_live_drain", 300);
+      miss(a, new_ctx(1, 0, 0), 0);
+      wait_quiet("alloc_live_drain again", 300);
+      send_data(model.live.exists(a) ? directory.plans[a].txn : 10'd0, 1, 0, 0, 0);
+      wait_quiet("alloc_live_drain again", 300);
+    end
+
+    // A forward that waits in the replay queue or at the port refuses a miss to its line
+    $display("case alloc_behind_queued_forward");
+    for (int bank = 0; bank < 4; bank++) begin
+      a = fresh_line(bank);
+      u_l2.hold_replay(60);
+      send_forward(OP_FWDGETM, a, 0, 1, 9);
+      send_forward(OP_FWDGETS, fresh_line(bank), 0, 2);
+      wait_cycles(20);
+      miss(a, new_ctx(1, 1, 0), 0);
+      wait_quiet("alloc_behind_queued_forward", 300);
+      miss(a, new_ctx(1, 1, 0), 0);
+      wait_quiet("alloc_after_queued_forward", 300);
+    end
 
     $display("case alloc_around_completion");
     for (int offset = -3; offset <= 3; offset++) begin
@@ -752,6 +855,20 @@
     reg_read(REG_STATUS, data);
     if (data[2:0] != model.generation)
       fail($sformatf("generation %0d after the second reset, expected %0d", data[2:0], model.generation));
+    check_idle("reset_core after two resets");
+
+    // With test_mode the pins bypass the synchronizers
+    $display("case rst_test_mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset(6, 0);
+    wait_cycles(12);
+    for (int v = 1; v < 3; v++)
+      if (u_router.credits[v] != 4)
+        fail($sformatf("rst_test_mode: router holds %0d credits of VC %0d after start-up", u_router.credits[v], v));
+    @(negedge clk);
+    test_mode = 1'b0;
+    random_traffic(300, 40, 20, 0);
     check_idle("reset_core end");
   endtask
 
