@@ -242,8 +242,8 @@ Protocol models
      - high
      - A FwdGetM replayed at once under the held-epoch rule clears the entry's
        owned flag, and later forwards are appended.
-     - ``make model`` (messages_base), ``make model-broken``
-       (owned_kept_after_fwdgetm). Bench: not yet covered.
+     - ``test=ordering/owned_cleared``, ``make model`` (messages_base),
+       ``make model-broken`` (owned_kept_after_fwdgetm)
    * - M2
      - A FwdGetM for the L2's held epoch waits in the replay queue with no
        entry. The L2, still owner in its own view, upgrades the line, and the
@@ -254,8 +254,10 @@ Protocol models
      - A miss is refused while a forward of its line is in its bank's replay
        queue, in the forward register in front of its bank's stage M, or in
        the replay port's output stage.
-     - ``make model-broken`` (miss_over_queued_forward,
-       allocate_beside_forward). Bench: not yet covered.
+     - ``test=alloc/alloc_behind_queued_forward`` (a miss behind a queued
+       FwdGetM held by ``replay_ready``), ``make model-broken``
+       (miss_over_queued_forward, allocate_beside_forward). The same-cycle
+       case at the bench: not yet covered.
    * - M3
      - A FwdGetS sent for an earlier ownership arrives after the block's
        upgrade completed and a second one started. It is appended, and a
@@ -273,8 +275,9 @@ Protocol models
      - high
      - Forwards carry their epoch to the L2 in ``replay_ctx[2]``, and the L2
        answers a FwdGetS of another epoch with data and keeps its state.
-     - ``make model-broken`` (stale_fwdgets_downgrades). Bench: not yet
-       covered.
+     - ``test=ordering/forward_fields`` (the epoch in ``replay_ctx[2]``),
+       ``make model-broken`` (stale_fwdgets_downgrades). The L2's part is
+       outside the block.
    * - M5
      - An Inv replayed at once reaches the L2 after the fill of a merged GetS
        entry, whose line the L2 holds closed (state 3).
@@ -331,5 +334,6 @@ Protocol models
      - A FwdGetM's header carries the ack count, the block keeps it with the
        entry or the queued forward, and the replay port gives it in
        ``replay_ctx[8:3]``.
-     - The message model carries the count in the forward. Bench: not yet
-       covered.
+     - ``test=ordering/forward_fields`` (the count in ``replay_ctx[8:3]``,
+       queued and chained). The message model carries the count in the
+       forward.
