@@ -14,51 +14,55 @@ address-interleaved banks of 16 entries, each with a 64x256 line SRAM, a
 on the north edge, allocation, fill and replay on the south edge, and an
 AXI4-Lite control port on the west edge.
 
-![Routed base revision, first whole sign-off run](runs/routed.png)
+![Routed base revision in the outline for RTL freeze](runs/routed.png)
 
-The routed base of the first whole sign-off run ([runs/signoff_run1.rst](runs/signoff_run1.rst)): the four bank
+The routed base of the second whole sign-off run ([runs/signoff_run2.rst](runs/signoff_run2.rst)): the four bank
 columns with their line SRAMs at mid-height, the control strip and west pins on the left, the mesh pins
 on the top edge and the allocation, fill and replay pins on the bottom edge.
 
 ## Targets and results
 
-The figures come from the first whole sign-off run of commit 4bb62be
-([runs/signoff_run1.rst](runs/signoff_run1.rst)), from the bench runs of the
-sign-off command on the RTL of the same commit, and from the layout stages
+The figures come from the second whole sign-off run, of commit f377e96 in the
+outline set at RTL freeze ([runs/signoff_run2.rst](runs/signoff_run2.rst)),
+from the bench runs of the sign-off command, and from the layout stages
 ([runs/runs.rst](runs/runs.rst)). Slow corner SS, 0.63 V, 100 C, with 5% OCV;
-hold also at FF. Sign-off's timing of the SRAMs rests on their typical-only
-views, so every path through an SRAM is an estimate.
+hold also at FF. Sign-off times the SRAMs by their typical-only views, so
+every path through an SRAM is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +48.5 ps (`func`), +3.17 ns (`shift`) | first whole sign-off |
-| hold slack at FF | >= 0 | -0.4 ps at one input-port endpoint, open | first whole sign-off |
-| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc check passes | first whole sign-off |
-| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; port skew 9.8 ps | first whole sign-off |
-| SLVT share | at most 32% | 1.22% | first whole sign-off, `scripts/vt_share` |
-| utilization, routed base | 50% | 47.4% in the 260 x 130 um core | first whole sign-off, `scripts/utilization` |
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +134 ps (`func`), +3.26 ns (`shift`) | second whole sign-off |
+| hold slack | >= 0 at every corner | +8.8 ps at FF, +33 ps at SS | second whole sign-off |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc check passed in the first run | first whole sign-off |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; port skew 9.8 ps in the first run | first whole sign-off |
+| SLVT share | at most 32% | 3.57% | second whole sign-off, `scripts/vt_share` |
+| utilization, routed base | 50% | 49.13% | second whole sign-off, `scripts/utilization` |
 | utilization, final revision | at most 56% | not built yet | |
-| signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; routing check passes | first whole sign-off |
-| static drop per rail | 2% | not measured by sign-off yet; 1.53% VDD, 1.78% VSS estimated at placement | `make ir-estimate` |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | first whole sign-off |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | second whole sign-off |
+| static drop per rail | 2% | 2.00% VDD, 1.90% VSS | second whole sign-off |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | second whole sign-off |
 | fill latency of a completing beat | at most 6 cycles | 5 cycles | bench, every run that fills by data |
 | ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | bench run `test=workload` |
 | line fills | 1 every 2 cycles | 0.5 a cycle | bench run `test=workload` |
-| line and branch coverage | 90% | 99.6%, 99.4% | first whole sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 19 of 30, 12 of 20, open | first whole sign-off |
-| placed cells | about 48,000 | 60,747 at 16 entries a bank | first whole sign-off, [runs/entries.rst](runs/entries.rst) |
+| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | second whole sign-off |
+| line and branch coverage | 90% | 99.6%, 99.4% (first run); passes | first and second whole sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 12 of 20, open | second whole sign-off |
+| placed cells | about 48,000 | about 66,000 at 16 entries a bank | layout stages, [runs/entries.rst](runs/entries.rst) |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
 add to these figures.
 
 ## Status
 
-The base revision is **not signed off**. Its first whole sign-off run ended
-in SIGNOFF FAIL with 20 checks passed, and every miss is listed in
+The base revision is **not signed off**. The second whole sign-off run passed
+every check that it finished except mutants; its audit of the constraints
+(clocks, sdc, constrained and exceptions, which took 45 minutes in the first
+run, where they passed) and the goals and record checks had not finished when
+the figures above were taken. Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and cause. The outline for
-RTL freeze, a 261.9 x 130.68 um core in a 264.06 x 132.84 um die (35,078 um2),
-was set after that run. The final revision, with its secondary-miss merge, is
-specified in [doc/interface.rst](doc/interface.rst) but not built.
+RTL freeze is a 261.9 x 130.68 um core in a 264.06 x 132.84 um die
+(35,078 um2). The final revision, with its secondary-miss merge, is specified
+in [doc/interface.rst](doc/interface.rst) but not built.
 
 ## Using the repository
 
