@@ -129,10 +129,10 @@ First review
      - Utilization is measured on the routed database with every cell but
        fill and decap, and the outline is set for 50% on the routed base.
      - ``make own-checks`` (the utilization check on the routed DEF), which
-       read 47.4% on the routed base of the first whole sign-off
-       (``runs/signoff_run1.rst``), and ``check_floorplan utilization`` on the
-       placed design. On the final revision's routed database: not yet
-       covered.
+       read 49.13% on the routed base in the frozen outline at the second
+       whole sign-off (``runs/signoff_run2.rst``), and ``check_floorplan
+       utilization`` on the placed design. On the final revision's routed
+       database: not yet covered.
    * - R11
      - Fed over every M9 strap, the drop reads under 1% whatever the grid.
        Fed from bumps at 50 um, a similar power density gave up to 2.7%.
@@ -142,10 +142,10 @@ First review
        sources.
      - ``make ir-estimate`` (``runs/power_grid_drop.rst``) fed at those bumps:
        1.89% on each rail after the M7, M8 and M9 straps were strengthened.
-       The sign-off drop check names the same 25 points as its sources
-       (``signoff/mshr.toml``). It could not run in the first whole sign-off,
-       because the workload on the final netlist failed on a bench check of
-       ``scan_out`` that no longer applies after stitching.
+       The sign-off drop check, fed at the same 25 points, read 2.00% on VDD
+       and 1.90% on VSS at the second whole sign-off
+       (``runs/signoff_run2.rst``), a pass with no margin on VDD. The final
+       revision: not yet covered.
 
 Second review
 -------------

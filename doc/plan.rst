@@ -381,18 +381,26 @@ resistance allowed from bump to cell        about 2.2 ohm      estimate
 drop estimate, first grid                   2.01% VDD,         drop estimate run
                                             2.53% VSS
 drop estimate, present grid                 1.89% each rail    drop estimate run
+sign-off drop at the workload's power       2.00% VDD,         second sign-off
+                                            1.90% VSS
 ==========================================  =================  ==================
 
 The drop estimate run (``make ir-estimate``, recorded in
 ``runs/power_grid_drop.rst``) feeds the grid at these bumps on the 16-entry
 placement. It takes the cell power from the timer at the slow corner (0.63 V)
-with an activity of 0.1 on every net and no clock tree, 77 mW in all, so it is
-pessimistic against the sign-off check. The worst point of the first grid lay
+with an activity of 0.1 on every net and no clock tree, 77 mW in all. The worst
+point of the first grid lay
 on the south edge midway between VSS bump rows. Doubling the M7 straps and
 widening the M8 and M9 straps to 2.0 um brought both rails under 2%, while
 denser M5 and M6 straps took M3 and M4 tracks and doubled the routing overflow,
 so they were not kept. The line SRAMs draw the most current and stand at
 mid-height, between the bump rows.
+
+The sign-off check of the second whole sign-off (``runs/signoff_run2.rst``)
+fed the grid at these points with the workload's activity at the typical
+corner and read 2.00% on VDD (14.0 mV worst) and 1.90% on VSS (13.3 mV worst).
+VDD meets the limit with no margin, so the grid needs more metal before the
+final revision adds its cells.
 
 Sizes and margins
 -----------------
@@ -415,7 +423,8 @@ at 46.0% in that core and routed at 48.47% (route e16d of the runs table), as
 the utilization check measured it (``runs/handoff.rst``). The routing stages thus added about 2.5 points of
 hold cells, clock tree and repair. The first whole sign-off of the routed base
 (``runs/signoff_run1.rst``) read 47.4% in the same core. At RTL freeze the
-outline was set to 261.9 x 130.68 um, where the frozen RTL places at 47.6%.
+outline was set to 261.9 x 130.68 um, where the frozen RTL places at 47.6% and
+routes at 49.13% (second whole sign-off, ``runs/signoff_run2.rst``).
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
@@ -423,15 +432,13 @@ item                                                         figure          sou
 SRAMs, 4 x (1,556.1 + 68.1 + 2 x 87.8)                       7,199 um2       kit LEF
 core at freeze, 261.900 x 130.680 um                         34,225 um2      floorplan
 placed utilization of the frozen RTL                         47.6%           placement at freeze
-placed cells of the frozen RTL                               about 9,090     placement at freeze
-                                                             um2
-routed trial of an earlier RTL in the 260 x 130 um core      48.47%          route e16d
-routed base at the first sign-off, 260 x 130 um core         47.4%           first sign-off
-routed base at freeze, 47.6% and about 2.5 points            about 50%       estimate
-final revision, 8% more cells (about 730 um2)                about 52%       estimate
-margin of the final to 56%                                   about 4         estimate
+routed utilization of the frozen RTL                         49.13%          second sign-off
+routed cells of the frozen RTL, 49.13% of the core less      about 9,620     second sign-off
+the SRAMs                                                    um2
+final revision, 8% more cells (about 770 um2)                about 51.4%     estimate
+margin of the final to 56%                                   about 4.6       estimate
                                                              points, about
-                                                             1,300 um2
+                                                             1,580 um2
 ===========================================================  ==============  ====================
 
 The hold cells, the clock tree and the repair after it are part of the figure
@@ -476,7 +483,9 @@ setup slack at the slow corner in the timing model's session. The first whole
 sign-off (``runs/signoff_run1.rst``) met setup at every corner in both modes,
 with +48.5 ps at the slow corner, and missed hold at the fast corner by 0.4 ps
 on one input-port path. The hold margin at global routing was raised from 10
-to 15 ps after it. Comparing the
+to 15 ps after it, and the second whole sign-off, in the frozen outline, met
+setup with +134.0 ps at the slow corner and hold with +8.8 ps at the fast
+one. Comparing the
 forward's tag in stage D and registering the match vector into M would take
 about 300 ps off the stage M path if its margin shrinks after the clock tree.
 
@@ -523,8 +532,8 @@ LVT is the first threshold voltage, so flops and clock buffers are LVT. SLVT is
 allowed on the paths that need it, up to 32% of the cells. The first
 synthesis gave 3.8% SLVT at 16 entries (34.3% LVT, 61.8% RVT). Route e16d
 read 5.86% SLVT over its 68,272 cells, taps included, as the SLVT check
-measures it (``runs/handoff.rst``), and the routed base of the first whole
-sign-off read 1.22%.
+measures it (``runs/handoff.rst``). The routed base read 1.22% at the first
+whole sign-off and 3.57% at the second, in the frozen outline.
 
 
 Revisions
