@@ -628,62 +628,66 @@
     u_router.strict_order = 1;
     u_l2.ready_percent = 100;
 
-    // Two WAIT entries reserve two records of bank 0
-    $display("case record_fill");
-    open_line(0, 1, 0, 0, a, ta);
-    open_line(0, 1, 0, 0, b, tb);
-    since = cycle;
-    for (int k = 0; k < RECORDS - 4; k++)
+    // In each bank in turn, two WAIT entries reserve two records while a chain takes the rest
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("case record_fill bank %0d", bank);
+      open_line(bank, 1, 0, 0, a, ta);
+      open_line(bank, 1, 0, 0, b, tb);
+      since = cycle;
+      for (int k = 0; k < RECORDS - 4; k++)
+        send_forward(OP_FWDGETS, a, 0, 0);
+      wait_quiet("record_fill", 600);
+      check_register(bank < 2 ? REG_FREE01 : REG_FREE23, "record_fill");
+      check_register(REG_STATUS, "record_fill");
+
+      $display("case refused_fwdgets bank %0d", bank);
       send_forward(OP_FWDGETS, a, 0, 0);
-    wait_quiet("record_fill", 600);
-    check_register(REG_FREE01, "record_fill");
-    check_register(REG_STATUS, "record_fill");
+      send_forward(OP_FWDGETS, b, 0, 1);
+      wait_quiet("refused_fwdgets", 200);
+      check_register(REG_REFUSED, "refused_fwdgets");
 
-    $display("case refused_fwdgets");
-    send_forward(OP_FWDGETS, a, 0, 0);
-    send_forward(OP_FWDGETS, b, 0, 1);
-    wait_quiet("refused_fwdgets", 200);
-    check_register(REG_REFUSED, "refused_fwdgets");
+      $display("case alloc_no_record bank %0d", bank);
+      miss(fresh_line(bank), new_ctx(0, 0, 0), 0);
+      miss(fresh_line((bank + 1) % 4), new_ctx(0, 0, 0), 0);
+      wait_quiet("alloc_no_record", 200);
+      check_register(REG_RETRIES, "alloc_no_record");
 
-    $display("case alloc_no_record");
-    miss(fresh_line(0), new_ctx(0, 0, 0), 0);
-    miss(fresh_line(1), new_ctx(0, 0, 0), 0);
-    wait_quiet("alloc_no_record", 200);
-    check_register(REG_RETRIES, "alloc_no_record");
+      $display("case fwdgetm_reservation bank %0d", bank);
+      send_forward(OP_FWDGETM, b, 0, 0);
+      send_forward(OP_FWDGETS, b, 0, 1);
+      send_forward(OP_FWDGETM, a, 0, 2);
+      wait_quiet("fwdgetm_reservation", 200);
+      check_register(bank < 2 ? REG_FREE01 : REG_FREE23, "fwdgetm_reservation");
+      check_register(REG_REFUSED, "fwdgetm_reservation");
 
-    $display("case fwdgetm_reservation");
-    send_forward(OP_FWDGETM, b, 0, 0);
-    send_forward(OP_FWDGETS, b, 0, 1);
-    send_forward(OP_FWDGETM, a, 0, 2);
-    wait_quiet("fwdgetm_reservation", 200);
-    check_register(REG_FREE01, "fwdgetm_reservation");
-    check_register(REG_REFUSED, "fwdgetm_reservation");
+      // An append with no record waits in the forward register and holds the forwards behind it. A second
+      // FwdGetM to one entry is outside the protocol, so it carries an ack count of 0 like the first.
+      $display("case forward_waits bank %0d", bank);
+      send_forward(OP_FWDGETM, a, 0, 0);
+      c = forward_line(bank, 7);
+      send_forward(OP_FWDGETS, c, 0, 1);
+      send_forward(OP_INV, forward_line((bank + 1) % 4, 7), 0, 2);
+      wait_cycles(40);
+      if (forward_wait.size() + forward_register.size() != 3)
+        fail($sformatf("forward_waits: %0d forwards inside the block, expected 3 waiting",
+                       forward_wait.size() + forward_register.size()));
+      if (replays_of(c, since) != "")
+        fail("forward_waits: a forward behind a waiting one was replayed");
 
-    // A second FwdGetM to a WAIT entry waits for a record and holds the forwards behind it
-    $display("case forward_waits");
-    credit_before = u_router.credits[1];
-    send_forward(OP_FWDGETM, a, 0, 0);
-    c = forward_line(0, 7);
-    send_forward(OP_FWDGETS, c, 0, 1);
-    send_forward(OP_INV, forward_line(1, 7), 0, 2);
-    wait_cycles(40);
-    if (forward_wait.size() + forward_register.size() != 3)
-      fail($sformatf("forward_waits: %0d forwards inside the block, expected 3 waiting",
-                     forward_wait.size() + forward_register.size()));
-    if (model.replay_pending(c) == 0 && replays_of(c, since) != "")
-      fail("forward_waits: a forward behind a waiting one was replayed");
+      // Responses overtake the waiting forwards; completing b frees its records
+      $display("case response_overtakes bank %0d", bank);
+      send_data(tb, 1, 0, 0, 0);
+      wait_quiet("response_overtakes", 600);
+      expect_replays(b, since, "441", "response_overtakes");
 
-    // Responses overtake the waiting forwards; completing b frees its records
-    $display("case response_overtakes");
-    send_data(tb, 1, 0, 0, 0);
-    wait_quiet("response_overtakes", 600);
-    expect_replays(b, since, "441", "response_overtakes");
-
-    // Complete a, whose chain of 126 records drains
-    $display("case long_chain_drain");
-    send_data(ta, 1, 0, 1, 0);
-    wait_quiet("long_chain_drain", 1000);
-    check_idle("resources records");
+      // Complete a, whose long chain drains with replay_ready toggling
+      $display("case long_chain_drain bank %0d", bank);
+      u_l2.ready_percent = 40 + 20 * bank;
+      send_data(ta, 1, 0, 1, 0);
+      wait_quiet("long_chain_drain", 2000);
+      u_l2.ready_percent = 100;
+      check_idle("resources records");
+    end
 
     // replay_ready held low fills the replay queues and then the forward buffer
     $display("case replay_ready_low");
@@ -1006,7 +1010,7 @@
 
       // Some lines complete by their ack, in between a stream of lines that complete by their tail
       for (int i = 0; i < txns.size(); i++) begin
-        if (i % 12 == 5) begin
+        if (i % 3 == w) begin
           send_data(txns[i], 0, 1, 0, 0);
           send_ack(txns[i], 0);
         end
@@ -1034,12 +1038,12 @@
   task automatic run_random();
     $display("case random_mixed");
     directory.ack_percent = 60;
-    random_traffic(3000, 40, 45, 10);
+    random_traffic(6000, 40, 45, 10);
     check_idle("random mixed");
     $display("case random_light");
     directory.ack_percent = 20;
     directory.max_delay = 10;
-    random_traffic(2000, 25, 15, 2);
+    random_traffic(4000, 25, 15, 2);
     check_idle("random end");
   endtask
 
