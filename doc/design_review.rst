@@ -48,8 +48,11 @@ First review
        tail and no append or merge to the entry is in stage M.
      - ``test=ordering/r2_accept_append`` (forwards at eleven offsets around
        the acceptance of the last record), ``test=ordering/r2_wait_ready``,
-       ``test=ordering/r2_empty_chain``, ``test=alloc/alloc_live_drain``, and
-       the idle check (free records back to 128 in FREE01 and FREE23) at the
+       ``test=ordering/r2_empty_chain``, ``test=ordering/r2_take_append``,
+       ``test=alloc/alloc_live_drain``, ``test=resources/drain_queue`` (every
+       entry of a bank fills while ``replay_ready`` is low, so that a drain
+       token waits for each, and STATUS counts the live entries), and the
+       idle check (free records back to 128 in FREE01 and FREE23) at the
        end of every run. ``make model`` (pipeline_base, pipeline_final),
        ``make model-broken`` (exit_despite_append, last_decided_at_read,
        exit_only_on_accept).
@@ -219,7 +222,9 @@ Second review
        assertion two edges after the pin.
      - ``test=reset_core/rst_mid_traffic`` (``rst_n`` falls between clock
        edges, and the outputs are checked low from the edge at which the
-       logic sees the reset), ``make xprop``
+       logic sees the reset), ``test=reset_core/rst_test_mode`` and
+       ``test=reset_cfg/cfg_rst_test_mode`` (with ``test_mode`` at 1 the
+       outputs drop with the pin), ``make xprop``
 
 Protocol models
 ---------------
@@ -324,7 +329,9 @@ Protocol models
      - high
      - A bank's replay order holds four forwards and one walk for every
        entry.
-     - ``make model`` (pipeline_base, pipeline_ack_fills)
+     - ``make model`` (pipeline_base, pipeline_ack_fills),
+       ``test=resources/drain_queue`` (a walk queued for each of the 16
+       entries of a bank)
    * - M11
      - The L2 holds a line in O with sharers, and a peer's GetM makes the
        directory send Invs to the sharers and a FwdGetM to us. The replay

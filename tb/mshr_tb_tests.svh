@@ -428,6 +428,21 @@
       expect_replays(a, since, "012", "r2_accept_append");
     end
 
+    // The bank hands the last record to the port soon after the fill; sweep a forward across that cycle
+    $display("case r2_take_append");
+    for (int offset = 0; offset <= 10; offset++) begin
+      open_line(offset % 4, 1, 0, 0, a, t);
+      since = cycle;
+      send_forward(OP_FWDGETS, a, 1, 1);
+      wait_cycles(8);
+      base = cycle + 2;
+      send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 0, home_directory::random_beat()));
+      send_at(base + 2 + offset, VC_FORWARD, KIND_SINGLE, some_forward(OP_INV, a, 0));
+      wait_quiet("r2_take_append", 300);
+      expect_replays(a, since, "02", "r2_take_append");
+    end
+
     $display("case r2_empty_chain");
     for (int offset = 0; offset <= 9; offset++) begin
       open_line(offset % 4, 0, 0, 0, a, t);
@@ -689,6 +704,45 @@
       check_idle("resources records");
     end
 
+    // Fill every entry of a bank with replay_ready low, so that a drain token waits for each
+    // The lines complete in a stride order, so the token order differs from the entry order.
+    // The first pass chains one or two forwards on every entry, the second leaves every third chain empty.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bit [41:0] lines[$];
+        bit [9:0] txns[$];
+        int forwards[$];
+        string expected;
+        $display("case drain_queue pass %0d bank %0d", pass, bank);
+        for (int k = 0; k < ENTRIES; k++) begin
+          open_line(bank, 0, 0, 0, a, ta);
+          lines.push_back(a);
+          txns.push_back(ta);
+          forwards.push_back((pass == 0) ? 1 + k % 2 : k % 3);
+        end
+        since = cycle;
+        foreach (lines[k])
+          for (int n = 0; n < forwards[k]; n++)
+            send_forward(OP_FWDGETS, lines[k], 0, 0);
+        wait_cycles(60);
+        u_l2.hold_replay(200);
+        for (int k = 0; k < ENTRIES; k++)
+          send_data(txns[(k * (5 + 2 * pass) + bank) % ENTRIES], 0, 0, 0, 0);
+
+        // With every fill done and the replay port still held, only the entries with a chain are live
+        wait_cycles(80);
+        check_register(REG_STATUS, "drain_queue");
+        wait_quiet("drain_queue", 2000);
+        foreach (lines[k]) begin
+          expected = "";
+          for (int n = 0; n < forwards[k]; n++)
+            expected = {expected, "0"};
+          expect_replays(lines[k], since, expected, "drain_queue");
+        end
+      end
+    end
+    check_idle("drain_queue");
+
     // replay_ready held low fills the replay queues and then the forward buffer
     $display("case replay_ready_low");
     since = cycle;
@@ -861,11 +915,22 @@
       fail($sformatf("generation %0d after the second reset, expected %0d", data[2:0], model.generation));
     check_idle("reset_core after two resets");
 
-    // With test_mode the pins bypass the synchronizers
+    // With test_mode the pins bypass the synchronizers, so the south and north outputs drop with rst_n
     $display("case rst_test_mode");
     @(negedge clk);
     test_mode = 1'b1;
-    core_reset(6, 0);
+    wait_cycles(4);
+    if (alloc_ready !== 1'b1)
+      fail("rst_test_mode: alloc_ready low before the reset");
+    fork
+      core_reset(6, 0);
+      begin
+        @(negedge clk);
+        #0.1;
+        if (alloc_ready !== 1'b0)
+          fail("rst_test_mode: alloc_ready still high with rst_n low");
+      end
+    join
     wait_cycles(12);
     for (int v = 1; v < 3; v++)
       if (u_router.credits[v] != 4)
@@ -924,6 +989,38 @@
       fail($sformatf("generation %0d after cfg_rst_n, expected %0d", data[2:0], model.generation));
     wait_cycles(400);
     traffic_stop = 1;
+    check_idle("reset_cfg traffic");
+
+    // With test_mode the cfg_clk logic sees cfg_rst_n directly, so a waiting read response drops with the pin
+    $display("case cfg_rst_test_mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    u_axi.start_read(REG_ID, ok);
+    if (!ok)
+      fail("cfg_rst_test_mode: read not accepted");
+    repeat (6) @(posedge cfg_clk);
+    if (axi_rvalid !== 1'b1)
+      fail("cfg_rst_test_mode: no read response waits for rready");
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    #0.1;
+    if (axi_rvalid !== 1'b0)
+      fail("cfg_rst_test_mode: read response still valid with cfg_rst_n low");
+    axi_quiet = 1;
+    repeat (3) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    @(negedge clk);
+    axi_quiet = 0;
+    repeat (4) @(posedge cfg_clk);
+    if (axi_rvalid === 1'b1)
+      fail("cfg_rst_test_mode: the dropped read was answered");
+    @(negedge clk);
+    test_mode = 1'b0;
+    u_axi.read(REG_CONFIG, data, resp);
+    if (resp !== 2'd0 || data !== model.config_value())
+      fail($sformatf("cfg_rst_test_mode: CONFIG reads %h resp %0d, expected %h", data, resp, model.config_value()));
     check_idle("reset_cfg end");
   endtask
 
@@ -979,45 +1076,54 @@
   endtask
 
   // Ack-completed fills against a stream of latency-bound fills, and FILL_WAIT
-  task automatic run_fill_wait();
+  // Open every entry, then complete one line in every few by its ack within a stream of lines completed by their tail
+  task automatic ack_fill_round(int wait_value, int every, int phase);
     bit [41:0] lines[$];
     bit [9:0] txns[$];
+
+    reg_write(REG_CONFIG, {8'(wait_value), 24'h3F0000});
+    directory.automatic_answers = 0;
+    for (int k = 0; k < 4 * ENTRIES; k++) begin
+      bit [41:0] addr;
+      addr = fresh_line(k % 4);
+      lines.push_back(addr);
+      miss(addr, new_ctx(0, 0, 0), 0);
+    end
+    wait_requests("fill_wait requests", 600);
+    foreach (lines[i]) begin
+      if (!directory.plans.exists(lines[i]))
+        fail($sformatf("no request for line %h", lines[i]));
+      else
+        txns.push_back(directory.plans[lines[i]].txn);
+    end
+    directory.clear();
+    directory.automatic_answers = 1;
+
+    for (int i = 0; i < txns.size(); i++) begin
+      if (i % every == phase) begin
+        send_data(txns[i], 0, 1, 0, 0);
+        send_ack(txns[i], 0);
+      end
+      else
+        send_data(txns[i], i[0], 0, 0, 0);
+    end
+    wait_quiet("ack_fill", 1200);
+  endtask
+
+  task automatic run_fill_wait();
     int wait_values[3] = '{16, 4, 60};
 
     u_router.strict_order = 1;
     u_l2.ready_percent = 100;
     foreach (wait_values[w]) begin
       $display("case ack_fill_fill_wait_%0d", wait_values[w]);
-      reg_write(REG_CONFIG, {8'(wait_values[w]), 24'h3F0000});
-      directory.automatic_answers = 0;
-      lines.delete();
-      txns.delete();
-      for (int k = 0; k < 4 * ENTRIES; k++) begin
-        bit [41:0] addr;
-        addr = fresh_line(k % 4);
-        lines.push_back(addr);
-        miss(addr, new_ctx(0, 0, 0), 0);
-      end
-      wait_requests("fill_wait requests", 600);
-      foreach (lines[i]) begin
-        if (!directory.plans.exists(lines[i]))
-          fail($sformatf("no request for line %h", lines[i]));
-        else
-          txns.push_back(directory.plans[lines[i]].txn);
-      end
-      directory.clear();
-      directory.automatic_answers = 1;
+      ack_fill_round(wait_values[w], 3, w);
+    end
 
-      // Some lines complete by their ack, in between a stream of lines that complete by their tail
-      for (int i = 0; i < txns.size(); i++) begin
-        if (i % 3 == w) begin
-          send_data(txns[i], 0, 1, 0, 0);
-          send_ack(txns[i], 0);
-        end
-        else
-          send_data(txns[i], i[0], 0, 0, 0);
-      end
-      wait_quiet("ack_fill", 1200);
+    // Each entry in turn waits long enough to become overdue
+    for (int phase = 0; phase < 6; phase++) begin
+      $display("case ack_fill_overdue phase %0d", phase);
+      ack_fill_round(4, 6, phase);
     end
 
     // An ack-completed fill on an idle port goes at once
