@@ -261,8 +261,10 @@ Protocol models
        the replay port's output stage.
      - ``test=alloc/alloc_behind_queued_forward`` (a miss behind a queued
        FwdGetM held by ``replay_ready``), ``make model-broken``
-       (miss_over_queued_forward, allocate_beside_forward). The same-cycle
-       case at the bench: not yet covered.
+       (miss_over_queued_forward, allocate_beside_forward),
+       ``test=alloc/alloc_beside_queued_forward`` (a miss from nine cycles
+       before to three after a FwdGetM that goes to the queue, the same cycle
+       included).
    * - M3
      - A FwdGetS sent for an earlier ownership arrives after the block's
        upgrade completed and a second one started. It is appended, and a
@@ -306,7 +308,9 @@ Protocol models
        needs free > reserved + 2. Otherwise a FwdGetS to a WAIT entry is
        refused (type 4).
      - ``make model`` (pipeline_base), ``make model-broken``
-       (reserve_ignores_allocation). Bench: not yet covered.
+       (reserve_ignores_allocation), ``test=resources/alloc_beside_append``
+       (with free = reserved + 2, a miss from four cycles before to eight
+       after a FwdGetS to a WAIT entry of its bank, the same cycle included).
    * - M8
      - A forward waits in stage M for a record while the next forward is
        already issued behind it, and the next one is taken first.

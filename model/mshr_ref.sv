@@ -343,24 +343,34 @@ package mshr_ref_pkg;
     bit register_valid;
     bit [41:0] register_addr;
 
+    // Bank in which stage A2 allocates in this cycle, or -1
+    int allocating_bank = -1;
+
+    // Refusal rules of a miss in stage A2
+    function bit refuses(bit [41:0] addr);
+      int bank;
+      bank = addr[1:0];
+      if (live.exists(addr))
+        return 1;
+      if (live_count[bank] >= entries)
+        return 1;
+      if (free_records(bank) < reserved(bank) + 2)
+        return 1;
+      foreach (replay_expect[i])
+        if (replay_expect[i].item.addr == addr && replay_expect[i].item.kind != REPLAY_RETRY)
+          return 1;
+      if (register_valid && register_addr == addr)
+        return 1;
+      return 0;
+    endfunction
+
     // Miss in stage A2
     function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
       int bank;
       bit refuse;
       ref_entry e;
       bank = addr[1:0];
-      refuse = 0;
-      if (live.exists(addr))
-        refuse = 1;
-      if (live_count[bank] >= entries)
-        refuse = 1;
-      if (free_records(bank) < reserved(bank) + 2)
-        refuse = 1;
-      foreach (replay_expect[i])
-        if (replay_expect[i].item.addr == addr && replay_expect[i].item.kind != REPLAY_RETRY)
-          refuse = 1;
-      if (register_valid && register_addr == addr)
-        refuse = 1;
+      refuse = refuses(addr);
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
@@ -510,6 +520,7 @@ package mshr_ref_pkg;
       replay_t r;
       ref_entry e;
       bit may_append;
+      int margin;
       opcode = f[287:286];
       if (opcode == 2'd3 || kind != KIND_SINGLE) begin
         count_error();
@@ -531,6 +542,9 @@ package mshr_ref_pkg;
         return 1;
       end
       e = live[r.addr];
+
+      // An allocation in the same cycle takes a record and adds a reservation
+      margin = (allocating_bank == e.bank) ? 2 : 0;
       if (e.state == ST_WAIT) begin
         if (opcode == OP_INV) begin
           if (e.ctx[0] == 1'b0)
@@ -549,7 +563,7 @@ package mshr_ref_pkg;
           append(cycle, e, r);
           return 1;
         end
-        may_append = free_records(e.bank) > reserved(e.bank);
+        may_append = free_records(e.bank) > reserved(e.bank) + margin;
         if (may_append) begin
           append(cycle, e, r);
           return 1;
@@ -562,7 +576,7 @@ package mshr_ref_pkg;
         end
         return 0;
       end
-      if (free_records(e.bank) <= reserved(e.bank))
+      if (free_records(e.bank) <= reserved(e.bank) + margin)
         return 0;
       append(cycle, e, r);
       return 1;

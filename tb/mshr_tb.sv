@@ -380,6 +380,11 @@ module mshr_tb;
         response_credit_log.push_back(cycle);
     end
 
+    // A miss that allocates in stage A2 at this edge tightens its bank's append rule
+    model.allocating_bank = -1;
+    if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle && !model.refuses(alloc_pipe[0].addr))
+      model.allocating_bank = alloc_pipe[0].addr[1:0];
+
     // The forward in the register goes once a record is there
     if (forward_register.size() != 0) begin
       f = forward_register[0];

@@ -523,6 +523,20 @@
       wait_quiet("alloc_after_queued_forward", 300);
     end
 
+    // A miss around the cycle in which a forward of its line enters the replay queue
+    $display("case alloc_beside_queued_forward");
+    // The L2 model presents a miss about six cycles after the router model sends a flit queued for the same cycle,
+    // so these offsets put the miss from three cycles before the forward to nine after it.
+    for (int offset = -9; offset <= 3; offset++) begin
+      a = fresh_line((offset + 9) % 4);
+      base = cycle + 12;
+      u_l2.hold_replay(40);
+      send_at(base, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETM, a, 0));
+      miss(a, new_ctx(1, 1, 0), base + offset - cycle);
+      wait_quiet("alloc_beside_queued_forward", 300);
+    end
+    check_counters("alloc_beside_queued_forward");
+
     $display("case alloc_around_completion");
     for (int offset = -3; offset <= 3; offset++) begin
       open_line(2, 1, 0, 0, a, t);
@@ -703,6 +717,30 @@
       u_l2.ready_percent = 100;
       check_idle("resources records");
     end
+
+    // An append and an allocation around one cycle, with free = reserved + 2: only one of them gets a record
+    $display("case alloc_beside_append");
+    directory.automatic_answers = 1;
+    for (int offset = -9; offset <= 3; offset++) begin
+      int bank;
+      int base;
+      bank = (offset + 9) % 4;
+      open_line(bank, 0, 0, 0, a, ta);
+      open_line(bank, 0, 0, 0, b, tb);
+      for (int k = 0; k < RECORDS - 6; k++)
+        send_forward(OP_FWDGETS, a, 0, 0);
+      wait_quiet("alloc_beside_append chain", 600);
+      c = fresh_line(bank);
+      base = cycle + 12;
+      send_at(base, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETS, b, 0));
+      miss(c, new_ctx(0, 0, 0), base + offset - cycle);
+      wait_quiet("alloc_beside_append", 300);
+      check_counters("alloc_beside_append");
+      send_data(tb, 0, 0, 0, 0);
+      send_data(ta, 0, 0, 0, 0);
+      wait_quiet("alloc_beside_append drain", 2000);
+    end
+    check_idle("alloc_beside_append");
 
     // Fill every entry of a bank with replay_ready low, so that a drain token waits for each
     // The lines complete in a stride order, so the token order differs from the entry order.
