@@ -10,7 +10,8 @@ SCAN_CUT_CHAIN := 7
 # The placed design that the layout names last
 SCAN_DEF = $(filter %.def,$(LAST_NETLIST))
 
-.PHONY: scan-shift scan-shift-selftest xprop xprop-synth xprop-final xprop-selftest check-scan-def
+.PHONY: scan-shift scan-shift-selftest scan-shift-routed xprop xprop-synth xprop-final xprop-routed xprop-selftest \
+	check-scan-def
 
 check-scan-def:
 	@test -n "$(SCAN_DEF)" || { echo "no placed design: the layout names no DEF in LAST_NETLIST"; exit 1; }
@@ -34,8 +35,17 @@ $(SCAN_DIR)/placed.v: $(SCAN_DEF) tests/scan/write_netlist.tcl | check-scan-def
 	@NETLIST_LEFS="$(KIT_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ $(PNR_CHECK) tests/scan/write_netlist.tcl \
 		> $(SCAN_DIR)/placed_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/placed_netlist.log; exit 1; }
 
-# Scan shift through every chain
-SCAN_SHIFT = tests/scan/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/placed.v \
+# Netlist of the routed design, with the clock trees and the repair buffers
+ROUTED_NETLIST := $(SCAN_DIR)/routed.v
+
+$(ROUTED_NETLIST): $(FINAL_DEF) tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist: $< to $@"
+	@NETLIST_LEFS="$(KIT_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ $(PNR_CHECK) tests/scan/write_netlist.tcl \
+		> $(SCAN_DIR)/routed_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/routed_netlist.log; exit 1; }
+
+# Scan shift through every chain: $(call SCAN_SHIFT,folder,netlist)
+SCAN_SHIFT = tests/scan/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(if $(2),$(2),$(SCAN_DIR)/placed.v) \
 	--models $(NETLIST_MODELS) --work $(1) --simulate '$(call SIM_NETLIST_RUN,$(1)/files.f,scan_shift_tb)'
 
 scan-shift: $(SCAN_DIR)/shift.pass
@@ -44,6 +54,14 @@ $(SCAN_DIR)/shift.pass: $(SCAN_DIR)/placed.v $(SCAN_CHAINS) $(CELL_MODELS) tests
 		tests/scan/scan_shift_tb.sv
 	@rm -f $@
 	@$(call SCAN_SHIFT,$(SCAN_DIR)/shift)
+	@touch $@
+
+scan-shift-routed: $(SCAN_DIR)/shift_routed.pass
+
+$(SCAN_DIR)/shift_routed.pass: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) tests/scan/scan_shift.py \
+		tests/scan/scan_shift_tb.sv
+	@rm -f $@
+	@$(call SCAN_SHIFT,$(SCAN_DIR)/shift_routed,$(ROUTED_NETLIST))
 	@touch $@
 
 # Show that a cut chain fails, and that the report names it
@@ -78,6 +96,13 @@ $(XPROP_DIR)/final.pass: $(SCAN_DIR)/placed.v $(CELL_MODELS) tests/xprop/xprop_t
 	@$(call XPROP_RUN,$<,$(XPROP_DIR)/final)
 	@touch $@
 
+xprop-routed: $(XPROP_DIR)/routed.pass
+
+$(XPROP_DIR)/routed.pass: $(ROUTED_NETLIST) $(CELL_MODELS) tests/xprop/xprop_tb.sv
+	@rm -f $@
+	@$(call XPROP_RUN,$<,$(XPROP_DIR)/routed)
+	@touch $@
+
 # Show that the check fails on a copy whose clk-domain logic never sees rst_n
 xprop-selftest: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(XPROP_DIR)/no_reset
@@ -89,4 +114,4 @@ xprop-selftest: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@echo "xprop failed on a netlist without rst_n, as it must"
 
 CI_CHECKS += scan-shift scan-shift-selftest xprop xprop-selftest
-signoff: scan-shift xprop
+signoff: scan-shift xprop scan-shift-routed xprop-routed
