@@ -132,8 +132,8 @@ First review
      - Utilization is measured on the routed database with every cell but
        fill and decap, and the outline is set for 50% on the routed base.
      - ``make own-checks`` (the utilization check on the routed DEF), which
-       read 49.13% on the routed base in the frozen outline at the second
-       whole sign-off (``runs/signoff_run2.rst``), and ``check_floorplan
+       read 49.13% on the routed base in the frozen outline at the third
+       whole sign-off (``runs/signoff_run3.rst``), and ``check_floorplan
        utilization`` on the placed design. On the final revision's routed
        database: not yet covered.
    * - R11
@@ -145,9 +145,9 @@ First review
        sources.
      - ``make ir-estimate`` (``runs/power_grid_drop.rst``) fed at those bumps:
        1.89% on each rail after the M7, M8 and M9 straps were strengthened.
-       The sign-off drop check, fed at the same 25 points, read 2.00% on VDD
-       and 1.90% on VSS at the second whole sign-off
-       (``runs/signoff_run2.rst``), a pass with no margin on VDD. The final
+       The sign-off drop check, fed at the same 25 points, read 1.996% on VDD
+       and 1.90% on VSS at the third whole sign-off
+       (``runs/signoff_run3.rst``), a pass with almost no margin on VDD. The final
        revision: not yet covered.
 
 Second review

@@ -381,7 +381,7 @@ resistance allowed from bump to cell        about 2.2 ohm      estimate
 drop estimate, first grid                   2.01% VDD,         drop estimate run
                                             2.53% VSS
 drop estimate, present grid                 1.89% each rail    drop estimate run
-sign-off drop at the workload's power       2.00% VDD,         second sign-off
+sign-off drop at the workload's power       2.00% VDD,         third sign-off
                                             1.90% VSS
 ==========================================  =================  ==================
 
@@ -396,9 +396,9 @@ denser M5 and M6 straps took M3 and M4 tracks and doubled the routing overflow,
 so they were not kept. The line SRAMs draw the most current and stand at
 mid-height, between the bump rows.
 
-The sign-off check of the second whole sign-off (``runs/signoff_run2.rst``)
+The sign-off check of the third whole sign-off (``runs/signoff_run3.rst``)
 fed the grid at these points with the workload's activity at the typical
-corner and read 2.00% on VDD (14.0 mV worst) and 1.90% on VSS (13.3 mV worst).
+corner and read 1.996% on VDD (14.0 mV worst) and 1.90% on VSS (13.3 mV worst).
 VDD meets the limit with no margin, so the grid needs more metal before the
 final revision adds its cells.
 
@@ -424,7 +424,7 @@ the utilization check measured it (``runs/handoff.rst``). The routing stages thu
 hold cells, clock tree and repair. The first whole sign-off of the routed base
 (``runs/signoff_run1.rst``) read 47.4% in the same core. At RTL freeze the
 outline was set to 261.9 x 130.68 um, where the frozen RTL places at 47.6% and
-routes at 49.13% (second whole sign-off, ``runs/signoff_run2.rst``).
+routes at 49.13% (second and third whole sign-off, ``runs/signoff_run3.rst``).
 
 ===========================================================  ==============  ====================
 item                                                         figure          source
@@ -483,9 +483,9 @@ setup slack at the slow corner in the timing model's session. The first whole
 sign-off (``runs/signoff_run1.rst``) met setup at every corner in both modes,
 with +48.5 ps at the slow corner, and missed hold at the fast corner by 0.4 ps
 on one input-port path. The hold margin at global routing was raised from 10
-to 15 ps after it, and the second whole sign-off, in the frozen outline, met
-setup with +134.0 ps at the slow corner and hold with +8.8 ps at the fast
-one. Comparing the
+to 15 ps after it, and the third whole sign-off, in the frozen outline, met
+setup with +128.3 ps at the slow corner and hold with +8.3 ps at the fast
+one, and passed. Comparing the
 forward's tag in stage D and registering the match vector into M would take
 about 300 ps off the stage M path if its margin shrinks after the clock tree.
 

@@ -57,8 +57,10 @@ route e16             16 entries, earlier    260 x 130  finish           0      
 route e16d            16 entries, earlier    260 x 130  finish           0         0           0         0    9,132 + 7,199  48.47%       route trials, below
                       RTL
 first sign-off        commit 4bb62be         260 x 130  whole sign-off   0 (+49)   -0.4 at FF  0         0    8,650 + 7,199  47.4%        `signoff_run1.rst`_
-second sign-off      commit f377e96,        262 x 131  whole sign-off   0 (+134)  +8.8 at FF  0         0    --             49.13%       `signoff_run2.rst`_
+second sign-off       commit f377e96,        262 x 131  whole sign-off   0 (+134)  +8.8 at FF  0         0    --             49.13%       `signoff_run2.rst`_
                       outline for freeze
+third sign-off        commit 6ddbd79, same   262 x 131  whole sign-off,  0 (+128)  +8.3 at FF  0         0    9,615 + 7,199  49.13%       `signoff_run3.rst`_
+                      layout inputs                     SIGNOFF PASS
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -72,3 +74,4 @@ to 3,788 with hold still met after extraction.
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
+.. _signoff_run3.rst: signoff_run3.rst

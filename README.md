@@ -16,37 +16,40 @@ AXI4-Lite control port on the west edge.
 
 ![Routed base revision in the outline for RTL freeze](runs/routed.png)
 
-The routed base of the second whole sign-off run ([runs/signoff_run2.rst](runs/signoff_run2.rst)): the four bank
+The routed base of the third whole sign-off run ([runs/signoff_run3.rst](runs/signoff_run3.rst)): the four bank
 columns with their line SRAMs at mid-height, the control strip and west pins on the left, the mesh pins
 on the top edge and the allocation, fill and replay pins on the bottom edge.
 
 ## Targets and results
 
-The figures come from the second whole sign-off run, of commit f377e96 in the
-outline set at RTL freeze ([runs/signoff_run2.rst](runs/signoff_run2.rst)),
-from the bench runs of the sign-off command, and from the layout stages
-([runs/runs.rst](runs/runs.rst)). Slow corner SS, 0.63 V, 100 C, with 5% OCV;
-hold also at FF. Sign-off times the SRAMs by their typical-only views, so
-every path through an SRAM is an estimate.
+The figures come from the third whole sign-off run, of commit 6ddbd79 in the
+outline set at RTL freeze ([runs/signoff_run3.rst](runs/signoff_run3.rst)),
+from the bench runs of the sign-off command, and from the project's own checks
+that `make signoff` runs ([runs/runs.rst](runs/runs.rst)). Slow corner SS,
+0.63 V, 100 C, with 5% OCV; hold also at FF. Sign-off times the SRAMs by their
+typical-only views, so every path through an SRAM, and the SRAM power, is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +134 ps (`func`), +3.26 ns (`shift`) | second whole sign-off |
-| hold slack | >= 0 at every corner | +8.8 ps at FF, +33 ps at SS | second whole sign-off |
-| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc check passed in the first run | first whole sign-off |
-| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; port skew 9.8 ps in the first run | first whole sign-off |
-| SLVT share | at most 32% | 3.57% | second whole sign-off, `scripts/vt_share` |
-| utilization, routed base | 50% | 49.13% | second whole sign-off, `scripts/utilization` |
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +128 ps (`func`), +3.26 ns (`shift`) | third whole sign-off |
+| hold slack | >= 0 at every corner | +8.3 ps at FF, +18.7 ps at SS | third whole sign-off |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | third whole sign-off |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions checks pass | third whole sign-off |
+| SLVT share | at most 32% | 3.57% | third whole sign-off, `scripts/vt_share` |
+| utilization, routed base | 50% | 49.13% | third whole sign-off, `scripts/utilization` |
 | utilization, final revision | at most 56% | not built yet | |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | second whole sign-off |
-| static drop per rail | 2% | 2.00% VDD, 1.90% VSS | second whole sign-off |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | second whole sign-off |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | third whole sign-off |
+| static drop per rail | 2% | 1.996% VDD, 1.90% VSS | third whole sign-off |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | third whole sign-off |
 | fill latency of a completing beat | at most 6 cycles | 5 cycles | bench, every run that fills by data |
 | ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | bench run `test=workload` |
 | line fills | 1 every 2 cycles | 0.5 a cycle | bench run `test=workload` |
-| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | second whole sign-off |
-| line and branch coverage | 90% | 99.6%, 99.4% (first run); passes | first and second whole sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 12 of 20, open | second whole sign-off |
+| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | third whole sign-off |
+| line and branch coverage | 90% | 99.66%, 99.24% | third whole sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | third whole sign-off |
+| scan shift, every chain | every chain passes | 16 of 16 chains, placed and routed netlists | `make signoff` |
+| four-state reset check | no control output unknown after reset | 12 of 12 known, synthesized, placed and routed netlists | `make signoff` |
 | placed cells | about 48,000 | about 66,000 at 16 entries a bank | layout stages, [runs/entries.rst](runs/entries.rst) |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
@@ -54,15 +57,16 @@ add to these figures.
 
 ## Status
 
-The base revision is **not signed off**. The second whole sign-off run passed
-every check that it finished except mutants; its audit of the constraints
-(clocks, sdc, constrained and exceptions, which took 45 minutes in the first
-run, where they passed) and the goals and record checks had not finished when
-the figures above were taken. Every miss is listed in
-[signoff/pending](signoff/pending) with its figure and cause. The outline for
-RTL freeze is a 261.9 x 130.68 um core in a 264.06 x 132.84 um die
-(35,078 um2). The final revision, with its secondary-miss merge, is specified
-in [doc/interface.rst](doc/interface.rst) but not built.
+The base revision is **signed off**: the third whole sign-off run gave
+`SIGNOFF PASS` at commit 6ddbd79, and the project's own checks passed in the
+same `make signoff`. The scan shift and the four-state reset check on the
+routed netlist were added to `make signoff` after it (commit e91e9d3) and
+passed on that run's layout. [signoff/pending](signoff/pending) is empty. The
+outline for RTL freeze is a 261.9 x 130.68 um core in a 264.06 x 132.84 um die
+(35,078 um2). The VDD drop passes with almost no margin, so the grid needs
+more metal before the final revision. The final revision, with its
+secondary-miss merge, is specified in [doc/interface.rst](doc/interface.rst)
+but not built, so the block is not yet handed over as final.
 
 ## Using the repository
 
@@ -77,7 +81,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 flow through placement (synthesis, floorplan, power grid, scan swap and
 stitch, global placement, repair, detailed placement), the equivalence proof
 of the placed netlist against the RTL, the early sign-off run on the placed
@@ -88,11 +92,12 @@ Other targets:
 
 | target | what it builds |
 |---|---|
+| `make` | every stage to GDS and the hand-off views in `build/base/flow/views`: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, the netlist, and the SDC of each mode |
 | `make synth` | the synthesized netlist, `build/base/synth/mshr.v` |
 | `make place` | the layout stages through detailed placement, with the placement picture and the floorplan check |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every stage, then the whole sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (utilization, SLVT share, scan shift and four-state reset on the routed netlist), then the whole sign-off run |
 
 Build results go to `build/`, which is never committed. Every stage is redone
 when the content of one of its inputs changes.
