@@ -72,6 +72,10 @@ worst clock-pin slew at TT fell to 28.7 ps. Hold repair first padded ends that
 already met hold (5,589 hold cells); padding only the ends that miss cut that
 to 3,788 with hold still met after extraction.
 
+``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
+with ``--record``, and later runs compare their main figures with it. The
+third whole sign-off wrote the present copy.
+
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
 .. _signoff_run3.rst: signoff_run3.rst
