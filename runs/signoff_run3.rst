@@ -50,6 +50,15 @@ placed netlists. A later commit (e91e9d3) runs both on the routed netlist as
 well; there they passed too (16 of 16 chains, 12 of 12 control outputs known
 after reset), run by hand on this run's final DEF.
 
+The bench gained two more sweeps after the run (commit fca9212): a miss
+against a FwdGetS append with free records at the reservation's edge, and a
+miss against a FwdGetM that goes to the replay queue. Their first version
+showed the reference model, not the design, breaking the record reservation
+rule in the cycle in which both meet, and the model was corrected. At commit
+e246be4, ``signoff run --only gatesim`` on this run's layout passed 24 of 24
+runs, and ``make ci`` passed its 15 checks in a clean checkout, with 29 of 30
+and 17 of 20 mutants caught.
+
 ======================  ===================  ===================
 check                   second run           third run
 ======================  ===================  ===================
