@@ -82,4 +82,7 @@ tick of bank 2 entry 10) are within the bar and still want better tests.
 The VDD drop is 1.9963% against 2%, so the grid needs more metal before the
 final revision adds its cells. SRAM paths and SRAM power rest on typical-only
 views and are estimates. The drc check read 76 of 378 windows, as the command
-draws them.
+draws them. The hand-off views' own timing sessions (``make views``, one
+corner each) read a worst hold slack of -2.6 ps at FF, +0.6 ps at TT and
++1.4 ps at SS, where sign-off reads +8.3, +13.4 and +18.7 ps, so the Liberty
+views are pessimistic on hold and the difference is not explained yet.
