@@ -90,3 +90,8 @@ min = 0.5
 [[goal]]
 figure = "bench_max_fill_latency_cycles"
 max = 6
+
+# Outline set at RTL freeze: a 264.06 x 132.84 um die, which places the base at the specified 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35078
