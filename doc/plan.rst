@@ -13,8 +13,9 @@ interface specification (``doc/interface.rst``), and this plan does not
 repeat it.
 
 The block is built flat, as one level named ``mshr``, in ASAP7 at 850 MHz. It
-has four banks of 16 entries and 16 SRAM macros, and its target is about
-48,000 placed cells. Two revisions share one outline, one pin placement and one macro
+has four banks of 16 entries and 16 SRAM macros. The specification estimated
+about 48,000 placed cells, and the placed base has 66,415 (see `Cell count`_).
+Two revisions share one outline, one pin placement and one macro
 placement: the base, which refuses a second miss to a line with a live entry,
 and the final, which merges it.
 
@@ -407,6 +408,44 @@ Sizes and margins
 
 Every figure here is an estimate until a run gives it. The source column names
 the run once it exists.
+
+Cell count
+~~~~~~~~~~
+
+The size of the design is its placed cell count, 66,415 standard cells and 16
+SRAMs after detailed placement, and 72,590 standard cells once routed. That is
+well above the specification's estimate of 48,000, although ``ENTRIES`` is 16,
+the lowest legal value. ``scripts/cell_breakdown`` sorts the cells of a DEF by
+what put them there, and ``make cell-breakdown`` runs it on the routed DEF of
+the current revision. The figures below come from the third whole sign-off's
+layout (``runs/signoff_run3.rst``, commit 6ddbd79), at detailed placement
+(``6_detail_place.def``) and routed (``final.def``).
+
+==============================  ==========  ========  ======================================
+origin                          placed      routed    cause
+==============================  ==========  ========  ======================================
+registers                       11,092      11,092    5,184 in the 64 entries (81 bits each),
+                                                      2,796 in the rest of the banks, 3,112
+                                                      in ingress, arbiter, egress, intake
+                                                      and registers
+clock gates                     67          67        one for each entry and unit
+inverters on flop outputs       9,956       9,920     the kit's scan flop has only an
+                                                      inverted output, so nearly every
+                                                      register needs an inverter behind it
+other logic from synthesis      33,957      33,817    match, append, replay and decode logic
+ties                            39          39        constant register inputs
+taps                            4,248       4,248     every row, beside every SRAM too
+port buffers                    985         985       one on each signal port
+clock tree                      0           702       clock tree synthesis
+hold repair                     0           5,480     mostly SRAM inputs and scan links at FF
+timing and slew repair          6,071       6,240     placement and post-route repair
+standard cells                  66,415      72,590
+==============================  ==========  ========  ======================================
+
+The registers and their output inverters alone make about 21,000 cells, and
+taps, port buffers, clock tree, hold and repair cells another 17,700 once
+routed. The final revision adds its merge logic to these figures (about 8% of
+the cells, estimate).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~

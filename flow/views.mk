@@ -12,7 +12,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).
 
 all: views
 
-.PHONY: views own-checks utilization vt-share utilization-fails vt-share-fails
+.PHONY: views own-checks utilization vt-share utilization-fails vt-share-fails cell-breakdown
 
 views: $(VIEW_FILES)
 
@@ -69,7 +69,7 @@ UTILIZATION_LIMIT := $(if $(filter final,$(VARIANT)),56,50)
 SLVT_LIMIT := 32
 CELL_CHECK_LEFS := $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
-own-checks: utilization vt-share utilization-fails vt-share-fails
+own-checks: utilization vt-share utilization-fails vt-share-fails cell-breakdown
 
 utilization: $(FINAL_DEF) scripts/utilization scripts/layout_cells.py | $(REPORTS_DIR)
 	@scripts/utilization --limit $(UTILIZATION_LIMIT) $(CELL_CHECK_LEFS) $< > $(REPORTS_DIR)/utilization.txt 2>&1; \
@@ -99,3 +99,8 @@ vt-share-fails: $(FINAL_DEF) scripts/vt_share scripts/layout_cells.py | $(REPORT
 	@grep '^FAIL vt_share ' $(REPORTS_DIR)/vt_share_damaged.txt \
 		|| { echo "vt_share failed the damaged DEF for another reason"; cat $(REPORTS_DIR)/vt_share_damaged.txt; exit 1; }
 	@echo "vt_share: the damaged DEF fails as expected"
+
+# Count the routed cells by origin
+cell-breakdown: $(FINAL_DEF) $(SYNTH_NETLIST) scripts/cell_breakdown scripts/layout_cells.py | $(REPORTS_DIR)
+	@scripts/cell_breakdown --netlist $(SYNTH_NETLIST) $(CELL_CHECK_LEFS) $< > $(REPORTS_DIR)/cell_breakdown.txt 2>&1; \
+		status=$$?; cat $(REPORTS_DIR)/cell_breakdown.txt; exit $$status
