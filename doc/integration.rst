@@ -181,3 +181,32 @@ the constraints.
 
 The base and the final revision have the same outline, pins and macro
 placement, so either set of views fits the same slot of the chip.
+
+
+Base and final revision
+-----------------------
+
+Both revisions have the same ports, clocks, resets and register map. The final
+revision takes a second miss to a line with a live entry instead of returning a
+Retry for it, so the L2 sees the following differences at the south edge.
+
+=========================  ===================================  =====================================
+port behaviour             base revision                        final revision
+=========================  ===================================  =====================================
+``alloc_ready``            can drop for a cycle at any time,    the same, and a merge that meets a
+                           as the interface specification       forward append in its bank can hold
+                           states                               it low for one more cycle
+second miss to a live      replay type 3 (Retry)                merged into the entry when the merge
+line                                                            rules hold, else type 3
+``fill_state``             0, 1 or 2                            0, 1, 2, or 3 (install closed, drop
+                                                                after the type 6 record)
+``replay_type``            0 to 4                               0 to 4, 5 (merged miss) and 6 (the
+                                                                last merged miss of a state 3 fill)
+RETRIES register           counts every Retry                   also counts every refused merge
+=========================  ===================================  =====================================
+
+An L2 built for the final revision works with the base revision unchanged,
+because the base never sends state 3 or types 5 and 6. An L2 built for the base
+revision must not be paired with the final one. Use the views of the revision
+that you integrate, because each revision's timing models and netlist are
+written from its own layout.
