@@ -1,8 +1,5 @@
 # Layout settings
 
-# Threads
-set_thread_count 8
-
 # Platform
 set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
