@@ -38,11 +38,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Their VDD and VSS run along M4 over the whole macro. Each SRAM gets M5 straps of its own, set from its
 # outline, because core straps landed on the last 42 nm of the rails where two line SRAMs stand back to back
 # and got no via.
-define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo $sram_grid_halo
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_32x46} -voltage_domains CORE -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5_strap width] -spacing [dict get $sram_m5_strap spacing] \
   -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Step the chain SRAMs up to M7
+# A 6 um chain SRAM lay under one core M6 strap of each net, which fed all its current through three M7
+# straps, and both rails dropped most at these macros. Their own M6 straps replace the core's over them
+# and meet every M7 strap that crosses the macro.
+define_pdn_grid -name chain_sram -macro -cells {fakeram7_64x28} -voltage_domains CORE -halo $sram_grid_halo
+add_pdn_stripe -grid chain_sram -layer M5 -width [dict get $sram_m5_strap width] -spacing [dict get $sram_m5_strap spacing] \
+  -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]
+add_pdn_stripe -grid chain_sram -layer M6 -width [dict get $chain_m6_strap width] -spacing [dict get $chain_m6_strap spacing] \
+  -pitch [dict get $chain_m6_strap pitch] -offset [dict get $chain_m6_strap offset]
+add_pdn_connect -grid chain_sram -layers {M4 M5}
+add_pdn_connect -grid chain_sram -layers {M5 M6}
+add_pdn_connect -grid chain_sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 

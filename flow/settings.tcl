@@ -64,6 +64,7 @@ set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 5.0}
 set m9_strap {width 2.0 spacing 3.0 pitch 10.0 offset 5.0}
 set sram_grid_halo 0.5
 set sram_m5_strap {width 0.12 spacing 0.552 pitch 1.344 offset 0.5}
+set chain_m6_strap {width 0.288 spacing 0.48 pitch 1.536 offset 0.24}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
