@@ -49,9 +49,9 @@ Timing here is sign-off's or the finish stage's extracted setup slack at SS
 and hold slack at the worst corner; overflow is the global router's and DRC
 the router's count after detailed routing.
 
-====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 run                   netlist                core (um)  stage reached    WNS (ps)  hold (ps)   overflow  DRC  area (um2)     utilization  record
-====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 route e16             16 entries, earlier    260 x 130  finish           0         0           0         0    --             --           route trials, below
                       RTL
 route e16d            16 entries, earlier    260 x 130  finish           0         0           0         0    9,132 + 7,199  48.47%       route trials, below
@@ -61,7 +61,9 @@ second sign-off       commit f377e96,        262 x 131  whole sign-off   0 (+134
                       outline for freeze
 third sign-off        commit 6ddbd79, same   262 x 131  whole sign-off,  0 (+128)  +8.3 at FF  0         0    9,615 + 7,199  49.13%       `signoff_run3.rst`_
                       layout inputs                     SIGNOFF PASS
-====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  ============================
+chain SRAM grid       commit f395eea, same   262 x 131  partial          0 (+91)   +7.8 at FF  0         0    9,614 + 7,199  49.12%       `power_grid_small_srams.rst`_
+                      RTL                               sign-off
+====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
 stages: 78 s for the clock tree, 37 to 49 s for global routing, 40 to 51 s for
@@ -79,3 +81,4 @@ third whole sign-off wrote the present copy.
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
 .. _signoff_run3.rst: signoff_run3.rst
+.. _power_grid_small_srams.rst: power_grid_small_srams.rst
