@@ -341,7 +341,10 @@ M1     0.018           row              rails on the cell rows
 M2     0.018           row              rails on the cell rows
 M5     0.12            5.4              straps, and 0.12 um straps every 1.344 um
                                         over each macro down to its M4 supply pins
-M6     0.288           5.4              straps
+M6     0.288           5.4              straps, and 0.288 um straps every 1.536 um
+                                        over each chain SRAM, which replace the
+                                        core's there and meet every M7 strap
+                                        that crosses it
 M7     0.544           5                straps only to step up to M8
 M8     2.0             10               mesh
 M9     2.0             10               mesh and supply pins, VDD at core x 5 + 10k,
@@ -384,6 +387,8 @@ drop estimate, first grid                   2.01% VDD,         drop estimate run
 drop estimate, present grid                 1.89% each rail    drop estimate run
 sign-off drop at the workload's power       2.00% VDD,         third sign-off
                                             1.90% VSS
+sign-off drop, chain SRAM grid              1.59% VDD,         chain SRAM grid
+                                            1.60% VSS          run
 ==========================================  =================  ==================
 
 The drop estimate run (``make ir-estimate``, recorded in
@@ -400,8 +405,16 @@ mid-height, between the bump rows.
 The sign-off check of the third whole sign-off (``runs/signoff_run3.rst``)
 fed the grid at these points with the workload's activity at the typical
 corner and read 1.996% on VDD (14.0 mV worst) and 1.90% on VSS (13.3 mV worst).
-VDD meets the limit with no margin, so the grid needs more metal before the
-final revision adds its cells.
+Its worst points on both rails were 64x28 chain SRAMs. Sign-off loads each
+SRAM with the power of its Liberty view for the workload, 3.22 mW for a 64x28
+or 32x46 and about 6.0 mW for a 64x256, which is four times the plan's figure
+for the smaller ones. A chain SRAM lay under one core M6 strap of each rail, so
+its whole current went through that strap and three M7 straps. The chain SRAMs
+now have M6 straps of their own every 1.536 um, tied to every M7 strap that
+crosses them. On the routed base sign-off then read 1.59% on VDD (11.1 mV at a
+chain SRAM of bank 1) and 1.60% on VSS (11.2 mV at the context SRAM of bank 2),
+which leaves room for the final revision's cells
+(``runs/power_grid_small_srams.rst``).
 
 Sizes and margins
 -----------------

@@ -63,8 +63,11 @@ same `make signoff`. The scan shift and the four-state reset check on the
 routed netlist were added to `make signoff` after it (commit e91e9d3) and
 passed on that run's layout. [signoff/pending](signoff/pending) is empty. The
 outline for RTL freeze is a 261.9 x 130.68 um core in a 264.06 x 132.84 um die
-(35,078 um2). The VDD drop passes with almost no margin, so the grid needs
-more metal before the final revision. The final revision, with its
+(35,078 um2). That run's VDD drop passed with almost no margin. The chain
+SRAMs have since got M6 straps of their own, and partial sign-off runs on the
+rebuilt base read 1.59% on VDD and 1.60% on VSS, with routing and slack still
+passing ([runs/power_grid_small_srams.rst](runs/power_grid_small_srams.rst)).
+A whole sign-off of that layout has not been run. The final revision, with its
 secondary-miss merge, is specified in [doc/interface.rst](doc/interface.rst)
 but not built, so the block is not yet handed over as final.
 
