@@ -107,6 +107,12 @@ placement was redone and this path was not the worst one before. Hold reads
 +21.2 ps at SS and +13.1 ps at TT, where the base read +18.7 and +13.4 ps.
 Every one of the 36 slack items passes.
 
+To see whether the loss follows the straps, the layout was also routed with
+the chain SRAMs' M6 straps every 2.304 um instead. The finish stage read a
+worst setup slack of +65.9 ps on it, against +75.2 ps with the 1.536 um pitch
+and +117.4 ps on the base, so fewer straps did not win the slack back. That
+variant was not kept, and sign-off was not run on it.
+
 Congestion at placement is the count of the layout stages' congestion report
 (``make congestion``), and the global route figures are those of the routing
 stage after the clock tree. After repair at global route, 4 gcell edges used
