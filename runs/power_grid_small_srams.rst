@@ -40,10 +40,10 @@ The 64x28 SRAMs now have a macro grid of their own (``chain_sram`` in
 ``flow/power_grid.tcl``). It keeps the M5 straps of the other SRAMs and adds
 0.288 um M6 straps every 1.536 um (``chain_m6_strap`` in
 ``flow/settings.tcl``), joined to every M7 strap that crosses the macro with
-the cut pitch of the core's M6 to M7 vias. The router then leaves out the core
-M6 straps over these macros. Over bank 1's chain 0 each rail now has 4 M6
-straps, 44 M5 to M6 vias and 12 M6 to M7 vias, and the upper two M6 straps lie
-under the M8 strap or next to it. The 64x256 and 32x46 SRAMs keep the grid
+the cut pitch of the core's M6 to M7 vias. The grid generator then leaves out the
+core M6 straps over these macros. Over bank 1's chain 0 each rail now has 4 M6
+straps, 44 M5 to M6 vias and 12 M6 to M7 vias, and on VDD the upper two M6 straps
+lie under the M8 strap. The 64x256 and 32x46 SRAMs keep the grid
 that they had, because the placement's congestion lies at the edges of the
 32x46 SRAMs, on M6. The outline, pins and macro places are the same as in the
 third sign-off, as are the core straps.
