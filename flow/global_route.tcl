@@ -53,12 +53,25 @@ set hold_margin 15
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+
+# Widen the hold margin from clk to cfg_clk
+# The constraints drive clk through their input buffer into the 16 fF of its pin, which holds clk back by
+# 9 ps at FF (26 at SS) against cfg_clk. The timing model hides these crossings and the integrator's clock
+# driver replaces that buffer, so they must hold with an ideal edge at both clock pins too. The route
+# estimate also reads them 21 ps better than the extraction, because it overstates the clk root net, where
+# the common margin covers 15. The inter-clock uncertainty replaces the 8 ps of the constraints, so it is
+# set as the sum, and lifted after the repair.
+set hold_uncertainty 8
+set crossing_hold_margin 20
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] \
+  -from [get_clocks clk] -to [get_clocks cfg_clk]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Repair the slew of new hold cells
 # Hold repair can leave a delay cell driving a net that runs to two banks, far over the slew limit.
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
