@@ -118,6 +118,34 @@ model and parasitics, 4 s for each mode's constraints, about 65 s for
 ``make views`` in all. Each check reads the 125 MB DEF in about 4 s, and
 ``make own-checks`` takes about 21 s with both damaged copies.
 
+Figures on the routed base
+--------------------------
+
+On the routed base, with the crossing margin of ``flow/global_route.tcl``
+(commit 9738269), each timing model session reports:
+
+======  ===========  ==========
+corner  setup slack  hold slack
+======  ===========  ==========
+SS      +116.9 ps    +18.3 ps
+TT      +255.4 ps    +12.1 ps
+FF      +298.4 ps    +5.7 ps
+======  ===========  ==========
+
+Sign-off reads hold +19.0, +13.4 and +8.8 ps on the same layout. The
+sessions read lower because they time the clock pins with an ideal edge, where
+the constraints' input buffer holds ``clk`` back, and because the router's
+timer counts tied gate inputs as switching together
+(`hold_views.rst`_). The worst paths of every session are the crossings from
+``clk`` to ``cfg_clk`` in ``u_cfg``, which are not arcs of the model. When
+you integrate the block, the ``clk`` edge may reach its pin ahead of the
+``cfg_clk`` edge by no more than the hold slack above (5.7 ps at FF), or these
+crossings fail. On the
+base of the third sign-off, before the margin, the sessions read
+-2.6 ps at FF, +0.6 ps at TT and +1.4 ps at SS.
+
+.. _hold_views.rst: hold_views.rst
+
 Not checked
 -----------
 

@@ -63,6 +63,9 @@ third sign-off        commit 6ddbd79, same   262 x 131  whole sign-off,  0 (+128
                       layout inputs                     SIGNOFF PASS
 chain SRAM grid       commit f395eea, same   262 x 131  partial          0 (+91)   +7.8 at FF  0         0    9,614 + 7,199  49.12%       `power_grid_small_srams.rst`_
                       RTL                               sign-off
+crossing margin       commit 9738269,        262 x 131  sign-off slack   0 (+129)  +8.8 at FF  0         0    9,616 + 7,199  49.13%       `hold_views.rst`_
+                      third sign-off's                  check only
+                      placement
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -82,3 +85,4 @@ third whole sign-off wrote the present copy.
 .. _signoff_run2.rst: signoff_run2.rst
 .. _signoff_run3.rst: signoff_run3.rst
 .. _power_grid_small_srams.rst: power_grid_small_srams.rst
+.. _hold_views.rst: hold_views.rst

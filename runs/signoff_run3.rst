@@ -84,5 +84,7 @@ final revision adds its cells. SRAM paths and SRAM power rest on typical-only
 views and are estimates. The drc check read 76 of 378 windows, as the command
 draws them. The hand-off views' own timing sessions (``make views``, one
 corner each) read a worst hold slack of -2.6 ps at FF, +0.6 ps at TT and
-+1.4 ps at SS, where sign-off reads +8.3, +13.4 and +18.7 ps, so the Liberty
-views are pessimistic on hold and the difference is not explained yet.
++1.4 ps at SS, where sign-off reads +8.3, +13.4 and +18.7 ps. The sessions
+time the clock pins without the constraints' input buffer and count tied gate
+inputs as switching together, which sign-off does not. The record
+``hold_views.rst`` traces the path and the margin that followed.
