@@ -154,10 +154,12 @@ affect. Its worst crossing from ``clk`` to ``cfg_clk`` rose from +8.8 to
 Not checked
 -----------
 
-Only the slack check of sign-off ran on the rebuilt layout. Its DRC, LVS,
-routing, electrical, power, drop and gate-level checks were not run again,
-and the layout is not signed off until a whole run passes. The scan shift and
-four-state reset checks were not run on the new netlist. The tied inputs of
+On the rebuilt layout, sign-off ran only its slack check and its electrical
+check (``--only electrical``, 13 of 13 items passed). Its DRC, LVS, routing,
+power, drop and gate-level checks were not run again, and the layout is not
+signed off until a whole run passes. The scan shift passed 16 of 16 chains and
+the four-state reset check 12 of 12 control outputs on the routed netlist
+(``make scan-shift-routed xprop-routed``). The tied inputs of
 the AO32 come from synthesis, and other gates with tied inputs were not
 listed. The margin rests on FF, where the repair is bound, and the figures of
 other layouts can differ by the few picoseconds that routing moves. Paths
