@@ -338,24 +338,29 @@
     wait_quiet("forward_fields", 200);
     expect_replays(a, since, "1", "forward_fields");
 
-    // A FwdGetM for the held ownership clears the owned flag, so later forwards are appended
+    // In every bank and for both epochs, a FwdGetM for the held ownership clears the owned flag and later forwards are appended
     $display("case owned_cleared");
-    for (int held = 0; held < 2; held++) begin
-      open_line(held * 2, 1, 1, held[0], a, t);
+    for (int k = 0; k < 8; k++) begin
+      bit held;
+      held = k >= 4;
+      open_line(k % 4, 1, 1, held, a, t);
       since = cycle;
-      send_forward(OP_FWDGETM, a, held[0], 2, 3);
-      send_forward(OP_FWDGETS, a, held[0], 3);
-      send_forward(OP_INV, a, held[0], 4);
-      send_data(t, 1, 0, !held[0], 7);
+      send_forward(OP_FWDGETM, a, held, 2, 3);
+      send_forward(OP_FWDGETS, a, held, 3);
+      send_forward(OP_INV, a, held, 4);
+      send_data(t, 1, 0, !held, 7);
       wait_quiet("owned_cleared", 200);
       expect_replays(a, since, "120", "owned_cleared");
     end
 
-    // Every entry of every bank, twice, so that each takes both opcodes, both epochs and the Inv and epoch rules
+    // Every entry of every bank in six rounds, so that each takes both opcodes, both epochs and the Inv and epoch rules
+    // In the last two rounds each owned entry first takes a FwdGetM for its held ownership and gives it away.
     $display("case entry_sweep");
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       bit [41:0] lines[$];
       bit [9:0] txns[$];
+      bit disown;
+      disown = round >= 4;
       directory.automatic_answers = 0;
       for (int k = 0; k < 4 * ENTRIES; k++) begin
         bit getm;
@@ -371,9 +376,9 @@
           continue;
         t = directory.plans[lines[i]].txn;
         ctx = model.live[lines[i]].ctx;
-        send_forward(OP_FWDGETS, lines[i], ctx[2], 0);
+        send_forward(disown ? OP_FWDGETM : OP_FWDGETS, lines[i], ctx[2], 0);
         send_forward(OP_INV, lines[i], 0, 0);
-        send_forward(OP_FWDGETM, lines[i], !ctx[2], 0);
+        send_forward(disown ? OP_FWDGETS : OP_FWDGETM, lines[i], disown ? ctx[2] : !ctx[2], 0);
         send_data(t, i[4] & ctx[0], (i % 3 == 0) ? 1 : 0, i[3], 0);
         if (i % 3 == 0)
           send_ack(t, 0);
