@@ -247,8 +247,10 @@ Protocol models
      - high
      - A FwdGetM replayed at once under the held-epoch rule clears the entry's
        owned flag, and later forwards are appended.
-     - ``test=ordering/owned_cleared``, ``make model`` (messages_base),
-       ``make model-broken`` (owned_kept_after_fwdgetm)
+     - ``test=ordering/owned_cleared`` (in every bank, for both epochs),
+       ``test=ordering/entry_sweep`` (in its last two rounds every entry of
+       every bank gives its held ownership away), ``make model``
+       (messages_base), ``make model-broken`` (owned_kept_after_fwdgetm)
    * - M2
      - A FwdGetM for the L2's held epoch waits in the replay queue with no
        entry. The L2, still owner in its own view, upgrades the line, and the
@@ -348,3 +350,58 @@ Protocol models
      - ``test=ordering/forward_fields`` (the count in ``replay_ctx[8:3]``,
        queued and chained). The message model carries the count in the
        forward.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws its mutants at random from the netlist. Three
+survivors of the third whole sign-off (``runs/signoff_run3.rst``) change a
+register or an SRAM word but never an output, for any input sequence, so no
+bench case can catch them. They stay listed as survivors, and the table gives
+the reason for each. The numbers are those of that run's ``mutants.csv``. The
+fourth survivor, the disown term of bank 3 entry 0, is caught by
+``test=ordering/owned_cleared``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no input sequence shows it
+   * - 9
+     - Bank 0, write enable of the chain SRAM for records 64 to 127 held at 1
+       (``rtl/sram_chain.sv``).
+     - The SRAM then writes the bank's last chain write data into every word
+       that the walk reads from it. It reads before it writes, so the walk
+       gets the right word. Every record of a chain except the tail holds a
+       forward that an append wrote, the walk reads from the head up to the
+       record before the tail, and it holds a read back while an append write
+       to that SRAM is pending. Each record that it reads goes into a replay
+       slot, is accepted and is freed, so it is never read twice. A freed
+       record becomes an entry's first record or an append's new tail, and an
+       append writes it before the walk can reach it. A reset of ``rst_n``
+       frees every record. The corrupted word is therefore never read.
+   * - 95
+     - Bank 0, condition ``slot_valid[1]`` inverted where a chain record lands
+       and the port accepts the first replay slot in the same cycle
+       (``rtl/mshr_bank.sv``, line 925).
+     - The change only affects what the second slot loads in that cycle. The
+       slots fill in order, so their valid bits are 00, 01 or 11, and the
+       walk starts a read only while the slots and the read in flight hold
+       fewer than two records. A record therefore never lands while both
+       slots are full, so in such a cycle the second slot is empty and the
+       mutant loads the landing record into it as well as into the first
+       slot. The arbiter takes a bank's item only while it is valid, so an
+       empty slot never reaches the replay port, and the second slot is
+       loaded again before it fills. The coverage check agrees: lines 925 to
+       927, where the second slot is full, are the only lines that no bench
+       run reaches.
+   * - 110
+     - Bank 2 entry 10, bit 1 of ``fill_age + 2'd1`` inverted
+       (``rtl/mshr_entry.sv``, line 145).
+     - The age of an ack-completed fill then runs 0, 3, 2 instead of 0, 1, 2.
+       It is cleared when the line completes and stops at 2, and only the
+       value 2 is used, to mark the fill overdue. The values 1 and 3 both keep
+       the age ticking, so both sequences reach 2 on the second tick, and the
+       hold-back of response credits starts in the same cycle.
