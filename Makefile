@@ -1,13 +1,22 @@
 # Build of the mshr block
 
 TOP := mshr
+
+# Revision: base, or final, whose sources are a copy with the patches of eco/ applied
 VARIANT ?= base
 BUILD_DIR := build/$(VARIANT)
+ifeq ($(VARIANT),final)
+SOURCE_DIR := $(BUILD_DIR)/src
+DESIGN_JSON := $(BUILD_DIR)/design.json
+SIGNOFF_CONFIG := signoff/$(TOP)_final.toml
+else
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+endif
 SYNTH_DIR := $(BUILD_DIR)/synth
 EQUIV_DIR := $(BUILD_DIR)/equiv
 FLOW_DIR := $(BUILD_DIR)/flow
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Thread counts, pinned
 SYNTH_THREADS := 4
@@ -27,12 +36,37 @@ CI_CHECKS := signoff-function rtl-lint synth sdc-check sdc-check-selftest
 
 include tools/tools.mk
 
+# Copy and patch the final revision's sources
+# Make reads the list of copies as a makefile, so it makes the copy first and starts again whenever a patch or
+# a base source changes. A patch that does not apply stops every target.
+ifeq ($(VARIANT),final)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_NAMED := $(shell sed -n -E 's,^(---|\+\+\+) [ab]/([^[:space:]]+).*,\2,p' $(ECO_PATCHES) /dev/null)
+ECO_FOLDERS := $(foreach path,$(ECO_NAMED),$(if $(findstring /,$(path)),$(firstword $(subst /, ,$(path)))))
+ECO_SOURCES := $(sort $(shell find $(wildcard rtl tb model tests $(ECO_FOLDERS)) -type f) design.json $(wildcard $(ECO_NAMED)))
+
+$(BUILD_DIR)/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@scripts/content_stamp $@ 'scripts/eco_sources --out $(BUILD_DIR) $(ECO_PATCHES)' \
+		scripts/eco_sources $(ECO_PATCHES) $(ECO_SOURCES)
+
+$(BUILD_DIR)/sources.mk: $(BUILD_DIR)/sources.sha
+	@scripts/eco_sources --out $(BUILD_DIR) $(ECO_PATCHES)
+
+include $(BUILD_DIR)/sources.mk
+endif
+
+# Take a source from the revision's copy where it has one
+source = $(if $(filter $(1),$(SOURCE_COPIES)),$(SOURCE_DIR)/$(1),$(1))
+
 # Sources, as the design description lists them
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := constraints/common.sdc $(FUNC_SDC) $(SHIFT_SDC)
-MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+CONSTRAINTS_DIR := $(patsubst %/,%,$(dir $(call source,constraints/func.sdc)))
+FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
+SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
+SDC_FILES := $(CONSTRAINTS_DIR)/common.sdc $(FUNC_SDC) $(SHIFT_SDC)
+MACRO_MODELS := $(foreach model,$(sort $(wildcard tb/macros/*.sv) $(filter tb/macros/%.sv,$(SOURCE_COPIES))),\
+	$(call source,$(model)))
 
 # Kit views at the slow corner, LVT first and the SRAM macros last
 FLOW_HOME ?= /opt/orfs/flow

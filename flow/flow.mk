@@ -98,7 +98,7 @@ global-place-fails: $(FLOW_DIR)/3_scan_swap.odb flow/damage.tcl flow/global_plac
 	@mkdir -p $(DAMAGED_DIR)
 	@$(FLOW_ENV) DAMAGED_DIR=$(DAMAGED_DIR) $(PNR) flow/damage.tcl > $(DAMAGED_DIR)/damage.log 2>&1 \
 		|| { tail -5 $(DAMAGED_DIR)/damage.log; exit 1; }
-	@cp constraints/common.sdc $(DAMAGED_DIR)/common.sdc
+	@cp $(CONSTRAINTS_DIR)/common.sdc $(DAMAGED_DIR)/common.sdc
 	@{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(DAMAGED_DIR)/unmatched.sdc
 	@grep -v 'set_output_delay.*south_outputs' $(FUNC_SDC) > $(DAMAGED_DIR)/gaps.sdc
 	@if $(FLOW_ENV) FLOW_DIR=$(FLOW_DIR) SDC=$(DAMAGED_DIR)/unmatched.sdc $(PNR) flow/global_place.tcl \

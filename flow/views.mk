@@ -58,8 +58,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb $(MO
 	$(call view_run,views_timing,views_timing_$*,CORNER=$* SDC=$(MODEL_SDC))
 
 # Write the constraints of each mode
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views_sdc.tcl $(FLOW_TIMED) | $(VIEWS_DIR)
-	$(call view_run,views_sdc,views_sdc_$*,MODE=$* SDC=constraints/$*.sdc)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(CONSTRAINTS_DIR)/%.sdc flow/views_sdc.tcl $(FLOW_TIMED) | $(VIEWS_DIR)
+	$(call view_run,views_sdc,views_sdc_$*,MODE=$* SDC=$(CONSTRAINTS_DIR)/$*.sdc)
 
 # Run the view scripts on their own thread count
 $(filter-out %.gds %.v,$(VIEW_FILES)): private PNR_THREADS := $(VIEWS_THREADS)
