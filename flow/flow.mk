@@ -33,8 +33,24 @@ endef
 $(FLOW_DIR)/logs:
 	mkdir -p $@
 
+ifeq ($(VARIANT),final)
+# Start the final revision from the base's floorplan and grid
+# The base keeps its own stages, so its pins, SRAM places and straps are read from its grid database and never
+# placed again here. The stages from the scan swap on are the same for both revisions.
+BASE_FLOW_DIR := build/base/flow
+FLOW_ENV += BASE_FLOW_DIR=$(BASE_FLOW_DIR)
+
+$(BASE_FLOW_DIR)/2_power_grid.odb: FORCE
+	@$(MAKE) --no-print-directory VARIANT=base power-grid
+
+$(eval $(call flow_stage,base_floorplan,0_base_floorplan.def,$(FLOW_COMMON) $(BASE_FLOW_DIR)/2_power_grid.odb))
+$(eval $(call flow_stage,eco_floorplan,2_power_grid.odb,$(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_DIR)/0_base_floorplan.def))
+floorplan: $(FLOW_DIR)/0_base_floorplan.def
+else
 $(eval $(call flow_stage,floorplan,1_floorplan.odb,$(FLOW_COMMON) $(FLOW_NETLIST)))
 $(eval $(call flow_stage,power_grid,2_power_grid.odb,$(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb))
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+endif
 $(eval $(call flow_stage,scan_swap,3_scan_swap.odb,$(FLOW_COMMON) $(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call flow_stage,global_place,4_global_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/shift.constraints))
 $(eval $(call flow_stage,scan_stitch,4_1_scan_stitch.odb,$(FLOW_COMMON) $(FLOW_DIR)/4_global_place.odb))
@@ -60,7 +76,6 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/6_detail_place.odb flow/congesti
 		|| { grep -E '^Error' $(FLOW_DIR)/logs/congestion.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log
 
-floorplan: $(FLOW_DIR)/1_floorplan.odb
 power-grid: $(FLOW_DIR)/2_power_grid.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
