@@ -190,6 +190,34 @@ signoff-early: $(LAST_NETLIST)
 signoff: all own-checks
 	$(SIGNOFF_RUN)
 
+# Compare the pins and macros of the two revisions
+# The routed layouts are compared. The check is also shown to fail on a copy of the final's placed DEF in which
+# one SRAM is moved east by one site.
+.PHONY: compare-layouts compare-layouts-fails
+COMPARE_LAYOUTS = scripts/compare_layouts $(foreach lef,$(KIT_LEFS),--lef $(lef))
+compare-layouts:
+	@$(MAKE) --no-print-directory VARIANT=base route
+	@$(MAKE) --no-print-directory VARIANT=final route
+	@$(COMPARE_LAYOUTS) build/base/flow/final.def build/final/flow/final.def
+
+compare-layouts-fails:
+	@$(MAKE) --no-print-directory VARIANT=base detail-place
+	@$(MAKE) --no-print-directory VARIANT=final detail-place
+	@$(COMPARE_LAYOUTS) build/base/flow/6_detail_place.def build/final/flow/6_detail_place.def
+	@awk '!moved && $$1 == "-" && $$3 ~ /^fakeram/ && $$0 ~ /\+ (FIXED|PLACED) \(/ { \
+		for (at = 1; at < NF; at++) if ($$at == "(") { $$(at + 1) += 54; moved = 1; break } } { print }' \
+		build/final/flow/6_detail_place.def > build/final/flow/moved_sram.def
+	@! cmp -s build/final/flow/6_detail_place.def build/final/flow/moved_sram.def \
+		|| { echo "compare_layouts: no SRAM found to move"; exit 1; }
+	@if $(COMPARE_LAYOUTS) --pending /dev/null build/base/flow/6_detail_place.def build/final/flow/moved_sram.def \
+		> build/final/flow/logs/moved_sram.log 2>&1; then \
+		echo "compare_layouts passed a moved SRAM"; exit 1; fi
+	@grep -q '^  differs: macro .* fakeram' build/final/flow/logs/moved_sram.log && grep -q '^FAIL compare_layouts ' \
+		build/final/flow/logs/moved_sram.log \
+		|| { echo "compare_layouts failed the moved SRAM for another reason"; cat build/final/flow/logs/moved_sram.log; exit 1; }
+	@grep -E '^(  differs|FAIL)' build/final/flow/logs/moved_sram.log
+	@echo "compare_layouts: the moved SRAM fails as expected"
+
 
 # Scan-shift and four-state reset simulations
 -include tests/tests.mk
