@@ -175,7 +175,9 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
 	@touch $@
 
 # Sign-off
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT)
+# The final revision has a configuration of its own, with no variables.
+SIGNOFF_VARS := $(if $(filter final,$(VARIANT)),,-D variant=$(VARIANT))
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS)
 
 signoff-quick:
 	$(SIGNOFF_RUN) --only lock,design,bench
@@ -187,13 +189,28 @@ signoff-function:
 signoff-early: $(LAST_NETLIST)
 	$(SIGNOFF_RUN) --early $(LAST_NETLIST)
 
-signoff: all own-checks
+# Sign off one revision, after its layout, views and own checks
+signoff-revision: all own-checks
 	$(SIGNOFF_RUN)
+
+# Sign off both revisions and compare their layouts
+# Each step runs even when one before it fails, and the count of failures comes last.
+.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench compare-layouts compare-layouts-fails
+signoff:
+	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
+
+signoff-base signoff-final: signoff-%:
+	@$(MAKE) --no-print-directory VARIANT=$* signoff-revision
+
+# Run the final revision's bench on its patched sources, on a pinned core count
+SIGNOFF_JOBS := 4
+signoff-final-bench:
+	@$(MAKE) --no-print-directory VARIANT=final check-sources
+	signoff run signoff/$(TOP)_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/final_bench
 
 # Compare the pins and macros of the two revisions
 # The routed layouts are compared. The check is also shown to fail on a copy of the final's placed DEF in which
 # one SRAM is moved east by one site.
-.PHONY: compare-layouts compare-layouts-fails
 COMPARE_LAYOUTS = scripts/compare_layouts $(foreach lef,$(KIT_LEFS),--lef $(lef))
 compare-layouts:
 	@$(MAKE) --no-print-directory VARIANT=base route
@@ -222,7 +239,7 @@ compare-layouts-fails:
 # Scan-shift and four-state reset simulations
 -include tests/tests.mk
 
-CI_CHECKS += equiv signoff-early
+CI_CHECKS += equiv signoff-early signoff-final-bench
 
 ci:
 	@scripts/run_checks $(CI_CHECKS)

@@ -120,4 +120,4 @@ xprop-selftest: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@echo "xprop failed on a netlist without rst_n, as it must"
 
 CI_CHECKS += scan-shift scan-shift-selftest xprop xprop-selftest
-signoff: scan-shift xprop scan-shift-routed xprop-routed
+signoff-revision: scan-shift xprop scan-shift-routed xprop-routed
