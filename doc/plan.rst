@@ -591,10 +591,28 @@ whole sign-off and 3.57% at the second, in the frozen outline.
 Revisions
 ---------
 
-The final revision is the base RTL and bench with a patch in ``eco/`` that
-make applies to a copy. It is synthesized again and implemented with the base's
-floorplan script unchanged, so the outline, pins and macros are the same, and a
-project script compares pin and macro locations between the two placed
-databases. Its sign-off uses the same limits with a frozen table for ports,
-pins, pin order and outline. The merge adds a decision after the allocation
-compare, in the crowded match region of each bank, and about 8% more cells.
+The final revision is the base RTL and bench with the patches of ``eco/``
+applied to a copy in ``build/final/src``. You build it with ``make
+VARIANT=final``, which runs every stage of the base on that copy and writes to
+``build/final``. The base's RTL, bench and scripts stay as they are, so that
+``make`` rebuilds the base's database unchanged. The merge adds a decision
+after the allocation compare, in the crowded match region of each bank, and
+about 8% more cells.
+
+The final's layout is an ECO on the base's database. Its first step writes
+the base's power grid database as a floorplan DEF without the base's logic and
+signal nets, and the second reads the final's netlist onto it, so the die,
+rows, tracks, pins, SRAM places, taps and straps are the base's own. Pins and
+SRAMs are never placed again for the final, and a name of the base that the
+final's netlist lacks stops the step. From the scan swap on, the final runs
+the base's stage scripts and settings.
+
+Only one limit differs. The floorplan check, the utilization check and the
+final's sign-off goal hold the final to 56% utilization, where the base is
+held to 50%, because the specification allows the merge's cells in the
+frozen outline. The final's sign-off configuration (``signoff/mshr_final.toml``)
+includes the same locked limits and has a frozen table that holds ports, pins,
+pin order and outline to the base's placed DEF. ``scripts/compare_layouts``
+compares every pin (layer, shape, edge and order) and every SRAM (master,
+place and orientation) between the two routed DEF files, and ``make signoff``
+runs it after both sign-offs.

@@ -68,8 +68,9 @@ SRAMs have since got M6 straps of their own, and partial sign-off runs on the
 rebuilt base read 1.59% on VDD and 1.60% on VSS, with routing and slack still
 passing ([runs/power_grid_small_srams.rst](runs/power_grid_small_srams.rst)).
 A whole sign-off of that layout has not been run. The final revision, with its
-secondary-miss merge, is specified in [doc/interface.rst](doc/interface.rst)
-but not built, so the block is not yet handed over as final.
+secondary-miss merge, is specified in [doc/interface.rst](doc/interface.rst).
+Its build and sign-off configuration are in place, but its patches are not yet
+in `eco/`, so it is not built and the block is not yet handed over as final.
 
 ## Using the repository
 
@@ -88,8 +89,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 flow through placement (synthesis, floorplan, power grid, scan swap and
 stitch, global placement, repair, detailed placement), the equivalence proof
 of the placed netlist against the RTL, the early sign-off run on the placed
-DEF, the floorplan check, the scan-shift and four-state reset simulations, and
-the runs that show the project's own checks failing on a damaged input.
+DEF, the floorplan check, the scan-shift and four-state reset simulations, the
+final revision's bench on its patched sources, and the runs that show the
+project's own checks failing on a damaged input.
 
 Other targets:
 
@@ -100,10 +102,33 @@ Other targets:
 | `make place` | the layout stages through detailed placement, with the placement picture and the floorplan check |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (utilization, SLVT share, scan shift and four-state reset on the routed netlist), then the whole sign-off run |
+| `make signoff` | both revisions: for each, every stage to GDS and the hand-off views, the project's own checks (floorplan, utilization, SLVT share, scan shift and four-state reset on the routed netlist) and the whole sign-off run; then the comparison of their pins and macros |
+| `make compare-layouts` | the comparison of the pins and macros of the two routed revisions |
 
 Build results go to `build/`, which is never committed. Every stage is redone
 when the content of one of its inputs changes.
+
+### The final revision
+
+Every target above builds the base revision by default. `make VARIANT=final
+TARGET` builds the final one in `build/final`. Make copies `rtl/`, `tb/`,
+`model/`, `tests/`, `design.json` and any other folder that a patch names into
+`build/final/src`, and applies the patches of `eco/` there in name order with
+`patch -p1`. A patch that does not apply stops the build. Lint, synthesis,
+equivalence, the layout, the views, the scan and reset simulations and the
+bench then read the copy, and the copy is made again when a patch or a base
+source changes. The base's RTL, bench and scripts are never changed by it.
+
+The final's layout starts from the base's power grid database
+(`build/base/flow/2_power_grid.odb`), whose die, rows, tracks, pins, SRAM
+places, taps and straps it takes unchanged, and runs the base's stage scripts
+and settings from the scan swap on. Its own sign-off configuration is
+`signoff/mshr_final.toml`, with the same locked limits, a frozen table that
+holds ports, pins, pin order and outline to the base's placed DEF, and a
+utilization goal of 56%. The floorplan and utilization checks also apply that
+limit to it, which is the only setting that differs between the revisions.
+CI runs the final's bench on its patched sources as well (`make
+signoff-final-bench`).
 
 ## Where things are
 
@@ -116,7 +141,8 @@ when the content of one of its inputs changes.
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the layout stages |
 | `scripts/` | the floorplan check and small helpers |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the final revision's patches to the base sources |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
 | `tools/` | everything that names the team's tools: command lines, the synthesis script, log excerpts |
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the review table and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
