@@ -66,6 +66,10 @@ chain SRAM grid       commit f395eea, same   262 x 131  partial          0 (+91)
 crossing margin       commit 9738269,        262 x 131  sign-off slack   0 (+129)  +8.8 at FF  0         0    9,616 + 7,199  49.13%       `hold_views.rst`_
                       third sign-off's                  check only
                       placement
+final ECO, stand-in   base and a stand-in    262 x 131  finish           0         0           0         0    9,716 + 7,199  49.42%       `final_eco_trial.rst`_
+                      patch
+final ECO, merge RTL  merge RTL a39a2b9      262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
+                      (uncommitted)                     (failed)
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -86,3 +90,4 @@ third whole sign-off wrote the present copy.
 .. _signoff_run3.rst: signoff_run3.rst
 .. _power_grid_small_srams.rst: power_grid_small_srams.rst
 .. _hold_views.rst: hold_views.rst
+.. _final_eco_trial.rst: final_eco_trial.rst
