@@ -50,7 +50,7 @@ The clock tree stage stopped on the clock-pin slew of one context SRAM::
 
     clock tree: g_bank\[3\].u_bank.u_context.u_macro beside clknet_leaf_154_clk, driver 53.4 um away
     cts_built: clock pin slew at TT at most 96.31 ps, at g_bank[3].u_bank.u_context.u_macro/clk
-    Error: cts.tcl, 186 clock tree: repair left clock pin slew at TT of 96.31 ps at g_bank[3].u_bank.u_context.u_macro/clk
+    cts: clock pin slew at TT at most 96.31 ps, at g_bank[3].u_bank.u_context.u_macro/clk
 
 The other 15 SRAMs found a leaf driver within 19 um. With the merge logic the
 nearest leaf of bank 3's context SRAM lies 53 um away, and the copy of its
