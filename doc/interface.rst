@@ -270,7 +270,9 @@ reasons:
   and an append in the bank took both;
 * the retry queue (two misses) is full for a refusal, because ``replay_ready``
   is held low;
-* in the final revision, a merge waits one cycle for a forward append.
+* in the final revision, a merge holds A2 until its chain write in stage M,
+  one cycle after the decision, and one cycle more when a forward of its bank
+  is in stage M in that cycle.
 
 Allocation context
 ~~~~~~~~~~~~~~~~~~
@@ -977,9 +979,11 @@ a DRAIN entry from returning to FREE in that cycle.
 Ready timing
 ~~~~~~~~~~~~
 
-A merge that meets a forward append in the same bank waits at most one cycle
-and then wins, and the forward waits in the forward buffer. ``alloc_ready`` can
-therefore drop for one cycle more than in the base revision. A burst of
+A merge is decided in A2 and written in stage M in the next cycle, and A2
+holds it until then. A merge that meets a forward of the same bank in stage M
+waits at most one cycle more and then wins, and the forward waits in the
+forward register. ``alloc_ready`` can therefore drop after a merge, and for one
+cycle more than in the base revision when the merge meets a forward. A burst of
 forwards to one bank cannot hold the allocation pipeline for longer.
 
 Inv after a merge
