@@ -193,9 +193,9 @@ Retry for it, so the L2 sees the following differences at the south edge.
 =========================  ===================================  =====================================
 port behaviour             base revision                        final revision
 =========================  ===================================  =====================================
-``alloc_ready``            can drop for a cycle at any time,    the same, and a merge that meets a
-                           as the interface specification       forward append in its bank can hold
-                           states                               it low for one more cycle
+``alloc_ready``            can drop for a cycle at any time,    the same, and also after a merge,
+                           as the interface specification       one cycle more when the merge meets
+                           states                               a forward of its bank
 second miss to a live      replay type 3 (Retry)                merged into the entry when the merge
 line                                                            rules hold, else type 3
 ``fill_state``             0, 1 or 2                            0, 1, 2, or 3 (install closed, drop
