@@ -147,8 +147,10 @@ First review
        1.89% on each rail after the M7, M8 and M9 straps were strengthened.
        The sign-off drop check, fed at the same 25 points, read 1.996% on VDD
        and 1.90% on VSS at the third whole sign-off
-       (``runs/signoff_run3.rst``), a pass with almost no margin on VDD. The final
-       revision: not yet covered.
+       (``runs/signoff_run3.rst``), a pass with almost no margin on VDD.
+       With M6 straps of their own over the chain SRAMs the fourth whole
+       sign-off read 1.589% on VDD and 1.603% on VSS
+       (``runs/signoff_run4.rst``). The final revision: not yet covered.
 
 Second review
 -------------

@@ -414,7 +414,8 @@ now have M6 straps of their own every 1.536 um, tied to every M7 strap that
 crosses them. On the routed base sign-off then read 1.59% on VDD (11.1 mV at a
 chain SRAM of bank 1) and 1.60% on VSS (11.2 mV at the context SRAM of bank 2),
 which leaves room for the final revision's cells
-(``runs/power_grid_small_srams.rst``).
+(``runs/power_grid_small_srams.rst``). The fourth whole sign-off read the same
+on its clean rebuild, 1.589% and 1.603% (``runs/signoff_run4.rst``).
 
 Sizes and margins
 -----------------

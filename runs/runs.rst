@@ -66,6 +66,9 @@ chain SRAM grid       commit f395eea, same   262 x 131  partial          0 (+91)
 crossing margin       commit 9738269,        262 x 131  sign-off slack   0 (+129)  +8.8 at FF  0         0    9,616 + 7,199  49.13%       `hold_views.rst`_
                       third sign-off's                  check only
                       placement
+fourth sign-off       commit be66541, new    262 x 131  whole sign-off,  0 (+92)   +5.5 at FF  0         0    9,614 + 7,199  49.12%       `signoff_run4.rst`_
+                      grid and crossing                 SIGNOFF PASS
+                      margin
 final ECO, stand-in   base and a stand-in    262 x 131  finish           0         0           0         0    9,716 + 7,199  49.42%       `final_eco_trial.rst`_
                       patch
 final ECO, merge RTL  merge RTL a39a2b9      262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
@@ -88,6 +91,7 @@ third whole sign-off wrote the present copy.
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
 .. _signoff_run3.rst: signoff_run3.rst
+.. _signoff_run4.rst: signoff_run4.rst
 .. _power_grid_small_srams.rst: power_grid_small_srams.rst
 .. _hold_views.rst: hold_views.rst
 .. _final_eco_trial.rst: final_eco_trial.rst

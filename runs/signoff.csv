@@ -4,16 +4,16 @@ mshr-base,bench_egress_flits_per_cycle,1
 mshr-base,bench_fill_latency_cycles,5
 mshr-base,bench_fill_lines_per_cycle,0.5
 mshr-base,bench_ingress_flits_per_cycle,1
-mshr-base,cell_area_um2,9490.91
+mshr-base,cell_area_um2,9490.15
 mshr-base,core_area_um2,34225.1
 mshr-base,die_area_um2,35077.7
 mshr-base,excepted_endpoints,2400
 mshr-base,exceptions,8
-mshr-base,hold_slack_ns,0.008304
+mshr-base,hold_slack_ns,0.00553
 mshr-base,max_delays_ns,7.5
 mshr-base,period_ns,1.176
-mshr-base,power_mw,80.9882
-mshr-base,setup_slack_ns,0.12829
+mshr-base,power_mw,80.8797
+mshr-base,setup_slack_ns,0.092413
 mshr-base,synth_cells,55775
 mshr-base,timed_endpoints,48692
-mshr-base,wire_length_um,669216
+mshr-base,wire_length_um,668923

@@ -16,61 +16,61 @@ AXI4-Lite control port on the west edge.
 
 ![Routed base revision in the outline for RTL freeze](runs/routed.png)
 
-The routed base of the third whole sign-off run ([runs/signoff_run3.rst](runs/signoff_run3.rst)): the four bank
-columns with their line SRAMs at mid-height, the control strip and west pins on the left, the mesh pins
-on the top edge and the allocation, fill and replay pins on the bottom edge.
+The base of the fourth whole sign-off run ([runs/signoff_run4.rst](runs/signoff_run4.rst)), drawn from its
+placed DEF by `make placement-picture`: the four bank columns with their line SRAMs at mid-height, the
+control strip and west pins on the left, the mesh pins on the top edge and the allocation, fill and replay
+pins on the bottom edge. The final revision has the same outline, pins and SRAM places.
 
 ## Targets and results
 
-The figures come from the third whole sign-off run, of commit 6ddbd79 in the
-outline set at RTL freeze ([runs/signoff_run3.rst](runs/signoff_run3.rst)),
+The base revision's figures come from the fourth whole sign-off run, of commit
+be66541 in the outline set at RTL freeze ([runs/signoff_run4.rst](runs/signoff_run4.rst)),
 from the bench runs of the sign-off command, and from the project's own checks
 that `make signoff` runs ([runs/runs.rst](runs/runs.rst)). Slow corner SS,
 0.63 V, 100 C, with 5% OCV; hold also at FF. Sign-off times the SRAMs by their
 typical-only views, so every path through an SRAM, and the SRAM power, is an
-estimate.
+estimate. The final revision has not had a whole sign-off run.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +128 ps (`func`), +3.26 ns (`shift`) | third whole sign-off |
-| hold slack | >= 0 at every corner | +8.3 ps at FF, +18.7 ps at SS | third whole sign-off |
-| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | third whole sign-off |
-| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions checks pass | third whole sign-off |
-| SLVT share | at most 32% | 3.57% | third whole sign-off, `scripts/vt_share` |
-| utilization, routed base | 50% | 49.13% | third whole sign-off, `scripts/utilization` |
-| utilization, final revision | at most 56% | not built yet | |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | third whole sign-off |
-| static drop per rail | 2% | 1.996% VDD, 1.90% VSS | third whole sign-off |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | third whole sign-off |
-| fill latency of a completing beat | at most 6 cycles | 5 cycles | bench, every run that fills by data |
-| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | bench run `test=workload` |
-| line fills | 1 every 2 cycles | 0.5 a cycle | bench run `test=workload` |
-| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | third whole sign-off |
-| line and branch coverage | 90% | 99.66%, 99.24% | third whole sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | third whole sign-off |
-| scan shift, every chain | every chain passes | 16 of 16 chains, placed and routed netlists | `make signoff` |
-| four-state reset check | no control output unknown after reset | 12 of 12 known, synthesized, placed and routed netlists | `make signoff` |
-| placed cells | about 48,000 | about 66,000 at 16 entries a bank | layout stages, [runs/entries.rst](runs/entries.rst) |
+| target | limit | base revision | final revision | source |
+|---|---|---|---|---|
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92 ps (`func`), +5.97 ns (`shift`) | not signed off | fourth whole sign-off |
+| hold slack | >= 0 at every corner | +5.5 ps at FF, +21.9 ps at SS; timing models +1.6 ps at FF | not signed off | fourth whole sign-off, `make views` |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated | fourth whole sign-off |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions checks pass | as stated | fourth whole sign-off |
+| SLVT share | at most 32% | 3.39% | not measured | fourth whole sign-off, `scripts/vt_share` |
+| utilization | 50% base, at most 56% final | 49.12% | not measured | fourth whole sign-off, `scripts/utilization` |
+| die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | same outline | fourth whole sign-off |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | not measured | fourth whole sign-off |
+| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | not measured | fourth whole sign-off |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | not measured | fourth whole sign-off |
+| fill latency of a completing beat | at most 6 cycles | 5 cycles | not measured | bench, every run that fills by data |
+| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | not measured | bench run `test=workload` |
+| line fills | 1 every 2 cycles | 0.5 a cycle | not measured | bench run `test=workload` |
+| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | not measured | fourth whole sign-off |
+| line and branch coverage | 90% | 99.66%, 99.24% | not measured | fourth whole sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | not measured | fourth whole sign-off |
+| scan shift, every chain | every chain passes | 16 of 16 chains, placed and routed netlists | not measured | `make signoff` |
+| four-state reset check | no control output unknown after reset | 12 of 12 known, synthesized, placed and routed netlists | not measured | `make signoff` |
+| placed cells | about 48,000 (estimate) | 66,415 placed, 72,583 routed | 69,691 placed (trial) | `make cell-breakdown`, [doc/plan.rst](doc/plan.rst) |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
 add to these figures.
 
 ## Status
 
-The base revision is **signed off**: the third whole sign-off run gave
-`SIGNOFF PASS` at commit 6ddbd79, and the project's own checks passed in the
-same `make signoff`. The scan shift and the four-state reset check on the
-routed netlist were added to `make signoff` after it (commit e91e9d3) and
-passed on that run's layout. [signoff/pending](signoff/pending) is empty. The
-outline for RTL freeze is a 261.9 x 130.68 um core in a 264.06 x 132.84 um die
-(35,078 um2). That run's VDD drop passed with almost no margin. The chain
-SRAMs have since got M6 straps of their own, and partial sign-off runs on the
-rebuilt base read 1.59% on VDD and 1.60% on VSS, with routing and slack still
-passing ([runs/power_grid_small_srams.rst](runs/power_grid_small_srams.rst)).
-A whole sign-off of that layout has not been run. The final revision, with its
-secondary-miss merge, is specified in [doc/interface.rst](doc/interface.rst).
-Its build and sign-off configuration are in place, but its patches are not yet
-in `eco/`, so it is not built and the block is not yet handed over as final.
+The base revision is **signed off**: the fourth whole sign-off run gave
+`SIGNOFF PASS mshr-base` at commit be66541, with the lock compared and the die
+area goal met, and the project's own checks passed in the same `make signoff`.
+[signoff/pending](signoff/pending) is empty. The outline for RTL freeze is a
+261.9 x 130.68 um core in a 264.06 x 132.84 um die (35,078 um2). Later commits
+change no input of the base's layout or bench except the clock tree script,
+whose change leaves the base's clock tree database byte for byte as it was.
+
+The final revision, with its secondary-miss merge, is specified in
+[doc/interface.rst](doc/interface.rst). Its RTL is the patch in `eco/`, and
+make lays it out as an ECO on the base's floorplan and grid. It is **not signed
+off** and not handed over: its bench additions, layout closure and whole
+sign-off are still open.
 
 ## Using the repository
 
