@@ -35,7 +35,10 @@ First review
      - A merge is refused once a forward has been chained on the entry or its
        fill is use-once, so merged records always precede forwards.
      - ``make model`` (messages_final), ``make model-broken``
-       (merge_after_forward). The final revision's bench: not yet covered.
+       (merge_after_forward), ``test=merge/merge_after_forward`` (a FwdGetS
+       or FwdGetM chained on the entry, with and without an earlier merge,
+       then a GetS and a compatible miss, both refused), and the L2 model's
+       check that every merged record finds its line.
    * - R2
      - The replay port accepts an entry's last record in the cycle in which a
        forward to the line is appended, or while replay_ready holds the last
@@ -114,8 +117,10 @@ First review
      - medium
      - A merge waits at most one cycle, then wins, and the forward waits in
        the forward buffer.
-     - ``make model`` (pipeline_final) plays the wait. The final revision's
-       bench: not yet covered.
+     - ``make model`` (pipeline_final) plays the wait.
+       ``test=merge/merge_forward_burst`` (64 FwdGetS appended to one entry of
+       a bank, one a cycle, while twelve misses merge into four other entries
+       of that bank, ``alloc_ready`` low for at most two cycles).
    * - R9
      - Scan chain 15 holds about 110 ``cfg_clk`` flops against more than 400
        ``clk`` flops in each other chain, so it cannot be balanced.
@@ -193,8 +198,11 @@ Second review
      - The fill is marked ``fill_state`` 3, the L2 holds the line closed, and
        the last merged record is replayed as type 6, after which the L2 drops
        the line.
-     - ``make model-broken`` (held_fill_dropped, merge_when_use_once). The
-       final revision's bench: not yet covered.
+     - ``make model-broken`` (held_fill_dropped, merge_when_use_once),
+       ``test=merge/held_fill_dropped`` (an Inv after one to three merges,
+       state 3 and type 6 on the last record, a further miss refused, the
+       replay port held for some lines so that the Inv reaches the L2 after the
+       fill, and a DataE that clears the mark), ``test=merge/merge_when_use_once``.
    * - S4
      - Final revision. A merge accepted in A2 is written in stage M to an
        entry that was freed, allocated to another line or given a forward in
@@ -203,8 +211,13 @@ Second review
      - Stage M checks the merge rules again against the state that it
        updates, and the miss gets a Retry if they no longer hold.
      - ``make model`` (pipeline_final_one_line), ``make model-broken``
-       (merge_recheck_dropped). The final revision's bench: not yet
-       covered.
+       (merge_recheck_dropped), ``test=merge/merge_recheck_dropped`` and
+       ``test=merge/merge_against_fwdgetm`` (a FwdGetS or FwdGetM swept from
+       eight cycles before to eight after the merge, which must be merged ahead
+       of it or refused, and both outcomes must be seen),
+       ``test=merge/exit_despite_append`` (the entry leaves DRAIN around the
+       merge and a miss to another line of the bank follows it),
+       ``test=merge/exit_only_on_accept``, ``test=merge/last_decided_at_read``.
    * - S5
      - Forwards waiting in the forward buffer for a chain record block the
        forwards that would complete the entries whose chains free records.
@@ -287,22 +300,26 @@ Protocol models
      - Forwards carry their epoch to the L2 in ``replay_ctx[2]``, and the L2
        answers a FwdGetS of another epoch with data and keeps its state.
      - ``test=ordering/forward_fields`` (the epoch in ``replay_ctx[2]``),
-       ``make model-broken`` (stale_fwdgets_downgrades). The L2's part is
-       outside the block.
+       ``make model-broken`` (stale_fwdgets_downgrades),
+       ``test=merge/stale_fwdgets_downgrades`` (the bench's L2 model follows the
+       L2's part and checks that the merged write finds a writable line).
    * - M5
      - An Inv replayed at once reaches the L2 after the fill of a merged GetS
        entry, whose line the L2 holds closed (state 3).
      - medium
      - The L2 acks it and keeps the line closed until the type 6 record.
        After a use-once fill it holds nothing and only acks.
-     - ``make model`` (messages_final)
+     - ``make model`` (messages_final), ``test=merge/held_fill_dropped``
+       (the Inv held at the port until after the state-3 fill)
    * - M6
      - Final revision. The L2 evicts a shared line silently while its entry
        drains, and a merged read behind the fill finds no line.
      - high
      - The L2 keeps a line from a fill until every miss that it issued to
        the line has its answer.
-     - ``make model`` (messages_final)
+     - ``make model`` (messages_final). The bench's L2 model keeps the rule
+       and fails a merged record that finds no line. Not checked at the
+       block.
    * - M7
      - A FwdGetS is appended to a WAIT entry in the cycle in which A2
        allocates in the same bank. Each check passes alone, but together free

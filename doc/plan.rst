@@ -617,3 +617,33 @@ pin order and outline to the base's placed DEF. ``scripts/compare_layouts``
 compares every pin (layer, shape, edge and order) and every SRAM (master,
 place and orientation) between the two routed DEF files, and ``make signoff``
 runs it after both sign-offs.
+
+Testbench of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's bench list runs every base run with ``+revision=final``,
+which switches the reference model to the merge rules, and adds the run
+``test=merge`` with the merge cases (``tb/mshr_tb_merge.svh``). To stay at
+twelve runs, ``test=registers`` and ``test=errors`` share one simulation
+(``+test=registers +then=errors``). The base list runs without the switch and
+is unchanged, so the base RTL still passes every base case. On the base RTL,
+the final list fails wherever a secondary miss should merge.
+
+Each case of ``test=merge`` runs in rounds from one table, so the simulator
+builds it once. ``+merge_rounds=N`` sets the rounds and the length of the
+sweeps (8 by default). The cases are named after the review findings and the
+protocol models' checks that they cover (see ``doc/design_review.rst``).
+
+Where a forward, a response, the end of a chain or an allocation of the line
+comes within a few cycles of a merge, stage M may see a state other than the
+one the model holds at that edge. The model then accepts either a Retry or the
+merged record, and settles the miss when one of them is seen, so a miss with
+neither fails at the end of the run. The sweep cases check the order
+themselves: the merged record must come before the forward, and both outcomes
+must be seen across the sweep. The bench's L2 model follows the lines that
+fills install and fails a merged record that finds no line, a merged GetM
+without a writable line, and a type 6 record on a line that is not held
+closed.
+
+The workload run prints ``FIGURE merged_per_secondary_miss`` when it offered
+secondary misses.
