@@ -58,18 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=final",
-      "+test=registers +then=errors +revision=final",
-      "+test=ordering +revision=final",
-      "+test=alloc +revision=final",
-      "+test=resources +revision=final",
-      "+test=reset_core +revision=final",
-      "+test=reset_cfg +revision=final",
-      "+test=router_late +revision=final",
-      "+test=fill_wait +revision=final",
-      "+test=random +seed=1 +revision=final",
-      "+test=random +seed=2 +revision=final",
-      "+test=merge +revision=final"
+      "+test=workload",
+      "+test=registers",
+      "+test=ordering",
+      "+test=alloc",
+      "+test=resources",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=router_late",
+      "+test=fill_wait",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -623,7 +623,9 @@ Testbench of the final revision
 
 The final revision's bench list runs every base run with ``+revision=final``,
 which switches the reference model to the merge rules, and adds the run
-``test=merge`` with the merge cases (``tb/mshr_tb_merge.svh``). To stay at
+``test=merge`` with the merge cases (``tb/mshr_tb_merge.svh``). These bench
+and model changes are the patch ``eco/merge_bench.patch``, which applies before
+the RTL's, so the base's bench files stay as they are. To stay at
 twelve runs, ``test=registers`` and ``test=errors`` share one simulation
 (``+test=registers +then=errors``). The base list runs without the switch and
 is unchanged, so the base RTL still passes every base case. On the base RTL,

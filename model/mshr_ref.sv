@@ -7,7 +7,6 @@ package mshr_ref_pkg;
   localparam int MAX_ENTRIES = 32;
   localparam int FILL_BOUND = 6;
   localparam int FILL_EDGES = 5;
-  localparam int MERGE_LIMIT = 4;
 
   // Flit fields
   localparam bit [1:0] VC_REQUEST = 2'd0;
@@ -33,14 +32,11 @@ package mshr_ref_pkg;
   localparam bit [3:0] REPLAY_INV = 4'd2;
   localparam bit [3:0] REPLAY_RETRY = 4'd3;
   localparam bit [3:0] REPLAY_REFUSED = 4'd4;
-  localparam bit [3:0] REPLAY_MERGED = 4'd5;
-  localparam bit [3:0] REPLAY_MERGED_LAST = 4'd6;
 
   // Fill states
   localparam bit [1:0] FILL_SHARED = 2'd0;
   localparam bit [1:0] FILL_EXCLUSIVE = 2'd1;
   localparam bit [1:0] FILL_USE_ONCE = 2'd2;
-  localparam bit [1:0] FILL_HELD = 2'd3;
 
   // Entry states
   localparam int ST_FREE = 0;
@@ -140,11 +136,6 @@ package mshr_ref_pkg;
     int tail_sample;
     int complete_cycle;
     int fill_cycle;
-    int merges;
-    int open_merges;
-    bit forwarded;
-    int rule_cycle;
-    bit [1:0] seen_state;
 
     function new(int bank_number, bit [41:0] line_addr, bit [45:0] line_ctx, int cycle);
       bank = bank_number;
@@ -169,34 +160,14 @@ package mshr_ref_pkg;
       tail_sample = 0;
       complete_cycle = 0;
       fill_cycle = 0;
-      merges = 0;
-      open_merges = 0;
-      forwarded = 0;
-      rule_cycle = cycle - 1000;
-      seen_state = 2'd0;
     endfunction
 
     function bit [1:0] fill_state();
       if (exclusive)
         return FILL_EXCLUSIVE;
       if (use_once)
-        return (merges > 0) ? FILL_HELD : FILL_USE_ONCE;
+        return FILL_USE_ONCE;
       return FILL_SHARED;
-    endfunction
-
-    // A merge left open may or may not have been made before an Inv marked the fill
-    function bit fill_state_ok(bit [1:0] state);
-      if (state == fill_state())
-        return 1;
-      return !exclusive && use_once && merges == 0 && open_merges > 0 && state == FILL_HELD;
-    endfunction
-
-    // Replay context of a merged miss: the primary's fill context with the merged miss's requester field
-    function bit [45:0] merged_ctx(bit [45:0] miss_ctx);
-      bit [45:0] c;
-      c = fill_ctx();
-      c[19:3] = miss_ctx[19:3];
-      return c;
     endfunction
 
     function bit [45:0] fill_ctx();
@@ -214,7 +185,6 @@ package mshr_ref_pkg;
     int decided;
     int held_bank;
     int held_index;
-    bit either_merged_type;
 
     function new(replay_t r, ref_entry e, int cycle);
       item = r;
@@ -222,20 +192,6 @@ package mshr_ref_pkg;
       decided = cycle;
       held_bank = -1;
       held_index = -1;
-      either_merged_type = 0;
-    endfunction
-  endclass
-
-  // A secondary miss whose outcome, merge or Retry, the model leaves to the design
-  class ref_open_merge;
-    miss_t miss;
-    ref_entry owner;
-    int decided;
-
-    function new(miss_t m, ref_entry e, int cycle);
-      miss = m;
-      owner = e;
-      decided = cycle;
     endfunction
   endclass
 
@@ -280,16 +236,6 @@ package mshr_ref_pkg;
     int retries_seen;
     bit quiet_log;
 
-    // Secondary misses of the final revision
-    bit final_revision;
-    int secondary_misses;
-    int merges_made;
-    int merge_window;
-    ref_open_merge open_merges[$];
-    ref_entry last_freed[bit [41:0]];
-    int merge_open_until[bit [41:0]];
-    int forwards_inside[bit [41:0]];
-
     function new(int entries_per_bank);
       entries = entries_per_bank;
       free_margin = 6;
@@ -302,10 +248,6 @@ package mshr_ref_pkg;
       replays_seen = 0;
       retries_seen = 0;
       quiet_log = 0;
-      final_revision = 0;
-      secondary_misses = 0;
-      merges_made = 0;
-      merge_window = 3;
       generation = 0;
       reset_core(0);
     endfunction
@@ -340,9 +282,6 @@ package mshr_ref_pkg;
       retry_expect.delete();
       replay_expect.delete();
       fill_expect.delete();
-      open_merges.delete();
-      last_freed.delete();
-      merge_open_until.delete();
     endfunction
 
     function void power_on(int cycle);
@@ -380,7 +319,7 @@ package mshr_ref_pkg;
     function bit idle();
       if (live.num() != 0 || pending_request.size() != 0 || retry_expect.size() != 0)
         return 0;
-      if (replay_expect.size() != 0 || fill_expect.size() != 0 || open_merges.size() != 0)
+      if (replay_expect.size() != 0 || fill_expect.size() != 0)
         return 0;
       return 1;
     endfunction
@@ -397,8 +336,7 @@ package mshr_ref_pkg;
 
     // Outstanding work, for the bench's waits
     function int outstanding();
-      return pending_request.size() + retry_expect.size() + replay_expect.size() + fill_expect.size()
-             + open_merges.size();
+      return pending_request.size() + retry_expect.size() + replay_expect.size() + fill_expect.size();
     endfunction
 
     // The forward in the register in front of stage M
@@ -432,14 +370,6 @@ package mshr_ref_pkg;
       bit refuse;
       ref_entry e;
       bank = addr[1:0];
-      if (final_revision && live.exists(addr)) begin
-        merge_miss(cycle, addr, ctx, live[addr], 0);
-        return;
-      end
-      if (final_revision && merge_open_until.exists(addr) && merge_open_until[addr] >= cycle) begin
-        merge_miss(cycle, addr, ctx, last_freed[addr], 1);
-        return;
-      end
       refuse = refuses(addr);
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
@@ -451,68 +381,6 @@ package mshr_ref_pkg;
       live_count[bank]++;
       records_used[bank]++;
       pending_request.push_back(e);
-    endfunction
-
-    // Merge rules as stage A2 and stage M see them: 0 Retry, 1 merge, 2 either
-    function int merge_verdict(int cycle, ref_entry e, bit [45:0] ctx, bit freed);
-      bit doubt;
-      int bank;
-      bank = e.bank;
-
-      // The miss just before it in A2 allocated the line, so A1 found no live entry
-      if (!freed && e.accept_cycle == cycle - 1)
-        return 0;
-      if (ctx[0] && !e.ctx[0])
-        return 0;
-      if (e.merges >= MERGE_LIMIT)
-        return 0;
-      if (e.forwarded && e.rule_cycle < cycle - merge_window)
-        return 0;
-
-      // Stage M may see another entry state than the model at this edge
-      doubt = freed || e.merges + e.open_merges >= MERGE_LIMIT;
-      doubt |= !freed && e.accept_cycle >= cycle - 3;
-      doubt |= e.rule_cycle >= cycle - merge_window;
-      doubt |= forwards_inside.exists(e.addr);
-      doubt |= e.state == ST_FILL && e.chain.size() == 0;
-      doubt |= e.state == ST_DRAIN && e.released <= 1;
-      doubt |= free_records(bank) <= reserved(bank) + 2;
-      if (doubt)
-        return 2;
-      if (e.use_once)
-        return 0;
-      return 1;
-    endfunction
-
-    // Secondary miss in stage A2 of the final revision
-    function void merge_miss(int cycle, bit [41:0] addr, bit [45:0] ctx, ref_entry e, bit freed);
-      int verdict;
-      miss_t m;
-      replay_t r;
-      ref_open_merge open;
-      secondary_misses++;
-      m.addr = addr;
-      m.ctx = ctx;
-      verdict = merge_verdict(cycle, e, ctx, freed);
-      if (verdict == 0) begin
-        retry_expect.push_back(m);
-        retries = saturate(retries + 1);
-        return;
-      end
-      if (verdict == 2) begin
-        open = new(m, e, cycle);
-        open_merges.push_back(open);
-        e.open_merges++;
-        return;
-      end
-      r.kind = REPLAY_MERGED;
-      r.addr = addr;
-      r.requester = ctx[9:3];
-      r.txn = ctx[19:10];
-      r.ctx = ctx;
-      e.merges++;
-      merges_made++;
-      append(cycle, e, r);
     endfunction
 
     // Request flit seen on mesh egress
@@ -608,10 +476,8 @@ package mshr_ref_pkg;
         e.data0 = f[255:0];
         e.acks = e.acks + int'(f[261:256]);
         e.exclusive = (opcode == OP_DATAE);
-        if (e.exclusive && e.use_once) begin
+        if (e.exclusive)
           e.use_once = 0;
-          e.rule_cycle = cycle;
-        end
         e.granted_epoch = f[278];
       end
       else begin
@@ -638,24 +504,12 @@ package mshr_ref_pkg;
       replay_expect.push_back(item);
     endfunction
 
-    // The entry keeps the ack count of its one FwdGetM; the last merged record of a state-3 fill is type 6
+    // The entry keeps the ack count of its one FwdGetM
     function void release_record(int cycle, ref_entry e, replay_t r);
       ref_replay item;
-      bit merged_later;
       if (r.kind == REPLAY_FWDGETM)
         r.ctx[8:3] = e.fwdm_acks;
-      merged_later = 0;
-      if (r.kind == REPLAY_MERGED) begin
-        r.ctx = e.merged_ctx(r.ctx);
-        foreach (e.chain[i])
-          if (e.chain[i].kind == REPLAY_MERGED)
-            merged_later = 1;
-        if (e.seen_state == FILL_HELD && !merged_later)
-          r.kind = REPLAY_MERGED_LAST;
-      end
       item = new(r, e, cycle);
-      item.either_merged_type = (r.kind == REPLAY_MERGED || r.kind == REPLAY_MERGED_LAST) && e.seen_state == FILL_HELD
-                                && e.open_merges > 0;
       replay_expect.push_back(item);
       e.released++;
     endfunction
@@ -693,10 +547,8 @@ package mshr_ref_pkg;
       margin = (allocating_bank == e.bank) ? 2 : 0;
       if (e.state == ST_WAIT) begin
         if (opcode == OP_INV) begin
-          if (e.ctx[0] == 1'b0 && !e.exclusive) begin
+          if (e.ctx[0] == 1'b0)
             e.use_once = 1;
-            e.rule_cycle = cycle;
-          end
           queue_replay(cycle, r);
           return 1;
         end
@@ -743,10 +595,6 @@ package mshr_ref_pkg;
     function void append(int cycle, ref_entry e, replay_t r);
       if (r.kind == REPLAY_FWDGETM)
         e.fwdm_acks = r.ctx[8:3];
-      if (r.kind != REPLAY_MERGED) begin
-        e.forwarded = 1;
-        e.rule_cycle = cycle;
-      end
       records_used[e.bank]++;
       if (e.state == ST_DRAIN)
         release_record(cycle, e, r);
@@ -769,11 +617,8 @@ package mshr_ref_pkg;
       append(cycle, e, r);
     endfunction
 
-    // A secondary miss in the next few cycles may still have merged into the entry
-    function void free_entry(int cycle, ref_entry e, int open_cycles = 2);
+    function void free_entry(int cycle, ref_entry e);
       e.state = ST_FREE;
-      last_freed[e.addr] = e;
-      merge_open_until[e.addr] = cycle + open_cycles;
       live.delete(e.addr);
       freed_at[e.addr] = cycle;
       freed_slot[e.addr] = e.bank * MAX_ENTRIES + e.index;
@@ -803,8 +648,7 @@ package mshr_ref_pkg;
           end
         end
         if (found < 0) begin
-          if (!resolve_open(cycle, r))
-            fail(cycle, $sformatf("retry with no refused miss: %s", replay_text(r)));
+          fail(cycle, $sformatf("retry with no refused miss: %s", replay_text(r)));
           return;
         end
         if (found > 0)
@@ -828,16 +672,13 @@ package mshr_ref_pkg;
           break;
         end
       end
-      if ((r.kind == REPLAY_MERGED || r.kind == REPLAY_MERGED_LAST)
-          && (found < 0 || !replay_matches(r, replay_expect[found])) && resolve_open(cycle, r))
-        return;
       if (found < 0) begin
         fail(cycle, $sformatf("unexpected replay: %s", replay_text(r)));
         return;
       end
       item = replay_expect[found];
       replay_expect.delete(found);
-      if (!replay_matches(r, item))
+      if (r !== item.item)
         fail(cycle, $sformatf("replay %s, expected %s", replay_text(r), replay_text(item.item)));
       if (item.held_bank >= 0) begin
         freed_cycle[item.held_bank][item.held_index] = cycle;
@@ -847,53 +688,8 @@ package mshr_ref_pkg;
         item.owner.released--;
         records_used[item.owner.bank]--;
         if (item.owner.state == ST_DRAIN && item.owner.released == 0)
-          free_entry(cycle, item.owner, 3);
+          free_entry(cycle, item.owner);
       end
-    endfunction
-
-    function bit replay_matches(replay_t r, ref_replay item);
-      replay_t expected;
-      expected = item.item;
-      if (item.either_merged_type && (r.kind == REPLAY_MERGED || r.kind == REPLAY_MERGED_LAST))
-        expected.kind = r.kind;
-      return r === expected;
-    endfunction
-
-    // A Retry or a merged record settles a merge that the model left open
-    function bit resolve_open(int cycle, replay_t r);
-      ref_open_merge open;
-      ref_entry e;
-      replay_t expected;
-      int found;
-      found = -1;
-      foreach (open_merges[i]) begin
-        if (found < 0 && open_merges[i].miss.addr == r.addr && open_merges[i].miss.ctx[19:3] == r.ctx[19:3])
-          found = i;
-      end
-      if (found < 0)
-        return 0;
-      open = open_merges[found];
-      open_merges.delete(found);
-      e = open.owner;
-      e.open_merges--;
-      expected.addr = open.miss.addr;
-      expected.requester = open.miss.ctx[9:3];
-      expected.txn = open.miss.ctx[19:10];
-      if (r.kind == REPLAY_RETRY) begin
-        retries = saturate(retries + 1);
-        expected.kind = REPLAY_RETRY;
-        expected.ctx = open.miss.ctx;
-      end
-      else begin
-        merges_made++;
-        if (e.fill_cycle == 0)
-          fail(cycle, $sformatf("merged record of line %h before the line's fill", r.addr));
-        expected.kind = (e.seen_state == FILL_HELD && r.kind == REPLAY_MERGED_LAST) ? REPLAY_MERGED_LAST : REPLAY_MERGED;
-        expected.ctx = e.merged_ctx(open.miss.ctx);
-      end
-      if (r !== expected)
-        fail(cycle, $sformatf("replay %s, expected %s", replay_text(r), replay_text(expected)));
-      return 1;
     endfunction
 
     // Fill seen on the south edge: beat 1 sampled at cycle
@@ -914,9 +710,8 @@ package mshr_ref_pkg;
       end
       e = fill_expect[found];
       fill_expect.delete(found);
-      if (!e.fill_state_ok(state))
+      if (state !== e.fill_state())
         fail(cycle, $sformatf("fill of line %h has state %0d, expected %0d", e.addr, state, e.fill_state()));
-      e.seen_state = state;
       if (data0 !== e.data0 || data1 !== e.data1)
         fail(cycle, $sformatf("fill data of line %h differs", e.addr));
       if (e.by_tail) begin
@@ -1013,15 +808,11 @@ package mshr_ref_pkg;
       replay_expect.delete();
       fill_expect.delete();
       pending_request.delete();
-      open_merges.delete();
     endfunction
 
     function bit replay_pending(bit [41:0] addr);
       foreach (replay_expect[i])
         if (replay_expect[i].item.addr == addr)
-          return 1;
-      foreach (open_merges[i])
-        if (open_merges[i].miss.addr == addr)
           return 1;
       return 0;
     endfunction
@@ -1035,8 +826,6 @@ package mshr_ref_pkg;
         fail(cycle, $sformatf("fill never seen for line %h", fill_expect[i].addr));
       foreach (pending_request[i])
         fail(cycle, $sformatf("request never seen for line %h", pending_request[i].addr));
-      foreach (open_merges[i])
-        fail(cycle, $sformatf("neither a Retry nor a merged record for the miss to line %h", open_merges[i].miss.addr));
     endfunction
   endclass
 

@@ -50,18 +50,6 @@ module l2_side_model (
   logic [1:0] beat0_state;
   logic [45:0] beat0_ctx;
 
-  // Lines that fills installed, so that a merged record can be answered (final revision)
-  localparam int LINE_SHARED = 0;
-  localparam int LINE_EXCLUSIVE = 1;
-  localparam int LINE_CLOSED = 3;
-  localparam int LINE_OWNED = 4;
-  bit line_checks;
-  int merged_answered;
-  bit [41:0] line_of_way[bit [25:0]];
-  bit getm_of[bit [58:0]];
-  int line_state[bit [41:0]];
-  bit line_epoch[bit [41:0]];
-
   initial begin
     cycle = 0;
     failures = 0;
@@ -74,8 +62,6 @@ module l2_side_model (
     ready_low_run = 0;
     held_valid = 0;
     beat0_seen = 0;
-    line_checks = 0;
-    merged_answered = 0;
     alloc_valid = 1'b0;
     alloc_addr = '0;
     alloc_ctx = '0;
@@ -104,52 +90,6 @@ module l2_side_model (
     ready_low_until = cycle + cycles;
   endfunction
 
-  // Install a line as fill_state says
-  function automatic void install(bit [1:0] state, bit [45:0] ctx);
-    bit [41:0] addr;
-    if (!line_of_way.exists(ctx[45:20]))
-      return;
-    addr = line_of_way[ctx[45:20]];
-    if (state == 2'd2)
-      line_state.delete(addr);
-    else
-      line_state[addr] = state;
-    line_epoch[addr] = ctx[2];
-  endfunction
-
-  // Follow one replay item as the L2 handles it
-  function automatic void handle_replay();
-    bit [41:0] addr;
-    bit merged_getm;
-    addr = replay_addr;
-    case (replay_type)
-      4'd0: begin
-        if (line_state.exists(addr) && line_state[addr] == LINE_EXCLUSIVE && line_epoch[addr] == replay_ctx[2])
-          line_state[addr] = LINE_OWNED;
-      end
-      4'd1: line_state.delete(addr);
-      4'd2: begin
-        if (line_state.exists(addr) && line_state[addr] == LINE_SHARED)
-          line_state.delete(addr);
-      end
-      4'd5, 4'd6: begin
-        merged_answered++;
-        merged_getm = getm_of.exists({addr, replay_ctx[19:3]}) && getm_of[{addr, replay_ctx[19:3]}];
-        if (!line_state.exists(addr)) begin
-          if (line_checks)
-            fail($sformatf("merged miss to line %h finds no line", addr));
-        end
-        else if (merged_getm && line_state[addr] != LINE_EXCLUSIVE && line_checks)
-          fail($sformatf("merged write to line %h finds no writable line", addr));
-        else if (replay_type == 4'd6 && line_state[addr] != LINE_CLOSED && line_checks)
-          fail($sformatf("type 6 for line %h, which is not held closed", addr));
-        if (replay_type == 4'd6)
-          line_state.delete(addr);
-      end
-      default: ;
-    endcase
-  endfunction
-
   // Check the south outputs
   always @(posedge clk) begin
     cycle++;
@@ -163,8 +103,6 @@ module l2_side_model (
     end
     else begin
       if (alloc_ready === 1'b1 && alloc_valid && presenting) begin
-        line_of_way[queue[0].ctx[45:20]] = queue[0].addr;
-        getm_of[{queue[0].addr, queue[0].ctx[19:3]}] = queue[0].ctx[0];
         accepted++;
         void'(queue.pop_front());
         presenting = 0;
@@ -186,8 +124,6 @@ module l2_side_model (
           fail("replay payload changed before the item was taken");
       end
       held_valid = (replay_valid === 1'b1) && !replay_ready;
-      if (replay_valid === 1'b1 && replay_ready)
-        handle_replay();
       held_type = replay_type;
       held_addr = replay_addr;
       held_requester = replay_requester;
@@ -209,7 +145,6 @@ module l2_side_model (
           beat0_seen = 1;
           beat0_state = fill_state;
           beat0_ctx = fill_ctx;
-          install(fill_state, fill_ctx);
         end
       end
       if (fill_valid !== 1'b0 && fill_valid !== 1'b1)

@@ -270,7 +270,6 @@ module mshr_tb;
     cfg_release_cycle = 1 << 30;
     fill_beat0_seen = 0;
     model = new(ENTRIES);
-    model.final_revision = $test$plusargs("revision=final");
     directory = new;
   end
 
@@ -397,16 +396,9 @@ module mshr_tb;
     model.register_valid = forward_register.size() != 0;
     if (model.register_valid)
       model.register_addr = forward_register[0].flit[41:0];
-    note_forwards_inside();
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
       m = alloc_pipe.pop_front();
       model.miss(cycle, m.addr, m.ctx);
-
-      // A merge leaves no Retry to release a held line, so release it once the miss has passed A2
-      if (model.final_revision && dup_hold.exists(m.addr)) begin
-        dup_hold.delete(m.addr);
-        directory.release_line(m.addr, cycle);
-      end
     end
 
     // Inputs sampled at this edge
@@ -474,15 +466,6 @@ module mshr_tb;
       foreach (due[i])
         u_router.push(due[i].vc, due[i].kind, due[i].flit, 0);
     end
-  endfunction
-
-  // Forwards that the model has not seen yet can still reach stage M before a merge
-  function automatic void note_forwards_inside();
-    model.forwards_inside.delete();
-    foreach (forward_wait[i])
-      model.forwards_inside[forward_wait[i].flit[41:0]] = 1;
-    foreach (forward_register[i])
-      model.forwards_inside[forward_register[i].flit[41:0]] = 1;
   endfunction
 
   // No response credit while an ack-completed fill is overdue, which is FILL_WAIT cycles after completion at the latest
@@ -605,8 +588,6 @@ module mshr_tb;
     total = failures + model.failures + u_router.failures + u_l2.failures + u_axi.failures;
     if (model.tail_fills > 0)
       $display("FIGURE fill_latency_cycles %0d", model.max_fill_latency);
-    if (test_name == "workload" && model.secondary_misses > 0)
-      $display("FIGURE merged_per_secondary_miss %0.3f", real'(model.merges_made) / real'(model.secondary_misses));
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -617,17 +598,10 @@ module mshr_tb;
 
   `include "mshr_tb_steps.svh"
   `include "mshr_tb_tests.svh"
-  `include "mshr_tb_merge.svh"
-
 
   initial begin
-    string revision;
-    string next_name;
-    string runs[$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("revision=%s", revision))
-      revision = "base";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -640,22 +614,9 @@ module mshr_tb;
     cfg_rst_n = 1'b0;
     router_rst_n = 1'b0;
     l2_rst_n = 1'b0;
-    $display("run %s, seed %0d, clk period %0.3f ns, %0d entries a bank, %s revision", test_name, seed, period_ns,
-             ENTRIES, revision);
+    $display("run %s, seed %0d, clk period %0.3f ns, %0d entries a bank", test_name, seed, period_ns, ENTRIES);
     power_on_reset();
-
-    // Two short runs can share one simulation; each run is called from one place, which keeps the build small
-    runs.push_back(test_name);
-    if ($value$plusargs("then=%s", next_name))
-      runs.push_back(next_name);
-    foreach (runs[i]) begin
-      if (i > 0)
-        $display("run %s", runs[i]);
-      if (runs[i] == "merge")
-        run_merge();
-      else
-        run_test(runs[i]);
-    end
+    run_test(test_name);
     finish_run();
   end
 
