@@ -1142,3 +1142,19 @@ index 0000000..dfb71fe
 +    $display("merge: %0d merged records answered at the L2, %0d secondary misses", u_l2.merged_answered,
 +             model.secondary_misses);
 +  endtask
+diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
+index adeb85d..0533438 100644
+--- a/tb/mshr_tb_tests.svh
++++ b/tb/mshr_tb_tests.svh
+@@ -626,8 +626,10 @@
+     $display("case retry_queue_full");
+     open_line(3, 0, 0, 0, a, t);
+     u_l2.hold_replay(80);
++
++    // Offer only GetM misses to the GetS entry in the final revision, because its GetS misses would merge
+     for (int k = 0; k < 8; k++)
+-      miss(a, new_ctx(k[0], 0, 0), 0);
++      miss(a, new_ctx(model.final_revision ? 1'b1 : k[0], 0, 0), 0);
+     wait_cycles(40);
+     if (u_l2.backlog() == 0)
+       fail("retry_queue_full: eight refused misses taken while replay_ready was low");
