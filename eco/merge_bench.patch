@@ -588,7 +588,7 @@ index 09db3dc..95af3f9 100644
        end
        if (fill_valid !== 1'b0 && fill_valid !== 1'b1)
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index 3b888bf..81287ec 100644
+index 3b888bf..6fe0649 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
 @@ -270,6 +270,7 @@ module mshr_tb;
@@ -632,8 +632,18 @@ index 3b888bf..81287ec 100644
    // No response credit while an ack-completed fill is overdue, which is FILL_WAIT cycles after completion at the latest
    function automatic void check_hold_back(int complete, int beat0);
      int overdue;
-@@ -588,6 +605,8 @@ module mshr_tb;
-     total = failures + model.failures + u_router.failures + u_l2.failures + u_axi.failures;
+@@ -583,11 +600,17 @@ module mshr_tb;
+     dup_hold.delete();
+   endfunction
+ 
++  function automatic int total_failures();
++    return failures + model.failures + u_router.failures + u_l2.failures + u_axi.failures;
++  endfunction
++
+   function automatic void finish_run();
+     int total;
+-    total = failures + model.failures + u_router.failures + u_l2.failures + u_axi.failures;
++    total = total_failures();
      if (model.tail_fills > 0)
        $display("FIGURE fill_latency_cycles %0d", model.max_fill_latency);
 +    if (test_name == "workload" && model.secondary_misses > 0)
@@ -641,7 +651,7 @@ index 3b888bf..81287ec 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -598,10 +617,17 @@ module mshr_tb;
+@@ -598,10 +621,17 @@ module mshr_tb;
  
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
@@ -659,7 +669,7 @@ index 3b888bf..81287ec 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -614,9 +640,22 @@ module mshr_tb;
+@@ -614,9 +644,22 @@ module mshr_tb;
      cfg_rst_n = 1'b0;
      router_rst_n = 1'b0;
      l2_rst_n = 1'b0;
@@ -686,10 +696,10 @@ index 3b888bf..81287ec 100644
  
 diff --git a/tb/mshr_tb_merge.svh b/tb/mshr_tb_merge.svh
 new file mode 100644
-index 0000000..dfb71fe
+index 0000000..c100f4c
 --- /dev/null
 +++ b/tb/mshr_tb_merge.svh
-@@ -0,0 +1,452 @@
+@@ -0,0 +1,461 @@
 +// Secondary-miss merge cases
 +
 +  // One round of a case: a line, its merges, a forward, further misses, the data and the replay port
@@ -1099,9 +1109,13 @@ index 0000000..dfb71fe
 +
 +  task automatic run_merge();
 +    string names[$];
++    string only;
++    int failures_before;
 +    merge_plan_t plan;
 +    if (!$value$plusargs("merge_rounds=%d", merge_rounds))
 +      merge_rounds = 8;
++    if (!$value$plusargs("merge_case=%s", only))
++      only = "";
 +    if (!model.final_revision)
 +      fail("the merge run needs +revision=final");
 +    u_router.strict_order = 1;
@@ -1114,7 +1128,10 @@ index 0000000..dfb71fe
 +              "exit_despite_append", "last_decided_at_read", "exit_only_on_accept", "merge_forward_burst",
 +              "merge_reset_core", "merge_reset_cfg"};
 +    foreach (names[i]) begin
++      if (only != "" && names[i] != only)
++        continue;
 +      $display("case %s", names[i]);
++      failures_before = total_failures();
 +      merged_rounds = 0;
 +      refused_rounds = 0;
 +      if (names[i] == "merge_forward_burst")
@@ -1137,6 +1154,8 @@ index 0000000..dfb71fe
 +        if (merged_rounds == 0 || refused_rounds == 0)
 +          fail($sformatf("%s: the sweep never crossed the race", names[i]));
 +      check_counters(names[i]);
++      if (total_failures() > failures_before)
++        $display("%s: %0d mismatches", names[i], total_failures() - failures_before);
 +    end
 +    check_idle("merge end");
 +    $display("merge: %0d merged records answered at the L2, %0d secondary misses", u_l2.merged_answered,
