@@ -696,10 +696,10 @@ index 3b888bf..6fe0649 100644
  
 diff --git a/tb/mshr_tb_merge.svh b/tb/mshr_tb_merge.svh
 new file mode 100644
-index 0000000..c100f4c
+index 0000000..ea0b85e
 --- /dev/null
 +++ b/tb/mshr_tb_merge.svh
-@@ -0,0 +1,461 @@
+@@ -0,0 +1,467 @@
 +// Secondary-miss merge cases
 +
 +  // One round of a case: a line, its merges, a forward, further misses, the data and the replay port
@@ -737,6 +737,7 @@ index 0000000..c100f4c
 +  int merge_rounds;
 +  int merged_rounds;
 +  int refused_rounds;
++  string round_outcomes;
 +
 +  // Replay types of a line since a cycle, Retries left out, since their order against the banks is free
 +  function automatic string items_of(bit [41:0] addr, int since);
@@ -764,10 +765,14 @@ index 0000000..c100f4c
 +    int seen_retries;
 +    seen = items_of(addr, since);
 +    seen_retries = retries_of(addr, since);
-+    if (either && seen == {"5", items} && seen_retries == retries)
++    if (either && seen == {"5", items} && seen_retries == retries) begin
 +      merged_rounds++;
-+    else if (either && seen == items && seen_retries == retries + 1)
++      round_outcomes = {round_outcomes, "M"};
++    end
++    else if (either && seen == items && seen_retries == retries + 1) begin
 +      refused_rounds++;
++      round_outcomes = {round_outcomes, "R"};
++    end
 +    else if (either)
 +      fail($sformatf("%s: line %h replayed %s with %0d Retries, expected 5%s with %0d, or %s with %0d", where, addr,
 +                     seen, seen_retries, items, retries, items, retries + 1));
@@ -1134,6 +1139,7 @@ index 0000000..c100f4c
 +      failures_before = total_failures();
 +      merged_rounds = 0;
 +      refused_rounds = 0;
++      round_outcomes = "";
 +      if (names[i] == "merge_forward_burst")
 +        merge_forward_burst();
 +      else if (names[i] == "merge_reset_core")
@@ -1147,7 +1153,7 @@ index 0000000..c100f4c
 +        end
 +      end
 +      if (merged_rounds + refused_rounds > 0)
-+        $display("%s: %0d rounds merged, %0d refused", names[i], merged_rounds, refused_rounds);
++        $display("%s: %0d rounds merged, %0d refused (%s)", names[i], merged_rounds, refused_rounds, round_outcomes);
 +
 +      // A sweep across a forward must see both outcomes, or it never crossed the race
 +      if (names[i] == "merge_recheck_dropped" || names[i] == "merge_against_fwdgetm")
