@@ -628,13 +628,18 @@ and model changes are the patch ``eco/merge_bench.patch``, which applies before
 the RTL's, so the base's bench files stay as they are. To stay at
 twelve runs, ``test=registers`` and ``test=errors`` share one simulation
 (``+test=registers +then=errors``). The base list runs without the switch and
-is unchanged, so the base RTL still passes every base case. On the base RTL,
-the final list fails wherever a secondary miss should merge.
+is unchanged, so the base RTL still passes every base case. One base case
+changes under the switch: ``retry_queue_full`` offers only GetM misses to its
+GetS entry, because GetS misses would merge and the Retries would then fit in
+the retry queue and the port. On the base RTL, the final list fails wherever a
+secondary miss should merge.
 
 Each case of ``test=merge`` runs in rounds from one table, so the simulator
 builds it once. ``+merge_rounds=N`` sets the rounds and the length of the
-sweeps (8 by default). The cases are named after the review findings and the
-protocol models' checks that they cover (see ``doc/design_review.rst``).
+sweeps (8 by default), and ``+merge_case=NAME`` runs one case alone. Each case
+that fails prints its own count of mismatches. The cases are named after the
+review findings and the protocol models' checks that they cover (see
+``doc/design_review.rst``).
 
 Where a forward, a response, the end of a chain or an allocation of the line
 comes within a few cycles of a merge, stage M may see a state other than the
@@ -642,7 +647,8 @@ one the model holds at that edge. The model then accepts either a Retry or the
 merged record, and settles the miss when one of them is seen, so a miss with
 neither fails at the end of the run. The sweep cases check the order
 themselves: the merged record must come before the forward, and both outcomes
-must be seen across the sweep. The bench's L2 model follows the lines that
+must be seen across the sweep. The run prints the outcome of each round in
+sweep order (``R`` for a Retry, ``M`` for a merge). The bench's L2 model follows the lines that
 fills install and fails a merged record that finds no line, a merged GetM
 without a writable line, and a type 6 record on a line that is not held
 closed.

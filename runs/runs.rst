@@ -84,6 +84,9 @@ worst clock-pin slew at TT fell to 28.7 ps. Hold repair first padded ends that
 already met hold (5,589 hold cells); padding only the ends that miss cut that
 to 3,788 with hold still met after extraction.
 
+The first runs of the final revision's bench on the merge RTL, and its runs on
+the base RTL, are recorded in `final_bench.rst`_.
+
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
 third whole sign-off wrote the present copy.
@@ -95,3 +98,4 @@ third whole sign-off wrote the present copy.
 .. _power_grid_small_srams.rst: power_grid_small_srams.rst
 .. _hold_views.rst: hold_views.rst
 .. _final_eco_trial.rst: final_eco_trial.rst
+.. _final_bench.rst: final_bench.rst
