@@ -75,7 +75,9 @@ merge_reset_core           9 mismatches       --
 merge_reset_cfg            13 mismatches      --
 =========================  =================  =========================================
 
-A dash marks a case that was not run alone on that RTL. ``merge_when_use_once`` expects a Retry, which the base RTL also gives. It was
+A dash marks a case that was not run alone on that RTL.
+
+``merge_when_use_once`` expects a Retry, which the base RTL also gives. It was
 shown to fail on a copy of the merge RTL whose entries still take merges after
 an Inv marked them use-once::
 

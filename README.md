@@ -68,9 +68,10 @@ whose change leaves the base's clock tree database byte for byte as it was.
 
 The final revision, with its secondary-miss merge, is specified in
 [doc/interface.rst](doc/interface.rst). Its RTL is the patch in `eco/`, and
-make lays it out as an ECO on the base's floorplan and grid. It is **not signed
-off** and not handed over: its bench additions, layout closure and whole
-sign-off are still open.
+make lays it out as an ECO on the base's floorplan and grid. Its bench, a
+patch in `eco/` too, passes all twelve runs on the patched sources
+([runs/final_bench.rst](runs/final_bench.rst)). It is **not signed off** and
+not handed over: its layout closure and whole sign-off are still open.
 
 ## Using the repository
 
