@@ -49,6 +49,10 @@ foreach clock {clk cfg_clk} {
 # registers directly. Nets behind the entries' clock gates are never chosen. An SRAM clock pin loads as much
 # as 50 flops, so each SRAM gets a copy of the leaf's driver, fed from the same net, which keeps it level
 # with the leaf's registers without slowing their edges.
+# The copy drives its wire to the SRAM alone, and 22.8 um of it gave a 45 ps edge at TT against the 60 ps
+# limit. Where the nearest leaf driver is farther than copy_reach, the copy is placed at the SRAM's clock pin
+# instead, so the long wire hangs on the leaf's input net, whose tree buffer drives only other buffers.
+set copy_reach 25.0
 set leaves {}
 set visited {}
 set pending [list [$block findNet clk]]
@@ -108,7 +112,19 @@ foreach iterm $sram_clock_pins {
     }
   }
   $iterm connect $copy_net
-  $copy setLocation {*}[$leaf_driver getLocation]
+  if {$best_distance > $copy_reach * [$block getDbUnitsPerMicron]} {
+    set sram_box [[$iterm getInst] getBBox]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    if {[$pin_box xCenter] > [$sram_box xCenter]} {
+      set copy_x [expr {[$sram_box xMax] + $halo}]
+    } else {
+      set copy_x [expr {[$sram_box xMin] - $halo - [[$copy getMaster] getWidth]}]
+    }
+    $copy setLocation $copy_x [$pin_box yCenter]
+    puts "clock tree: [$copy getName] placed at the clock pin of [[$iterm getInst] getName]"
+  } else {
+    $copy setLocation {*}[$leaf_driver getLocation]
+  }
   $copy setPlacementStatus PLACED
   incr sram_count
   puts [format "clock tree: %s beside %s, driver %.1f um away" [[$iterm getInst] getName] [$best_net getName] \
