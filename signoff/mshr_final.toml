@@ -23,7 +23,7 @@ max = 56
 # Static drop: the chip's bumps, 50 um apart on each rail, VDD and VSS offset by 25 um, each landing on the M9
 # straps under a 16 um pad; every bump whose centre lies over the core, in die coordinates
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=final"
 sources.VDD = [["M9", 26.08, 26.08], ["M9", 76.08, 26.08], ["M9", 126.08, 26.08], ["M9", 176.08, 26.08], ["M9", 226.08, 26.08], ["M9", 26.08, 76.08], ["M9", 76.08, 76.08], ["M9", 126.08, 76.08], ["M9", 176.08, 76.08], ["M9", 226.08, 76.08], ["M9", 26.08, 126.08], ["M9", 76.08, 126.08], ["M9", 126.08, 126.08], ["M9", 176.08, 126.08], ["M9", 226.08, 126.08]]
 sources.VSS = [["M9", 51.08, 51.08], ["M9", 101.08, 51.08], ["M9", 151.08, 51.08], ["M9", 201.08, 51.08], ["M9", 251.08, 51.08], ["M9", 51.08, 101.08], ["M9", 101.08, 101.08], ["M9", 151.08, 101.08], ["M9", 201.08, 101.08], ["M9", 251.08, 101.08]]
 
