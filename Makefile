@@ -199,8 +199,13 @@ signoff-revision: all own-checks
 signoff:
 	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
 
-signoff-base signoff-final: signoff-%:
-	@$(MAKE) --no-print-directory VARIANT=$* signoff-revision
+signoff-base:
+	@$(MAKE) --no-print-directory VARIANT=base signoff-revision
+
+# The final's frozen check starts from the base's placed DEF, which the final's own layout does not need.
+signoff-final:
+	@$(MAKE) --no-print-directory VARIANT=base detail-place
+	@$(MAKE) --no-print-directory VARIANT=final signoff-revision
 
 # Run the final revision's bench on its patched sources, on a pinned core count
 SIGNOFF_JOBS := 4
