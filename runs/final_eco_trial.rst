@@ -56,7 +56,8 @@ The other 15 SRAMs found a leaf driver within 19 um. With the merge logic the
 nearest leaf of bank 3's context SRAM lies 53 um away, and the copy of its
 driver there misses the 60 ps limit. The stage script belongs to the frozen
 base, so the mend must be a step of the final's own (a driver placed beside
-that SRAM, or a leaf chosen by distance) and is not made yet.
+that SRAM, or a leaf chosen by distance). The fix that followed places such a
+copy at the SRAM's clock pin, and ``final_layout.rst`` records it.
 
 The six failing bench runs expect the base's refusal and retry of a second
 miss, which the merge RTL no longer gives. They wait for the bench's own

@@ -73,6 +73,8 @@ final ECO, stand-in   base and a stand-in    262 x 131  finish           0      
                       patch
 final ECO, merge RTL  merge RTL a39a2b9      262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
                       (uncommitted)                     (failed)
+final ECO, copy at    commit 23ffb6e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
+the SRAM pin          merge RTL 73aadd9                 sign-off                                              7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -99,3 +101,4 @@ third whole sign-off wrote the present copy.
 .. _hold_views.rst: hold_views.rst
 .. _final_eco_trial.rst: final_eco_trial.rst
 .. _final_bench.rst: final_bench.rst
+.. _final_layout.rst: final_layout.rst
