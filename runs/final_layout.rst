@@ -45,6 +45,12 @@ stamps the script.
     clock tree: clkbuf_sram_14 placed at the clock pin of g_bank\[3\].u_bank.u_context.u_macro
     cts: clock pin slew at TT at most 40.35 ps, at g_bank[3].u_bank.u_line.u_macro/clk
 
+.. image:: final_routed.png
+
+The routed final, drawn from ``build/final/flow/final.def`` with
+``flow/picture.tcl`` at 0.2 um a pixel and shrunk with
+``scripts/shrink_png.py``.
+
 Results
 -------
 
