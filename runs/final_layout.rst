@@ -104,3 +104,31 @@ the four-state reset check gave 12 of 12 control outputs known on the routed
 netlist (``make VARIANT=final scan-shift-routed xprop-routed``). ``make
 compare-layouts compare-layouts-fails`` found the 1,245 pins and 16 SRAMs of
 the two routed revisions alike, and failed the copy with a moved SRAM.
+
+Sign-off checks
+---------------
+
+Each check ran on the final configuration with its own ``--out`` folder in
+``build/``:
+
+=========================================  ==========  ==================================================
+checks (``--only``)                        result      note
+=========================================  ==========  ==================================================
+slack, electrical                          pass        36 of 36 and 13 of 13 items
+clocks                                     error       the timer had not finished after 60 minutes, at SS
+                                                       in both modes, and its log is empty
+placement, grid, frozen, macros            pass        4, 7, 4 and 15 items
+routing                                    not known   still running when this record was written
+power, ir                                  fail        the workload run fails on the final netlist
+=========================================  ==========  ==================================================
+
+The power and drop checks take their activity from the bench's workload run,
+which stops on the bench's own order check of retries::
+
+    BENCH FAIL cycle 699: retry of line 08f2c0002df before the retry of line 084a4000290, accepted earlier
+
+The base's bench expects the base's refusal and retry of a second miss, which
+the merge RTL changes, so the drop of the final stays unmeasured until the
+bench's patch is in ``eco/``. The clock check's time-out is open. It is not
+known whether it is a fault of the layout, so it must be run again on its own
+before the final can be signed off.
