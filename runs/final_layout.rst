@@ -117,8 +117,7 @@ checks (``--only``)                        result      note
 slack, electrical                          pass        36 of 36 and 13 of 13 items
 clocks                                     error       the timer had not finished after 60 minutes, at SS
                                                        in both modes, and its log is empty
-placement, grid, frozen, macros            pass        4, 7, 4 and 15 items
-routing                                    not known   still running when this record was written
+placement, grid, frozen, macros, routing   pass        4, 7, 4, 15 and 6 items
 power, ir                                  fail        the workload run fails on the final netlist
 =========================================  ==========  ==================================================
 
