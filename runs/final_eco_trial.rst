@@ -4,9 +4,9 @@ Final revision on the base's grid database
 These runs tried the final revision's build (``make VARIANT=final``) before
 its patches were in ``eco/``. The first used a stand-in patch pair that changes
 only the ID register's value in the RTL and in the reference model. The second
-used the merge RTL at commit a39a2b9 of its branch, as ``git diff`` from
-``main``, with the base's bench. Neither patch is committed, so neither run is
-the final revision.
+used an earlier version of the merge RTL, before it was committed as
+``eco/merge_rtl.patch``, with the base's bench. Neither patch is in this
+history, so neither run is the final revision.
 
 Both runs started from the signed-off base's ``2_power_grid.odb``. The
 floorplan DEF written from it held the die, 1,264 rows, the tracks, 1,245

@@ -71,8 +71,8 @@ fourth sign-off       commit be66541, new    262 x 131  whole sign-off,  0 (+92)
                       margin
 final ECO, stand-in   base and a stand-in    262 x 131  finish           0         0           0         0    9,716 + 7,199  49.42%       `final_eco_trial.rst`_
                       patch
-final ECO, merge RTL  merge RTL a39a2b9      262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
-                      (uncommitted)                     (failed)
+final ECO, merge RTL  earlier merge RTL,     262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
+                      not in the history                (failed)
 final ECO, copy at    commit 23ffb6e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
 the SRAM pin          merge RTL 73aadd9                 sign-off                                              7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
