@@ -5,7 +5,7 @@ This run took the final revision with the merge RTL of ``eco/merge_rtl.patch``
 (commit 73aadd9) from the base's grid database through the clock tree,
 routing, the finish stage and the views, on the base build that has the chain
 SRAM grid. The layout commands were ``make VARIANT=final route views
-PNR_THREADS=4``, at commit 23ffb6e.
+PNR_THREADS=4``, at commit 05bc47e.
 
 Clock tree miss
 ---------------

@@ -122,7 +122,7 @@ Figures on the routed base
 --------------------------
 
 On the routed base, with the crossing margin of ``flow/global_route.tcl``
-(commit 9738269), each timing model session reports:
+(commit 50cd353), each timing model session reports:
 
 ======  ===========  ==========
 corner  setup slack  hold slack

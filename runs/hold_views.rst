@@ -116,7 +116,7 @@ at FF, 21 ps above the extracted reading, where the common 15 ps margin
 covers about 9. A first try with 10 ps added no cell, because every crossing
 already read above the margin on the estimate.
 
-The layout was rebuilt from global routing on 3 threads (commit 9738269).
+The layout was rebuilt from global routing on 3 threads (commit 50cd353).
 Global routing padded 22 more ends (5,502 hold cells, against 5,480). The
 router left no violation, the cell area grew from 9,614.8 to 9,616.1 um2
 and utilization stayed at 49.13%. Path 29 now reads +10.2 ps in the model's
@@ -127,9 +127,9 @@ Before and after
 
 Sign-off before is the third whole sign-off (commit 6ddbd79). Sign-off after
 is ``signoff run signoff/mshr.toml -D variant=base -j 3 --only slack`` on the
-rebuilt layout (commit 9738269), which passed 36 of 36 items. The model's
+rebuilt layout (commit 50cd353), which passed 36 of 36 items. The model's
 figures are the lines that ``make views`` prints, on the layout of the third
-sign-off (commit ca55fd7) and on the rebuilt one (commit 9738269). All
+sign-off (commit ca55fd7) and on the rebuilt one (commit 50cd353). All
 figures are of the ``func`` mode, in ps.
 
 =============================  ========  ========  ========

@@ -57,7 +57,7 @@ routed layout.
 Results
 -------
 
-The layout was rebuilt from the floorplan on, at commit f395eea, with
+The layout was rebuilt from the floorplan on, at commit 4b49455, with
 ``make route PNR_THREADS=4``. With the old grid the placed DEF on 4 threads
 is the same as on 8, so the thread count plays no part in the figures below.
 Sign-off judged the layout with
@@ -96,7 +96,7 @@ sign-off routing, grid, macros      pass                           pass
 setup slack, ``func``, SS           +128.3 ps                      +90.8 ps
 hold slack, ``func``, FF            +8.3 ps                        +7.8 ps
 utilization, routed                 49.13%                         49.12%
-run                                 third whole sign-off, 6ddbd79  partial sign-off runs, f395eea
+run                                 third whole sign-off, 6ddbd79  partial sign-off runs, 4b49455
 ==================================  =============================  =============================
 
 Setup slack fell by 37.5 ps. The worst path is now bank 1's live-entry count

@@ -61,9 +61,9 @@ second sign-off       commit f377e96,        262 x 131  whole sign-off   0 (+134
                       outline for freeze
 third sign-off        commit 6ddbd79, same   262 x 131  whole sign-off,  0 (+128)  +8.3 at FF  0         0    9,615 + 7,199  49.13%       `signoff_run3.rst`_
                       layout inputs                     SIGNOFF PASS
-chain SRAM grid       commit f395eea, same   262 x 131  partial          0 (+91)   +7.8 at FF  0         0    9,614 + 7,199  49.12%       `power_grid_small_srams.rst`_
+chain SRAM grid       commit 4b49455, same   262 x 131  partial          0 (+91)   +7.8 at FF  0         0    9,614 + 7,199  49.12%       `power_grid_small_srams.rst`_
                       RTL                               sign-off
-crossing margin       commit 9738269,        262 x 131  sign-off slack   0 (+129)  +8.8 at FF  0         0    9,616 + 7,199  49.13%       `hold_views.rst`_
+crossing margin       commit 50cd353,        262 x 131  sign-off slack   0 (+129)  +8.8 at FF  0         0    9,616 + 7,199  49.13%       `hold_views.rst`_
                       third sign-off's                  check only
                       placement
 fourth sign-off       commit be66541, new    262 x 131  whole sign-off,  0 (+92)   +5.5 at FF  0         0    9,614 + 7,199  49.12%       `signoff_run4.rst`_
@@ -73,7 +73,7 @@ final ECO, stand-in   base and a stand-in    262 x 131  finish           0      
                       patch
 final ECO, merge RTL  earlier merge RTL,     262 x 131  clock tree       --        --          --        --   --             --           `final_eco_trial.rst`_
                       not in the history                (failed)
-final ECO, copy at    commit 23ffb6e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
+final ECO, copy at    commit 05bc47e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
 the SRAM pin          merge RTL 73aadd9                 sign-off                                              7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
