@@ -588,7 +588,7 @@ index 09db3dc..95af3f9 100644
        end
        if (fill_valid !== 1'b0 && fill_valid !== 1'b1)
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index 3b888bf..6fe0649 100644
+index 3b888bf..e8cbd0d 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
 @@ -270,6 +270,7 @@ module mshr_tb;
@@ -632,7 +632,12 @@ index 3b888bf..6fe0649 100644
    // No response credit while an ack-completed fill is overdue, which is FILL_WAIT cycles after completion at the latest
    function automatic void check_hold_back(int complete, int beat0);
      int overdue;
-@@ -583,11 +600,17 @@ module mshr_tb;
+@@ -580,14 +597,22 @@ module mshr_tb;
+   function automatic void directory_after_reset();
+     foreach (forwards_outstanding[a])
+       forwards_outstanding[a] = 0;
++    foreach (dup_hold[a])
++      directory.release_line(a, cycle);
      dup_hold.delete();
    endfunction
  
@@ -651,7 +656,7 @@ index 3b888bf..6fe0649 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -598,10 +621,17 @@ module mshr_tb;
+@@ -598,10 +623,17 @@ module mshr_tb;
  
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
@@ -669,7 +674,7 @@ index 3b888bf..6fe0649 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -614,9 +644,22 @@ module mshr_tb;
+@@ -614,9 +646,22 @@ module mshr_tb;
      cfg_rst_n = 1'b0;
      router_rst_n = 1'b0;
      l2_rst_n = 1'b0;
