@@ -140,7 +140,8 @@ First review
        read 49.13% on the routed base in the frozen outline at the third
        whole sign-off (``runs/signoff_run3.rst``), and ``check_floorplan
        utilization`` on the placed design. On the final revision's routed
-       database: not yet covered.
+       database it read 50.52% against 56%, and sign-off's utilisation_pct
+       goal agreed (``runs/signoff_final_run1.rst``).
    * - R11
      - Fed over every M9 strap, the drop reads under 1% whatever the grid.
        Fed from bumps at 50 um, a similar power density gave up to 2.7%.
@@ -155,7 +156,8 @@ First review
        (``runs/signoff_run3.rst``), a pass with almost no margin on VDD.
        With M6 straps of their own over the chain SRAMs the fourth whole
        sign-off read 1.589% on VDD and 1.603% on VSS
-       (``runs/signoff_run4.rst``). The final revision: not yet covered.
+       (``runs/signoff_run4.rst``). On the final revision it read 1.583%
+       and 1.602% (``runs/signoff_final_run1.rst``).
 
 Second review
 -------------

@@ -146,6 +146,35 @@ base of the third sign-off, before the margin, the sessions read
 
 .. _hold_views.rst: hold_views.rst
 
+Both revisions
+--------------
+
+Each revision's views are built from its own routed database. The sessions'
+figures below come from ``make views`` in the builds of the fourth whole
+sign-off (base, commit be66541) and of the final revision's first whole
+sign-off (final, ``signoff_final_run1.rst``), next to what sign-off read on the
+same layouts.
+
+==========================  ================  ================
+figure                      base              final
+==========================  ================  ================
+model setup slack, SS       +76.8 ps          +55.8 ps
+model setup slack, TT       +252.5 ps         +217.2 ps
+model setup slack, FF       +299.6 ps         +270.7 ps
+model hold slack, SS        +7.7 ps           +15.1 ps
+model hold slack, TT        +5.8 ps           +12.0 ps
+model hold slack, FF        +1.6 ps           +8.3 ps
+sign-off setup slack, SS    +92.4 ps          +67.8 ps
+sign-off hold slack, FF     +5.5 ps           +4.9 ps
+==========================  ================  ================
+
+The models read setup 12 to 16 ps below sign-off at SS, from their own
+extraction, which holds about 8% more wire capacitance. They read hold within
+4 ps of sign-off at FF, below it for the base and above it for the final,
+whose worst FF hold path in sign-off starts at an input port. The allowance of the ``clk`` edge ahead of
+the ``cfg_clk`` edge at the pins is the model's FF hold slack of the revision
+that you integrate.
+
 Not checked
 -----------
 

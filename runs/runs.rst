@@ -75,6 +75,8 @@ final ECO, merge RTL  earlier merge RTL,     262 x 131  clock tree       --     
                       not in the history                (failed)
 final ECO, copy at    commit 05bc47e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
 the SRAM pin          merge RTL 73aadd9                 sign-off                                              7,199
+final sign-off 1      commit d852930, both   262 x 131  whole sign-off,  0 (+68)   +4.9 at FF  0         0    9,968 + 7,199  50.52%       `signoff_final_run1.rst`_
+                      patches in eco/                   SIGNOFF PASS
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -102,3 +104,4 @@ third whole sign-off wrote the present copy.
 .. _final_eco_trial.rst: final_eco_trial.rst
 .. _final_bench.rst: final_bench.rst
 .. _final_layout.rst: final_layout.rst
+.. _signoff_final_run1.rst: signoff_final_run1.rst

@@ -25,53 +25,56 @@ pins on the bottom edge. The final revision has the same outline, pins and SRAM 
 
 The base revision's figures come from the fourth whole sign-off run, of commit
 be66541 in the outline set at RTL freeze ([runs/signoff_run4.rst](runs/signoff_run4.rst)),
-from the bench runs of the sign-off command, and from the project's own checks
-that `make signoff` runs ([runs/runs.rst](runs/runs.rst)). Slow corner SS,
-0.63 V, 100 C, with 5% OCV; hold also at FF. Sign-off times the SRAMs by their
-typical-only views, so every path through an SRAM, and the SRAM power, is an
-estimate. The final revision has not had a whole sign-off run.
+and the final revision's from its first whole sign-off run, of commit d852930
+([runs/signoff_final_run1.rst](runs/signoff_final_run1.rst)), each with the
+bench runs of the sign-off command and the project's own checks that the same
+`make` ran ([runs/runs.rst](runs/runs.rst)). Slow corner SS, 0.63 V, 100 C,
+with 5% OCV; hold also at FF. Sign-off times the SRAMs by their typical-only
+views, so every path through an SRAM, and the SRAM power, is an estimate.
 
-| target | limit | base revision | final revision | source |
-|---|---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92 ps (`func`), +5.97 ns (`shift`) | not signed off | fourth whole sign-off |
-| hold slack | >= 0 at every corner | +5.5 ps at FF, +21.9 ps at SS; timing models +1.6 ps at FF | not signed off | fourth whole sign-off, `make views` |
-| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated | fourth whole sign-off |
-| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions checks pass | as stated | fourth whole sign-off |
-| SLVT share | at most 32% | 3.39% | not measured | fourth whole sign-off, `scripts/vt_share` |
-| utilization | 50% base, at most 56% final | 49.12% | not measured | fourth whole sign-off, `scripts/utilization` |
-| die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | same outline | fourth whole sign-off |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7; routing check passes | not measured | fourth whole sign-off |
-| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | not measured | fourth whole sign-off |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | not measured | fourth whole sign-off |
-| fill latency of a completing beat | at most 6 cycles | 5 cycles | not measured | bench, every run that fills by data |
-| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | not measured | bench run `test=workload` |
-| line fills | 1 every 2 cycles | 0.5 a cycle | not measured | bench run `test=workload` |
-| bench on the netlists | every run passes | 24 of 24 gate-level runs pass | not measured | fourth whole sign-off |
-| line and branch coverage | 90% | 99.66%, 99.24% | not measured | fourth whole sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | not measured | fourth whole sign-off |
-| scan shift, every chain | every chain passes | 16 of 16 chains, placed and routed netlists | not measured | `make signoff` |
-| four-state reset check | no control output unknown after reset | 12 of 12 known, synthesized, placed and routed netlists | not measured | `make signoff` |
-| placed cells | about 48,000 (estimate) | 66,415 placed, 72,583 routed | 69,691 placed (trial) | `make cell-breakdown`, [doc/plan.rst](doc/plan.rst) |
+| target | limit | base revision (be66541) | final revision (d852930) |
+|---|---|---|---|
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92.4 ps (`func`), +5.97 ns (`shift`) | +67.8 ps (`func`), +5.80 ns (`shift`) |
+| hold slack | >= 0 at every corner | +5.5 ps at FF, +21.9 ps at SS | +4.9 ps at FF, +15.2 ps at SS |
+| hold slack, timing models | as sign-off, within a few ps | +1.6 ps at FF | +8.3 ps at FF |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass |
+| SLVT share | at most 32% | 3.39% | 2.05% |
+| utilization, routed | 50% base, at most 56% final | 49.12% | 50.52% |
+| die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | 35,078 um2, frozen against the base |
+| pins and SRAM places | identical in both revisions | reference | identical (`make compare-layouts`) |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 | signals on M2 to M7 |
+| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | 1.583% VDD, 1.602% VSS |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes |
+| fill latency of a completing beat | at most 6 cycles | 5 cycles | 5 cycles |
+| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | 1.0, 1.0 |
+| line fills | 1 every 2 cycles | 0.5 a cycle | 0.5 a cycle |
+| bench on the netlists | every run passes | 24 of 24 gate-level runs | 24 of 24 gate-level runs |
+| line and branch coverage | 90% | 99.66%, 99.24% | 99.69%, 99.31% |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
+| scan shift, every chain | every chain passes | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists |
+| four-state reset check | no control output unknown after reset | 12 of 12 known | 12 of 12 known |
+| power on the workload, TT | none | 80.9 mW | 81.4 mW |
+| placed cells | about 48,000 (estimate) | 66,415 placed, 72,583 routed | 69,691 placed, 75,978 routed |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
 add to these figures.
 
 ## Status
 
-The base revision is **signed off**: the fourth whole sign-off run gave
-`SIGNOFF PASS mshr-base` at commit be66541, with the lock compared and the die
-area goal met, and the project's own checks passed in the same `make signoff`.
-[signoff/pending](signoff/pending) is empty. The outline for RTL freeze is a
-261.9 x 130.68 um core in a 264.06 x 132.84 um die (35,078 um2). Later commits
-change no input of the base's layout or bench except the clock tree script,
-whose change leaves the base's clock tree database byte for byte as it was.
+Both revisions are **signed off** in the frozen outline. The fourth whole
+sign-off run gave `SIGNOFF PASS mshr-base` at commit be66541, and the final
+revision's first whole sign-off gave `SIGNOFF PASS mshr-final` at commit
+d852930, each beside the locked limits and with the project's own checks
+passing in the same `make`. [signoff/pending](signoff/pending) is empty. Later
+commits change no input of either layout or bench. Between the base's run and
+the final's, the clock tree script gained a rule for far SRAM clock pins, which
+leaves every base database byte for byte as it was.
 
-The final revision, with its secondary-miss merge, is specified in
-[doc/interface.rst](doc/interface.rst). Its RTL is the patch in `eco/`, and
-make lays it out as an ECO on the base's floorplan and grid. Its bench, a
-patch in `eco/` too, passes all twelve runs on the patched sources
-([runs/final_bench.rst](runs/final_bench.rst)). It is **not signed off** and
-not handed over: its layout closure and whole sign-off are still open.
+The two sign-offs ran in two `make` calls, not in one `make signoff` from a
+clean checkout, and the release run (`signoff run --release`) has not been
+made, so there is no release yet. The views of both revisions are built by
+`make` ([runs/handoff.rst](runs/handoff.rst)).
 
 ## Using the repository
 
