@@ -53,8 +53,18 @@ failed, the scan shift passed all 16 chains on the placed and routed netlists,
 and the four-state reset check passed the synthesized, placed and routed
 netlists. ``make cell-breakdown`` counted 75,978 routed standard cells, 11,551
 of them registers and 5,653 hold cells. After the run, ``make compare-layouts
-compare-layouts-fails`` compared the pins and SRAMs of the two routed
-revisions and failed the copy with one SRAM moved by a site.
+compare-layouts-fails`` in the same checkout routed the base and compared the
+two routed revisions, then the copy with one SRAM moved by a site::
+
+    PASS compare_layouts 1245 pins and 16 macros alike
+      differs: macro g_bank\[0\].u_bank.g_chain\[0\].u_chain.u_macro fakeram7_64x28 at (45.320, 91.200) N
+               against fakeram7_64x28 at (45.374, 91.200) N
+    FAIL compare_layouts 1 difference in 1245 pins and 16 macros
+
+The base routed there, at commit d852930, has the same ``7_cts.odb`` and
+``final.def``, byte for byte, as the fourth whole sign-off's build at be66541,
+so the clock tree script's rule for far SRAM clock pins leaves the signed-off
+base as it was.
 
 A first try at the same sign-off, at commit e61ef15, failed one check:
 ``gatesim`` passed 22 of 24 runs, and ``test=reset_core`` failed from every
