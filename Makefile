@@ -178,6 +178,8 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
 # The final revision has a configuration of its own, with no variables.
 SIGNOFF_VARS := $(if $(filter final,$(VARIANT)),,-D variant=$(VARIANT))
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS)
+# Options of the whole sign-off runs of make signoff: make release sets --release
+SIGNOFF_FLAGS :=
 
 signoff-quick:
 	$(SIGNOFF_RUN) --only lock,design,bench
@@ -191,13 +193,18 @@ signoff-early: $(LAST_NETLIST)
 
 # Sign off one revision, after its layout, views and own checks
 signoff-revision: all own-checks
-	$(SIGNOFF_RUN)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
 # Sign off both revisions and compare their layouts
 # Each step runs even when one before it fails, and the count of failures comes last.
-.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench compare-layouts compare-layouts-fails
+.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench compare-layouts compare-layouts-fails release
 signoff:
 	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
+
+# The release: the same, with the sign-off command's release bars (every check, nothing open, the main figures
+# within 2% of runs/signoff.csv)
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-base:
 	@$(MAKE) --no-print-directory VARIANT=base signoff-revision

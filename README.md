@@ -107,6 +107,7 @@ Other targets:
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | both revisions: for each, every stage to GDS and the hand-off views, the project's own checks (floorplan, utilization, SLVT share, scan shift and four-state reset on the routed netlist) and the whole sign-off run; then the comparison of their pins and macros |
+| `make release` | the same as `make signoff`, with the sign-off command's release bars (`--release`: every check, nothing open, the main figures within 2% of `runs/signoff.csv`) |
 | `make compare-layouts` | the comparison of the pins and macros of the two routed revisions |
 
 Build results go to `build/`, which is never committed. Every stage is redone
