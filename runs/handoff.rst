@@ -153,7 +153,9 @@ Each revision's views are built from its own routed database. The sessions'
 figures below come from ``make views`` in the builds of the fourth whole
 sign-off (base, commit be66541) and of the final revision's first whole
 sign-off (final, ``signoff_final_run1.rst``), next to what sign-off read on the
-same layouts.
+same layouts. The release 1.0 build (commit 10c35f3, ``release_1_0.rst``)
+routed both revisions to the same ``final.def``, byte for byte, and its
+``make views`` printed the same model slacks for every corner of both.
 
 ==========================  ================  ================
 figure                      base              final

@@ -75,8 +75,12 @@ final ECO, merge RTL  earlier merge RTL,     262 x 131  clock tree       --     
                       not in the history                (failed)
 final ECO, copy at    commit 05bc47e,        262 x 131  finish, partial  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `final_layout.rst`_
 the SRAM pin          merge RTL 73aadd9                 sign-off                                              7,199
-final sign-off 1      commit d852930, both   262 x 131  whole sign-off,  0 (+68)   +4.9 at FF  0         0    9,968 + 7,199  50.52%       `signoff_final_run1.rst`_
-                      patches in eco/                   SIGNOFF PASS
+final sign-off 1      commit d852930, both   262 x 131  whole sign-off,  0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `signoff_final_run1.rst`_
+                      patches in eco/                   SIGNOFF PASS                                          7,199
+release 1.0, base     commit 10c35f3, as     262 x 131  release          0 (+92)   +5.5 at FF  0         0    9,614 + 7,199  49.12%       `release_1_0.rst`_
+                      fourth sign-off                   sign-off, PASS
+release 1.0, final    commit 10c35f3, as     262 x 131  release          0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `release_1_0.rst`_
+                      final sign-off 1                  sign-off, PASS                                        7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -93,7 +97,9 @@ the base RTL, are recorded in `final_bench.rst`_.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
-third whole sign-off wrote the present copy.
+fourth whole sign-off wrote the base's rows of the present copy and the
+final's first whole sign-off added the final's; the release run compared both
+with it and changed nothing.
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
@@ -105,3 +111,4 @@ third whole sign-off wrote the present copy.
 .. _final_bench.rst: final_bench.rst
 .. _final_layout.rst: final_layout.rst
 .. _signoff_final_run1.rst: signoff_final_run1.rst
+.. _release_1_0.rst: release_1_0.rst

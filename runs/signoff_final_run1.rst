@@ -90,4 +90,5 @@ The surviving mutants are the chain SRAM write enable of bank 0 (full draw)
 and bank 0's second replay slot (control draw), the same two that the base
 keeps, with the arguments in ``doc/design_review.rst``. The drop and the SRAM
 paths rest on typical-only SRAM views and are estimates. The release run
-(``signoff run --release``) was not made.
+(``signoff run --release``) was not part of this run; ``release_1_0.rst``
+records it.

@@ -1,5 +1,13 @@
 # Ottrelite-MSHR
 
+![Placed base revision of release 1.0 in the frozen outline](runs/routed.png)
+
+Release 1.0, base revision, drawn from its placed DEF by `make placement-picture` in the release build
+([runs/release_1_0.rst](runs/release_1_0.rst)): the four bank columns with their 64x256 line SRAMs at
+mid-height and the small context and chain SRAMs above and below them, the control strip and the AXI4-Lite
+pins on the west edge, the mesh pins on the north edge, and the allocation, fill and replay pins on the
+south edge. The final revision has the same outline, pins and SRAM places.
+
 Ottrelite-MSHR is the requester-side miss buffer of one L2 port of a
 forwarding-directory cache. It sits between a mesh router and a two-core L2
 cluster. It takes L2 misses, sends one GetS or GetM per miss to the line's
@@ -14,28 +22,23 @@ address-interleaved banks of 16 entries, each with a 64x256 line SRAM, a
 on the north edge, allocation, fill and replay on the south edge, and an
 AXI4-Lite control port on the west edge.
 
-![Routed base revision in the outline for RTL freeze](runs/routed.png)
-
-The base of the fourth whole sign-off run ([runs/signoff_run4.rst](runs/signoff_run4.rst)), drawn from its
-placed DEF by `make placement-picture`: the four bank columns with their line SRAMs at mid-height, the
-control strip and west pins on the left, the mesh pins on the top edge and the allocation, fill and replay
-pins on the bottom edge. The final revision has the same outline, pins and SRAM places.
-
 ## Targets and results
 
-The base revision's figures come from the fourth whole sign-off run, of commit
-be66541 in the outline set at RTL freeze ([runs/signoff_run4.rst](runs/signoff_run4.rst)),
-and the final revision's from its first whole sign-off run, of commit d852930
-([runs/signoff_final_run1.rst](runs/signoff_final_run1.rst)), each with the
-bench runs of the sign-off command and the project's own checks that the same
-`make` ran ([runs/runs.rst](runs/runs.rst)). Slow corner SS, 0.63 V, 100 C,
-with 5% OCV; hold also at FF. Sign-off times the SRAMs by their typical-only
-views, so every path through an SRAM, and the SRAM power, is an estimate.
+Every figure below comes from the release 1.0 run of commit 10c35f3
+([runs/release_1_0.rst](runs/release_1_0.rst)): one `make release` on a clean
+checkout, which built both revisions, ran the project's own checks and both
+release sign-offs, and compared the two layouts. The base's routed layout there
+is byte for byte that of its fourth whole sign-off run
+([runs/signoff_run4.rst](runs/signoff_run4.rst)), and the final's that of its
+first ([runs/signoff_final_run1.rst](runs/signoff_final_run1.rst)), so each
+figure equals theirs. Slow corner SS, 0.63 V, 100 C, with 5% OCV; hold also at
+TT and FF. Sign-off times the SRAMs by their typical-only views, so every path
+through an SRAM, and the SRAM power, is an estimate.
 
-| target | limit | base revision (be66541) | final revision (d852930) |
+| target | limit | base revision, release 1.0 run (10c35f3) | final revision, release 1.0 run (10c35f3) |
 |---|---|---|---|
 | core clock, setup slack at SS | 850 MHz, slack >= 0 | +92.4 ps (`func`), +5.97 ns (`shift`) | +67.8 ps (`func`), +5.80 ns (`shift`) |
-| hold slack | >= 0 at every corner | +5.5 ps at FF, +21.9 ps at SS | +4.9 ps at FF, +15.2 ps at SS |
+| hold slack | >= 0 at every corner | +5.5 ps at FF, +13.5 ps at TT, +21.9 ps at SS | +4.9 ps at FF, +12.4 ps at TT, +15.2 ps at SS |
 | hold slack, timing models | as sign-off, within a few ps | +1.6 ps at FF | +8.3 ps at FF |
 | setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass |
 | port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass |
@@ -49,32 +52,42 @@ views, so every path through an SRAM, and the SRAM power, is an estimate.
 | fill latency of a completing beat | at most 6 cycles | 5 cycles | 5 cycles |
 | ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | 1.0, 1.0 |
 | line fills | 1 every 2 cycles | 0.5 a cycle | 0.5 a cycle |
+| merges per secondary miss, workload | none | no merge in this revision | 0.11 |
 | bench on the netlists | every run passes | 24 of 24 gate-level runs | 24 of 24 gate-level runs |
 | line and branch coverage | 90% | 99.66%, 99.24% | 99.69%, 99.31% |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
 | scan shift, every chain | every chain passes | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists |
 | four-state reset check | no control output unknown after reset | 12 of 12 known | 12 of 12 known |
 | power on the workload, TT | none | 80.9 mW | 81.4 mW |
-| placed cells | about 48,000 (estimate) | 66,415 placed, 72,583 routed | 69,691 placed, 75,978 routed |
+| standard cells | about 48,000 placed (estimate) | 72,583 routed (`make cell-breakdown`) | 75,978 routed (`make cell-breakdown`) |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
 add to these figures.
 
 ## Status
 
-Both revisions are **signed off** in the frozen outline. The fourth whole
-sign-off run gave `SIGNOFF PASS mshr-base` at commit be66541, and the final
-revision's first whole sign-off gave `SIGNOFF PASS mshr-final` at commit
-d852930, each beside the locked limits and with the project's own checks
-passing in the same `make`. [signoff/pending](signoff/pending) is empty. Later
-commits change no input of either layout or bench. Between the base's run and
-the final's, the clock tree script gained a rule for far SRAM clock pins, which
-leaves every base database byte for byte as it was.
+**Release 1.0 is commit 10c35f3.** Both revisions are **signed off** there in
+the frozen outline: one `make release` on a clean checkout of that commit,
+beside the locked limits and with an empty build folder, ended with
 
-The two sign-offs ran in two `make` calls, not in one `make signoff` from a
-clean checkout, and the release run (`signoff run --release`) has not been
-made, so there is no release yet. The views of both revisions are built by
-`make` ([runs/handoff.rst](runs/handoff.rst)).
+    SIGNOFF PASS mshr-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mshr-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+both as `signoff run --release`, with the project's own checks and the pin and
+macro comparison passing in the same call
+([runs/release_1_0.rst](runs/release_1_0.rst)). The record check found every
+main figure equal to [runs/signoff.csv](runs/signoff.csv), and
+[signoff/pending](signoff/pending) is empty. Commits after 10c35f3 change only
+records and documents, no input of either layout, bench or sign-off.
+
+Open, with figures and causes in the release record: the SRAMs' timing and
+power are typical-only estimates, and the drop counts about four times the
+specification's power for the small SRAMs; the kit has no LVS deck, and the DRC
+deck ran on 76 of the die's 378 windows; two mutants survive in each revision
+(three in the base) with written arguments; the merge choices where the
+specification is silent have no directed bench case; the final's timing model
+reads FF hold 3.4 ps above sign-off on an input-port path. The views of both
+revisions are built by `make` ([runs/handoff.rst](runs/handoff.rst)).
 
 ## Using the repository
 
@@ -133,7 +146,10 @@ holds ports, pins, pin order and outline to the base's placed DEF, and a
 utilization goal of 56%. The floorplan and utilization checks also apply that
 limit to it, which is the only setting that differs between the revisions.
 CI runs the final's bench on its patched sources as well (`make
-signoff-final-bench`).
+signoff-final-bench`). CI cannot afford, for either revision, the layout after
+placement, the views, the own checks on the routed netlist, the whole sign-off
+run or the layout comparison, which together take about 2 hours 10 minutes;
+`make signoff` and `make release` run them.
 
 ## Where things are
 
