@@ -68,7 +68,10 @@ First review
        other reads come last. A2 holds a cycle and ``alloc_ready`` can drop.
      - ``test=alloc/r3_fill_alloc`` (misses to the bank at seven offsets
        around a completing tail, ``alloc_ready`` low for at most one cycle),
-       ``make model-broken`` (allocation_wins_context)
+       ``make model-broken`` (allocation_wins_context). Final revision:
+       ``test=merge/merged_context_under_fills`` (six lines of one bank with
+       up to two merged records each, filled at 0.5 a cycle, so that merged
+       records wait for the context SRAM behind the fills)
    * - R4
      - Entry {0,5} waits for a DataE with two acks owed, and ``rst_n`` pulses.
        A miss to line Y then takes {0,5}, and the old DataE and acks complete
@@ -219,7 +222,10 @@ Second review
        of it or refused, and both outcomes must be seen),
        ``test=merge/exit_despite_append`` (the entry leaves DRAIN around the
        merge and a miss to another line of the bank follows it),
-       ``test=merge/exit_only_on_accept``, ``test=merge/last_decided_at_read``.
+       ``test=merge/exit_only_on_accept``, ``test=merge/last_decided_at_read``,
+       ``test=merge/recheck_with_full_retry_queue`` (a refusal at the
+       re-check while four Retries wait with ``replay_ready`` low, whose
+       Retry must follow them).
    * - S5
      - Forwards waiting in the forward buffer for a chain record block the
        forwards that would complete the entries whose chains free records.
@@ -283,7 +289,12 @@ Protocol models
        (miss_over_queued_forward, allocate_beside_forward),
        ``test=alloc/alloc_beside_queued_forward`` (a miss from nine cycles
        before to three after a FwdGetM that goes to the queue, the same cycle
-       included).
+       included). In the final revision the merge rules do not name a queued
+       forward, so a merge behind one may be merged or refused:
+       ``test=merge/merge_over_queued_forward`` (8 rounds with the line's
+       forward queued when A2 decides, in the replay queue or the forward
+       buffer) checks that a merged record comes after the forward that was
+       replayed at once and before any chained forward.
    * - M3
      - A FwdGetS sent for an earlier ownership arrives after the block's
        upgrade completed and a second one started. It is appended, and a

@@ -97,10 +97,52 @@ to 123 s of C++ build against 82 to 93 s).
 Not checked
 -----------
 
-No case drives a merge refused at the re-check while the retry queue is full,
-a merge to a line with a forward in its bank's replay queue, a merge onto a
-draining entry after some of its merged records have left, or the replay
-context read of merged records against a stream of fills. The model's windows
-in which it accepts either a Retry or the merged record are not calibrated, so
-a Retry inside such a window passes whatever its cause. Coverage, mutants and
-the gate-level runs of the final revision were not run.
+No case drives a merge onto a draining entry after some of its merged records
+have left. The model's windows in which it accepts either a Retry or the
+merged record are not calibrated, so a Retry inside such a window passes
+whatever its cause. Coverage, mutants and the gate-level runs of the final
+revision were not run with these first cases; the whole sign-offs ran them
+later.
+
+Cases added after release 1.0
+-----------------------------
+
+Three cases of the merge run reach merge conditions that the specification
+leaves open. Each counts the rounds that reached its condition and fails if
+none did.
+
+==================================  ==============================================  ===========================
+case                                condition reached                               outcome on the final RTL
+==================================  ==============================================  ===========================
+``merge_over_queued_forward``       8 of 8 rounds with the line's forward queued    8 merged
+                                    (replay queue or forward buffer) when A2
+                                    decides
+``recheck_with_full_retry_queue``   2 rounds refused at the stage-M re-check with   3 merged, 6 refused
+                                    four Retries waiting
+``merged_context_under_fills``      4 of 4 streams of six fills at 0.5 a cycle,     every merged record
+                                    merged records held in 32 fill cycles           answered once
+==================================  ==============================================  ===========================
+
+The merge rules name only chained forwards, so the reference model now accepts
+either a merge or a Retry for a miss whose line has a forward queued for
+replay. This also applies in the random and workload runs. A merged record in
+that case must still come after the forward that was replayed at once and
+before any forward chained on the entry, which the case itself checks.
+
+Each case was run alone (``+merge_case=NAME``) on two bad inputs. On the base
+RTL, which refuses every secondary miss, the first case passes, because a
+Retry is allowed there, and the other two fail on the model's merge check
+(``retry with no refused miss``). On a copy of the final RTL whose merged
+records carry an inverted requester field, all three fail
+(``replay type 5 ... expected type 5 ... requester``).
+
+With the three cases in, ``signoff run signoff/mshr_final.toml --only
+lock,design,bench,coverage,mutants,gatesim`` on the release build of the
+final (commit a255088, whose layout inputs equal release 1.0's) gave
+``SIGNOFF PARTIAL``, with every check that ran passing. All twelve runs pass,
+the gate-level runs 24 of 24, lines 99.69% and branches 99.31% (the same three
+lines and branches uncovered), and mutants 29 of 30 and 19 of 20 with the same
+survivors, 9 and 95. The workload's figures are unchanged (5,505 cycles, 0.11
+merges a secondary miss), so the power and the recorded figures of release
+1.0 stand. The layout, timing and decks checks were not run again, since no
+input of theirs changed.

@@ -124,7 +124,9 @@ Open and not checked
   line does not refuse a merge; a merge refused at the re-check with a full
   retry queue goes back to A2 as a plain miss; the four-merge limit counts over
   the entry's life; merged records' context is read at lowest priority) have
-  no directed bench case, and the reference model's either-outcome windows
-  around a merge are not calibrated.
+  no directed bench case in this release, and the reference model's
+  either-outcome windows around a merge are not calibrated. Commit a255088,
+  after the release, adds cases for the queued forward, the full retry queue
+  and the context read (``final_bench.rst``).
 - The final's timing model reads FF hold 3.4 ps above sign-off on its worst
   path, which starts at an input port (``handoff.rst``).

@@ -77,15 +77,26 @@ both as `signoff run --release`, with the project's own checks and the pin and
 macro comparison passing in the same call
 ([runs/release_1_0.rst](runs/release_1_0.rst)). The record check found every
 main figure equal to [runs/signoff.csv](runs/signoff.csv), and
-[signoff/pending](signoff/pending) is empty. Commits after 10c35f3 change only
-records and documents, no input of either layout, bench or sign-off.
+[signoff/pending](signoff/pending) is empty. After 10c35f3, commit a255088
+adds three directed cases to the final revision's merge bench (a merge behind
+a queued forward, a refusal at the re-check with a full retry queue, and
+merged records under a stream of fills) and lets the reference model accept
+either outcome behind a queued forward, which the specification leaves open.
+It changes no RTL or layout input. A partial sign-off of the final's function
+checks (lock, design, bench, coverage, mutants, gatesim) passed on it with the
+release's figures ([runs/final_bench.rst](runs/final_bench.rst)); the whole
+sign-off was not run again. Other commits after 10c35f3 change only records
+and documents.
 
 Open, with figures and causes in the release record: the SRAMs' timing and
 power are typical-only estimates, and the drop counts about four times the
 specification's power for the small SRAMs; the kit has no LVS deck, and the DRC
 deck ran on 76 of the die's 378 windows; two mutants survive in each revision
 (three in the base) with written arguments; the merge choices where the
-specification is silent have no directed bench case; the final's timing model
+specification is silent had no directed bench case in the release (a255088
+adds three, and a merge onto a draining entry after some of its merged records
+left still has none), and the model's either-outcome windows are not
+calibrated; the final's timing model
 reads FF hold 3.4 ps above sign-off on an input-port path. The views of both
 revisions are built by `make` ([runs/handoff.rst](runs/handoff.rst)).
 
