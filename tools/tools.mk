@@ -10,6 +10,9 @@ PNR_THREADS ?= 8
 PNR = $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit
 PNR_CHECK = $(PNR_TOOL) -no_splash -threads $(SYNTH_THREADS) -exit
 
+# Router's own commands and options, which the layout stages call as procs
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) \

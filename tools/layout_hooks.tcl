@@ -1,0 +1,24 @@
+# Router hooks of the layout stages
+
+# Build the clock trees within a skew bound
+# Without -max_skew laypnr spends skew on timing, and the port registers drift from the mean arrival.
+proc build_clock_trees {skew args} {
+  clock_tree_synthesis {*}$args -max_skew $skew
+}
+
+# Repair hold at the ends that miss the margin
+# -hold_missed_only leaves alone the ends that already meet the margin, which spares buffers.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Count the violations of the routed design
+# Returns an empty string where laypnr printed no count.
+proc count_route_violations {report} {
+  tee -variable messages [list detailed_route -check_only -output_drc $report]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
+  if {$counts eq {}} {
+    return {}
+  }
+  return [lindex $counts end]
+}
