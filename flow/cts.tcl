@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/corners.tcl
 set build $::env(FLOW_DIR)
@@ -31,7 +32,7 @@ puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_skew 25
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew
+build_clock_trees $clock_skew -root_buf $clock_buffer -buf_list $clock_buffer
 set_propagated_clock [all_clocks]
 
 # Check that every register is below a tree
@@ -176,7 +177,7 @@ report_corners cts_built
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold $hold_margin
 
 # Legalize
 detailed_placement
@@ -188,7 +189,7 @@ file mkdir $reports
 file delete $reports/cts_latency.txt
 estimate_parasitics -placement
 foreach corner $corner_names {
-  report_clock_latency -corner $corner >> $reports/cts_latency.txt
+  report_clock_latency -scenes $corner >> $reports/cts_latency.txt
 }
 report_clock_skew > $reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt

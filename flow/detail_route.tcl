@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/corners.tcl
 set build $::env(FLOW_DIR)
@@ -18,13 +19,11 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -output_drc $reports/route_drc.rpt -verbose 1
 
 # Count the violations afresh
-tee -variable check_messages [list detailed_route -check_only -output_drc $reports/route_drc_check.rpt]
-set counts [regexp -all -inline {Number of violations = (\d+)} $check_messages]
-if {$counts eq {}} {
+set violations [count_route_violations $reports/route_drc_check.rpt]
+if {$violations eq {}} {
   write_db $build/9_detail_route_failed.odb
   error "detailed route: the check gave no violation count"
 }
-set violations [lindex $counts end]
 set file [open $reports/route_drc_count.txt w]
 puts $file "router_violations $violations"
 close $file
@@ -39,7 +38,7 @@ if {$violations > 0} {
 write_db $build/9_detail_route.odb
 
 # Time the extracted routes
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/detail_route_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/detail_route_hold_paths.txt
 report_corners detail_route

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/corners.tcl
 set build $::env(FLOW_DIR)
@@ -92,11 +93,11 @@ puts "finish: [join $summary {, }]"
 set ::clock_tree_built 1
 source $flow_dir/timing.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_paths.txt
 file delete $reports/final_latency.txt
 foreach corner $corner_names {
-  report_clock_latency -corner $corner >> $reports/final_latency.txt
+  report_clock_latency -scenes $corner >> $reports/final_latency.txt
 }
 report_corners final

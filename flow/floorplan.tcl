@@ -9,7 +9,13 @@ read_verilog $::env(NETLIST)
 link_design mshr
 
 # Make the die, rows and tracks
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+# The core is given in whole rows and sites, and the die adds the margin on every side.
+set core_right [expr {$core_margin + $core_sites * $site_width}]
+set core_top [expr {$core_margin + $core_rows * $row_height}]
+set die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]]
+set core_area [list $core_margin $core_margin $core_right $core_top]
+initialize_floorplan -site $site -die_area [lmap value $die_area {format %.3f $value}] \
+  -core_area [lmap value $core_area {format %.3f $value}]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

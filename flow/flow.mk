@@ -5,7 +5,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOW_TIMED := $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
-	SDC=$(FUNC_SDC)
+	SDC=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 VIEWER := openroad -no_splash -exit
 PLACED_DEF := $(FLOW_DIR)/6_detail_place.def
 LAST_NETLIST := $(PLACED_DEF)

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/corners.tcl
 set build $::env(FLOW_DIR)
@@ -65,12 +66,12 @@ set hold_uncertainty 8
 set crossing_hold_margin 20
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] \
   -from [get_clocks clk] -to [get_clocks cfg_clk]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold $hold_margin
 
 # Repair the slew of new hold cells
 # Hold repair can leave a delay cell driving a net that runs to two banks, far over the slew limit.
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold $hold_margin
 unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 detailed_placement
 check_placement -verbose

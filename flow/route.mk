@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing stages
 
 ROUTE_THREADS := 4
-ROUTE_TIMED := $(FLOW_TIMED) flow/corners.tcl
+ROUTE_TIMED := $(FLOW_TIMED) flow/corners.tcl $(LAYOUT_HOOKS)
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
