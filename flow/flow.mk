@@ -17,12 +17,13 @@ CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fai
 	global-place-fails check-floorplan check-floorplan-fails
 
 # Run one stage in the router
-# $(1) stage, $(2) output database, $(3) input files beside the scripts
+# $(1) stage, $(2) every file that the stage writes, database first, $(3) input files beside the scripts
+# The outputs form one grouped target, so that make knows that one run of the stage renews all of them.
 define flow_stage
 $(FLOW_DIR)/$(1).sha: FORCE $(3) | $(FLOW_DIR)/logs
 	@scripts/content_stamp $$@ '$$(FLOW_ENV)' flow/$(1).tcl $(3)
 
-$(FLOW_DIR)/$(2): $(FLOW_DIR)/$(1).sha
+$(addprefix $(FLOW_DIR)/,$(2)) &: $(FLOW_DIR)/$(1).sha
 	@echo "layout: $(1), log in $(FLOW_DIR)/logs/$(1).log"
 	@start=$$$$(date +%s); \
 	$$(FLOW_ENV) $$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
@@ -53,9 +54,9 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 endif
 $(eval $(call flow_stage,scan_swap,3_scan_swap.odb,$(FLOW_COMMON) $(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call flow_stage,global_place,4_global_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/shift.constraints))
-$(eval $(call flow_stage,scan_stitch,4_1_scan_stitch.odb,$(FLOW_COMMON) $(FLOW_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,scan_stitch,4_1_scan_stitch.odb scan_chains.txt,$(FLOW_COMMON) $(FLOW_DIR)/4_global_place.odb))
 $(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(FLOW_DIR)/4_1_scan_stitch.odb))
-$(eval $(call flow_stage,detail_place,6_detail_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/5_repair.odb))
+$(eval $(call flow_stage,detail_place,6_detail_place.odb 6_detail_place.def,$(FLOW_TIMED) $(FLOW_DIR)/5_repair.odb))
 
 # Check the shift constraints before placement
 # Placement times the functional mode, so the other mode's SDC is checked on its own for names that match nothing
@@ -65,9 +66,6 @@ $(FLOW_DIR)/shift.constraints: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_TIMED) flow/ch
 	@$(FLOW_ENV) DB=$< SDC=$(SHIFT_SDC) $(PNR) flow/check_constraints.tcl > $(FLOW_DIR)/logs/shift_constraints.log 2>&1 \
 		|| { grep -E '^Error' $(FLOW_DIR)/logs/shift_constraints.log; exit 1; }
 	@touch $@
-
-$(PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb
-$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_1_scan_stitch.odb
 
 # Estimate the congestion of the placement
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/6_detail_place.odb flow/congestion.tcl $(FLOW_TIMED)

@@ -15,12 +15,12 @@ all: route
 $(eval $(call flow_stage,cts,7_cts.odb,$(ROUTE_TIMED) $(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call flow_stage,global_route,8_global_route.odb,$(ROUTE_TIMED) $(FLOW_DIR)/7_cts.odb))
 $(eval $(call flow_stage,detail_route,9_detail_route.odb,$(ROUTE_TIMED) $(FLOW_DIR)/8_global_route.odb))
-$(eval $(call flow_stage,finish,final.odb,$(ROUTE_TIMED) $(FLOW_DIR)/9_detail_route.odb))
+$(eval $(call flow_stage,finish,final.odb final.def final.v,$(ROUTE_TIMED) $(FLOW_DIR)/9_detail_route.odb))
 
 # Run these stages on their own thread count
-$(foreach stage,7_cts 8_global_route 9_detail_route final,$(FLOW_DIR)/$(stage).odb): private PNR_THREADS := $(ROUTE_THREADS)
-
-$(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+# Every output of the finish stage carries the setting, because make runs the stage for whichever it needs first.
+$(foreach stage,7_cts 8_global_route 9_detail_route final,$(FLOW_DIR)/$(stage).odb) $(FINAL_DEF) $(FLOW_DIR)/final.v: \
+	private PNR_THREADS := $(ROUTE_THREADS)
 
 # Merge the cells' GDS into the routed block
 # The SRAMs have no GDS in the kit and stay empty, as black boxes.
