@@ -29,3 +29,14 @@ proc count_route_violations {report} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Read the use of the routing reserve from the global router's messages
+# Returns the gcell edges over the adjusted capacity, the tracks that they take from the reserve, and 1 where
+# an edge over it has no free track left.
+proc global_route_reserve {messages} {
+  set edges 0
+  set tracks 0
+  regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $messages -> edges tracks
+  set full [expr {[regexp {exceed the adjusted capacity} $messages] && ![regexp {all have free tracks} $messages]}]
+  return [list $edges $tracks $full]
+}
