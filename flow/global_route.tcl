@@ -30,10 +30,8 @@ if {[catch {tee -variable route_messages $route_command} message]} {
   write_db $build/8_global_route_failed.odb
   error "global route: $message; the congestion map is reports/congestion_route.rpt"
 }
-set reserve_edges 0
-set reserve_tracks 0
-regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $route_messages -> reserve_edges reserve_tracks
-if {[regexp {exceed the adjusted capacity} $route_messages] && ![regexp {all have free tracks} $route_messages]} {
+lassign [global_route_reserve $route_messages] reserve_edges reserve_tracks no_free_track
+if {$no_free_track} {
   write_db $build/8_global_route_failed.odb
   error "global route: gcell edges without a free track; the congestion map is reports/congestion_route.rpt"
 }
