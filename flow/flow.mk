@@ -11,10 +11,10 @@ PLACED_DEF := $(FLOW_DIR)/6_detail_place.def
 LAST_NETLIST := $(PLACED_DEF)
 
 all: place
-CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fails
+CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fails check-commands check-commands-fails
 
 .PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion ir-estimate place placement-picture \
-	global-place-fails check-floorplan check-floorplan-fails
+	global-place-fails check-floorplan check-floorplan-fails check-commands check-commands-fails
 
 # Run one stage in the router
 # $(1) stage, $(2) every file that the stage writes, database first, $(3) input files beside the scripts
@@ -138,6 +138,26 @@ check-floorplan-fails: $(PLACED_DEF)
 		|| { echo "check_floorplan failed the damaged DEF for another reason"; cat $(FLOW_DIR)/logs/damaged.log; exit 1; }
 	@grep '^FAIL macros ' $(FLOW_DIR)/logs/damaged.log
 	@echo "check_floorplan: the damaged DEF fails as expected"
+
+# Hold the layout scripts and constraints to OpenROAD's commands and options
+# The router's own commands stand in LAYOUT_HOOKS, and the constraints call the sign-off helper, so the procs of
+# both count as known.
+LAYOUT_SCRIPTS := $(wildcard flow/*.tcl) scripts/check_floorplan.tcl $(SDC_FILES)
+CHECK_COMMANDS = scripts/check_commands --define /opt/signoff/sdc.tcl --define $(LAYOUT_HOOKS)
+check-commands:
+	@$(CHECK_COMMANDS) $(LAYOUT_SCRIPTS)
+
+# Show that the check fails on a damaged copy
+# The copy builds the clock trees with the skew bound written out, as the router alone takes it.
+check-commands-fails: | $(FLOW_DIR)/logs
+	@sed -E 's/^build_clock_trees ([^ ]+) (.*)$$/clock_tree_synthesis \2 -max_skew \1/' flow/cts.tcl > $(FLOW_DIR)/damaged_cts.tcl
+	@! cmp -s flow/cts.tcl $(FLOW_DIR)/damaged_cts.tcl || { echo "check_commands: no clock tree command found to damage"; exit 1; }
+	@if $(CHECK_COMMANDS) --define flow/corners.tcl $(FLOW_DIR)/damaged_cts.tcl > $(FLOW_DIR)/logs/damaged_commands.log 2>&1; then \
+		echo "check_commands passed a damaged script"; exit 1; fi
+	@grep -q 'unknown: .*clock_tree_synthesis -max_skew' $(FLOW_DIR)/logs/damaged_commands.log \
+		|| { echo "check_commands failed the damaged script for another reason"; cat $(FLOW_DIR)/logs/damaged_commands.log; exit 1; }
+	@grep -E '^(  unknown|FAIL)' $(FLOW_DIR)/logs/damaged_commands.log
+	@echo "check_commands: the damaged script fails as expected"
 
 # Stages after placement
 -include flow/route.mk
