@@ -81,6 +81,10 @@ release 1.0, base     commit 10c35f3, as     262 x 131  release          0 (+92)
                       fourth sign-off                   sign-off, PASS
 release 1.0, final    commit 10c35f3, as     262 x 131  release          0 (+68)   +4.9 at FF  0         0    10,092 +       50.52%       `release_1_0.rst`_
                       final sign-off 1                  sign-off, PASS                                        7,199
+portable scripts,     commit a499239, as     262 x 131  finish, views    0 (+77)   +6.2 at FF  0         0    9,614 + 7,199  49.12%       `portable_flow.rst`_
+base                  release 1.0
+portable scripts,     commit a499239, as     262 x 131  finish, views    0 (+56)   +8.3 at FF  0         0    10,092 +       50.52%       `portable_flow.rst`_
+final                 07ad4e7                                                                                 7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -91,6 +95,10 @@ SS and 75 ps at TT; each SRAM now gets a copy of its leaf's driver, and the
 worst clock-pin slew at TT fell to 28.7 ps. Hold repair first padded ends that
 already met hold (5,589 hold cells); padding only the ends that miss cut that
 to 3,788 with hold still met after extraction.
+
+The two portable-scripts rows give the finish stage's own extracted slacks,
+not sign-off's. The base's DEF equals release 1.0's byte for byte, and the
+final's equals the one built from the scripts of 07ad4e7.
 
 The first runs of the final revision's bench on the merge RTL, and its runs on
 the base RTL, are recorded in `final_bench.rst`_.
@@ -112,3 +120,4 @@ with it and changed nothing.
 .. _final_layout.rst: final_layout.rst
 .. _signoff_final_run1.rst: signoff_final_run1.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _portable_flow.rst: portable_flow.rst
