@@ -85,8 +85,13 @@ either outcome behind a queued forward, which the specification leaves open.
 It changes no RTL or layout input. A partial sign-off of the final's function
 checks (lock, design, bench, coverage, mutants, gatesim) passed on it with the
 release's figures ([runs/final_bench.rst](runs/final_bench.rst)); the whole
-sign-off was not run again. Other commits after 10c35f3 change only records
-and documents.
+sign-off was not run again. Later commits keep the layout scripts to
+OpenROAD's commands, with the router's own forms moved to `tools/`, and name
+every output of the finish stage in its make rule. The base's routed DEF
+rebuilt from them is byte for byte that of release 1.0, and so is its GDS but
+for the date stamps. The final's equals the one that the scripts before the
+change give ([runs/portable_flow.rst](runs/portable_flow.rst)). Other commits after
+10c35f3 change only records and documents.
 
 Open, with figures and causes in the release record: the SRAMs' timing and
 power are typical-only estimates, and the drop counts about four times the
@@ -117,9 +122,10 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 flow through placement (synthesis, floorplan, power grid, scan swap and
 stitch, global placement, repair, detailed placement), the equivalence proof
 of the placed netlist against the RTL, the early sign-off run on the placed
-DEF, the floorplan check, the scan-shift and four-state reset simulations, the
-final revision's bench on its patched sources, and the runs that show the
-project's own checks failing on a damaged input.
+DEF, the floorplan check, the check that the layout scripts and constraints use
+only OpenROAD's commands and options, the scan-shift and four-state reset
+simulations, the final revision's bench on its patched sources, and the runs
+that show the project's own checks failing on a damaged input.
 
 Other targets:
 
@@ -175,6 +181,6 @@ run or the layout comparison, which together take about 2 hours 10 minutes;
 | `scripts/` | the floorplan check and small helpers |
 | `eco/` | the final revision's patches to the base sources |
 | `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
-| `tools/` | everything that names the team's tools: command lines, the synthesis script, log excerpts |
+| `tools/` | everything that names the team's tools: command lines, the synthesis script, the router's layout hooks, log excerpts |
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the review table and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
