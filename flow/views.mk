@@ -104,3 +104,26 @@ vt-share-fails: $(FINAL_DEF) scripts/vt_share scripts/layout_cells.py | $(REPORT
 cell-breakdown: $(FINAL_DEF) $(SYNTH_NETLIST) scripts/cell_breakdown scripts/layout_cells.py | $(REPORTS_DIR)
 	@scripts/cell_breakdown --netlist $(SYNTH_NETLIST) $(CELL_CHECK_LEFS) $< > $(REPORTS_DIR)/cell_breakdown.txt 2>&1; \
 		status=$$?; cat $(REPORTS_DIR)/cell_breakdown.txt; exit $$status
+
+# Count the gates with two or more inputs on one net
+# TWIN_NETLIST can name the routed netlist of another build.
+TWIN_NETLIST ?= $(FLOW_DIR)/final.v
+TWIN_LEFS := $(CELL_CHECK_LEFS)
+
+.PHONY: twin-inputs twin-inputs-fails
+
+twin-inputs: $(TWIN_NETLIST) scripts/twin_inputs | $(REPORTS_DIR)
+	@scripts/twin_inputs --list $(TWIN_LEFS) $< > $(REPORTS_DIR)/twin_inputs.txt; \
+		status=$$?; grep -v '^  [^ ]* [^ ]*_ASAP7_75t_' $(REPORTS_DIR)/twin_inputs.txt; exit $$status
+
+# Show that the count follows a damaged netlist and stops on a missing one
+# The damaged copy gains one AO32x1 with A2 and A3 on one net and A1 and B1 on another, so the count must rise by one.
+twin-inputs-fails: $(TWIN_NETLIST) scripts/twin_inputs | $(REPORTS_DIR)
+	@scripts/twin_inputs $(TWIN_LEFS) $< | tail -1 | awk '{ print $$2 }' > $(REPORTS_DIR)/twin_inputs_count.txt
+	@sed '$$!b; s/^endmodule/ AO32x1_ASAP7_75t_R twin_damage (.A1(scan_en), .A2(test_mode), .A3(test_mode), .B1(scan_en), .B2(scan_en), .Y(twin_damage_y));\nendmodule/' $< \
+		| scripts/twin_inputs $(TWIN_LEFS) - | tail -1 | awk '{ print $$2 }' > $(REPORTS_DIR)/twin_inputs_damaged.txt
+	@test $$(cat $(REPORTS_DIR)/twin_inputs_damaged.txt) -eq $$(( $$(cat $(REPORTS_DIR)/twin_inputs_count.txt) + 1 )) \
+		|| { echo "twin_inputs missed the added gate"; exit 1; }
+	@echo "twin_inputs: the damaged netlist counts $$(cat $(REPORTS_DIR)/twin_inputs_damaged.txt), one above $$(cat $(REPORTS_DIR)/twin_inputs_count.txt)"
+	@if scripts/twin_inputs $(TWIN_LEFS) $(REPORTS_DIR)/no_such_netlist.v; then echo "twin_inputs passed a missing netlist"; exit 1; fi
+	@echo "twin_inputs: the missing netlist stops the count as expected"
