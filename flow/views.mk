@@ -53,9 +53,20 @@ $(MODEL_SDC): $(SDC_FILES) | $(VIEWS_DIR)
 	@echo "views: model constraints in $(MODEL_SDC_DIR), without the driving cell lines:"
 	@grep -h '^[[:space:]]*set_driving_cell' $(SDC_FILES) || echo "none"
 
-# Write the timing model and parasitics of each corner, one corner a session
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb $(MODEL_SDC) flow/views_timing.tcl $(FLOW_TIMED)
-	$(call view_run,views_timing,views_timing_$*,CORNER=$* SDC=$(MODEL_SDC))
+# Extract the routed block in the open tool
+# The extraction reads the routed DEF as sign-off does, so the model is timed on the parasitics that sign-off
+# reads. The router's own extraction gave 8% more wire capacitance on the same rules.
+VIEWS_SPEF := $(VIEWS_DIR)/parasitics/$(TOP).spef
+$(VIEWS_SPEF): $(FINAL_DEF) flow/views_parasitics.tcl $(FLOW_COMMON) | $(VIEWS_DIR)
+	@mkdir -p $(dir $@) $(FLOW_DIR)/logs
+	@echo "views: views_parasitics, log in $(FLOW_DIR)/logs/views_parasitics.log"
+	@$(VIEWS_ENV) DEF=$< SPEF=$@ $(VIEWER) flow/views_parasitics.tcl > $(FLOW_DIR)/logs/views_parasitics.log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)' $(FLOW_DIR)/logs/views_parasitics.log | head -20; exit 1; }
+	@grep '^views: ' $(FLOW_DIR)/logs/views_parasitics.log
+
+# Write the timing model of each corner and its copy of the parasitics, one corner a session
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb $(VIEWS_SPEF) $(MODEL_SDC) flow/views_timing.tcl $(FLOW_TIMED)
+	$(call view_run,views_timing,views_timing_$*,CORNER=$* SDC=$(MODEL_SDC) SPEF=$(VIEWS_SPEF))
 
 # Write the constraints of each mode
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(CONSTRAINTS_DIR)/%.sdc flow/views_sdc.tcl $(FLOW_TIMED) | $(VIEWS_DIR)

@@ -38,11 +38,12 @@ set ::clock_tree_built 1
 source $flow_dir/timing.tcl
 set_propagated_clock [all_clocks]
 
-# Extract the routed layout
-# The kit has one set of RC rules, so every corner's parasitics come from the same rules.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
-read_spef $views/${top}_$corner.spef
+# Read the parasitics of the routed block
+# They come from the open extraction that sign-off runs, with the same rules and cut resistances. The router's
+# own extraction read 8% more wire capacitance, which slowed the paths from the input ports and left the FF
+# model up to 2.7 ps above sign-off in hold at those ports.
+read_spef $::env(SPEF)
+file copy -force $::env(SPEF) $views/${top}_$corner.spef
 puts [format "views: %s setup slack %.1f ps, hold slack %.1f ps" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
