@@ -9,12 +9,10 @@ read_verilog $repository/tests/cases/model_ports.v
 link_design model_ports
 
 # Clock the block as sign-off does
-# The model carries no clock uncertainty and no derate of its own, so both are set here.
+# The model's hold arcs leave out the clock uncertainty of the block's constraints, so it is set here.
 create_clock -name clk -period 1176 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
 
 # Drive the ports with the constraints' buffer, or with an ideal edge
 if {$::env(DRIVER) ne "ideal"} {
