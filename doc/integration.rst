@@ -167,8 +167,8 @@ file                     contents
 ``mshr_FF.lib``          cell, so that your own driver is not counted twice
 ``mshr.v``               the routed gate netlist, with fill and tap cells and without
                          supply connections
-``mshr_SS.spef`` and     parasitics of the routed block at each corner. The kit has one set
-the others               of RC rules, so the three differ only in rounding
+``mshr_SS.spef`` and     parasitics of the routed block, extracted as sign-off extracts them.
+the others               The kit has one set of RC rules, so the three files are the same
 ``mshr_func.sdc``,       the constraints of each mode as the timer holds them on the routed
 ``mshr_shift.sdc``       block, with the port budgets counted from this layout's mean clock
                          arrival, so that you can read them without the sign-off helper
@@ -181,6 +181,31 @@ the constraints.
 
 The base and the final revision have the same outline, pins and macro
 placement, so either set of views fits the same slot of the chip.
+
+Input ports and the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each arc of a timing model starts at a pin of the block and is a table of
+the transition at that pin, and a setup or hold arc also of the transition at
+the clock pin. Time the models with your own driver on every input, ``clk``
+and ``cfg_clk`` included, so that your timer works out the transition at each
+pin from the driver and the pin capacitance of the model. The block was
+signed off with a BUFx4_ASAP7_75t_L on every input, which gives at FF a
+transition of about 6 ps at a data pin (0.69 fF) and 8 ps at ``clk``
+(2.4 fF).
+
+The models leave out the block's clock uncertainty, so you must apply at
+least 8 ps for hold and 35 ps for setup to the paths into and out of the
+block.
+
+Do not time the models with ideal edges at the pins. At FF an ideal edge on
+``clk`` moves the block's capture clock forward more than an ideal edge on a
+data port moves its data, so the hold slack of the input ports reads about
+1.6 ps higher than under the BUFx4. Under the BUFx4 and the block's own port
+budget, the FF model of the final revision reads the five input ports with the
+least hold slack within 0.3 ps of sign-off (+4.8 ps on ``alloc_addr[1]``,
+against +4.9 ps), and the margin that you see in your timer is the block's
+margin for your driver.
 
 
 Base and final revision

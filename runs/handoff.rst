@@ -16,8 +16,9 @@ file                     content
                          blocked over the whole block
 ``mshr_CORNER.lib``      timing model of SS, TT or FF, written in a session
                          that has only that corner's libraries loaded
-``mshr_CORNER.spef``     parasitics of SS, TT or FF, extracted from the routed
-                         database with the platform's RC rules
+``mshr_CORNER.spef``     parasitics of the routed DEF from the open
+                         extraction with the platform's RC rules and cut
+                         resistances, one extraction copied for each corner
 ``mshr_MODE.sdc``        constraints of ``func`` or ``shift`` as the timer
                          holds them on the routed block, written out whole
 =======================  ====================================================
@@ -177,11 +178,58 @@ whose worst FF hold path in sign-off starts at an input port. The allowance of t
 the ``cfg_clk`` edge at the pins is the model's FF hold slack of the revision
 that you integrate.
 
+Input ports of the final's FF model
+-----------------------------------
+
+The release's FF model of the final revision read hold +8.3 ps in its own
+session, 3.4 ps above sign-off's worst, +4.9 ps on ``alloc_addr[1]``. Timed
+outside the block with ``scripts/model_hold.tcl`` at sign-off's port budget and
+hold uncertainty, the model read ``alloc_addr[1]`` at +6.61 ps under the
+constraints' BUFx4 driver and at +8.19 ps with ideal edges. The two causes are:
+
+* the driver. Without it the session times ``clk`` and every data port with
+  an ideal edge, and the ideal edge on ``clk`` moves the capture clock forward
+  more than the one on the data port moves the data (1.6 ps on
+  ``alloc_addr[1]``). This is the model's assumption, because the
+  integrator's own driver replaces the constraints' one, and the integration
+  notes now say what the integrator must assume at the input ports;
+* the extraction (1.7 to 2.7 ps on the five input ports with the least hold
+  slack). The model was timed on the router's own extraction, which held
+  140.5 pF of wire on the final against 129.6 pF in sign-off's SPEF. The
+  heavier load slows the paths from the input ports more than the clock tree.
+
+The second was an error of the views, so the models are now timed on the
+open extraction that sign-off runs (``flow/views_parasitics.tcl``), whose SPEF
+on the final's routed DEF equals sign-off's apart from its date line. Under the
+BUFx4 the new FF model of the final reads the five ports within 0.3 ps of
+sign-off (``twin_inputs.rst``). The views of both revisions change with it,
+while the routed DEF and GDS of both stay as released.
+
+Each model session's own figures, before (the release's views) and after (the
+new views, written in this build from the release's routed databases), next
+to sign-off's, in ps:
+
+==========================  ========  ========  ========  ========  ========  ========
+figure                      base,     base,     base,     final,    final,    final,
+                            release   new       sign-off  release   new       sign-off
+==========================  ========  ========  ========  ========  ========  ========
+setup slack, SS             +76.8     +92.3     +92.4     +55.8     +62.0     +67.8
+setup slack, TT             +252.5    +254.0    +240.6    +217.2    +216.9    +212.2
+setup slack, FF             +299.6    +298.8    +293.2    +270.7    +270.4    +269.8
+hold slack, SS              +7.7      +8.1      +21.9     +15.1     +15.2     +15.2
+hold slack, TT              +5.8      +6.0      +13.5     +12.0     +12.3     +12.4
+hold slack, FF              +1.6      +1.7      +5.5      +8.3      +8.0      +4.9
+==========================  ========  ========  ========  ========  ========  ========
+
+The sessions time the pins with ideal edges, so their worst hold paths in the
+base are still the crossings from ``clk`` to ``cfg_clk`` (`hold_views.rst`_), and
+their figures are not the models' readings at a port. The base's setup at SS
+now equals sign-off's. The final's stays 5.8 ps below it, which was not traced.
+
 Not checked
 -----------
 
-The kit has one set of RC rules, so the three SPEF files differ only in
-rounding. The SRAMs have a typical view only, so the SRAM paths in every model
+The kit has one set of RC rules, so the three SPEF files are one extraction. The SRAMs have a typical view only, so the SRAM paths in every model
 are estimates under the doubled derate of the constraints. No top was built
 on the views, so the models were not compared with flat timing across the
 boundary. The abstract blocks all of M9 over the block, the supply straps
