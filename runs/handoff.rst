@@ -224,7 +224,10 @@ hold slack, FF              +1.6      +1.7      +5.5      +8.3      +8.0      +4
 The sessions time the pins with ideal edges, so their worst hold paths in the
 base are still the crossings from ``clk`` to ``cfg_clk`` (`hold_views.rst`_), and
 their figures are not the models' readings at a port. The base's setup at SS
-now equals sign-off's. The final's stays 5.8 ps below it, which was not traced.
+now equals sign-off's. The final's stays 5.8 ps below it, which is about
+what timing its tied inputs together costs in the router's timer at SS
+(5.9 ps, ``twin_inputs.rst``). The models keep the router's reading there,
+which is the safe one for setup.
 
 Not checked
 -----------

@@ -103,6 +103,10 @@ final's equals the one built from the scripts of 07ad4e7.
 The first runs of the final revision's bench on the merge RTL, and its runs on
 the base RTL, are recorded in `final_bench.rst`_.
 
+The gates with two inputs on one net, their hold slack in the router's and
+sign-off's timers, and the timing models' move to sign-off's extraction are
+recorded in `twin_inputs.rst`_. No layout was run for them.
+
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
 fourth whole sign-off wrote the base's rows of the present copy and the
@@ -121,3 +125,4 @@ with it and changed nothing.
 .. _signoff_final_run1.rst: signoff_final_run1.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _portable_flow.rst: portable_flow.rst
+.. _twin_inputs.rst: twin_inputs.rst

@@ -101,9 +101,13 @@ deck ran on 76 of the die's 378 windows; two mutants survive in each revision
 specification is silent had no directed bench case in the release (a255088
 adds three, and a merge onto a draining entry after some of its merged records
 left still has none), and the model's either-outcome windows are not
-calibrated; the final's timing model
-reads FF hold 3.4 ps above sign-off on an input-port path. The views of both
-revisions are built by `make` ([runs/handoff.rst](runs/handoff.rst)).
+calibrated. The release's FF timing model of the final read hold 3.4 ps above
+sign-off on an input-port path. After the release, the models are timed on the
+open extraction that sign-off runs, which brings that model within 0.3 ps of
+sign-off at its input ports under the same driver, and the integration notes
+say what to assume at the ports ([runs/twin_inputs.rst](runs/twin_inputs.rst)).
+The views handed over with release 1.0 are still the earlier ones. The views of
+both revisions are built by `make` ([runs/handoff.rst](runs/handoff.rst)).
 
 ## Using the repository
 
