@@ -204,8 +204,9 @@ data port moves its data, so the hold slack of the input ports reads about
 1.6 ps higher than under the BUFx4. Under the BUFx4 and the block's own port
 budget, the FF model of the final revision reads the five input ports with the
 least hold slack within 0.3 ps of sign-off (+4.8 ps on ``alloc_addr[1]``,
-against +4.9 ps), and the margin that you see in your timer is the block's
-margin for your driver.
+against +4.9 ps). Models written before this check, such as those handed over
+with release 1.0, read those ports 1.7 to 2.7 ps high at FF
+(``runs/twin_inputs.rst``).
 
 
 Base and final revision

@@ -77,7 +77,8 @@ if {[info exists ::env(TIMER_HOOK)]} {
 }
 
 # Read the parasitics
-# The router side reads the parasitics that the router extracted for the timing model of this corner.
+# The router side reads the SPEF of this corner's timing model. Release 1.0 wrote it from the router's own
+# extraction, and later builds from the open extraction that sign-off also runs.
 if {$side eq "router"} {
   read_spef $::env(FLOW_DIR)/views/[[ord::get_db_block] getName]_$corner.spef
 } else {
