@@ -15,8 +15,11 @@ read_def $::env(DEF)
 
 # Give the cuts the platform's via resistance
 # The technology LEF has none, and the platform's wire settings hold them in kohm for the placement estimate.
-set via_settings [exec cat $platform_dir/setRC.tcl]
-foreach {line layer kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $via_settings] {
+set via_settings [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [exec cat $platform_dir/setRC.tcl]]
+if {$via_settings eq {}} {
+  error "views: no via resistance in $platform_dir/setRC.tcl"
+}
+foreach {line layer kohm} $via_settings {
   set ohms [expr {$kohm * 1000.0}]
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   puts [format "views: %s cut resistance %.1f ohm" $layer $ohms]

@@ -245,7 +245,10 @@ resistances and the first model of the rules, as sign-off extracts. On the
 final's routed DEF its SPEF equals sign-off's FF SPEF byte for byte apart
 from the date line. The router reads it to write each corner's model
 (``flow/views_timing.tcl``), and each corner's SPEF in the views is a copy of
-it.
+it. The extraction stops when the platform's wire settings name no via
+resistance, which was seen on a copy of the platform without those lines::
+
+    Error: views_parasitics.tcl, 21 views: no via resistance in .../bad_platform/setRC.tcl
 
 Input hold of the final's FF model under the constraints' BUFx4 (sign-off:
 ``signoff/mshr-final/timing/func/FF/hold.rpt`` of the release build, in ps):
