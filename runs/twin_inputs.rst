@@ -35,7 +35,7 @@ groups in the synthesized netlist      19,192       20,225
 
 On the final revision the two targets print::
 
-    twin_inputs: 71746 cells read from /var/cache/ottrelite/run6-build/final/flow/final.v
+    twin_inputs: 71746 cells read from .../final/flow/final.v
     twin_inputs: 16832 cells have two or more inputs on one net, in 20157 groups: 18479 one term, 1678 across terms, 0 other
     twin_inputs: the damaged netlist counts 16833, one above 16832
     twin_inputs: cannot count: cannot read build/final/flow/reports/no_such_netlist.v: No such file or directory
