@@ -224,8 +224,14 @@ ports with the constraints' BUFx4_ASAP7_75t_L or with an ideal edge, sets the
 port at sign-off's budget reference (169.8 ps at FF, the clock
 arrival of ``g_bank[0].u_bank.queue_tag[44]``).
 
-The 3.4 ps falls into two parts. With the ideal edges of the model's session,
-``alloc_addr[1]`` reads 1.6 ps higher than under the BUFx4, because the ideal
+The session's own +8.3 ps is on another path, into
+``g_bank[1].u_bank.chain_write_data[26]``, and the session read
+``alloc_addr[1]`` at +11.15 ps from a budget reference that it picks before it
+reads the parasitics (``u_intake.head_addr[15]``, 3 ps later than sign-off's).
+Neither touches the model's arcs, which start at the pins. Timed outside,
+with ideal edges, the release model reads ``alloc_addr[1]`` at +8.19 ps, 3.3 ps
+above sign-off, in two parts. With ideal edges it reads 1.6 ps higher than
+under the BUFx4, because the ideal
 edge on ``clk`` brings the capture clock forward more than the ideal edge on
 the data port brings the data. That part is an assumption of the session and
 goes into the integration notes. Under the same BUFx4 the model still read
