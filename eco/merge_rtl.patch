@@ -1,5 +1,5 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index 1381f99..15398d9 100644
+index 1381f99..34855a4 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
 @@ -16,6 +16,7 @@ module alloc_intake
@@ -10,7 +10,12 @@ index 1381f99..15398d9 100644
  
    // Stage A2 allocation in the banks
    output logic [BANKS-1:0]                  allocate,
-@@ -31,6 +32,12 @@ module alloc_intake
+@@ -27,10 +28,17 @@ module alloc_intake
+   input  logic [BANKS-1:0]                  record_spare,
+   input  logic [BANKS-1:0]                  record_ready,
+   input  logic [BANKS-1:0]                  context_busy,
++  input  logic [BANKS-1:0]                  context_hold,
+   input  logic [BANKS-1:0]                  queued_hit,
    input  logic                              port_hit,
    output logic [BANKS-1:0]                  bank_busy,
  
@@ -23,7 +28,7 @@ index 1381f99..15398d9 100644
    // Request to mesh egress
    output logic                              request_valid,
    input  logic                              request_ready,
-@@ -97,6 +104,7 @@ module alloc_intake
+@@ -97,6 +105,7 @@ module alloc_intake
    logic [ADDR_BITS-1:0] a2_addr;
    logic [CTX_BITS-1:0]  a2_ctx;
    logic                 a2_matched;
@@ -31,7 +36,7 @@ index 1381f99..15398d9 100644
    logic                 a2_done;
    logic [1:0]           head_bank;
    logic                 head_matched;
-@@ -105,6 +113,7 @@ module alloc_intake
+@@ -105,6 +114,7 @@ module alloc_intake
    assign intake_tag = head_addr[ADDR_BITS-1:2];
    assign head_matched = intake_hit[head_bank] || (a2_valid && (a2_addr == head_addr));
    assign advance = head_valid && (!a2_valid || a2_done);
@@ -39,7 +44,7 @@ index 1381f99..15398d9 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -127,6 +136,7 @@ module alloc_intake
+@@ -127,6 +137,7 @@ module alloc_intake
        a2_addr <= head_addr;
        a2_ctx <= head_ctx;
        a2_matched <= head_matched;
@@ -47,7 +52,7 @@ index 1381f99..15398d9 100644
      end
    end
  
-@@ -137,6 +147,12 @@ module alloc_intake
+@@ -137,19 +148,55 @@ module alloc_intake
    logic                 allocate_go;
    logic                 retry_go;
    logic                 retry_full;
@@ -60,12 +65,14 @@ index 1381f99..15398d9 100644
  
    assign a2_bank = a2_addr[1:0];
    // Refuse a line that is live, has no entry or record, or has a forward waiting for the replay port
-@@ -144,12 +160,42 @@ module alloc_intake
+   assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank] || queued_hit[a2_bank] || port_hit;
  
-   // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
-   assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];
+-  // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
+-  assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];
 -  assign retry_go = a2_valid && refuse && !retry_full;
 -  assign a2_done = allocate_go || retry_go;
++  // Hold while the context SRAM may serve a fast fill or a merged replay, the egress queue is full or no record is prefetched
++  assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && !context_hold[a2_bank] && record_ready[a2_bank];
 +  assign retry_go = a2_valid && (a2_merge ? merge_refuse : (refuse && !merge_start)) && !retry_full;
 +  assign a2_done = allocate_go || retry_go || merge_go;
 +
@@ -128,7 +135,7 @@ index fa9f954..3b0a255 100644
      source_valid[BANKS] = retry_valid;
      source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index 2dd12cd..fd16eb0 100644
+index 2dd12cd..56acfef 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
 @@ -175,6 +175,8 @@ module mshr
@@ -152,8 +159,19 @@ index 2dd12cd..fd16eb0 100644
    logic [BANKS-1:0]                  allocate;
    logic [TAG_BITS-1:0]               allocate_tag;
    logic [CTX_BITS-1:0]               allocate_ctx;
-@@ -299,6 +306,11 @@ module mshr
+@@ -191,6 +198,7 @@ module mshr
+   logic [BANKS-1:0]                  record_spare;
+   logic [BANKS-1:0]                  record_ready;
+   logic [BANKS-1:0]                  context_busy;
++  logic [BANKS-1:0]                  context_hold;
+   logic [BANKS-1:0]                  intake_busy;
+   logic                              request_valid;
+   logic                              request_ready;
+@@ -297,8 +305,14 @@ module mshr
+       .record_spare       (record_spare[b]),
+       .record_ready       (record_ready[b]),
        .context_busy       (context_busy[b]),
++      .context_hold       (context_hold[b]),
        .check_tag          (check_addr[ADDR_BITS-1:2]),
        .queued_hit         (queued_hit[b]),
 +      .intake_load        (intake_load),
@@ -164,7 +182,7 @@ index 2dd12cd..fd16eb0 100644
        .slow_fill          (slow_fill[b]),
        .slow_fill_entry    (slow_fill_entry[b]),
        .slow_fill_state    (slow_fill_state[b]),
-@@ -320,6 +332,8 @@ module mshr
+@@ -320,6 +334,8 @@ module mshr
        .replay_epoch       (bank_replay_epoch[b]),
        .replay_count       (bank_replay_count[b]),
        .replay_chained     (bank_replay_chained[b]),
@@ -173,7 +191,7 @@ index 2dd12cd..fd16eb0 100644
        .replay_take        (bank_replay_take[b]),
        .replay_sent        (bank_replay_sent[b]),
        .free_records       (bank_free_records[b]),
-@@ -340,6 +354,7 @@ module mshr
+@@ -340,6 +356,7 @@ module mshr
      .alloc_ctx      (alloc_ctx),
      .intake_tag     (intake_tag),
      .intake_hit     (intake_hit),
@@ -181,7 +199,11 @@ index 2dd12cd..fd16eb0 100644
      .allocate       (allocate),
      .allocate_tag   (allocate_tag),
      .allocate_ctx   (allocate_ctx),
-@@ -352,6 +367,10 @@ module mshr
+@@ -349,9 +366,14 @@ module mshr
+     .record_spare   (record_spare),
+     .record_ready   (record_ready),
+     .context_busy   (context_busy),
++    .context_hold   (context_hold),
      .queued_hit     (queued_hit),
      .port_hit       (port_hit),
      .bank_busy      (intake_busy),
@@ -192,7 +214,7 @@ index 2dd12cd..fd16eb0 100644
      .request_valid  (request_valid),
      .request_ready  (request_ready),
      .request_opcode (request_opcode),
-@@ -431,6 +450,8 @@ module mshr
+@@ -431,6 +453,8 @@ module mshr
      .bank_replay_epoch     (bank_replay_epoch),
      .bank_replay_count     (bank_replay_count),
      .bank_replay_chained   (bank_replay_chained),
@@ -202,10 +224,14 @@ index 2dd12cd..fd16eb0 100644
      .bank_replay_sent      (bank_replay_sent),
      .retry_valid           (retry_valid),
 diff --git a/rtl/mshr_bank.sv b/rtl/mshr_bank.sv
-index 4d80a3e..7be660f 100644
+index 4d80a3e..bc86954 100644
 --- a/rtl/mshr_bank.sv
 +++ b/rtl/mshr_bank.sv
-@@ -50,6 +50,13 @@ module mshr_bank
+@@ -47,9 +47,17 @@ module mshr_bank
+   output logic                    record_spare,
+   output logic                    record_ready,
+   output logic                    context_busy,
++  output logic                    context_hold,
    input  logic [TAG_BITS-1:0]     check_tag,
    output logic                    queued_hit,
  
@@ -219,7 +245,7 @@ index 4d80a3e..7be660f 100644
    // Ack-completed fills
    output logic                    slow_fill,
    output logic [ENTRY_BITS-1:0]   slow_fill_entry,
-@@ -74,6 +81,8 @@ module mshr_bank
+@@ -74,6 +82,8 @@ module mshr_bank
    output logic                    replay_epoch,
    output logic [5:0]              replay_count,
    output logic                    replay_chained,
@@ -228,7 +254,7 @@ index 4d80a3e..7be660f 100644
    input  logic                    replay_take,
    input  logic                    replay_sent,
  
-@@ -103,6 +112,9 @@ module mshr_bank
+@@ -103,6 +113,9 @@ module mshr_bank
    logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_tail;
    logic [ENTRIES-1:0]                  forward_hits;
    logic [ENTRIES-1:0]                  intake_hits;
@@ -238,7 +264,7 @@ index 4d80a3e..7be660f 100644
  
    // Per-entry controls
    logic [ENTRIES-1:0] allocate_select;
-@@ -111,6 +123,7 @@ module mshr_bank
+@@ -111,6 +124,7 @@ module mshr_bank
    logic [ENTRIES-1:0] fill_done_select;
    logic [ENTRIES-1:0] accept_select;
    logic [ENTRIES-1:0] release_select;
@@ -246,7 +272,7 @@ index 4d80a3e..7be660f 100644
  
    // Free records
    logic [RECORDS-1:0]     free_map;
-@@ -205,6 +218,7 @@ module mshr_bank
+@@ -205,6 +219,7 @@ module mshr_bank
        .forward_is_getm    (forward_is_getm),
        .forward_count      (forward_count),
        .append_record      (append_record),
@@ -254,7 +280,7 @@ index 4d80a3e..7be660f 100644
        .fill_start         (fill_start_select[i]),
        .age_tick           (age_tick),
        .fill_done          (fill_done_select[i]),
-@@ -227,7 +241,9 @@ module mshr_bank
+@@ -227,7 +242,9 @@ module mshr_bank
        .fill_pending       (entry_pending[i]),
        .fill_overdue       (entry_overdue[i]),
        .head               (entry_head[i]),
@@ -265,7 +291,7 @@ index 4d80a3e..7be660f 100644
      );
    end
  
-@@ -240,6 +256,7 @@ module mshr_bank
+@@ -240,6 +257,7 @@ module mshr_bank
    logic               response_entry_exclusive;
    logic               response_entry_use_once;
    logic               response_entry_granted;
@@ -273,7 +299,7 @@ index 4d80a3e..7be660f 100644
    logic               response_getm;
    logic               response_wait;
    logic               response_ok;
-@@ -264,6 +281,7 @@ module mshr_bank
+@@ -264,6 +282,7 @@ module mshr_bank
      response_entry_exclusive = 1'b0;
      response_entry_use_once = 1'b0;
      response_entry_granted = 1'b0;
@@ -281,7 +307,7 @@ index 4d80a3e..7be660f 100644
      response_getm = 1'b0;
      for (int i = 0; i < ENTRIES; i++) begin
        if (response_onehot[i]) begin
-@@ -274,6 +292,7 @@ module mshr_bank
+@@ -274,6 +293,7 @@ module mshr_bank
          response_entry_exclusive = response_entry_exclusive | entry_exclusive[i];
          response_entry_use_once = response_entry_use_once | entry_use_once[i];
          response_entry_granted = response_entry_granted | entry_granted[i];
@@ -289,7 +315,7 @@ index 4d80a3e..7be660f 100644
          response_getm = response_getm | entry_getm[i];
        end
      end
-@@ -306,7 +325,7 @@ module mshr_bank
+@@ -306,7 +326,7 @@ module mshr_bank
      if (response_entry_exclusive) begin
        fast_fill_state = FILL_EXCLUSIVE;
      end else if (response_entry_use_once) begin
@@ -298,7 +324,7 @@ index 4d80a3e..7be660f 100644
      end else begin
        fast_fill_state = FILL_SHARED;
      end
-@@ -318,6 +337,8 @@ module mshr_bank
+@@ -318,6 +338,8 @@ module mshr_bank
    logic [5:0]            line_address;
    logic                  context_enable;
    logic [ENTRY_BITS-1:0] context_address;
@@ -307,7 +333,7 @@ index 4d80a3e..7be660f 100644
  
    assign line_write = response_take && ((response_kind == KIND_HEAD) || ((response_kind == KIND_TAIL) && !fast_fill));
    assign line_enable = line_write || fast_fill || fill_read;
-@@ -341,13 +362,15 @@ module mshr_bank
+@@ -341,13 +363,15 @@ module mshr_bank
  
    // Fast fill read wins, then the allocation write
    assign context_busy = response_valid && (response_kind == KIND_TAIL);
@@ -324,7 +350,7 @@ index 4d80a3e..7be660f 100644
      end else begin
        context_address = fill_read_entry;
      end
-@@ -385,7 +408,8 @@ module mshr_bank
+@@ -385,7 +409,8 @@ module mshr_bank
    logic                   queue_full;
    logic [3:0]             enqueue_type;
  
@@ -334,7 +360,7 @@ index 4d80a3e..7be660f 100644
    assign forward_is_inv = forward_type == OP_INV;
    assign forward_is_getm = forward_type == OP_FWD_GETM;
    assign forward_is_gets = forward_type == OP_FWD_GETS;
-@@ -414,10 +438,10 @@ module mshr_bank
+@@ -414,10 +439,10 @@ module mshr_bank
    // Gate the outcome by the hit
    assign forward_any = |forward_hits;
    assign append_hits = forward_hits & append_ok & {ENTRIES{forward_active}};
@@ -347,7 +373,7 @@ index 4d80a3e..7be660f 100644
    assign forward_refused = enqueue && refuse;
    assign forward_select = append_hits | (forward_hits & (mark_ok | disown_ok) & {ENTRIES{forward_active && !queue_full}});
  
-@@ -590,7 +614,7 @@ module mshr_bank
+@@ -590,7 +615,7 @@ module mshr_bank
    assign margin_base = margin + 9'(returning) + 9'(returning_filled) - {7'd0, allocate, 1'b0};
    assign margin_less = margin_base - 9'sd1;
    assign margin_more = margin_base + 9'sd1;
@@ -356,7 +382,7 @@ index 4d80a3e..7be660f 100644
  
    // Track free records beyond the reservations
    // A waiting entry without a chained FwdGetM reserves one record. The margin (free records less reservations) is
-@@ -601,9 +625,9 @@ module mshr_bank
+@@ -601,9 +626,9 @@ module mshr_bank
      if (rst) begin
        margin <= 9'(RECORDS);
      end else begin
@@ -368,7 +394,7 @@ index 4d80a3e..7be660f 100644
          margin <= margin_less;
        end else begin
          margin <= margin_base;
-@@ -637,6 +661,43 @@ module mshr_bank
+@@ -637,6 +662,43 @@ module mshr_bank
    // Check an incoming miss against live entries
    assign intake_hit = |intake_hits;
  
@@ -412,7 +438,7 @@ index 4d80a3e..7be660f 100644
    // Chain record write, one cycle after the append
  
    always_ff @(posedge clk) begin
-@@ -649,8 +710,8 @@ module mshr_bank
+@@ -649,8 +711,8 @@ module mshr_bank
  
    always_ff @(posedge clk) begin
      if (append) begin
@@ -423,7 +449,7 @@ index 4d80a3e..7be660f 100644
      end
    end
  
-@@ -775,7 +836,7 @@ module mshr_bank
+@@ -775,7 +837,7 @@ module mshr_bank
      end
    end
  
@@ -432,7 +458,7 @@ index 4d80a3e..7be660f 100644
    assign fill_release = fill_done && (filled_head == filled_tail) && !filled_append;
    assign push_token = fill_done && !fill_release;
  
-@@ -857,7 +918,7 @@ module mshr_bank
+@@ -857,7 +919,7 @@ module mshr_bank
  
    // Accept the head record, or end the drain when the chain is empty
    assign accept = replay_take && walk_active;
@@ -441,7 +467,7 @@ index 4d80a3e..7be660f 100644
    assign release_active = walk_active && (active_head == active_tail) && !append_active && (unsent == 2'd0);
    assign accept_select = active_onehot & {ENTRIES{accept}};
    assign release_select = (active_onehot & {ENTRIES{release_active}}) | (fill_done_select & {ENTRIES{fill_release}});
-@@ -957,16 +1018,73 @@ module mshr_bank
+@@ -957,16 +1019,80 @@ module mshr_bank
    // Replay source
    // Forwards carry their epoch, and a FwdGetM its ack count, to the replay context.
    logic [5:0] active_count;
@@ -462,10 +488,10 @@ index 4d80a3e..7be660f 100644
 +        active_held = active_held | (entry_use_once[i] && !entry_exclusive[i]);
 +        active_granted = active_granted | entry_granted[i];
 +        active_entry = active_entry | ENTRY_BITS'(i);
-       end
-     end
-   end
- 
++      end
++    end
++  end
++
 +  // Read the primary's context once for the merged records of a walk
 +  // It waits for every other user of the context SRAM, and the walk holds a merged record until it is in.
 +  logic                  context_reading;
@@ -475,7 +501,14 @@ index 4d80a3e..7be660f 100644
 +  logic [2:0]            walk_merges;
 +  logic                  last_held;
 +
-+  assign context_replay_read = token_any && (active_merges != 3'd0) && !context_ready && !context_reading && !context_busy && !allocate && !fill_read;
++  logic                  context_wanted;
++
++  // Hold the bank's allocations until the read is in
++  // Fills keep their priority, so without the hold a stream of tails and allocations could keep the read out for good.
++  // A slow fill reads the context in its first beat only, so its second beat leaves the SRAM free.
++  assign context_wanted = token_any && (active_merges != 3'd0) && !context_ready && !context_reading;
++  assign context_hold = context_wanted;
++  assign context_replay_read = context_wanted && !context_busy && !allocate && !(fill_read && !fill_read_beat);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -487,10 +520,10 @@ index 4d80a3e..7be660f 100644
 +        context_ready <= 1'b0;
 +      end else if (context_reading) begin
 +        context_ready <= 1'b1;
-+      end
-+    end
-+  end
-+
+       end
+     end
+   end
+ 
 +  always_ff @(posedge clk) begin
 +    if (context_reading) begin
 +      merge_context <= {context_data[CTX_BITS-1:20], active_granted, context_data[1:0]};
@@ -515,7 +548,7 @@ index 4d80a3e..7be660f 100644
    always_comb begin
      if (queue_first) begin
        replay_valid = 1'b1;
-@@ -977,18 +1095,23 @@ module mshr_bank
+@@ -977,18 +1103,23 @@ module mshr_bank
        replay_txn = queue_txn[queue_read];
        replay_epoch = queue_epoch[queue_read];
        replay_count = (queue_type[queue_read] == 4'd1) ? queue_count_field[queue_read] : 6'd0;
@@ -541,7 +574,7 @@ index 4d80a3e..7be660f 100644
    // Match a miss in A2 against forwards queued here or in stage M on their way to the queue
    logic [REPLAY_DEPTH-1:0] queue_live;
  
-@@ -1035,7 +1158,7 @@ module mshr_bank
+@@ -1035,7 +1166,7 @@ module mshr_bank
          if (entry_exclusive[i]) begin
            candidate_state = FILL_EXCLUSIVE;
          end else if (entry_use_once[i]) begin
