@@ -1,16 +1,17 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index 1381f99..34855a4 100644
+index 1381f99..2750eeb 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
-@@ -16,6 +16,7 @@ module alloc_intake
+@@ -16,6 +16,8 @@ module alloc_intake
    // Stage A1 match in the banks
    output logic [TAG_BITS-1:0]               intake_tag,
    input  logic [BANKS-1:0]                  intake_hit,
 +  output logic                              intake_load,
++  output logic                              intake_follows,
  
    // Stage A2 allocation in the banks
    output logic [BANKS-1:0]                  allocate,
-@@ -27,10 +28,17 @@ module alloc_intake
+@@ -27,10 +29,17 @@ module alloc_intake
    input  logic [BANKS-1:0]                  record_spare,
    input  logic [BANKS-1:0]                  record_ready,
    input  logic [BANKS-1:0]                  context_busy,
@@ -28,7 +29,7 @@ index 1381f99..34855a4 100644
    // Request to mesh egress
    output logic                              request_valid,
    input  logic                              request_ready,
-@@ -97,6 +105,7 @@ module alloc_intake
+@@ -97,6 +106,7 @@ module alloc_intake
    logic [ADDR_BITS-1:0] a2_addr;
    logic [CTX_BITS-1:0]  a2_ctx;
    logic                 a2_matched;
@@ -36,7 +37,7 @@ index 1381f99..34855a4 100644
    logic                 a2_done;
    logic [1:0]           head_bank;
    logic                 head_matched;
-@@ -105,6 +114,7 @@ module alloc_intake
+@@ -105,6 +115,7 @@ module alloc_intake
    assign intake_tag = head_addr[ADDR_BITS-1:2];
    assign head_matched = intake_hit[head_bank] || (a2_valid && (a2_addr == head_addr));
    assign advance = head_valid && (!a2_valid || a2_done);
@@ -44,15 +45,15 @@ index 1381f99..34855a4 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -127,6 +137,7 @@ module alloc_intake
+@@ -127,6 +138,7 @@ module alloc_intake
        a2_addr <= head_addr;
        a2_ctx <= head_ctx;
        a2_matched <= head_matched;
-+      a2_hit <= intake_hit[head_bank];
++      a2_hit <= intake_hit[head_bank] || intake_follows;
      end
    end
  
-@@ -137,19 +148,55 @@ module alloc_intake
+@@ -137,19 +149,59 @@ module alloc_intake
    logic                 allocate_go;
    logic                 retry_go;
    logic                 retry_full;
@@ -75,6 +76,10 @@ index 1381f99..34855a4 100644
 +  assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && !context_hold[a2_bank] && record_ready[a2_bank];
 +  assign retry_go = a2_valid && (a2_merge ? merge_refuse : (refuse && !merge_start)) && !retry_full;
 +  assign a2_done = allocate_go || retry_go || merge_go;
++
++  // Count the entry that A2 allocates now as a hit of the same line in A1
++  // The A1 compare of a miss right behind the allocating one runs before the entry is live.
++  assign intake_follows = allocate_go && (a2_addr == head_addr);
 +
 +  // Merge a miss whose A1 compare found a live entry that still takes merges
 +  // The bank checks again in stage M, one cycle later, or two when a forward of the bank is in stage M then. After one
@@ -135,7 +140,7 @@ index fa9f954..3b0a255 100644
      source_valid[BANKS] = retry_valid;
      source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index 2dd12cd..56acfef 100644
+index 2dd12cd..4beadf9 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
 @@ -175,6 +175,8 @@ module mshr
@@ -147,11 +152,12 @@ index 2dd12cd..56acfef 100644
    logic [BANKS-1:0]                  bank_replay_sent;
    logic [BANKS-1:0][7:0]             bank_free_records;
    logic [BANKS-1:0][ENTRY_BITS:0]    bank_live_entries;
-@@ -183,6 +185,11 @@ module mshr
+@@ -183,6 +185,12 @@ module mshr
    // Intake to banks
    logic [TAG_BITS-1:0]               intake_tag;
    logic [BANKS-1:0]                  intake_hit;
 +  logic                              intake_load;
++  logic                              intake_follows;
 +  logic [BANKS-1:0]                  merge_ready;
 +  logic [BANKS-1:0]                  forward_busy;
 +  logic [BANKS-1:0]                  merge;
@@ -159,7 +165,7 @@ index 2dd12cd..56acfef 100644
    logic [BANKS-1:0]                  allocate;
    logic [TAG_BITS-1:0]               allocate_tag;
    logic [CTX_BITS-1:0]               allocate_ctx;
-@@ -191,6 +198,7 @@ module mshr
+@@ -191,6 +199,7 @@ module mshr
    logic [BANKS-1:0]                  record_spare;
    logic [BANKS-1:0]                  record_ready;
    logic [BANKS-1:0]                  context_busy;
@@ -167,7 +173,7 @@ index 2dd12cd..56acfef 100644
    logic [BANKS-1:0]                  intake_busy;
    logic                              request_valid;
    logic                              request_ready;
-@@ -297,8 +305,14 @@ module mshr
+@@ -297,8 +306,15 @@ module mshr
        .record_spare       (record_spare[b]),
        .record_ready       (record_ready[b]),
        .context_busy       (context_busy[b]),
@@ -175,6 +181,7 @@ index 2dd12cd..56acfef 100644
        .check_tag          (check_addr[ADDR_BITS-1:2]),
        .queued_hit         (queued_hit[b]),
 +      .intake_load        (intake_load),
++      .intake_follows     (intake_follows),
 +      .merge_ready        (merge_ready[b]),
 +      .forward_busy       (forward_busy[b]),
 +      .merge              (merge[b]),
@@ -182,7 +189,7 @@ index 2dd12cd..56acfef 100644
        .slow_fill          (slow_fill[b]),
        .slow_fill_entry    (slow_fill_entry[b]),
        .slow_fill_state    (slow_fill_state[b]),
-@@ -320,6 +334,8 @@ module mshr
+@@ -320,6 +336,8 @@ module mshr
        .replay_epoch       (bank_replay_epoch[b]),
        .replay_count       (bank_replay_count[b]),
        .replay_chained     (bank_replay_chained[b]),
@@ -191,15 +198,16 @@ index 2dd12cd..56acfef 100644
        .replay_take        (bank_replay_take[b]),
        .replay_sent        (bank_replay_sent[b]),
        .free_records       (bank_free_records[b]),
-@@ -340,6 +356,7 @@ module mshr
+@@ -340,6 +358,8 @@ module mshr
      .alloc_ctx      (alloc_ctx),
      .intake_tag     (intake_tag),
      .intake_hit     (intake_hit),
 +    .intake_load    (intake_load),
++    .intake_follows (intake_follows),
      .allocate       (allocate),
      .allocate_tag   (allocate_tag),
      .allocate_ctx   (allocate_ctx),
-@@ -349,9 +366,14 @@ module mshr
+@@ -349,9 +369,14 @@ module mshr
      .record_spare   (record_spare),
      .record_ready   (record_ready),
      .context_busy   (context_busy),
@@ -214,7 +222,7 @@ index 2dd12cd..56acfef 100644
      .request_valid  (request_valid),
      .request_ready  (request_ready),
      .request_opcode (request_opcode),
-@@ -431,6 +453,8 @@ module mshr
+@@ -431,6 +456,8 @@ module mshr
      .bank_replay_epoch     (bank_replay_epoch),
      .bank_replay_count     (bank_replay_count),
      .bank_replay_chained   (bank_replay_chained),
@@ -224,10 +232,10 @@ index 2dd12cd..56acfef 100644
      .bank_replay_sent      (bank_replay_sent),
      .retry_valid           (retry_valid),
 diff --git a/rtl/mshr_bank.sv b/rtl/mshr_bank.sv
-index 4d80a3e..bc86954 100644
+index 4d80a3e..b32f061 100644
 --- a/rtl/mshr_bank.sv
 +++ b/rtl/mshr_bank.sv
-@@ -47,9 +47,17 @@ module mshr_bank
+@@ -47,9 +47,18 @@ module mshr_bank
    output logic                    record_spare,
    output logic                    record_ready,
    output logic                    context_busy,
@@ -237,6 +245,7 @@ index 4d80a3e..bc86954 100644
  
 +  // Merge of the miss in A2
 +  input  logic                    intake_load,
++  input  logic                    intake_follows,
 +  output logic                    merge_ready,
 +  output logic                    forward_busy,
 +  input  logic                    merge,
@@ -245,7 +254,7 @@ index 4d80a3e..bc86954 100644
    // Ack-completed fills
    output logic                    slow_fill,
    output logic [ENTRY_BITS-1:0]   slow_fill_entry,
-@@ -74,6 +82,8 @@ module mshr_bank
+@@ -74,6 +83,8 @@ module mshr_bank
    output logic                    replay_epoch,
    output logic [5:0]              replay_count,
    output logic                    replay_chained,
@@ -254,7 +263,7 @@ index 4d80a3e..bc86954 100644
    input  logic                    replay_take,
    input  logic                    replay_sent,
  
-@@ -103,6 +113,9 @@ module mshr_bank
+@@ -103,6 +114,9 @@ module mshr_bank
    logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_tail;
    logic [ENTRIES-1:0]                  forward_hits;
    logic [ENTRIES-1:0]                  intake_hits;
@@ -264,7 +273,7 @@ index 4d80a3e..bc86954 100644
  
    // Per-entry controls
    logic [ENTRIES-1:0] allocate_select;
-@@ -111,6 +124,7 @@ module mshr_bank
+@@ -111,6 +125,7 @@ module mshr_bank
    logic [ENTRIES-1:0] fill_done_select;
    logic [ENTRIES-1:0] accept_select;
    logic [ENTRIES-1:0] release_select;
@@ -272,7 +281,7 @@ index 4d80a3e..bc86954 100644
  
    // Free records
    logic [RECORDS-1:0]     free_map;
-@@ -205,6 +219,7 @@ module mshr_bank
+@@ -205,6 +220,7 @@ module mshr_bank
        .forward_is_getm    (forward_is_getm),
        .forward_count      (forward_count),
        .append_record      (append_record),
@@ -280,7 +289,7 @@ index 4d80a3e..bc86954 100644
        .fill_start         (fill_start_select[i]),
        .age_tick           (age_tick),
        .fill_done          (fill_done_select[i]),
-@@ -227,7 +242,9 @@ module mshr_bank
+@@ -227,7 +243,9 @@ module mshr_bank
        .fill_pending       (entry_pending[i]),
        .fill_overdue       (entry_overdue[i]),
        .head               (entry_head[i]),
@@ -291,7 +300,7 @@ index 4d80a3e..bc86954 100644
      );
    end
  
-@@ -240,6 +257,7 @@ module mshr_bank
+@@ -240,6 +258,7 @@ module mshr_bank
    logic               response_entry_exclusive;
    logic               response_entry_use_once;
    logic               response_entry_granted;
@@ -299,7 +308,7 @@ index 4d80a3e..bc86954 100644
    logic               response_getm;
    logic               response_wait;
    logic               response_ok;
-@@ -264,6 +282,7 @@ module mshr_bank
+@@ -264,6 +283,7 @@ module mshr_bank
      response_entry_exclusive = 1'b0;
      response_entry_use_once = 1'b0;
      response_entry_granted = 1'b0;
@@ -307,7 +316,7 @@ index 4d80a3e..bc86954 100644
      response_getm = 1'b0;
      for (int i = 0; i < ENTRIES; i++) begin
        if (response_onehot[i]) begin
-@@ -274,6 +293,7 @@ module mshr_bank
+@@ -274,6 +294,7 @@ module mshr_bank
          response_entry_exclusive = response_entry_exclusive | entry_exclusive[i];
          response_entry_use_once = response_entry_use_once | entry_use_once[i];
          response_entry_granted = response_entry_granted | entry_granted[i];
@@ -315,7 +324,7 @@ index 4d80a3e..bc86954 100644
          response_getm = response_getm | entry_getm[i];
        end
      end
-@@ -306,7 +326,7 @@ module mshr_bank
+@@ -306,7 +327,7 @@ module mshr_bank
      if (response_entry_exclusive) begin
        fast_fill_state = FILL_EXCLUSIVE;
      end else if (response_entry_use_once) begin
@@ -324,7 +333,7 @@ index 4d80a3e..bc86954 100644
      end else begin
        fast_fill_state = FILL_SHARED;
      end
-@@ -318,6 +338,8 @@ module mshr_bank
+@@ -318,6 +339,8 @@ module mshr_bank
    logic [5:0]            line_address;
    logic                  context_enable;
    logic [ENTRY_BITS-1:0] context_address;
@@ -333,7 +342,7 @@ index 4d80a3e..bc86954 100644
  
    assign line_write = response_take && ((response_kind == KIND_HEAD) || ((response_kind == KIND_TAIL) && !fast_fill));
    assign line_enable = line_write || fast_fill || fill_read;
-@@ -341,13 +363,15 @@ module mshr_bank
+@@ -341,13 +364,15 @@ module mshr_bank
  
    // Fast fill read wins, then the allocation write
    assign context_busy = response_valid && (response_kind == KIND_TAIL);
@@ -350,7 +359,7 @@ index 4d80a3e..bc86954 100644
      end else begin
        context_address = fill_read_entry;
      end
-@@ -385,7 +409,8 @@ module mshr_bank
+@@ -385,7 +410,8 @@ module mshr_bank
    logic                   queue_full;
    logic [3:0]             enqueue_type;
  
@@ -360,7 +369,7 @@ index 4d80a3e..bc86954 100644
    assign forward_is_inv = forward_type == OP_INV;
    assign forward_is_getm = forward_type == OP_FWD_GETM;
    assign forward_is_gets = forward_type == OP_FWD_GETS;
-@@ -414,10 +439,10 @@ module mshr_bank
+@@ -414,10 +440,10 @@ module mshr_bank
    // Gate the outcome by the hit
    assign forward_any = |forward_hits;
    assign append_hits = forward_hits & append_ok & {ENTRIES{forward_active}};
@@ -373,7 +382,7 @@ index 4d80a3e..bc86954 100644
    assign forward_refused = enqueue && refuse;
    assign forward_select = append_hits | (forward_hits & (mark_ok | disown_ok) & {ENTRIES{forward_active && !queue_full}});
  
-@@ -590,7 +615,7 @@ module mshr_bank
+@@ -590,7 +616,7 @@ module mshr_bank
    assign margin_base = margin + 9'(returning) + 9'(returning_filled) - {7'd0, allocate, 1'b0};
    assign margin_less = margin_base - 9'sd1;
    assign margin_more = margin_base + 9'sd1;
@@ -382,7 +391,7 @@ index 4d80a3e..bc86954 100644
  
    // Track free records beyond the reservations
    // A waiting entry without a chained FwdGetM reserves one record. The margin (free records less reservations) is
-@@ -601,9 +626,9 @@ module mshr_bank
+@@ -601,9 +627,9 @@ module mshr_bank
      if (rst) begin
        margin <= 9'(RECORDS);
      end else begin
@@ -394,7 +403,7 @@ index 4d80a3e..bc86954 100644
          margin <= margin_less;
        end else begin
          margin <= margin_base;
-@@ -637,6 +662,43 @@ module mshr_bank
+@@ -637,6 +663,43 @@ module mshr_bank
    // Check an incoming miss against live entries
    assign intake_hit = |intake_hits;
  
@@ -406,7 +415,7 @@ index 4d80a3e..bc86954 100644
 +
 +  always_ff @(posedge clk) begin
 +    if (intake_load) begin
-+      merge_hits <= intake_hits;
++      merge_hits <= intake_hits | (allocate_select & {ENTRIES{intake_follows}});
 +    end
 +  end
 +
@@ -438,7 +447,7 @@ index 4d80a3e..bc86954 100644
    // Chain record write, one cycle after the append
  
    always_ff @(posedge clk) begin
-@@ -649,8 +711,8 @@ module mshr_bank
+@@ -649,8 +712,8 @@ module mshr_bank
  
    always_ff @(posedge clk) begin
      if (append) begin
@@ -449,7 +458,7 @@ index 4d80a3e..bc86954 100644
      end
    end
  
-@@ -775,7 +837,7 @@ module mshr_bank
+@@ -775,7 +838,7 @@ module mshr_bank
      end
    end
  
@@ -458,7 +467,7 @@ index 4d80a3e..bc86954 100644
    assign fill_release = fill_done && (filled_head == filled_tail) && !filled_append;
    assign push_token = fill_done && !fill_release;
  
-@@ -857,7 +919,7 @@ module mshr_bank
+@@ -857,7 +920,7 @@ module mshr_bank
  
    // Accept the head record, or end the drain when the chain is empty
    assign accept = replay_take && walk_active;
@@ -467,7 +476,7 @@ index 4d80a3e..bc86954 100644
    assign release_active = walk_active && (active_head == active_tail) && !append_active && (unsent == 2'd0);
    assign accept_select = active_onehot & {ENTRIES{accept}};
    assign release_select = (active_onehot & {ENTRIES{release_active}}) | (fill_done_select & {ENTRIES{fill_release}});
-@@ -957,16 +1019,80 @@ module mshr_bank
+@@ -957,16 +1020,80 @@ module mshr_bank
    // Replay source
    // Forwards carry their epoch, and a FwdGetM its ack count, to the replay context.
    logic [5:0] active_count;
@@ -548,7 +557,7 @@ index 4d80a3e..bc86954 100644
    always_comb begin
      if (queue_first) begin
        replay_valid = 1'b1;
-@@ -977,18 +1103,23 @@ module mshr_bank
+@@ -977,18 +1104,23 @@ module mshr_bank
        replay_txn = queue_txn[queue_read];
        replay_epoch = queue_epoch[queue_read];
        replay_count = (queue_type[queue_read] == 4'd1) ? queue_count_field[queue_read] : 6'd0;
@@ -574,7 +583,7 @@ index 4d80a3e..bc86954 100644
    // Match a miss in A2 against forwards queued here or in stage M on their way to the queue
    logic [REPLAY_DEPTH-1:0] queue_live;
  
-@@ -1035,7 +1166,7 @@ module mshr_bank
+@@ -1035,7 +1167,7 @@ module mshr_bank
          if (entry_exclusive[i]) begin
            candidate_state = FILL_EXCLUSIVE;
          end else if (entry_use_once[i]) begin
