@@ -1,5 +1,5 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index 1381f99..2750eeb 100644
+index 1381f99..044ca3f 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
 @@ -16,6 +16,8 @@ module alloc_intake
@@ -53,12 +53,13 @@ index 1381f99..2750eeb 100644
      end
    end
  
-@@ -137,19 +149,59 @@ module alloc_intake
+@@ -137,19 +149,66 @@ module alloc_intake
    logic                 allocate_go;
    logic                 retry_go;
    logic                 retry_full;
 +  logic                 a2_merge;
 +  logic                 a2_waited;
++  logic                 a2_refused;
 +  logic                 merge_start;
 +  logic                 merge_turn;
 +  logic                 merge_go;
@@ -84,18 +85,24 @@ index 1381f99..2750eeb 100644
 +  // Merge a miss whose A1 compare found a live entry that still takes merges
 +  // The bank checks again in stage M, one cycle later, or two when a forward of the bank is in stage M then. After one
 +  // such wait the merge holds the bank's forwards back, so a stream of forwards cannot delay it further.
-+  assign merge_start = a2_valid && !a2_merge && a2_hit && merge_ready[a2_bank];
++  assign merge_start = a2_valid && !a2_merge && !a2_refused && a2_hit && merge_ready[a2_bank];
 +  assign merge_turn = a2_merge && (a2_waited || !forward_busy[a2_bank]);
 +  assign merge_go = merge_turn && merge_ready[a2_bank] && record_ready[a2_bank];
 +  assign merge_refuse = merge_turn && !merge_ready[a2_bank];
 +
 +  // Track the merge in A2
-+  // A merge refused while the retry queue is full drops back to a plain miss, which A2 refuses again once there is room.
++  // A merge refused while the retry queue is full stays refused, and A2 sends its Retry once there is room.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      a2_merge <= 1'b0;
 +      a2_waited <= 1'b0;
++      a2_refused <= 1'b0;
 +    end else begin
++      if (a2_done) begin
++        a2_refused <= 1'b0;
++      end else if (merge_refuse) begin
++        a2_refused <= 1'b1;
++      end
 +      if (merge_start) begin
 +        a2_merge <= 1'b1;
 +      end else if (merge_go || merge_refuse) begin
