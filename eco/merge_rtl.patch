@@ -1,5 +1,5 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index 1381f99..044ca3f 100644
+index 1381f99..d2ac3f7 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
 @@ -16,6 +16,8 @@ module alloc_intake
@@ -53,7 +53,7 @@ index 1381f99..044ca3f 100644
      end
    end
  
-@@ -137,19 +149,66 @@ module alloc_intake
+@@ -137,19 +149,67 @@ module alloc_intake
    logic                 allocate_go;
    logic                 retry_go;
    logic                 retry_full;
@@ -91,7 +91,8 @@ index 1381f99..044ca3f 100644
 +  assign merge_refuse = merge_turn && !merge_ready[a2_bank];
 +
 +  // Track the merge in A2
-+  // A merge refused while the retry queue is full stays refused, and A2 sends its Retry once there is room.
++  // A miss refused in A2 or at the re-check stays refused while the retry queue is full, and A2 sends its Retry once
++  // there is room. Otherwise a change of the entry while it waits could still merge a miss that was refused.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      a2_merge <= 1'b0;
@@ -100,7 +101,7 @@ index 1381f99..044ca3f 100644
 +    end else begin
 +      if (a2_done) begin
 +        a2_refused <= 1'b0;
-+      end else if (merge_refuse) begin
++      end else if (merge_refuse || (a2_valid && !a2_merge && a2_hit && !merge_ready[a2_bank])) begin
 +        a2_refused <= 1'b1;
 +      end
 +      if (merge_start) begin
