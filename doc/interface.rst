@@ -272,7 +272,10 @@ reasons:
   is held low;
 * in the final revision, a merge holds A2 until its chain write in stage M,
   one cycle after the decision, and one cycle more when a forward of its bank
-  is in stage M in that cycle.
+  is in stage M in that cycle;
+* in the final revision, its bank is to read the context of a chain with
+  merged records for replay, until that read is made (at most three cycles,
+  see `Replay port`_).
 
 Allocation context
 ~~~~~~~~~~~~~~~~~~
@@ -295,11 +298,15 @@ bits         field                                                             r
 Outcome
 ~~~~~~~
 
-Every accepted miss gets exactly one outcome, and the outcomes of one bank come
-in acceptance order:
+Every accepted miss gets exactly one of these outcomes:
 
-* an entry, and then a request flit (GetS or GetM from ``ctx[0]``), or
-* a Retry on the replay port (type 3).
+* an entry, and then a request flit (GetS or GetM from ``ctx[0]``);
+* a Retry on the replay port (type 3);
+* in the final revision, a merged record on the replay port (type 5 or 6).
+
+Entries, request flits and Retries of one bank come in acceptance order. A
+merged record is outside that order. It leaves in chain order after its line's
+fill (see `Merged replay items`_).
 
 The base revision refuses a miss with a Retry when:
 
@@ -501,6 +508,14 @@ moves only when an item is taken, to the source after the one taken. Items
 leave the port in the order in which they were taken, and an item that has been
 taken always transfers, so at most two items wait between the banks and the
 port. A source with work is served within five items taken.
+
+In the final revision, with ``replay_ready`` high, a merged record is offered
+at the port within 2 cycles after the item before it in its chain was taken.
+The first record of a chain is offered within 7 cycles after the later of two
+edges: the one at which the L2 samples the line's last fill beat, and the one
+at which the item before it in its bank's replay order is taken. Each item of
+another source taken in between, and each forward or miss that the bank
+chains in between, adds one cycle.
 
 =================  ==========================  ============================  ===================
 ``replay_type``    item                        ``replay_addr``,              ``replay_ctx``
@@ -958,13 +973,30 @@ of these hold:
 * the bank has a record for it under the rules of an append that uses no
   reservation (see `Record reservation`_).
 
-Otherwise the miss gets a Retry as in the base. A merged miss takes no entry
-and sends no request. It is written into the tail record like an append and
-carries its own requester field. Because merges stop once a forward is chained,
-merged records always come before every forward of the chain, and each is
-answered from a line that the L2 still holds. Without that rule an entry could
-chain a FwdGetM, replay it, and then answer a merged GetM from a way that no
-longer holds the line, which would make two owners.
+Otherwise the miss gets a Retry as in the base. The rules are applied to
+every live entry of the line, including the one that the miss accepted just
+before it allocates in stage A2 while this miss is in A1. A duplicate miss
+accepted right behind the miss that allocates its line is therefore merged
+under these rules, whatever the gap between them. The base's refusal of a miss
+whose line equals that of the miss in stage A2 applies only when the line has
+no live entry.
+
+A forward of the line that waits for replay does not refuse the merge. The
+miss is merged under the rules above, and its record leaves in chain order. A
+forward in the bank's replay queue or the replay port's registers (an Inv, a
+forward for the held epoch, or a FwdGetS refused for want of a record) that
+was decided while the entry waited therefore leaves before the merged record,
+and one decided after the line's fill ended leaves after the whole chain.
+A forward still in the forward register reaches stage M after the merge and
+follows the outcome table, so one that is chained comes after the merged
+record.
+
+A merged miss takes no entry and sends no request. It is written into the tail
+record like an append and carries its own requester field. Because merges stop
+once a forward is chained, merged records always come before every forward of
+the chain, and each is answered from a line that the L2 still holds. Without
+that rule an entry could chain a FwdGetM, replay it, and then answer a merged
+GetM from a way that no longer holds the line, which would make two owners.
 
 Decision and re-check
 ~~~~~~~~~~~~~~~~~~~~~
@@ -973,7 +1005,9 @@ The merge is decided in stage A2 from the entry's state in that cycle, and its
 chain write is made in stage M like an append. Stage M checks the rules again
 against the state that it updates. If they no longer hold, for example because
 the entry returned to FREE, was allocated to another line, chained a forward or
-was marked use-once meanwhile, the miss gets a Retry. A merge in stage M keeps
+was marked use-once meanwhile, the miss gets a Retry. It gets exactly one
+Retry and is never merged later. When the retry queue is full, A2 holds the
+miss until there is room. A merge in stage M keeps
 a DRAIN entry from returning to FREE in that cycle.
 
 Ready timing
@@ -1020,4 +1054,5 @@ output                  value
                         miss's requester field
 ======================  =============================================================
 
-RETRIES counts every merge that is refused, in A2 or at the re-check.
+RETRIES counts one for each Retry, as in the base, so a merge refused in A2 or
+at the re-check counts once.
