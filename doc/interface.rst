@@ -515,7 +515,10 @@ The first record of a chain is offered within 7 cycles after the later of two
 edges: the one at which the L2 samples the line's last fill beat, and the one
 at which the item before it in its bank's replay order is taken. Each item of
 another source taken in between, and each forward or miss that the bank
-chains in between, adds one cycle.
+chains in between, adds one cycle. A record that is merged after the L2 samples
+the line's last fill beat is outside this bound, because it can be merged after
+the records before it have left. Such a merge is certain for a miss accepted
+after that edge and possible for one accepted earlier that A2 still held.
 
 =================  ==========================  ============================  ===================
 ``replay_type``    item                        ``replay_addr``,              ``replay_ctx``
