@@ -1008,10 +1008,12 @@ The merge is decided in stage A2 from the entry's state in that cycle, and its
 chain write is made in stage M like an append. Stage M checks the rules again
 against the state that it updates. If they no longer hold, for example because
 the entry returned to FREE, was allocated to another line, chained a forward or
-was marked use-once meanwhile, the miss gets a Retry. It gets exactly one
-Retry and is never merged later. When the retry queue is full, A2 holds the
-miss until there is room. A merge in stage M keeps
-a DRAIN entry from returning to FREE in that cycle.
+was marked use-once meanwhile, the miss gets a Retry. A miss refused in A2 or
+at the re-check gets exactly one Retry and is never merged later. When the
+retry queue is full, A2 holds the miss until there is room, and the miss stays
+refused even if its entry takes merges again meanwhile (a DataE clearing the
+use-once mark, for example). A merge in stage M keeps a DRAIN entry from
+returning to FREE in that cycle.
 
 Ready timing
 ~~~~~~~~~~~~
