@@ -18,6 +18,11 @@ flow_source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
+# Bar the revision's own cells
+if {[info exists ::env(SYNTH_BARRED_CELLS)]} {
+    set_dont_use $::env(SYNTH_BARRED_CELLS)
+}
+
 # Keep registers as written
 # Constant and equal registers stay, so that the register check of sign-off can pair them with the RTL.
 set_register_policy keep

@@ -15,9 +15,11 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
+# The barred cells are passed only where the revision names some, so that the base's command stays as released.
+SYNTH_BARRED = $(if $(BARRED_CELLS),$(space)SYNTH_BARRED_CELLS="$(BARRED_CELLS)")
 SYNTH_RUN = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" \
-	SYNTH_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR)$(SYNTH_BARRED) \
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
 
 # A constraint that synthesis could not apply is only a warning there, so the log is searched for one.
