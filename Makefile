@@ -9,6 +9,11 @@ ifeq ($(VARIANT),final)
 SOURCE_DIR := $(BUILD_DIR)/src
 DESIGN_JSON := $(BUILD_DIR)/design.json
 SIGNOFF_CONFIG := signoff/$(TOP)_final.toml
+
+# Cells barred from the final revision
+# The mapper fills a two-input term of these three-input-term cells with a repeated pin, which the router's timer
+# reads as two inputs switching together. The base keeps them, so that its netlist and layout stay as released.
+BARRED_CELLS := AO32x*_ASAP7* AO33x*_ASAP7* AO331x*_ASAP7* AO332x*_ASAP7* OA33x*_ASAP7* OA331x*_ASAP7* OA332x*_ASAP7*
 else
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml

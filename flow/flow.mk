@@ -41,6 +41,9 @@ ifeq ($(VARIANT),final)
 BASE_FLOW_DIR := build/base/flow
 FLOW_ENV += BASE_FLOW_DIR=$(BASE_FLOW_DIR)
 
+# Keep repair off the cells that synthesis was barred from
+FLOW_ENV += BARRED_CELLS="$(BARRED_CELLS)"
+
 $(BASE_FLOW_DIR)/2_power_grid.odb: FORCE
 	@$(MAKE) --no-print-directory VARIANT=base power-grid
 

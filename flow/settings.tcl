@@ -26,6 +26,11 @@ set site_width 0.054
 # from the netlist and the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
+# Add the revision's barred cells
+if {[info exists ::env(BARRED_CELLS)]} {
+  lappend dont_use_cells {*}$::env(BARRED_CELLS)
+}
+
 # Floorplan
 # The core is 484 rows by 4850 sites, 261.9 x 130.68 um, sized at RTL freeze so that the routed base reads about 50%.
 set core_rows 484
