@@ -85,6 +85,10 @@ portable scripts,     commit a499239, as     262 x 131  finish, views    0 (+77)
 base                  release 1.0
 portable scripts,     commit a499239, as     262 x 131  finish, views    0 (+56)   +8.3 at FF  0         0    10,092 +       50.52%       `portable_flow.rst`_
 final                 07ad4e7                                                                                 7,199
+final, corrected      corrected merge RTL,   262 x 131  finish           0 (+28)   +8.4 at FF  0         0    10,100 +       50.54%       `twin_inputs.rst`_
+merge RTL             commit 5c446fb                                                                          7,199
+final, cells barred   corrected merge RTL,   262 x 131  finish           0 (+71)   +7.5 at FF  0         0    10,386 +       51.38%       `twin_inputs.rst`_
+                      commit ccacbbd                                                                          7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -105,7 +109,10 @@ the base RTL, are recorded in `final_bench.rst`_.
 
 The gates with two inputs on one net, their hold slack in the router's and
 sign-off's timers, and the timing models' move to sign-off's extraction are
-recorded in `twin_inputs.rst`_. No layout was run for them.
+recorded in `twin_inputs.rst`_. The last two rows are the final revision with
+the corrected merge RTL of release 1.1, before and after its synthesis and
+repair were barred from the three-input-term cells that the mapper filled with
+a repeated pin. Their slacks are the finish stage's own.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The

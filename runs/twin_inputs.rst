@@ -7,8 +7,8 @@ switching together, and sign-off's timer takes them one at a time
 padded for this so far. This record counts such gates in both revisions of
 release 1.0 (commit 10c35f3), traces them to their cause, compares the hold
 slack through them in both timers, and records the fix of the timing models
-that the comparison led to. Every figure comes from the release build, which
-was only read.
+that the comparison led to and their removal from the final revision. Every
+figure before the removal comes from the release build, which was only read.
 
 Counts
 ------
@@ -185,32 +185,123 @@ at a time, on its own parasitics, where sign-off reads +67.8 ps.
 Removal in the final revision
 -----------------------------
 
-The groups within one term can be removed only where synthesis builds them,
-and the base's netlist and layout must stay as released, so a removal can go
-into the final revision only. Two ways were looked at:
+The groups within one term can be removed only where synthesis builds them.
+The base's netlist and layout stay as released, because its sign-off and
+hand-off views were made from them and the final revision reads its grid
+database, so the removal goes into the final revision only. It is made for
+release 1.1, on the final revision with the corrected merge RTL of that
+release.
 
-* bar AO32x1, AO331x1, AO332x1, OA331x1 and OA332x1 in the final's synthesis
-  script, so that the mapper takes AO22x1, OA222x2 and their kin. This also
-  bars every use of those cells that needs all three pins;
-* rewrite the final's synthesized netlist after synthesis, replacing each
-  cell that has a net twice in one term by the cell without that pin, and prove
-  the result equal to the RTL.
+The final revision's synthesis and repair now bar every three-input-term cell
+that the mapper filled with a repeated pin: AO32, AO33, AO331, AO332, OA33,
+OA331 and OA332, at every drive strength. The list is ``BARRED_CELLS`` in the
+Makefile, set only for ``VARIANT=final``. The make include of the synthesis
+tool passes it to the synthesis script only where it is set, so the base's
+synthesis command is unchanged. The layout adds the list to
+``dont_use_cells`` in ``flow/settings.tcl``, so that repair can't bring the
+cells back. This also bars the uses of those cells that need all three pins
+of a term.
 
-The first would be a list of barred cells that the make include of the
-synthesis tool passes to the synthesis script only when ``VARIANT=final``, so
-that the base's synthesis command, and with it its netlist and layout, stay
-as released.
+The list grew over four synthesis runs after the first, each counted with
+``scripts/twin_inputs`` on the synthesized netlist. Once a cell was barred,
+the mapper filled the next larger three-input-term cell instead. The slack is
+synthesis's own estimate with ideal clocks, in ps:
 
-Neither was made. Each changes the 15,635 cells of the final that have a net
-twice in one term, over a fifth of its netlist. The cells without the spare
-pin are the larger ones and add about 200 um2 (about 0.6 points of
-utilization), and they change the delay of most register enable arms. The
-final's timing, its hold repair and its whole sign-off would then have to be
-run again, which does not fit the final revision's layout slot, and no trial
-was run. The gain is small, because every path through these gates already
-meets hold in both timers, and the router, which repairs hold, reads them as
-the faster case. The proposal stays open for a later netlist of the final
-revision.
+==============================  ======  ===========  ========  ========  =======================================
+barred                          cells   area (um2)   slack     groups    largest kinds left
+                                                               in one
+                                                               term
+==============================  ======  ===========  ========  ========  =======================================
+none                            58,883  15,018.8     -108.6    18,858    AO32x1 (11,998), OA332x1 (3,683),
+                                                                         AO332x1 (1,943), OA331x1 (1,044)
+AO32x1, AO331x1, AO332x1,       57,239  15,226.1     -30.7     1,942     OA331x2 (834), AO332x2 (819)
+OA331x1, OA332x1
+the same, every drive strength  58,378  15,303.0     -0.8      1,501     AO33x2 (1,104), OA222x2 (234),
+                                                                         OA33x2 (117)
+and AO33, OA33 (kept)           58,214  15,328.5     +9.5      262       OA222x2 (209), AO221x1 and x2 (40),
+                                                                         AO322x2 (13)
+and OA222, AO322                61,217  15,510.9     -67.7     64        AO221x1 (64)
+==============================  ======  ===========  ========  ========  =======================================
+
+The list marked as kept is in the Makefile. The last row also bars OA222x2,
+which 2,625 cells of the kept netlist use and 209 fill with a repeated pin.
+It cost 3,003 cells and 77 ps of the estimate, so it was not laid out. The 64
+groups left there are in AO221x1, which 3,828 cells use.
+
+``make VARIANT=final route`` on the corrected merge RTL, before and after the
+change, with release 1.0's final revision for reference. Slacks are the
+finish stage's own, on the router's extraction, in ps. Cells and area come
+from the finish stage (taps included), and the groups from
+``make VARIANT=final twin-inputs`` on the routed netlist:
+
+==============================  ===============  ==============  ===============
+figure                          release 1.0      corrected RTL   corrected RTL,
+                                                                 cells barred
+==============================  ===============  ==============  ===============
+synthesized cells               58,778           58,883          58,214
+routed cells                    75,978           75,858          75,271
+hold buffers                    5,653            5,469           5,539
+utilization (limit 56%)         50.52%           50.54%          51.38%
+SLVT share (limit 32%)          2.05%            1.07%           2.17%
+setup slack, SS                 +55.8            +27.9           +71.4
+hold slack, SS                  +15.1            +25.2           +20.5
+hold slack, TT                  +12.0            +15.5           +14.1
+hold slack, FF                  +8.3             +8.4            +7.5
+overflow, router DRC            0, 0             0, 0            0, 0
+groups in one term              18,479           18,752          261
+groups across terms             1,678            1,840           762
+==============================  ===============  ==============  ===============
+
+Sign-off read release 1.0's final at +67.8 ps setup at SS and +4.9 ps hold at
+FF. No sign-off was run on the new layouts.
+
+The worst setup path is the same in both new layouts, from
+``g_bank[3].u_bank.g_entry[12].u_entry.state[0]`` to
+``g_bank[3].u_bank.slow_fill_state[0]``. Before the change it ran through
+fourteen AO32x1, AO331x1 and AO332x1 cells::
+
+    27.9   slack (MET)
+
+and after it the same logic runs through AO21x1, AO221x1 and AO322x2 cells::
+
+    71.4   slack (MET)
+
+The data reaches the D pin at 1,332.4 ps instead of 1,414.2 ps. The old path
+spent 43 to 58 ps in each of its six AO331x1 cells. The cell area grew by
+286 um2 (0.84 points of utilization). Hold at FF lost 0.9 ps in
+the router's timer, and the worst hold path moved from
+``g_bank[0].u_bank.walk_merges[0]`` into ``g_entry[12].u_entry.forwarded``
+(+8.4 ps) to ``u_ingress.response_data[51]`` into
+``g_bank[0].u_bank.g_entry[9].u_entry.ack[3]`` (+7.5 ps). The routed netlist
+holds none of the barred cells, so repair brought none back.
+
+The 261 groups left in one term are in cells that the list does not bar:
+OA222x2 with A1 and A2 tied (208), AO221x1 and AO221x2 with A1 and A2 tied
+(40) and AO322x2 with B1 and B2 or C1 and C2 tied (13). Barring OA222 and
+AO322 as well cost more cells and slack than the 198 groups that it removed,
+and AO221x1 is among the kit's most used cells. The groups across terms fell
+from 1,840 to 762 because the barred cells that carried them are gone. They
+serve the function and stay.
+
+The placed netlist and the synthesized netlist of the barred final were
+both proved equal to the RTL (``make VARIANT=final equiv``, and the same with
+``EQUIV_SOURCE=build/final/synth/mshr.v``)::
+
+    Verdict: EQUIVALENT (exit 0)
+
+The base's synthesis script changed, so ``make VARIANT=base synth`` ran it
+again. Its netlist kept the release's hash (``2f0cb8ad...0aa37f``), and
+``make VARIANT=base route`` rebuilt its routed DEF as
+``2e101f10...0096991``, that of release 1.0.
+
+The route before the change took 6 min 32 s, with the base's synthesis and
+grid, and the one after it 5 min 32 s. The base's route took 5 min 6 s.
+
+Not run on the barred final: sign-off (not even its slack and electrical
+checks), the bench on the netlists, the scan and reset simulations, the
+views and timing models, and the per-gate comparison of the two timers. The
+corrected merge RTL is not part of this history, so the figures of the two
+new layouts are reproduced only with that patch in ``eco/``.
 
 The timing model at the input ports
 -----------------------------------
