@@ -252,8 +252,30 @@ groups in one term              18,479           18,752          261
 groups across terms             1,678            1,840           762
 ==============================  ===============  ==============  ===============
 
-Sign-off read release 1.0's final at +67.8 ps setup at SS and +4.9 ps hold at
-FF. No sign-off was run on the new layouts.
+Sign-off's slack and electrical checks were run on the barred final
+(``signoff run signoff/mshr_final.toml --only slack,electrical --out DIR``,
+7.5 minutes). Both passed::
+
+    PASS  electrical   13 of 13 items passed, 449 s
+    PASS  slack        36 of 36 items passed, 452 s
+    figures: period_ns=1.176 setup_slack_ns=0.080197 hold_slack_ns=0.006557
+
+In ps, against release 1.0's final:
+
+==============================  ===============  ===============
+sign-off, ``func`` mode         release 1.0      cells barred
+==============================  ===============  ===============
+setup slack, SS                 +67.8            +80.2
+hold slack, SS                  +15.2            +22.4
+hold slack, TT                  +12.4            +14.0
+hold slack, FF                  +4.9             +6.6
+==============================  ===============  ===============
+
+The worst setup path at SS runs from ``replay_ready`` into
+``g_bank[3].u_bank.unsent[1]``, and the worst hold path at FF from
+``g_bank[0].u_bank.chain_write_data[14]`` into the ``wd_in[14]`` pin of that
+bank's ``g_chain[0]`` SRAM, which is an estimate on the SRAM's typical view.
+Sign-off was not run on the layout before the change.
 
 The worst setup path is the same in both new layouts, from
 ``g_bank[3].u_bank.g_entry[12].u_entry.state[0]`` to
@@ -297,8 +319,8 @@ again. Its netlist kept the release's hash (``2f0cb8ad...0aa37f``), and
 The route before the change took 6 min 32 s, with the base's synthesis and
 grid, and the one after it 5 min 32 s. The base's route took 5 min 6 s.
 
-Not run on the barred final: sign-off (not even its slack and electrical
-checks), the bench on the netlists, the scan and reset simulations, the
+Not run on the barred final: sign-off beyond its slack and electrical
+checks, the bench on the netlists, the scan and reset simulations, the
 views and timing models, and the per-gate comparison of the two timers. The
 corrected merge RTL is not part of this history, so the figures of the two
 new layouts are reproduced only with that patch in ``eco/``.
