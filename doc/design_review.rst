@@ -383,6 +383,122 @@ Protocol models
        queued and chained). The message model carries the count in the
        forward.
 
+Review of the merge as built
+----------------------------
+
+After release 1.0 the final revision's merge was reviewed as built, from
+``eco/merge_rtl.patch`` and this specification read against the requirements,
+together with the layout scripts. Each RTL finding got its directed case
+first, and the case was seen to fail on release 1.0's final RTL before the fix
+went into the patch (``runs/merge_review.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Entry E of bank 0 has one merged record, and its fill ends. The L2
+       then offers a miss to a new bank-0 line every cycle, and each is
+       answered with DataS and ack count 0. A tail is in stage M every even
+       cycle and an allocation in every odd one, so the context read for the
+       merged record never runs. Every later chain of the bank waits behind
+       it, the replay queue fills, and the shared forward register stops the
+       forwards of every bank.
+     - medium (liveness)
+     - While the walk's head record is merged and its context has not been
+       read, A2 holds the bank's allocations, and an ack-completed fill's
+       second beat leaves the SRAM free. The replay port section states the
+       bound: 7 cycles after the fill for a chain's first record, 2 after the
+       record before it. The pipeline model could not have found the fault,
+       because its deadlock check does not see starvation and it read the
+       context when the record was offered.
+     - ``test=merge/merged_wait_under_allocations`` (1, 2 and 4 merged
+       records, fills and allocations of one bank alternating; offered 59
+       cycles after the fill on release 1.0, 5 cycles now)
+   * - R2
+     - Misses A and B to one line of bank 0 on consecutive edges. B's A1
+       compare runs before A's entry is live, so B gets a Retry although the
+       entry takes merges. With one miss between them B merges.
+     - medium
+     - The entry that A2 allocates counts as a hit of the next miss when the
+       lines are equal, so the duplicate merges under the merge rules at
+       every spacing. The bypass is not among synthesis's twenty worst paths.
+     - ``test=merge/merge_right_behind_allocation`` (spacing 1 to 4, GetS and
+       GetM), and the reference model, which now expects the merge and found
+       481 such Retries in five runs on release 1.0
+   * - R3
+     - A GetS miss M starts its merge while an Inv marks the entry use-once,
+       with the retry queue full. The re-check refuses M, M drops back to A2,
+       a DataE clears the mark, and M merges. RETRIES did not count the
+       refusal. A miss refused in A2 itself merged the same way.
+     - medium
+     - A miss refused in A2 or at the re-check stays refused while A2 holds
+       it for room, and gets exactly one Retry. RETRIES counts one for each
+       Retry.
+     - ``test=merge/recheck_with_full_retry_queue`` (Inv rounds from two
+       cycles before to two after the decision, RETRIES read before and
+       after). A refusal by the record margin is not reached.
+   * - R4
+     - A merged miss A to line X is followed by a miss B to line Y of the
+       same bank. B's request leaves before A's merged record, so a checker
+       written from "Outcome" fails at the first merge.
+     - medium (specification)
+     - "Outcome" lists the merged record as a third outcome, outside the
+       bank's acceptance order and in chain order after the line's fill.
+     - The bench's reference model already checked merged records in chain
+       order, apart from the acceptance order. No case was added.
+   * - R5
+     - After release 1.0 the reference model accepted merge or Retry for a
+       miss whose line had a forward queued for replay, and other windows
+       around a merge were not calibrated. No case merged onto an entry that
+       had started to drain.
+     - low
+     - The specification states the outcome (the miss merges, and its record
+       comes after the queued item), the model expects exactly that, and the
+       remaining windows are derived from the pipeline and counted in each
+       run (``runs/final_bench.rst``).
+     - ``test=merge/merge_over_queued_forward`` (exact), the model seen to
+       fail on an RTL copy that refuses a merge behind a queued forward,
+       ``test=merge/merge_onto_draining_entry`` (seen to fail on an RTL copy
+       that takes no merge in DRAIN)
+   * - R6
+     - The layout scripts used five options of the router that OpenROAD's
+       own help does not list, so the flow could not move to another
+       OpenROAD build.
+     - low
+     - OpenROAD's forms where they give the same layout, and the router's
+       own forms as hooks in ``tools/layout_hooks.tcl``.
+     - ``make check-commands`` (in CI) and ``make check-commands-fails``; the
+       base rebuilt with its routed DEF byte for byte as released
+       (``runs/portable_flow.rst``)
+   * - R7
+     - ``final.def`` and ``final.v`` had a rule without a recipe, so one make
+       call that reran the finish stage copied the previous GDS into the
+       views.
+     - medium
+     - The finish stage names all its outputs as one grouped target.
+     - The finish-stage test in ``runs/portable_flow.rst`` (hashes of the
+       GDS, netlist and SPEF after one make call)
+   * - R8
+     - About 16,000 cells of each routed revision had two inputs on one net,
+       which the router's timer reads as switching together and sign-off
+       does not. The final's timing model read FF hold 3.4 ps above sign-off
+       at ``alloc_addr[1]``.
+     - low
+     - The final revision's synthesis and repair bar the three-input-term
+       cells that synthesis filled with a repeated pin. The base keeps them,
+       because its layout stays as released. The timing models take the
+       extraction that sign-off reads, and the integration notes state the
+       drive that they assume.
+     - ``make twin-inputs`` and ``make twin-inputs-fails``, the hold slack of
+       every remaining gate in both timers (``runs/twin_inputs.rst``), the
+       model's port check (``runs/handoff.rst``)
+
 Surviving mutants
 -----------------
 
