@@ -97,10 +97,9 @@ to 123 s of C++ build against 82 to 93 s).
 Not checked
 -----------
 
-No case drives a merge onto a draining entry after some of its merged records
-have left. The model's windows in which it accepts either a Retry or the
-merged record are not calibrated, so a Retry inside such a window passes
-whatever its cause. Coverage, mutants and the gate-level runs of the final
+At the time of these first runs no case drove a merge onto a draining entry
+after some of its merged records had left, and the model's windows were not
+calibrated. Both were added after release 1.0 (below). Coverage, mutants and the gate-level runs of the final
 revision were not run with these first cases; the whole sign-offs ran them
 later.
 
@@ -252,8 +251,24 @@ run                        freed   fourth  exclus.  inside  leav.   margin  insi
 
 Five of these runs fail on release 1.0 (below), and the model drops the merged
 record that each unexpected Retry replaces, so their counts are those of a
-run that went on. On the fixed RTL the counts will change and must be taken
-again. The merge run with the earlier windows (those of a255088 less the two
+run that went on.
+
+On the corrected RTL of the merge review (``runs/merge_review.rst``), with the
+review's cases in the merge run, the whole bench check passes 16 of 16, and
+the windows counted, as merged/retried misses:
+
+=========================  ======  ======  =======  ======  ======  ======  ============
+run                        freed   fourth  exclus.  inside  leav.   margin  inside_plac.
+=========================  ======  ======  =======  ======  ======  ======  ============
+``random``, seed 1         0/0     0/0     0/0      1/0     0/0     0/0     0/0
+``random``, seed 2         0/0     0/0     0/0      1/0     0/0     0/0     1/0
+``merge``                  1/3     0/0     0/0      0/0     12/0    0/0     2/2
+=========================  ======  ======  =======  ======  ======  ======  ============
+
+The other nine runs counted nothing. The ``exclusive``, ``fourth`` and
+``margin`` windows were not reached by any run.
+
+The merge run with the earlier windows (those of a255088 less the two
 for rules A and B) left 38 misses open, and this model leaves 16. The two runs
 differ in timing where the bench waits on the model, so the figures compare
 only roughly:
