@@ -113,7 +113,8 @@ recorded in `twin_inputs.rst`_. The last two rows are the final revision with
 the corrected merge RTL of release 1.1, before and after its synthesis and
 repair were barred from the three-input-term cells that the mapper filled with
 a repeated pin. Their slacks are the finish stage's own. Sign-off's slack
-check read the second at +80.2 ps setup at SS and +6.6 ps hold at FF.
+check read them at +47.8 and +80.2 ps setup at SS, and +7.2 and +6.6 ps hold
+at FF.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The

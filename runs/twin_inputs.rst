@@ -252,32 +252,41 @@ groups in one term              18,479           18,752          261
 groups across terms             1,678            1,840           762
 ==============================  ===============  ==============  ===============
 
-Sign-off's slack and electrical checks were run on the barred final
+Sign-off's slack and electrical checks were run on both new layouts
 (``signoff run signoff/mshr_final.toml --only slack,electrical --out DIR``,
-7.5 minutes). Both passed::
+8 to 10 minutes each). Both passed on both. On the barred final::
 
     PASS  electrical   13 of 13 items passed, 449 s
     PASS  slack        36 of 36 items passed, 452 s
     figures: period_ns=1.176 setup_slack_ns=0.080197 hold_slack_ns=0.006557
 
-In ps, against release 1.0's final:
+In ps:
 
-==============================  ===============  ===============
-sign-off, ``func`` mode         release 1.0      cells barred
-==============================  ===============  ===============
-setup slack, SS                 +67.8            +80.2
-hold slack, SS                  +15.2            +22.4
-hold slack, TT                  +12.4            +14.0
-hold slack, FF                  +4.9             +6.6
-==============================  ===============  ===============
+==============================  ===============  ==============  ===============
+sign-off, ``func`` mode         release 1.0      corrected RTL   corrected RTL,
+                                                                 cells barred
+==============================  ===============  ==============  ===============
+setup slack, SS                 +67.8            +47.8           +80.2
+hold slack, SS                  +15.2            +24.2           +22.4
+hold slack, TT                  +12.4            +14.9           +14.0
+hold slack, FF                  +4.9             +7.2            +6.6
+==============================  ===============  ==============  ===============
 
-The worst setup path at SS runs from ``replay_ready`` into
-``g_bank[3].u_bank.unsent[1]``, and the worst hold path at FF from
-``g_bank[0].u_bank.chain_write_data[14]`` into the ``wd_in[14]`` pin of that
-bank's ``g_chain[0]`` SRAM, which is an estimate on the SRAM's typical view.
-Sign-off was not run on the layout before the change.
+Before the change, sign-off's worst setup path was the finish stage's, from
+``g_entry[12].u_entry.state[0]`` into ``slow_fill_state[0]`` of bank 3, and
+its worst hold path at FF ran from ``scan_in[1]`` into
+``u_egress.queue[6][20]``. After the change, the worst setup path at SS runs
+from ``replay_ready`` into ``g_bank[3].u_bank.unsent[1]``, and the worst hold
+path at FF from ``g_bank[0].u_bank.chain_write_data[14]`` into the
+``wd_in[14]`` pin of that bank's ``g_chain[0]`` SRAM, which is an estimate on
+the SRAM's typical view.
 
-The worst setup path is the same in both new layouts, from
+The layout before the change was built again for its sign-off run with
+``BARRED_CELLS=`` on the make command line. Its synthesized netlist and the
+finish stage's path reports equal those of the first build. The barred final
+built again after it gave the same routed DEF (``e898c896...a098f6bf5799``).
+
+In the finish stage, the worst setup path is the same in both new layouts, from
 ``g_bank[3].u_bank.g_entry[12].u_entry.state[0]`` to
 ``g_bank[3].u_bank.slow_fill_state[0]``. Before the change it ran through
 fourteen AO32x1, AO331x1 and AO332x1 cells::
@@ -317,7 +326,8 @@ again. Its netlist kept the release's hash (``2f0cb8ad...0aa37f``), and
 ``2e101f10...0096991``, that of release 1.0.
 
 The route before the change took 6 min 32 s, with the base's synthesis and
-grid, and the one after it 5 min 32 s. The base's route took 5 min 6 s.
+grid, and the one after it 5 min 32 s. The base's route took 5 min 6 s, and
+each sign-off run of slack and electrical checks 7.5 to 10 minutes.
 
 Not run on the barred final: sign-off beyond its slack and electrical
 checks, the bench on the netlists, the scan and reset simulations, the
