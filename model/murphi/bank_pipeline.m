@@ -12,6 +12,11 @@ const
   MERGES: 1;
   IDLE_CHECK: true;
 
+  -- Cycles a walk with merged records may wait for its context read. With the
+  -- allocations held, only the other entry can take the context SRAM first,
+  -- once, before it drains behind the walk.
+  CONTEXT_WAIT_LIMIT: 1;
+
   -- Rules broken on purpose. Each must make the check fail.
   EXIT_DESPITE_APPEND: false;
   LAST_DECIDED_AT_READ: false;
@@ -92,7 +97,6 @@ type
     next: RecordId;
     position: Position;
     merge: boolean;
-    context: boolean;
     last: boolean;
     line: Line;
     matched: boolean;
@@ -140,6 +144,8 @@ type
     fill_f: FillStage;
     ack_fill: AckFillState;
     ack_entry: EntryId;
+    context_ready: boolean;
+    context_wait: 0..CONTEXT_WAIT_LIMIT;
     quiet: boolean;
   end;
 
@@ -229,6 +235,23 @@ begin
     end;
   end;
   error "no live entry for the line";
+end;
+
+-- The walk at the head of the drain order wants the context of its entry once
+-- that entry has merged records, even while forwards are ahead of it.
+function context_wanted(var b: Bank): boolean;
+begin
+  if !FINAL | b.context_ready then
+    return false;
+  end;
+  for i: 0..QUEUE_SLOTS - 1 do
+    if i < b.queue_count then
+      if b.queue[i].walk then
+        return b.entry[b.queue[i].entry].merges > 0;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- The beats an entry holds, counting a response already in the bank input register
@@ -449,6 +472,10 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
       ack_fill_sent: boolean;
       block_issue: boolean;
       context_busy: boolean;
+      context_hold: boolean;
+      held_for_context: boolean;
+      follows: boolean;
+      alloc_entry: EntryId;
       p: RecordId;
       holding: boolean;
       issued: boolean;
@@ -474,9 +501,13 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
     ack_fill_sent := false;
     block_issue := false;
     context_busy := false;
+    context_hold := context_wanted(now);
+    held_for_context := false;
+    follows := false;
+    undefine alloc_entry;
 
     -- Replay port transfer
-    accept := now.offer.valid & ready & !(now.offer.from_chain & now.offer.merge & now.offer.context);
+    accept := now.offer.valid & ready & !(now.offer.from_chain & now.offer.merge & !now.context_ready);
     undefine accept_entry;
     if accept & now.offer.from_chain then
       accept_entry := now.offer.entry;
@@ -523,7 +554,7 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
         | (!ALLOCATE_BESIDE_FORWARD_IN_M & flit & now.input.kind = ForwardInput
            & f.line = now.a2.line);
     end;
-    alloc := now.a2.valid & !now.a2.live & !now.a2.merge & !refuse_queued & room;
+    alloc := now.a2.valid & !now.a2.live & !now.a2.merge & !refuse_queued & room & !context_hold;
 
     -- Stage M, bank input register
     if flit & now.input.kind = ResponseInput then
@@ -692,6 +723,7 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
           undefine bank.chain[bank.entry[e].tail];
           undefine bank.entry[e];
           bank.entry[e].state := FREE;
+          bank.context_ready := false;
           for i := 0 to QUEUE_SLOTS - 2 do
             bank.queue[i] := bank.queue[i + 1];
           end;
@@ -714,7 +746,6 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
               bank.offer.next := now.chain[p].next;
               bank.offer.position := bank.chain[p].position;
               bank.offer.merge := now.chain[p].merge;
-              bank.offer.context := now.chain[p].merge;
               if LAST_DECIDED_AT_READ then
                 bank.offer.last := now.chain[p].next = now.entry[e].tail;
               end;
@@ -726,6 +757,7 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
             undefine bank.chain[bank.entry[e].tail];
             undefine bank.entry[e];
             bank.entry[e].state := FREE;
+            bank.context_ready := false;
             for i := 0 to QUEUE_SLOTS - 2 do
               bank.queue[i] := bank.queue[i + 1];
             end;
@@ -812,9 +844,15 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
     endswitch;
     assert !(now.fill_r.valid & now.fill_f.valid) "two fill beats in one cycle";
 
-    -- Context read for a merged record on the replay port comes last
-    if now.offer.valid & now.offer.from_chain & now.offer.merge & now.offer.context & !context_busy then
-      bank.offer.context := false;
+    -- Context read for the merged records of the walk comes last
+    if context_hold then
+      if context_busy then
+        assert now.context_wait < CONTEXT_WAIT_LIMIT "merged records wait past their bound for the context read";
+        bank.context_wait := now.context_wait + 1;
+      else
+        bank.context_ready := true;
+        bank.context_wait := 0;
+      end;
     end;
 
     -- Stage A2: allocate, merge or refuse
@@ -838,7 +876,8 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
       elsif !room then
         refused_for_room := true;
       elsif !alloc then
-        -- Lost the context SRAM to the fill: hold in A2
+        -- Lost the context SRAM to the fill or held for the walk's read
+        held_for_context := context_hold;
         a2_done := false;
       else
         alloc_record := highest_free(now);
@@ -847,6 +886,7 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
         for x: EntryId do
           if !placed & now.entry[x].state = FREE then
             placed := true;
+            alloc_entry := x;
             bank.entry[x].state := WAIT;
             bank.entry[x].line := now.a2.line;
             if FINAL then
@@ -888,6 +928,13 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
         bank.a2.matched := live_entry(now, line);
         if bank.a2.matched then
           bank.a2.target := entry_of(now, line);
+        end;
+
+        -- The entry allocated in A2 in this cycle counts as a hit of the same line
+        if alloc & now.a2.line = line then
+          follows := true;
+          bank.a2.matched := true;
+          bank.a2.target := alloc_entry;
         end;
       end;
     end;
@@ -947,6 +994,8 @@ procedure step(var bank: Bank; flit_choice: FlitChoice; flit_entry: EntryId;
     cover "completing tail and allocation in one cycle" LINES = 1 | completing_beside_allocation;
     cover "miss refused for want of an entry or record" LINES = 1 | refused_for_room;
     cover "fill completed by an InvAck" !ACK_FILLS | ack_fill_sent;
+    cover "duplicate miss matched to the entry allocated beside it" !FINAL | follows;
+    cover "allocation held for the context read of merged records" !FINAL | LINES = 1 | held_for_context;
 end;
 
 ruleset flit_number: FlitNumber; forward_number: ForwardNumber; miss_number: MissNumber;
@@ -995,6 +1044,8 @@ begin
   bank.fill_r.valid := false;
   bank.fill_f.valid := false;
   bank.ack_fill := AF_IDLE;
+  bank.context_ready := false;
+  bank.context_wait := 0;
   bank.quiet := false;
 end;
 
@@ -1072,5 +1123,8 @@ cover "both entries live with chained records"
   LINES = 1 | forall e: EntryId do bank.entry[e].state != FREE endforall
   & exists e: EntryId do bank.entry[e].head != bank.entry[e].tail endexists;
 
-cover "merged record waits for its context read"
-  !FINAL | (bank.offer.valid & bank.offer.from_chain & bank.offer.merge & bank.offer.context);
+cover "merged record offered before its context is read"
+  !FINAL | LINES = 1 | (bank.offer.valid & bank.offer.from_chain & bank.offer.merge & !bank.context_ready);
+
+cover "merged records wait their bound for the context read"
+  !FINAL | LINES = 1 | bank.context_wait = CONTEXT_WAIT_LIMIT;
