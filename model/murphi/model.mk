@@ -37,6 +37,7 @@ forward taken ahead of an older waiting forward|squash_dropped $(PIPELINE) SKIP_
 free records cover the reservations|reserve_ignores_allocation $(PIPELINE) RESERVE_IGNORES_ALLOCATION=true
 no entry allocated behind a queued forward|allocate_beside_forward $(PIPELINE) ALLOCATE_BESIDE_FORWARD_IN_M=true
 merged miss chained behind a forward|merge_recheck_dropped $(PIPELINE) FINAL=true LINES=1 SKIP_MERGE_RECHECK=true
+merged records wait past their bound|context_wait_limit_low $(PIPELINE) FINAL=true BUFFER_SLOTS=1 IDLE_CHECK=false CONTEXT_WAIT_LIMIT=0
 endef
 export MODEL_RUNS MODEL_BROKEN
 
