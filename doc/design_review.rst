@@ -419,7 +419,11 @@ went into the patch (``runs/merge_review.rst``).
        context when the record was offered.
      - ``test=merge/merged_wait_under_allocations`` (1, 2 and 4 merged
        records, fills and allocations of one bank alternating; offered 59
-       cycles after the fill on release 1.0, 5 cycles now)
+       cycles after the fill on release 1.0, 5 cycles now), ``make model``
+       (pipeline_final now holds the wait for the context read to one cycle),
+       ``make model-broken`` (context_wait_limit_low). At two entries the
+       model cannot starve the read even without the hold, so it does not
+       show the fault itself.
    * - R2
      - Misses A and B to one line of bank 0 on consecutive edges. B's A1
        compare runs before A's entry is live, so B gets a Retry although the
@@ -430,7 +434,8 @@ went into the patch (``runs/merge_review.rst``).
        every spacing. The bypass is not among synthesis's twenty worst paths.
      - ``test=merge/merge_right_behind_allocation`` (spacing 1 to 4, GetS and
        GetM), and the reference model, which now expects the merge and found
-       481 such Retries in five runs on release 1.0
+       481 such Retries in five runs on release 1.0. The pipeline model
+       merges the follower and reaches it as a cover.
    * - R3
      - A GetS miss M starts its merge while an Inv marks the entry use-once,
        with the retry queue full. The re-check refuses M, M drops back to A2,
