@@ -643,9 +643,12 @@ review findings and the protocol models' checks that they cover (see
 
 Where a forward, a response, the end of a chain or an allocation of the line
 comes within a few cycles of a merge, stage M may see a state other than the
-one the model holds at that edge. The model then accepts either a Retry or the
-merged record, and settles the miss when one of them is seen, so a miss with
-neither fails at the end of the run. The sweep cases check the order
+one the model holds at that edge. Inside the windows that the pins cannot
+settle, the model accepts either a Retry or the merged record, settles the miss
+when one of them is seen, and counts it, so a miss with neither fails at the
+end of the run. The windows are derived from the pipeline and listed, with
+their counts, in ``runs/final_bench.rst``. Outside them the model expects one
+outcome. The sweep cases check the order
 themselves: the merged record must come before the forward, and both outcomes
 must be seen across the sweep. The run prints the outcome of each round in
 sweep order (``R`` for a Retry, ``M`` for a merge). The bench's L2 model follows the lines that
