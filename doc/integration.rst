@@ -221,14 +221,21 @@ port behaviour             base revision                        final revision
 =========================  ===================================  =====================================
 ``alloc_ready``            can drop for a cycle at any time,    the same, and also after a merge,
                            as the interface specification       one cycle more when the merge meets
-                           states                               a forward of its bank
+                           states                               a forward of its bank, and while its
+                                                                bank reads the context of merged
+                                                                records (at most three cycles)
 second miss to a live      replay type 3 (Retry)                merged into the entry when the merge
-line                                                            rules hold, else type 3
+line                                                            rules hold, else type 3, also when
+                                                                it comes on the edge right after
+                                                                the miss that allocates the line
+order of the outcomes      acceptance order in each bank        the same for entries and Retries, a
+                                                                merged record in chain order after
+                                                                its line's fill
 ``fill_state``             0, 1 or 2                            0, 1, 2, or 3 (install closed, drop
                                                                 after the type 6 record)
 ``replay_type``            0 to 4                               0 to 4, 5 (merged miss) and 6 (the
                                                                 last merged miss of a state 3 fill)
-RETRIES register           counts every Retry                   also counts every refused merge
+RETRIES register           counts every Retry                   the same, one count for each Retry
 =========================  ===================================  =====================================
 
 An L2 built for the final revision works with the base revision unchanged,
