@@ -89,6 +89,9 @@ final, corrected      corrected merge RTL,   262 x 131  finish           0 (+28)
 merge RTL             commit 5c446fb                                                                          7,199
 final, cells barred   corrected merge RTL,   262 x 131  finish           0 (+71)   +7.5 at FF  0         0    10,386 +       51.38%       `twin_inputs.rst`_
                       commit ccacbbd                                                                          7,199
+final sign-off 2      commit 4f3d136,        262 x 131  whole sign-off,  0 (+92)   +3.0 at FF  0         0    10,239 +       51.31%       `signoff_final_run2.rst`_
+                      corrected RTL, cells              SIGNOFF PASS                                          7,199
+                      barred
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -118,9 +121,9 @@ at FF.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
-fourth whole sign-off wrote the base's rows of the present copy and the
-final's first whole sign-off added the final's; the release run compared both
-with it and changed nothing.
+fourth whole sign-off wrote the base's rows of the present copy. The final's
+rows were written by its second whole sign-off, which replaced those of the
+first (release 1.0's).
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
@@ -133,5 +136,6 @@ with it and changed nothing.
 .. _final_layout.rst: final_layout.rst
 .. _signoff_final_run1.rst: signoff_final_run1.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _signoff_final_run2.rst: signoff_final_run2.rst
 .. _portable_flow.rst: portable_flow.rst
 .. _twin_inputs.rst: twin_inputs.rst

@@ -17,22 +17,22 @@ mshr-base,setup_slack_ns,0.092413
 mshr-base,synth_cells,55775
 mshr-base,timed_endpoints,48692
 mshr-base,wire_length_um,668923
-mshr-final,bench_cycles,5505
+mshr-final,bench_cycles,5511
 mshr-final,bench_egress_flits_per_cycle,1
 mshr-final,bench_fill_latency_cycles,5
 mshr-final,bench_fill_lines_per_cycle,0.5
 mshr-final,bench_ingress_flits_per_cycle,1
-mshr-final,bench_merged_per_secondary_miss,0.11
-mshr-final,cell_area_um2,9968.45
+mshr-final,bench_merged_per_secondary_miss,0.744
+mshr-final,cell_area_um2,10238.5
 mshr-final,core_area_um2,34225.1
 mshr-final,die_area_um2,35077.7
 mshr-final,excepted_endpoints,2442
 mshr-final,exceptions,8
-mshr-final,hold_slack_ns,0.004894
+mshr-final,hold_slack_ns,0.002999
 mshr-final,max_delays_ns,7.5
 mshr-final,period_ns,1.176
-mshr-final,power_mw,81.4003
-mshr-final,setup_slack_ns,0.067777
-mshr-final,synth_cells,58762
-mshr-final,timed_endpoints,50527
-mshr-final,wire_length_um,739295
+mshr-final,power_mw,81.3732
+mshr-final,setup_slack_ns,0.09155
+mshr-final,synth_cells,58359
+mshr-final,timed_endpoints,50530
+mshr-final,wire_length_um,713428
