@@ -329,11 +329,38 @@ The route before the change took 6 min 32 s, with the base's synthesis and
 grid, and the one after it 5 min 32 s. The base's route took 5 min 6 s, and
 each sign-off run of slack and electrical checks 7.5 to 10 minutes.
 
-Not run on the barred final: sign-off beyond its slack and electrical
-checks, the bench on the netlists, the scan and reset simulations, the
-views and timing models, and the per-gate comparison of the two timers. The
-corrected merge RTL is not part of this history, so the figures of the two
-new layouts are reproduced only with that patch in ``eco/``.
+These two layouts used the first correction of the re-check fault. The
+release 1.1 layout of the final, with the correction that also holds a
+refusal made in A2, is signed off whole in `signoff_final_run2.rst`_: setup
++91.6 ps at SS and hold +3.0 ps at FF, at an input port.
+
+Release 1.1's final revision
+----------------------------
+
+On the routed netlist of that sign-off (commit 4f3d136),
+``make VARIANT=final twin-inputs`` counts 1,050 cells with two inputs on one
+net, in 1,056 groups: 269 within one term, all in the cells named above that
+the list does not bar, and 787 across terms. ``scripts/twin_slack.tcl`` read
+every one of them in both timers, on the layout database, parasitics and
+libraries of that sign-off run for sign-off's side, and on the routed database
+and the parasitics of the timing models for the router's. The least hold slack
+through a tied pin, over all 1,050 gates, in ps:
+
+======  ========  ========  ============
+corner  router    sign-off  router minus
+                            sign-off,
+                            median
+======  ========  ========  ============
+SS      +68.3     +82.8     -5.0
+TT      +42.0     +52.8     -3.4
+FF      +26.6     +36.4     -2.3
+======  ========  ========  ============
+
+The least of them at FF is ``_084567_``, an AO221x1 with A1 and B1 on one net
+(across terms), in both timers. Every path through a tied pin has at least
+23 ps more hold slack than the revision's worst path (+3.0 ps at FF), which
+enters no tied pin. The sign-off side read the revision's worst slacks as
++91.55 ps setup at SS and +3.00 ps hold at FF, as sign-off did.
 
 The timing model at the input ports
 -----------------------------------
@@ -430,3 +457,5 @@ table shows them. Sign-off's timer was not changed or wrapped. No whole
 sign-off was run.
 
 .. _hold_views.rst: hold_views.rst
+
+.. _signoff_final_run2.rst: signoff_final_run2.rst
