@@ -229,6 +229,18 @@ what timing its tied inputs together costs in the router's timer at SS
 (5.9 ps, ``twin_inputs.rst``). The models keep the router's reading there,
 which is the safe one for setup.
 
+Release 1.1's final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of the final's second whole sign-off (`signoff_final_run2.rst`_)
+were written with the open extraction. Its worst hold path at FF is the input
+port ``mesh_in_flit[9]`` at +3.00 ps. Timed outside the block with
+``scripts/model_hold.tcl`` under the constraints' BUFx4_ASAP7_75t_L, from the
+budget reference of that run (178.8 ps, the clock arrival of
+``g_bank[2].u_bank.queue_type[8]``), the FF model reads that port at
++2.95 ps, ``mesh_in_valid`` at +9.25 ps and ``alloc_addr[1]`` at +14.36 ps.
+The model's reading at the worst port is within 0.05 ps of sign-off's.
+
 Not checked
 -----------
 
@@ -243,3 +255,4 @@ Reading back the written ``shift`` constraints gives a setup miss of -695 ps
 at SS, the same as the committed ones. The path runs from ``rst_n`` through
 the test-mode bypass to ``replay_valid``, where the 3,000 ps bound of the
 reset inputs meets an output delay of 3,000 ps.
+.. _signoff_final_run2.rst: signoff_final_run2.rst
