@@ -255,4 +255,5 @@ Reading back the written ``shift`` constraints gives a setup miss of -695 ps
 at SS, the same as the committed ones. The path runs from ``rst_n`` through
 the test-mode bypass to ``replay_valid``, where the 3,000 ps bound of the
 reset inputs meets an output delay of 3,000 ps.
+
 .. _signoff_final_run2.rst: signoff_final_run2.rst
