@@ -14,13 +14,13 @@ The verdict was ``SIGNOFF PASS mshr-final: 29 passed``, with antenna, rebuilt,
 levels, faults and record not applicable. Record wrote the final's rows of
 ``runs/signoff.csv``.
 
-=============================  ==============  ==============  ==============
-figure                         SS              TT              FF
-=============================  ==============  ==============  ==============
-setup slack, ``func`` (ps)     +91.6 (+67.8)   +209.6 (+212.2) +266.1 (+269.8)
-hold slack, ``func`` (ps)      +18.8 (+15.2)   +10.9 (+12.4)   +3.0 (+4.9)
-setup slack, ``shift`` (ns)    +5.85 (+5.80)   +6.19 (+6.16)   +6.37 (+6.36)
-=============================  ==============  ==============  ==============
+=============================  ===============  ===============  ===============
+figure                         SS               TT               FF
+=============================  ===============  ===============  ===============
+setup slack, ``func`` (ps)     +91.6 (+67.8)    +209.6 (+212.2)  +266.1 (+269.8)
+hold slack, ``func`` (ps)      +18.8 (+15.2)    +10.9 (+12.4)    +3.0 (+4.9)
+setup slack, ``shift`` (ns)    +5.85 (+5.80)    +6.19 (+6.16)    +6.37 (+6.36)
+=============================  ===============  ===============  ===============
 
 Release 1.0's figures are in brackets. The worst setup path at SS now runs
 from the intake's compare address to bank 0's record margin, through the
