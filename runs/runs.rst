@@ -92,6 +92,10 @@ final, cells barred   corrected merge RTL,   262 x 131  finish           0 (+71)
 final sign-off 2      commit 4f3d136,        262 x 131  whole sign-off,  0 (+92)   +3.0 at FF  0         0    10,239 +       51.31%       `signoff_final_run2.rst`_
                       corrected RTL, cells              SIGNOFF PASS                                          7,199
                       barred
+release 1.1, base     commit 1eb5d38, as     262 x 131  release          0 (+92)   +5.5 at FF  0         0    9,614 + 7,199  49.12%       `release_1_1.rst`_
+                      release 1.0                       sign-off, PASS
+release 1.1, final    commit 1eb5d38, as     262 x 131  release          0 (+92)   +3.0 at FF  0         0    10,239 +       51.31%       `release_1_1.rst`_
+                      final sign-off 2                  sign-off, PASS                                        7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -137,5 +141,6 @@ first (release 1.0's).
 .. _signoff_final_run1.rst: signoff_final_run1.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _signoff_final_run2.rst: signoff_final_run2.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _portable_flow.rst: portable_flow.rst
 .. _twin_inputs.rst: twin_inputs.rst

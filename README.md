@@ -1,12 +1,13 @@
 # Ottrelite-MSHR
 
-![Placed base revision of release 1.0 in the frozen outline](runs/routed.png)
+![Placed base revision in the frozen outline](runs/routed.png)
 
-Release 1.0, base revision, drawn from its placed DEF by `make placement-picture` in the release build
-([runs/release_1_0.rst](runs/release_1_0.rst)): the four bank columns with their 64x256 line SRAMs at
-mid-height and the small context and chain SRAMs above and below them, the control strip and the AXI4-Lite
-pins on the west edge, the mesh pins on the north edge, and the allocation, fill and replay pins on the
-south edge. The final revision has the same outline, pins and SRAM places.
+The base revision as placed in release 1.0 and, byte for byte, in release 1.1, drawn from its placed DEF by
+`make placement-picture` ([runs/release_1_0.rst](runs/release_1_0.rst)): the four bank columns with their 64x256
+line SRAMs at mid-height and the small context and chain SRAMs above and below them, the control strip and the
+AXI4-Lite pins on the west edge, the mesh pins on the north edge, and the allocation, fill and replay pins on the
+south edge. The final revision has the same outline, pins and SRAM places
+([runs/release_1_1.rst](runs/release_1_1.rst) has its picture).
 
 Ottrelite-MSHR is the requester-side miss buffer of one L2 port of a
 forwarding-directory cache. It sits between a mesh router and a two-core L2
@@ -24,49 +25,53 @@ AXI4-Lite control port on the west edge.
 
 ## Targets and results
 
-Every figure below comes from the release 1.0 run of commit 10c35f3
-([runs/release_1_0.rst](runs/release_1_0.rst)): one `make release` on a clean
+Every figure below comes from the release 1.1 run of commit 1eb5d38
+([runs/release_1_1.rst](runs/release_1_1.rst)): one `make release` on a clean
 checkout, which built both revisions, ran the project's own checks and both
-release sign-offs, and compared the two layouts. The base's routed layout there
-is byte for byte that of its fourth whole sign-off run
-([runs/signoff_run4.rst](runs/signoff_run4.rst)), and the final's that of its
-first ([runs/signoff_final_run1.rst](runs/signoff_final_run1.rst)), so each
-figure equals theirs. Slow corner SS, 0.63 V, 100 C, with 5% OCV; hold also at
-TT and FF. Sign-off times the SRAMs by their typical-only views, so every path
-through an SRAM, and the SRAM power, is an estimate.
+release sign-offs, and compared the two layouts. The base's routed DEF there is
+byte for byte that of release 1.0, and its GDS too apart from the date stamps,
+so its figures are release 1.0's. The final's layout is new in 1.1 and is byte
+for byte that of its second whole sign-off
+([runs/signoff_final_run2.rst](runs/signoff_final_run2.rst)). Slow corner SS,
+0.63 V, 100 C, with 5% OCV; hold also at TT and FF. Sign-off times the SRAMs by
+their typical-only views, so every path through an SRAM, and the SRAM power, is
+an estimate.
 
-| target | limit | base revision, release 1.0 run (10c35f3) | final revision, release 1.0 run (10c35f3) |
+| target | limit | base revision, release 1.1 run (1eb5d38) | final revision, release 1.1 run (1eb5d38) |
 |---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92.4 ps (`func`), +5.97 ns (`shift`) | +67.8 ps (`func`), +5.80 ns (`shift`) |
-| hold slack | >= 0 at every corner | +5.5 ps at FF, +13.5 ps at TT, +21.9 ps at SS | +4.9 ps at FF, +12.4 ps at TT, +15.2 ps at SS |
-| hold slack, timing models | as sign-off, within a few ps | +1.6 ps at FF | +8.3 ps at FF |
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92.4 ps (`func`), +5.97 ns (`shift`) | +91.6 ps (`func`), +5.85 ns (`shift`) |
+| hold slack | >= 0 at every corner | +5.5 ps at FF, +13.5 ps at TT, +21.9 ps at SS | +3.0 ps at FF, +10.9 ps at TT, +18.8 ps at SS |
+| hold slack, timing models | as sign-off, within a few ps | +1.7 ps at FF (session), see below | +2.95 ps at FF on `mesh_in_flit[9]` (sign-off +3.00) |
 | setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass |
 | port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass |
-| SLVT share | at most 32% | 3.39% | 2.05% |
-| utilization, routed | 50% base, at most 56% final | 49.12% | 50.52% |
+| SLVT share | at most 32% | 3.39% | 4.11% |
+| utilization, routed | 50% base, at most 56% final | 49.12% | 51.31% |
 | die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | 35,078 um2, frozen against the base |
 | pins and SRAM places | identical in both revisions | reference | identical (`make compare-layouts`) |
 | signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 | signals on M2 to M7 |
-| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | 1.583% VDD, 1.602% VSS |
+| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | 1.585% VDD, 1.641% VSS |
 | DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes |
 | fill latency of a completing beat | at most 6 cycles | 5 cycles | 5 cycles |
 | ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | 1.0, 1.0 |
 | line fills | 1 every 2 cycles | 0.5 a cycle | 0.5 a cycle |
-| merges per secondary miss, workload | none | no merge in this revision | 0.11 |
+| merges per secondary miss, workload | none | no merge in this revision | 0.744 |
 | bench on the netlists | every run passes | 24 of 24 gate-level runs | 24 of 24 gate-level runs |
-| line and branch coverage | 90% | 99.66%, 99.24% | 99.69%, 99.31% |
+| line and branch coverage | 90% | 99.66%, 99.24% | 99.69%, 99.32% |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
 | scan shift, every chain | every chain passes | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists |
 | four-state reset check | no control output unknown after reset | 12 of 12 known | 12 of 12 known |
 | power on the workload, TT | none | 80.9 mW | 81.4 mW |
-| standard cells | about 48,000 placed (estimate) | 72,583 routed (`make cell-breakdown`) | 75,978 routed (`make cell-breakdown`) |
+| standard cells | about 48,000 placed (estimate) | 72,583 routed (`make cell-breakdown`) | 75,142 routed (`make cell-breakdown`) |
 
 The design is one flat level, so there is no flat timing across a hierarchy to
-add to these figures.
+add to these figures. The base's timing models were written again in 1.1 from
+its unchanged layout with the extraction that sign-off runs; their session
+reads the `clk` to `cfg_clk` crossings with ideal edges
+([runs/handoff.rst](runs/handoff.rst)).
 
 ## Status
 
-**Release 1.0 is commit 10c35f3.** Both revisions are **signed off** there in
+**Release 1.1 is commit 1eb5d38.** Both revisions are **signed off** there in
 the frozen outline: one `make release` on a clean checkout of that commit,
 beside the locked limits and with an empty build folder, ended with
 
@@ -75,39 +80,42 @@ beside the locked limits and with an empty build folder, ended with
 
 both as `signoff run --release`, with the project's own checks and the pin and
 macro comparison passing in the same call
-([runs/release_1_0.rst](runs/release_1_0.rst)). The record check found every
+([runs/release_1_1.rst](runs/release_1_1.rst)). The record check found every
 main figure equal to [runs/signoff.csv](runs/signoff.csv), and
-[signoff/pending](signoff/pending) is empty. After 10c35f3, commit a255088
-adds three directed cases to the final revision's merge bench (a merge behind
-a queued forward, a refusal at the re-check with a full retry queue, and
-merged records under a stream of fills) and lets the reference model accept
-either outcome behind a queued forward, which the specification leaves open.
-It changes no RTL or layout input. A partial sign-off of the final's function
-checks (lock, design, bench, coverage, mutants, gatesim) passed on it with the
-release's figures ([runs/final_bench.rst](runs/final_bench.rst)); the whole
-sign-off was not run again. Later commits keep the layout scripts to
-OpenROAD's commands, with the router's own forms moved to `tools/`, and name
-every output of the finish stage in its make rule. The base's routed DEF
-rebuilt from them is byte for byte that of release 1.0, and so is its GDS but
-for the date stamps. The final's equals the one that the scripts before the
-change give ([runs/portable_flow.rst](runs/portable_flow.rst)). Other commits after
-10c35f3 change only records and documents.
+[signoff/pending](signoff/pending) is empty. Release 1.0 (commit 10c35f3,
+[runs/release_1_0.rst](runs/release_1_0.rst)) is kept as it was recorded.
 
-Open, with figures and causes in the release record: the SRAMs' timing and
+Release 1.1 changes the final revision only. It corrects three faults of the
+merge that a review of release 1.0 found, each first shown failing by a
+directed case on release 1.0's final RTL ([runs/merge_review.rst](runs/merge_review.rst)):
+merged records could wait without bound for their context read, a duplicate
+miss on the edge right after the miss that allocates its line got a Retry,
+and a miss refused with the retry queue full could still merge later. The
+specification now lists the merged record as a third outcome, states the
+merged records' replay bound and the merge behind a queued forward, and the
+reference model is exact outside windows derived from the pipeline
+([runs/final_bench.rst](runs/final_bench.rst)). The final's synthesis and
+repair no longer use the three-input-term cells that synthesis filled with a
+repeated pin ([runs/twin_inputs.rst](runs/twin_inputs.rst)), which lifted its
+setup slack at SS from +67.8 to +91.6 ps. Its hold slack at FF is +3.0 ps,
+1.9 ps below release 1.0's, on an input port
+([runs/signoff_final_run2.rst](runs/signoff_final_run2.rst)). The layout
+scripts keep to OpenROAD's commands, with the router's own forms in `tools/`,
+and the finish stage names every output
+([runs/portable_flow.rst](runs/portable_flow.rst)). The base's RTL, bench and
+layout are those of release 1.0. `doc/design_review.rst` lists each finding
+with its case, fix and cover.
+
+Open, with figures and causes in the release records: the SRAMs' timing and
 power are typical-only estimates, and the drop counts about four times the
 specification's power for the small SRAMs; the kit has no LVS deck, and the DRC
-deck ran on 76 of the die's 378 windows; two mutants survive in each revision
-(three in the base) with written arguments; the merge choices where the
-specification is silent had no directed bench case in the release (a255088
-adds three, and a merge onto a draining entry after some of its merged records
-left still has none), and the model's either-outcome windows are not
-calibrated. The release's FF timing model of the final read hold 3.4 ps above
-sign-off on an input-port path. After the release, the models are timed on the
-open extraction that sign-off runs, which brings that model within 0.3 ps of
-sign-off at its input ports under the same driver, and the integration notes
-say what to assume at the ports ([runs/twin_inputs.rst](runs/twin_inputs.rst)).
-The views handed over with release 1.0 are still the earlier ones. The views of
-both revisions are built by `make` ([runs/handoff.rst](runs/handoff.rst)).
+deck ran on 76 of the die's 378 windows; two mutants survive in the final
+revision and three in the base, with written arguments; the refusal at the
+re-check by the record margin has no case, and the replay bound's terms for
+other sources are not measured; the pipeline model cannot show the starved
+context read at its size; the base keeps about 16,000 gates with two inputs on
+one net, because its layout stays as released, and the final keeps 1,050
+(269 within one term) in cells that stay in use.
 
 ## Using the repository
 
@@ -169,7 +177,7 @@ limit to it, which is the only setting that differs between the revisions.
 CI runs the final's bench on its patched sources as well (`make
 signoff-final-bench`). CI cannot afford, for either revision, the layout after
 placement, the views, the own checks on the routed netlist, the whole sign-off
-run or the layout comparison, which together take about 2 hours 10 minutes;
+run or the layout comparison, which together take about 2 hours 20 minutes;
 `make signoff` and `make release` run them.
 
 ## Where things are
