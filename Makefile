@@ -2,13 +2,15 @@
 
 TOP := mshr
 
-# Revision: base, or final, whose sources are a copy with the patches of eco/ applied
+# Revision: base, final, or final_eco, whose sources are copies with patches of eco/ applied in turn
 VARIANT ?= base
 BUILD_DIR := build/$(VARIANT)
-ifeq ($(VARIANT),final)
+FINAL_PATCHES := eco/merge_rtl.patch eco/merge_bench.patch
+FINAL_ECO_PATCHES := $(FINAL_PATCHES) eco/merge_on_rtl.patch eco/merge_on_bench.patch
+ifneq ($(filter final final_eco,$(VARIANT)),)
 SOURCE_DIR := $(BUILD_DIR)/src
 DESIGN_JSON := $(BUILD_DIR)/design.json
-SIGNOFF_CONFIG := signoff/$(TOP)_final.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_$(VARIANT).toml
 
 # Cells barred from the final revision
 # The mapper fills a two-input term of these three-input-term cells with a repeated pin, which the router's timer
@@ -44,8 +46,8 @@ include tools/tools.mk
 # Copy and patch the final revision's sources
 # Make reads the list of copies as a makefile, so it makes the copy first and starts again whenever a patch or
 # a base source changes. A patch that does not apply stops every target.
-ifeq ($(VARIANT),final)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ifneq ($(filter final final_eco,$(VARIANT)),)
+ECO_PATCHES := $(if $(filter final,$(VARIANT)),$(FINAL_PATCHES),$(FINAL_ECO_PATCHES))
 ECO_NAMED := $(shell sed -n -E 's,^(---|\+\+\+) [ab]/([^[:space:]]+).*,\2,p' $(ECO_PATCHES) /dev/null)
 ECO_FOLDERS := $(foreach path,$(ECO_NAMED),$(if $(findstring /,$(path)),$(firstword $(subst /, ,$(path)))))
 ECO_SOURCES := $(sort $(shell find $(wildcard rtl tb model tests $(ECO_FOLDERS)) -type f) design.json $(wildcard $(ECO_NAMED)))
@@ -180,8 +182,8 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha
 	@touch $@
 
 # Sign-off
-# The final revision has a configuration of its own, with no variables.
-SIGNOFF_VARS := $(if $(filter final,$(VARIANT)),,-D variant=$(VARIANT))
+# The final revision and its ECO have configurations of their own, with no variables.
+SIGNOFF_VARS := $(if $(filter final final_eco,$(VARIANT)),,-D variant=$(VARIANT))
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS)
 # Options of the whole sign-off runs of make signoff: make release sets --release
 SIGNOFF_FLAGS :=
