@@ -212,9 +212,11 @@ with release 1.0, read those ports 1.7 to 2.7 ps high at FF
 Base and final revision
 -----------------------
 
-Both revisions have the same ports, clocks, resets and register map. The final
+Every revision has the same ports, clocks, resets and register map. The final
 revision takes a second miss to a line with a live entry instead of returning a
-Retry for it, so the L2 sees the following differences at the south edge.
+Retry for it, so the L2 sees the following differences at the south edge. The
+ECO revision of the final shows them only while ``MERGE_ON`` is 1 (see
+`Turning the merge on`_), and the base's behaviour otherwise.
 
 =========================  ===================================  =====================================
 port behaviour             base revision                        final revision
@@ -243,3 +245,31 @@ because the base never sends state 3 or types 5 and 6. An L2 built for the base
 revision must not be paired with the final one. Use the views of the revision
 that you integrate, because each revision's timing models and netlist are
 written from its own layout.
+
+
+Turning the merge on
+--------------------
+
+The ECO revision of the final comes out of every reset of ``rst_n`` with
+``MERGE_ON`` (CONFIG bit 7) at 0. It then behaves at every port exactly as the
+base revision, cycle for cycle, and the base's ready timing applies. An L2 and
+a driver built for the base revision work with it unchanged as long as they
+leave bit 7 at 0.
+
+To turn the merge on, read CONFIG, set bit 7 and write the word back, so that
+the other fields keep their values. The write has taken effect when its
+response is given. You can do this right after reset, before any miss, or
+during traffic. A miss that reaches stage A2 after the write is served can
+merge, and one that reached it earlier is decided as before. The ready timing
+of the final revision (``alloc_ready`` dropping after a merge, and while a
+bank reads the context of merged records) applies only while the bit is 1, so
+the L2 owner's approval of that timing is needed only before you set it.
+
+Every CONFIG write sets bit 7, so a driver that writes CONFIG later (to change
+``HOME_MASK``, say) must keep the bit set, or it turns the merge off. To turn
+it off on purpose, write bit 7 as 0. Records that were merged before stay on
+their chains and replay after their fill, so the L2 must accept replay types 5
+and 6 and ``fill_state`` 3 until STATUS reads idle. A reset of ``rst_n``
+clears the bit, and the driver must set it again afterwards. A reset of
+``cfg_rst_n`` alone keeps it.
+

@@ -13,10 +13,11 @@ edge.
 The block has four banks. A line address is 42 bits (48-bit physical address,
 64-byte lines), and its bits [1:0] select the bank. Each bank has ``ENTRIES``
 entries (16, legal 16 to 32, set in ``mshr_pkg``) and 128 chain
-records. Everything in this document holds for both revisions unless the last
+records. Everything in this document holds for every revision unless the last
 section says otherwise. The base revision refuses a second miss to a line that
 has a live entry. The final revision can merge it (see `Final revision:
-secondary-miss merge`_).
+secondary-miss merge`_), and its ECO revision merges only while the ``MERGE_ON``
+bit of CONFIG is set (see `Merge-on bit`_).
 
 Edges are rising edges of ``clk`` unless a section says otherwise. "Sampled at
 edge n" means that the receiving flops capture the value at that edge. An
@@ -613,8 +614,8 @@ Register map
 address  name     access                  fields                                                      reset
 =======  =======  ======================  ==========================================================  ============
 0x000    ID       read only               [31:0] 0x4D534852                                           0x4D534852
-0x004    CONFIG   read, write             [6:0] NODE_ID, [14:8] HOME_BASE, [22:16] HOME_MASK,         0x103F0000
-                                          [31:24] FILL_WAIT
+0x004    CONFIG   read, write             [6:0] NODE_ID, [7] MERGE_ON (ECO revision only),            0x103F0000
+                                          [14:8] HOME_BASE, [22:16] HOME_MASK, [31:24] FILL_WAIT
 0x008    STATUS   read only               [2:0] generation, [3] idle, [15:8] live entries of all      see below
                                           banks
 0x00C    DROPPED  read, write clears      [15:0] stale or unexpected responses, saturating            0
@@ -625,7 +626,9 @@ address  name     access                  fields                                
 0x020    FREE23   read only               [7:0] free records of bank 2, [23:16] of bank 3             0x00800080
 =======  =======  ======================  ==========================================================  ============
 
-CONFIG resets to NODE_ID 0, HOME_BASE 0, HOME_MASK 0x3F and FILL_WAIT 16.
+CONFIG resets to NODE_ID 0, HOME_BASE 0, HOME_MASK 0x3F and FILL_WAIT 16, and
+in the ECO revision to ``MERGE_ON`` 0. In the base and final revisions bit 7
+is not stored and reads 0.
 STATUS after reset reads the generation in [2:0] (see `Resets`_), idle 1 and
 live entries 0. The idle bit is 1 when no entry is live, no flit or forward
 is inside mesh ingress, no miss is in the allocation pipeline or the retry
@@ -1061,3 +1064,46 @@ output                  value
 
 RETRIES counts one for each Retry, as in the base, so a merge refused in A2 or
 at the re-check counts once.
+
+
+Merge-on bit
+~~~~~~~~~~~~
+
+The ECO revision of the final revision adds ``MERGE_ON``, bit 7 of CONFIG,
+which turns the merge on. It resets to 0, and while it is 0 the block refuses
+every secondary miss as the base revision does. With it at 1 the block merges
+under the rules above.
+
+``MERGE_ON`` is written and read like the other CONFIG fields. A write takes
+effect at the ``clk`` edge that serves it (see `AXI4-Lite handshake`_), and a read
+returns the value at the edge that serves the read. Every CONFIG write sets
+the bit from ``axi_wdata[7]``, so a write that leaves bit 7 at 0, such as one
+that sets only ``NODE_ID``, turns merging off.
+
+A miss samples the bit at the edge that loads it into stage A2, that is, it
+uses the value that the bit holds just before that edge. A miss accepted at
+edge n is loaded into A2 at edge n+1 when A2 does not hold. For a write served
+at edge w, a miss loaded into A2 at edge w or earlier is decided with the old
+value, and one loaded at edge w+1 or later with the new value.
+
+A miss that enters A2 with the bit at 0 starts no merge. It gets an entry or a
+Retry under the base's outcome rules, so a miss to a line with a live entry is
+refused. A miss that enters A2 with the bit at 1 is decided and checked again
+in stage M under the merge rules, even if the bit is cleared while it is in A2
+or M. Clearing the bit changes nothing that is already merged. The merged
+records stay on their chains and replay after their fill as described above,
+and an Inv that meets such an entry still gives ``fill_state`` 3. Setting the
+bit merges nothing that was refused before.
+
+A reset of ``rst_n`` alone clears ``MERGE_ON`` with the rest of CONFIG, so two
+misses to one line accepted in the first cycles after the reset (edges r+1
+and r+2) are handled as in the base, and the earliest write that can set the
+bit again is served at edge r+3. A reset of ``cfg_rst_n`` alone leaves the bit
+as it is, and a write whose handshake came before that reset takes effect.
+
+While every CONFIG write leaves bit 7 at 0, every transfer at every port of the
+ECO revision is the base revision's, cycle for cycle. The base's testbench
+cases, with bit 7 added to its register model, must pass on the ECO revision.
+The ready timing of the final revision (see `Ready timing`_) applies only with
+the bit at 1, and to merges decided with it at 1.
+

@@ -658,3 +658,77 @@ closed.
 
 The workload run prints ``FIGURE merged_per_secondary_miss`` when it offered
 secondary misses.
+
+Spare cells
+~~~~~~~~~~~
+
+The final revision holds spare cells, so that a change made after its base
+layers are fixed can be built by changing metal and vias only. The change that
+they are sized for is of the merge-on bit's kind (see `ECO revision`_): a
+control register or two, their enables and reset, a read-back into a register
+mux, a gate in front of a decision flag, buffers for a connection across a
+bank, and hold cells for the new short paths. A cluster holds one of each
+function that such a change needs, with two inverters and two hold cells.
+
+=========================  =====  ===============================================================
+cell                       count  use
+=========================  =====  ===============================================================
+``SDFHx1_ASAP7_75t_L``     1      a new register, of the design's own flop kind
+``NAND2x1_ASAP7_75t_L``    1      gates, and an OR with inverted inputs
+``NOR2x1_ASAP7_75t_L``     1      gates, a synchronous reset
+``INVx2_ASAP7_75t_L``      2      inversion, the select of the mux
+``AOI22x1_ASAP7_75t_L``    1      an enable with a reset, an OR of two terms
+``OAI22x1_ASAP7_75t_L``    1      the same with the other polarity
+``AO22x1_ASAP7_75t_L``     1      a two-input mux with one inverter, because the library has no
+                                  mux cell
+``BUFx4_ASAP7_75t_L``      1      a long connection, about 25 um on each side
+``HB1xp67_ASAP7_75t_R``    1      hold padding, the shorter delay
+``HB3xp67_ASAP7_75t_R``    1      hold padding, the longer delay
+``TIELOx1_ASAP7_75t_L``    1      the cluster's tie, which holds every input of the cluster low
+=========================  =====  ===============================================================
+
+A cluster is 13 cells and 1.37 um2. Clusters stand on a grid of pitch 35 um
+over the standard-cell rows, so that no point of the standard-cell area is more
+than about 25 um from one, and a cluster whose grid point falls on an SRAM or
+its halo moves to the nearest free rows. A new connection then runs at most
+about 25 um to a spare gate. A denser set stands in the control strip, beside ``cfg_regs``, because a
+new control register must be captured on ``cfg_clk`` next to the other
+CONFIG fields, and beside the allocation intake, where a new gate meets the
+decision flags of stage A2. The spares come to about 1% of the routed cells
+and about a quarter of a point of utilization. The figures of the layout are
+in ``runs/final_spares.rst``.
+
+The gates and the tie cells are made after global placement and set
+dont_touch, so that no repair resizes or removes them. Every input is tied to
+the cluster's tie cell, and no output is connected. The flops are not set
+dont_touch, because such a flop stops the clock tree builder. They are made
+with the gates and left unclocked until the clock trees are built, and before
+hold repair each is hung on the nearest ungated leaf net of ``clk``, or of
+``cfg_clk`` in the control strip. A flop that a change uses therefore keeps
+its clock net, and the change touches no tree. The spare flops are on no scan
+chain, with scan enable and scan input tied low, so a flop that a change uses
+is not scanned.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision (``final_eco``) adds the merge-on bit to the final revision
+as a change after its base layers: the RTL change is ``eco/merge_on_rtl.patch``
+and the bench's ``eco/merge_on_bench.patch``, applied after the merge patches
+in ``build/final_eco/src``. Its layout is one scripted stage on the final's
+routed database, which builds the new logic from spare cells only and routes
+the changed nets again. No cell is added, moved or resized. Its equivalence
+reference is the patched RTL synthesized afresh, and its sign-off
+configuration (``signoff/mshr_final_eco.toml``, name ``mshr-final-eco``)
+includes the same locked limits, with a frozen table that holds the base
+layers, ports, pins, pin order and outline to the final's routed DEF.
+
+The new state is two flops, the capture of ``axi_wdata[7]`` on ``cfg_clk``
+beside the capture of the other CONFIG fields, and ``MERGE_ON`` on ``clk``.
+``clk`` and ``cfg_clk`` are related, so the path between them is timed like
+the other CONFIG fields. Two new paths are short: the input ``axi_wdata[7]``,
+which no flop read before, so that its port hold was never repaired, and the
+same-edge path from the capture flop to ``MERGE_ON``, which between two nearby
+flops is shorter than the hold that the trees' offset, skew and uncertainty
+ask for at FF. Both are padded with spare
+hold cells where the timing asks for it and checked at FF.
