@@ -504,6 +504,124 @@ went into the patch (``runs/merge_review.rst``).
        every remaining gate in both timers (``runs/twin_inputs.rst``), the
        model's port check (``runs/handoff.rst``)
 
+Review of the merge-on change
+-----------------------------
+
+Before release 1.2 the plan for the merge-on bit and the spare cells was
+reviewed from the requirements, and the change as written into this
+specification was reviewed again from the requirements and the changed
+specification by a reviewer who had no part in it. E1 to E5 are the plan's
+findings, which the specification already carries. The later rows are the
+written change's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bit was planned as MERGE_OFF with reset 0. After a reset of
+       ``rst_n`` alone, two GetS misses to one line at edges r+1 and r+2
+       merge before the first AXI write can be served at r+3, and a CONFIG
+       write that does not know bit 7 (a NODE_ID write) clears it again, so
+       the unapproved ready timing returns after every reset.
+     - high
+     - The bit is ``MERGE_ON`` with reset 0. CONFIG's reset value stays
+       0x103F0000, so a driver unaware of the bit leaves merging off.
+     - open: not yet run
+   * - E2
+     - The base bench writes 0xFFFFFFFF to CONFIG and expects bit 7 to read
+       0, and its model has no bit 7, so the base cases could not pass on the
+       ECO revision as the plan claimed.
+     - medium
+     - The claim holds only while every CONFIG write leaves bit 7 at 0, and
+       the bench adds bit 7 to the model.
+     - open: not yet run
+   * - E3
+     - ``axi_wdata[7]`` was never read, so its input hold was never
+       repaired, and input ports already give the final's worst hold. The
+       same-edge path from a ``cfg_clk`` spare flop to an adjacent ``clk``
+       spare flop is shorter than the hold that the trees' offset, skew and
+       uncertainty ask for at FF, and the spares held no delay cell.
+     - medium
+     - Hold delay cells in every cluster, more of them in the control strip
+       and beside the intake; both paths checked at FF.
+     - open: not yet run
+   * - E4
+     - A spare flop with an open clock stops scan stitching, and a
+       dont_touch spare flop on ``clk`` stops the clock tree builder.
+     - medium
+     - Gates made after global placement and set dont_touch; flops left free,
+       made after scan stitching and hung on ungated leaf nets after the trees
+       and before hold repair, on no chain.
+     - open: not yet run
+   * - E5
+     - The plan named a crossing check for the CONFIG path, but ``clk`` and
+       ``cfg_clk`` are related, so the path is timed and the crossing check
+       lists nothing for it.
+     - low
+     - The path is closed as a timed path.
+     - open: not yet run
+   * - E6
+     - The plan made the spare flops with the gates after global placement.
+       Scan stitching then stops on a scan flop that no clock reaches, and the
+       floorplan check counts about 60 scan flops that no chain reaches and
+       fails the final's placed layout.
+     - medium
+     - The spares are made after scan stitching, and the floorplan check
+       counts spare flops (tied scan input and enable, on no chain) apart.
+     - open: not yet run
+   * - E7
+     - A GetS merges into entry E with the bit at 1, and the bit is cleared.
+       When E fills, its walk reads the context of the merged record, and A2
+       holds a bank-0 allocation for it, so ``alloc_ready`` drops with the bit
+       at 0, which the written change said could not happen.
+     - medium
+     - The specification states that the context holds, ``fill_state`` 3 and
+       replay types 5 and 6 go on for entries with merged records after a
+       clear, and that the base's transfers are matched only while the bit has
+       stayed 0 since the last reset of ``rst_n``.
+     - open: not yet run
+   * - E8
+     - The plan hung every spare flop of the control strip on ``cfg_clk``,
+       reasoning that a CONFIG field is captured there. The CONFIG fields are
+       ``clk`` registers, and only their AXI capture is on ``cfg_clk``, so
+       ``MERGE_ON`` has no flop in the strip.
+     - low
+     - The reason is corrected: ``MERGE_ON`` takes the flop of a ``clk``
+       cluster next to the strip.
+     - open: not yet run
+   * - E9
+     - ``MERGE_ON`` stands at the west and the A2 flags in the centre
+       channel. Banks 0 and 1 with their halos leave about 70 um without rows,
+       more than one spare buffer's reach.
+     - low
+     - The plan routes the net round the SRAMs through the clusters in the
+       ingress rows, about 150 um with a spare buffer in each cluster on its
+       way.
+     - open: not yet run
+   * - E10
+     - ``axi_wdata[7]`` has no port buffer, and after the ECO the port
+       switches, where sign-off wants a buffer at each switching port.
+     - low
+     - The port's first load is a spare hold cell, which serves as its port
+       buffer.
+     - open: not yet run
+   * - E11
+     - The plan counted 13 cells in a cluster of 12, gave a wiring distance
+       that is a straight line, and fixed no grid offset (a grid anchored at
+       the core's corner leaves points 30 um from a cluster).
+     - low
+     - The count is corrected, the distance is called a straight line, and
+       the grid is offset by about a quarter pitch; the layout measures the
+       largest distance.
+     - open: not yet run
+
+
 Surviving mutants
 -----------------
 

@@ -262,14 +262,16 @@ response is given. You can do this right after reset, before any miss, or
 during traffic. A miss that reaches stage A2 after the write is served can
 merge, and one that reached it earlier is decided as before. The ready timing
 of the final revision (``alloc_ready`` dropping after a merge, and while a
-bank reads the context of merged records) applies only while the bit is 1, so
-the L2 owner's approval of that timing is needed only before you set it.
+bank reads the context of merged records) appears only once the bit has been
+set, so the L2 owner's approval of that timing is needed only before you set
+it.
 
 Every CONFIG write sets bit 7, so a driver that writes CONFIG later (to change
 ``HOME_MASK``, say) must keep the bit set, or it turns the merge off. To turn
 it off on purpose, write bit 7 as 0. Records that were merged before stay on
 their chains and replay after their fill, so the L2 must accept replay types 5
-and 6 and ``fill_state`` 3 until STATUS reads idle. A reset of ``rst_n``
-clears the bit, and the driver must set it again afterwards. A reset of
-``cfg_rst_n`` alone keeps it.
+and 6, ``fill_state`` 3 and the final's drops of ``alloc_ready`` until STATUS
+reads idle. Only then is the block back to the base's behaviour. A reset of
+``rst_n`` clears the bit, and the driver must set it again afterwards. A reset
+of ``cfg_rst_n`` alone keeps it.
 

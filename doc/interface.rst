@@ -1070,9 +1070,9 @@ Merge-on bit
 ~~~~~~~~~~~~
 
 The ECO revision of the final revision adds ``MERGE_ON``, bit 7 of CONFIG,
-which turns the merge on. It resets to 0, and while it is 0 the block refuses
-every secondary miss as the base revision does. With it at 1 the block merges
-under the rules above.
+which turns the merge on. It resets to 0, and every secondary miss that
+enters stage A2 while it is 0 is refused as in the base revision. With it at 1
+the block merges under the rules above.
 
 ``MERGE_ON`` is written and read like the other CONFIG fields. A write takes
 effect at the ``clk`` edge that serves it (see `AXI4-Lite handshake`_), and a read
@@ -1092,8 +1092,11 @@ refused. A miss that enters A2 with the bit at 1 is decided and checked again
 in stage M under the merge rules, even if the bit is cleared while it is in A2
 or M. Clearing the bit changes nothing that is already merged. The merged
 records stay on their chains and replay after their fill as described above,
-and an Inv that meets such an entry still gives ``fill_state`` 3. Setting the
-bit merges nothing that was refused before.
+an Inv that meets such an entry still gives ``fill_state`` 3, and A2 still
+holds while its bank reads the context of such a chain (see `Allocation`_), so
+``alloc_ready`` can drop as in the final revision until every entry with
+merged records has drained. Setting the bit merges nothing that was refused
+before.
 
 A reset of ``rst_n`` alone clears ``MERGE_ON`` with the rest of CONFIG, so two
 misses to one line accepted in the first cycles after the reset (edges r+1
@@ -1101,9 +1104,10 @@ and r+2) are handled as in the base, and the earliest write that can set the
 bit again is served at edge r+3. A reset of ``cfg_rst_n`` alone leaves the bit
 as it is, and a write whose handshake came before that reset takes effect.
 
-While every CONFIG write leaves bit 7 at 0, every transfer at every port of the
-ECO revision is the base revision's, cycle for cycle. The base's testbench
-cases, with bit 7 added to its register model, must pass on the ECO revision.
-The ready timing of the final revision (see `Ready timing`_) applies only with
-the bit at 1, and to merges decided with it at 1.
+While the bit has stayed 0 since the last reset of ``rst_n``, every transfer
+at every port of the ECO revision is the base revision's, cycle for cycle. The
+base's testbench cases, with bit 7 added to its register model, must pass on
+the ECO revision. The ready timing of the final revision (see `Ready timing`_)
+applies to misses that enter A2 with the bit at 1, and to the context reads of
+the chains that hold their merged records.
 

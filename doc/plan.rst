@@ -687,27 +687,37 @@ cell                       count  use
 ``TIELOx1_ASAP7_75t_L``    1      the cluster's tie, which holds every input of the cluster low
 =========================  =====  ===============================================================
 
-A cluster is 13 cells and 1.37 um2. Clusters stand on a grid of pitch 35 um
-over the standard-cell rows, so that no point of the standard-cell area is more
-than about 25 um from one, and a cluster whose grid point falls on an SRAM or
-its halo moves to the nearest free rows. A new connection then runs at most
-about 25 um to a spare gate. A denser set stands in the control strip, beside ``cfg_regs``, because a
-new control register must be captured on ``cfg_clk`` next to the other
-CONFIG fields, and beside the allocation intake, where a new gate meets the
-decision flags of stage A2. The spares come to about 1% of the routed cells
-and about a quarter of a point of utilization. The figures of the layout are
-in ``runs/final_spares.rst``.
+A cluster is 12 cells and 1.37 um2. Clusters stand on a grid of pitch about
+35 um over the standard-cell rows, offset from the core's corner by about a
+quarter of the pitch, so that no point of the standard-cell area is more than
+about 25 um from one in a straight line. A cluster whose grid point falls on
+an SRAM or its halo moves to the nearest free rows. A denser set stands in the
+control strip, beside ``cfg_regs``, where a new register captures AXI data on
+``cfg_clk`` like the other CONFIG fields, and beside the allocation intake,
+where a new gate meets the decision flags of stage A2. The CONFIG fields
+themselves are ``clk`` registers, so a new field takes the flop of a ``clk``
+cluster next to the strip. The spares come to about 1% of the routed cells and
+about a quarter of a point of utilization.
+
+Banks 0 and 1, and banks 2 and 3, stand back to back, so their SRAMs and halos
+leave a gap of about 70 um without rows between x 43 and x 114, and the same
+east of the centre channel. A connection from the control strip to the centre
+channel, such as the merge-on bit's to the A2 flags, runs round the SRAMs
+through the clusters in the ingress rows to the north, about 150 um, and takes
+a spare buffer in each cluster on its way.
 
 The gates and the tie cells are made after global placement and set
 dont_touch, so that no repair resizes or removes them. Every input is tied to
 the cluster's tie cell, and no output is connected. The flops are not set
 dont_touch, because such a flop stops the clock tree builder. They are made
-with the gates and left unclocked until the clock trees are built, and before
-hold repair each is hung on the nearest ungated leaf net of ``clk``, or of
-``cfg_clk`` in the control strip. A flop that a change uses therefore keeps
-its clock net, and the change touches no tree. The spare flops are on no scan
-chain, with scan enable and scan input tied low, so a flop that a change uses
-is not scanned.
+with the gates after scan stitching, because the stitching stops on a scan
+flop that no clock reaches, and are left unclocked until the clock trees are
+built. Before hold repair each is hung on the nearest ungated leaf net of
+``clk``, or of ``cfg_clk`` in the control strip. A flop that a change uses
+therefore keeps its clock net, and the change touches no tree. The spare flops
+are on no scan chain, with scan enable and scan input tied low, so a flop that
+a change uses is not scanned. The floorplan check counts them apart from the
+chains.
 
 ECO revision
 ~~~~~~~~~~~~
@@ -727,8 +737,9 @@ The new state is two flops, the capture of ``axi_wdata[7]`` on ``cfg_clk``
 beside the capture of the other CONFIG fields, and ``MERGE_ON`` on ``clk``.
 ``clk`` and ``cfg_clk`` are related, so the path between them is timed like
 the other CONFIG fields. Two new paths are short: the input ``axi_wdata[7]``,
-which no flop read before, so that its port hold was never repaired, and the
-same-edge path from the capture flop to ``MERGE_ON``, which between two nearby
-flops is shorter than the hold that the trees' offset, skew and uncertainty
-ask for at FF. Both are padded with spare
-hold cells where the timing asks for it and checked at FF.
+which no flop read before, so that it has neither a port buffer nor hold
+repair, and the same-edge path from the capture flop to ``MERGE_ON``, which
+between two nearby flops is shorter than the hold that the trees' offset, skew
+and uncertainty ask for at FF. Both are padded with spare hold cells and
+checked at FF. The port's first load is a spare hold cell, which serves as its
+port buffer, as two hold cells serve each other bit of ``axi_wdata``.
