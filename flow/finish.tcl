@@ -36,6 +36,51 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Check the spare cells
+# Every cluster must still hold each kind, the gates dont_touch and the flop clocked from a tree buffer.
+if {[info exists ::env(SPARE_CELLS)]} {
+  source $flow_dir/spare_cells.tcl
+  set clusters [spare_clusters $block]
+  set spare_faults {}
+  set spare_counts {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_.+_([^_]+)$} [$inst getName] -> kind]} {
+      continue
+    }
+    dict incr spare_counts $kind
+    if {$kind eq "flop"} {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        lappend spare_faults "[$inst getName] is not clocked from a tree buffer"
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      lappend spare_faults "[$inst getName] is not dont_touch"
+    }
+  }
+  foreach kind [concat [dict keys $spare_cells] tie] {
+    set count [expr {[dict exists $spare_counts $kind] ? [dict get $spare_counts $kind] : 0}]
+    if {$count != [dict size $clusters]} {
+      lappend spare_faults "$count spare cells of kind $kind in [dict size $clusters] clusters"
+    }
+  }
+  lassign [spare_reach $block $clusters $spare_sample_step] reach reach_x reach_y
+  set file [open $build/reports/spares_final.txt w]
+  puts $file "clusters [dict size $clusters]"
+  dict for {kind count} $spare_counts {
+    puts $file "$kind $count"
+  }
+  puts $file [format "reach_um %.1f" $reach]
+  close $file
+  puts [format "finish: %d spare clusters, every row within %.1f um of one" [dict size $clusters] $reach]
+  if {$reach > $spare_reach} {
+    lappend spare_faults [format "the row at (%.1f, %.1f) lies %.1f um from the nearest cluster" $reach_x $reach_y $reach]
+  }
+  if {$spare_faults ne {}} {
+    error "finish: [llength $spare_faults] spare cell faults, the first: [lindex $spare_faults 0]"
+  }
+}
+
 # Write the results
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb

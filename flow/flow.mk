@@ -2,7 +2,7 @@
 
 FLOW_DIR ?= $(BUILD_DIR)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(if $(filter final,$(VARIANT)),flow/spare_cells.tcl)
 FLOW_TIMED := $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
 	SDC=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -13,7 +13,7 @@ LAST_NETLIST := $(PLACED_DEF)
 all: place
 CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fails check-commands check-commands-fails
 
-.PHONY: floorplan power-grid scan-swap global-place scan-stitch repair detail-place congestion ir-estimate place placement-picture \
+.PHONY: floorplan power-grid scan-swap global-place scan-stitch spares spares-fails repair detail-place congestion ir-estimate place placement-picture \
 	global-place-fails check-floorplan check-floorplan-fails check-commands check-commands-fails
 
 # Run one stage in the router
@@ -44,6 +44,11 @@ FLOW_ENV += BASE_FLOW_DIR=$(BASE_FLOW_DIR)
 # Keep repair off the cells that synthesis was barred from
 FLOW_ENV += BARRED_CELLS="$(BARRED_CELLS)"
 
+# Add spare cells between scan stitching and repair
+# The clock tree stage hangs the spare flops on the trees, and the finish stage counts the spares.
+FLOW_ENV += SPARE_CELLS=1
+REPAIR_INPUT := $(FLOW_DIR)/4_2_spares.odb
+
 $(BASE_FLOW_DIR)/2_power_grid.odb: FORCE
 	@$(MAKE) --no-print-directory VARIANT=base power-grid
 
@@ -58,7 +63,11 @@ endif
 $(eval $(call flow_stage,scan_swap,3_scan_swap.odb,$(FLOW_COMMON) $(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call flow_stage,global_place,4_global_place.odb,$(FLOW_TIMED) $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/shift.constraints))
 $(eval $(call flow_stage,scan_stitch,4_1_scan_stitch.odb scan_chains.txt,$(FLOW_COMMON) $(FLOW_DIR)/4_global_place.odb))
-$(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(FLOW_DIR)/4_1_scan_stitch.odb))
+ifeq ($(VARIANT),final)
+$(eval $(call flow_stage,spares,4_2_spares.odb,$(FLOW_COMMON) $(FLOW_DIR)/4_1_scan_stitch.odb))
+endif
+REPAIR_INPUT ?= $(FLOW_DIR)/4_1_scan_stitch.odb
+$(eval $(call flow_stage,repair,5_repair.odb,$(FLOW_TIMED) $(REPAIR_INPUT)))
 $(eval $(call flow_stage,detail_place,6_detail_place.odb 6_detail_place.def,$(FLOW_TIMED) $(FLOW_DIR)/5_repair.odb))
 
 # Check the shift constraints before placement
@@ -81,6 +90,7 @@ power-grid: $(FLOW_DIR)/2_power_grid.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
+spares: $(FLOW_DIR)/4_2_spares.odb
 repair: $(FLOW_DIR)/5_repair.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
 congestion: $(FLOW_DIR)/reports/congestion.rpt
@@ -126,6 +136,16 @@ global-place-fails: $(FLOW_DIR)/3_scan_swap.odb flow/damage.tcl flow/global_plac
 		grep -q "FAULT.*$$fault" $(DAMAGED_DIR)/faults.log || { echo "global placement missed: $$fault"; exit 1; }; done
 	@grep -E 'not found|FAULT' $(DAMAGED_DIR)/unmatched.log $(DAMAGED_DIR)/faults.log | cut -c1-160
 	@echo "global placement: the damaged inputs stop it as expected"
+
+# Show that the spare cell stage stops where clusters are missing
+# Removing the grid's middle column leaves part of the centre channel beyond the reach setting.
+spares-fails: $(FLOW_DIR)/4_1_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON)
+	@if $(FLOW_ENV) SPARE_DROP='grid4_*' $(PNR) flow/spares.tcl > $(FLOW_DIR)/logs/spares_dropped.log 2>&1; then \
+		echo "the spare cell stage passed with clusters removed"; exit 1; fi
+	@grep -q 'FAULT.*from the nearest cluster' $(FLOW_DIR)/logs/spares_dropped.log \
+		|| { echo "the spare cell stage failed for another reason"; tail -5 $(FLOW_DIR)/logs/spares_dropped.log; exit 1; }
+	@grep -E '^spares: (clusters|FAULT)' $(FLOW_DIR)/logs/spares_dropped.log
+	@echo "spares: the stage stops with clusters removed, as expected"
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)

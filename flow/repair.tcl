@@ -4,7 +4,12 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 set build $::env(FLOW_DIR)
-read_db $build/4_1_scan_stitch.odb
+# Read the placement, with the spare cells where the revision has them
+if {[info exists ::env(SPARE_CELLS)]} {
+  read_db $build/4_2_spares.odb
+} else {
+  read_db $build/4_1_scan_stitch.odb
+}
 source $flow_dir/timing.tcl
 
 # Buffer the ports

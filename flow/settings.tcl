@@ -86,6 +86,21 @@ set place_density 0.60
 set hold_room_width 6.0
 set hold_room_density 40
 
+# Spare cells
+# One cluster of each kind and its own tie cell. A grid of clusters covers the bank columns, with a denser
+# column in the west strip, whose flops take cfg_clk, and a group among the allocation intake's cells.
+set spare_cells {flop SDFHx1_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L \
+  inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L buf BUFx4_ASAP7_75t_L \
+  hb1 HB1xp67_ASAP7_75t_R hb3 HB3xp67_ASAP7_75t_R \
+  aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_grid {9 5}
+set spare_strip_clusters 8
+set spare_intake_clusters 6
+set spare_intake_cells u_intake.*
+set spare_reach 25.0
+set spare_sample_step 1.0
+
 # Repair at placement
 set setup_margin 0.0
 set slew_margin 10
