@@ -54,38 +54,42 @@ foreach clock {clk cfg_clk} {
 # limit. Where the nearest leaf driver is farther than copy_reach, the copy is placed at the SRAM's clock pin
 # instead, so the long wire hangs on the leaf's input net, whose tree buffer drives only other buffers.
 set copy_reach 25.0
-set leaves {}
-set visited {}
-set pending [list [$block findNet clk]]
-while {$pending ne {}} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  set clocks_registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+proc clock_leaves {port} {
+  set leaves {}
+  set visited {}
+  set pending [list [$::block findNet $port]]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
-      set clocks_registers 1
-    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+    dict set visited [$net getName] 1
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match SDF* [$master getName]]} {
+        set clocks_registers 1
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
         }
       }
     }
+    set driver [$net getFirstOutput]
+    if {$clocks_registers && $driver ne "NULL"} {
+      lappend leaves $net
+    }
   }
-  set driver [$net getFirstOutput]
-  if {$clocks_registers && $driver ne "NULL"} {
-    lappend leaves $net
-  }
+  return $leaves
 }
+set leaves [clock_leaves clk]
 puts "clock tree: [llength $leaves] leaf nets of clk"
 set sram_count 0
 foreach iterm $sram_clock_pins {
@@ -156,6 +160,78 @@ while {$clk_mean - $cfg_mean > $delay_step / 2.0} {
 foreach corner $corner_names {
   puts [format "clock tree: %d buffers at the cfg_clk root, mean arrival at %s: clk %.1f ps, cfg_clk %.1f ps" \
     $delay_chain $corner [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]
+}
+
+# Hang the spare flops on the trees
+# Each spare flop takes the leaf net whose nearest register lies closest, of cfg_clk in the west strip and of
+# clk elsewhere. Leaves behind clock gates are never chosen, so a flop that an ECO uses later needs no change
+# to a tree. Where that register is farther than spare_clock_reach, a stub that long slows the whole leaf
+# (67 ps at TT for 54 um), so the flop gets a copy of the leaf's driver beside it, fed as the SRAMs' copies are.
+set spare_clock_reach 10.0
+if {[info exists ::env(SPARE_CELLS)]} {
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      lappend spare_flops $inst
+    }
+  }
+  if {$spare_flops eq {}} {
+    error "clock tree: no spare flops to hang on the trees"
+  }
+  set strip_edge [expr {[[$block getCoreArea] xMin] + round($west_strip_width * [$block getDbUnitsPerMicron])}]
+  foreach clock {clk cfg_clk} {
+    set sinks($clock) {}
+    foreach net [clock_leaves $clock] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          set box [$iterm getBBox]
+          lappend sinks($clock) [list $net [$box xCenter] [$box yCenter]]
+        }
+      }
+    }
+  }
+  foreach flop $spare_flops {
+    set clock_pin [$flop findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      error "clock tree: spare flop [$flop getName] is already on [[$clock_pin getNet] getName]"
+    }
+    set box [$flop getBBox]
+    set clock [expr {[$box xCenter] < $strip_edge ? "cfg_clk" : "clk"}]
+    set best_net NULL
+    set best_distance 0
+    foreach sink $sinks($clock) {
+      lassign $sink net x y
+      set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+      if {$best_net eq "NULL" || $distance < $best_distance} {
+        set best_net $net
+        set best_distance $distance
+      }
+    }
+    set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= $spare_clock_reach} {
+      $clock_pin connect $best_net
+      puts [format "clock tree: %s on %s, %.1f um from its nearest register" [$flop getName] [$best_net getName] $distance]
+      continue
+    }
+    set leaf_driver [[$best_net getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_[$flop getName]]
+    set copy_net [odb::dbNet_create $block clknet_[$flop getName]]
+    $copy_net setSigType CLOCK
+    foreach driver_pin [$leaf_driver getITerms] {
+      set copy_pin [$copy findITerm [[$driver_pin getMTerm] getName]]
+      if {[$driver_pin isInputSignal]} {
+        $copy_pin connect [$driver_pin getNet]
+      } elseif {[$driver_pin isOutputSignal]} {
+        $copy_pin connect $copy_net
+      }
+    }
+    $clock_pin connect $copy_net
+    $copy setLocation {*}[$flop getLocation]
+    $copy setPlacementStatus PLACED
+    puts [format "clock tree: %s on a copy of the driver of %s, whose nearest register is %.1f um away" \
+      [$flop getName] [$best_net getName] $distance]
+  }
+  detailed_placement
 }
 
 # Repair slew and load, the scan enable tree included
