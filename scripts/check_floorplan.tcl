@@ -256,12 +256,32 @@ result macros [expr {$macro_faults eq {} && [llength $macros] == 16}] [expr {$ma
   "[llength $macro_faults] faults, such as [lindex $macro_faults 0]"}]
 
 # Check the registers
-# Every flop must be a scan flop, and none may have an asynchronous reset.
+# Every flop must be a scan flop, and none may have an asynchronous reset. A spare flop (spare_*_flop) stays
+# off the chains with SE and SI tied low, and is counted apart.
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
+set spare_faults {}
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_*_flop [$inst getName]]} {
+    lappend spare_flops $inst
+    if {![tied_low [$inst findITerm SE]] || ![tied_low [$inst findITerm SI]]} {
+      lappend spare_faults "spare flop [plain [$inst getName]] has SE or SI untied"
+    }
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     lappend plain_flops "[plain [$inst getName]] ($master)"
@@ -374,11 +394,13 @@ if {$on_chain == 0} {
   if {$on_chain != [llength $scan_flops]} {
     lappend chain_faults "$on_chain of [llength $scan_flops] scan flops are on a chain"
   }
+  set chain_faults [concat $chain_faults $spare_faults]
   if {[llength $lengths] == 15 && [tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfunc::min {*}$lengths]} {
     lappend chain_faults "chains 0 to 14 hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
   }
   result chains [expr {$chain_faults eq {}}] [expr {$chain_faults eq {} ? \
-    "16 chains, chains 0 to 14 within 10%, chain 15 on cfg_clk alone" : \
+    "16 chains, chains 0 to 14 within 10%, chain 15 on cfg_clk alone[expr {$spare_flops eq {} ? {} : \
+      ", [llength $spare_flops] spare flops off the chains"}]" : \
     "[llength $chain_faults] faults, such as [lindex $chain_faults 0]"}]
 }
 
