@@ -50,7 +50,17 @@ report_corners global_route_before_repair
 # 9 ps at an SRAM input at FF on the 16-entry trial, which kept 6 ps of the 15 in sign-off.
 set hold_margin 15
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+
+# Tighten the reset bound while repair runs
+# The reset inputs' bound of 500 ps in the constraints counts from the mean clock arrival, so a deeper tree
+# takes slack from it that no register path shows. The bound is set back after the repair.
+if {$reset_bound_margin > 0} {
+  set_max_delay -ignore_clock_latency [expr {500 - $reset_bound_margin}] -from [get_ports {rst_n cfg_rst_n}]
+}
+repair_timing -setup -setup_margin $route_setup_margin
+if {$reset_bound_margin > 0} {
+  set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_n cfg_rst_n}]
+}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 
 # Widen the hold margin from clk to cfg_clk

@@ -105,3 +105,14 @@ set spare_sample_step 1.0
 set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
+
+# Repair at global route
+# The final revision with spare cells repairs setup to a margin here, and its reset inputs to a bound tighter
+# by reset_bound_margin, because its clock tree came out 14 ps deeper at SS than release 1.1's and repair to a
+# zero margin left sign-off's setup slack at SS 25 ps below release 1.1's.
+set route_setup_margin 0.0
+set reset_bound_margin 0.0
+if {[info exists ::env(SPARE_CELLS)]} {
+  set route_setup_margin 45.0
+  set reset_bound_margin 25.0
+}
