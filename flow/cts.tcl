@@ -167,8 +167,8 @@ foreach corner $corner_names {
 # clk elsewhere. Leaves behind clock gates are never chosen, so a flop that an ECO uses later needs no change
 # to a tree. Where that register is farther than spare_clock_reach, a stub that long slows the whole leaf
 # (67 ps at TT for 54 um), so the flop gets a copy of the leaf's driver beside it, fed as the SRAMs' copies are.
-set spare_clock_reach 10.0
 if {[info exists ::env(SPARE_CELLS)]} {
+  set spare_clock_reach 10.0
   set spare_flops {}
   foreach inst [$block getInsts] {
     if {[string match spare_*_flop [$inst getName]]} {
