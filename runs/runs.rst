@@ -96,6 +96,10 @@ release 1.1, base     commit 1eb5d38, as     262 x 131  release          0 (+92)
                       release 1.0                       sign-off, PASS
 release 1.1, final    commit 1eb5d38, as     262 x 131  release          0 (+92)   +3.0 at FF  0         0    10,239 +       51.31%       `release_1_1.rst`_
                       final sign-off 2                  sign-off, PASS                                        7,199
+final, spares         commit 4d05831,        262 x 131  finish and       0 (+67)   +6.6 at FF  0         0    10,472 +       51.63%       `final_spares.rst`_
+                      release 1.1 netlist               sign-off slack                                        7,199
+final, spares,        commit 88a7f7e, same   262 x 131  finish and       0 (+101)  +6.9 at FF  0         0    10,489 +       51.68%       `final_spares.rst`_
+setup margin          netlist                           sign-off slack                                        7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -144,3 +148,4 @@ first (release 1.0's).
 .. _release_1_1.rst: release_1_1.rst
 .. _portable_flow.rst: portable_flow.rst
 .. _twin_inputs.rst: twin_inputs.rst
+.. _final_spares.rst: final_spares.rst
