@@ -687,17 +687,30 @@ cell                       count  use
 ``TIELOx1_ASAP7_75t_L``    1      the cluster's tie, which holds every input of the cluster low
 =========================  =====  ===============================================================
 
-A cluster is 12 cells and 1.37 um2. Clusters stand on a grid of pitch about
-35 um over the standard-cell rows, offset from the core's corner by about a
-quarter of the pitch, so that no point of the standard-cell area is more than
-about 25 um from one in a straight line. A cluster whose grid point falls on
-an SRAM or its halo moves to the nearest free rows. A denser set stands in the
-control strip, beside ``cfg_regs``, where a new register captures AXI data on
-``cfg_clk`` like the other CONFIG fields, and beside the allocation intake,
-where a new gate meets the decision flags of stage A2. The CONFIG fields
-themselves are ``clk`` registers, so a new field takes the flop of a ``clk``
-cluster next to the strip. The spares come to about 1% of the routed cells and
-about a quarter of a point of utilization.
+A cluster is 12 cells in two rows, 2.59 um wide, and 1.37 um2. The clusters
+are placed by query from the row segments, which stop at the SRAM halos:
+
+=====================  ========  ===============================================================
+group                  clusters  places
+=====================  ========  ===============================================================
+grid                   43        9 x 5 points over the bank columns, 27.3 x 26.1 um apart, each
+                                 moved to the nearest free spot of two rows. Two points fell on
+                                 the line SRAMs of banks 1 and 2 and were left out, because the
+                                 spot they moved to lay beside the point above them.
+control strip          8         x 9.1 um, 16.3 um apart, flops on ``cfg_clk``
+allocation intake      6         the centres of six groups of the ``u_intake`` cells
+=====================  ========  ===============================================================
+
+The grid's pitch keeps every point of the standard-cell area within 25 um of
+a cluster in a straight line, also where an SRAM pushes a cluster to its edge.
+The spare stage samples every row at 1 um and stops above 25 um. In the
+layout of ``runs/final_spares.rst`` the farthest point is 18.9 um from a
+cluster. The denser set in the control strip stands beside ``cfg_regs``, where
+a new register captures AXI data on ``cfg_clk`` like the other CONFIG fields.
+The CONFIG fields themselves are ``clk`` registers, so a new field takes the
+flop of a ``clk`` cluster next to the strip. The intake's set stands where a
+new gate meets the decision flags of stage A2. The 57 clusters hold 684 cells,
+0.90% of the 76,106 routed cells, and 78.1 um2, 0.23% of the core.
 
 Banks 0 and 1, and banks 2 and 3, stand back to back, so their SRAMs and halos
 leave a gap of about 70 um without rows between x 43 and x 114, and the same
@@ -712,9 +725,13 @@ the cluster's tie cell, and no output is connected. The flops are not set
 dont_touch, because such a flop stops the clock tree builder. They are made
 with the gates after scan stitching, because the stitching stops on a scan
 flop that no clock reaches, and are left unclocked until the clock trees are
-built. Before hold repair each is hung on the nearest ungated leaf net of
-``clk``, or of ``cfg_clk`` in the control strip. A flop that a change uses
-therefore keeps its clock net, and the change touches no tree. The spare flops
+built. Before hold repair each is hung on the ungated leaf net of ``clk``, or
+of ``cfg_clk`` in the control strip, whose nearest register lies closest. A
+flop more than 10 um from that register gets its own copy of the leaf's
+driver, fed from the same net as the driver, because a longer stub slows the
+whole leaf (a first layout, with flops up to 62 um away, read 67 ps of clock
+slew at TT). A flop that a change
+uses therefore keeps its clock net, and the change touches no tree. The spare flops
 are on no scan chain, with scan enable and scan input tied low, so a flop that
 a change uses is not scanned. The floorplan check counts them apart from the
 chains.
