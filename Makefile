@@ -204,7 +204,8 @@ signoff-revision: all own-checks
 
 # Sign off both revisions and compare their layouts
 # Each step runs even when one before it fails, and the count of failures comes last.
-.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench compare-layouts compare-layouts-fails release
+.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench bench-base-cases compare-layouts \
+	compare-layouts-fails release
 signoff:
 	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
 
@@ -226,6 +227,22 @@ SIGNOFF_JOBS := 4
 signoff-final-bench:
 	@$(MAKE) --no-print-directory VARIANT=final check-sources
 	signoff run signoff/$(TOP)_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/final_bench
+
+# Run every case of the base bench on the merge-on revision's RTL
+# The copy takes the RTL patches of final_eco and the base bench, whose model learns CONFIG bit 7 from a patch of
+# its own. Verilator builds it as sign-off does, but at -O0, because at -O1 the C++ build of the bench's longest
+# initial block had not finished after 30 minutes, and the runs are short.
+BASE_CASES_DIR := build/final_eco/base_cases
+BASE_CASES_PATCHES := eco/merge_rtl.patch eco/merge_on_rtl.patch eco/merge_on_base_bench.patch
+BENCH_BUILD = verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench \
+	--top-module {top} --Mdir {obj} -o bench -f {files} \
+	&& $(MAKE) -s -C {obj} -f Vbench.mk -j $(SIGNOFF_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=
+
+bench-base-cases:
+	@scripts/eco_sources --out $(BASE_CASES_DIR) $(BASE_CASES_PATCHES)
+	@scripts/bench_runs --design $(BASE_CASES_DIR)/design.json --work $(BASE_CASES_DIR)/bench \
+		--models $(wildcard tb/macros/*.sv) --jobs $(SIGNOFF_JOBS) --build '$(BENCH_BUILD)'
 
 # Compare the pins and macros of the two revisions
 # The routed layouts are compared. The check is also shown to fail on a copy of the final's placed DEF in which
