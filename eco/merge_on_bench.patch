@@ -12,14 +12,14 @@ index d0b26fb..08b6d1b 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mshr_ref.sv b/model/mshr_ref.sv
-index 95b744a..10006cf 100644
+index 95b744a..5adf17a 100644
 --- a/model/mshr_ref.sv
 +++ b/model/mshr_ref.sv
 @@ -24,6 +24,9 @@ package mshr_ref_pkg;
    // A forward of the line that reaches stage M up to this many edges after A2 refuses the merge
    localparam int INSIDE_EDGES = 1;
  
-+  // A miss is loaded into stage A2 this many edges before the model takes its outcome
++  // A miss is loaded into stage A2 this many edges before the model takes its outcome, when A2 is free
 +  localparam int A2_LOAD_LAG = 2;
 +
    // Rule events that open no window
@@ -42,27 +42,18 @@ index 95b744a..10006cf 100644
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -325,6 +331,11 @@ package mshr_ref_pkg;
+@@ -325,6 +331,10 @@ package mshr_ref_pkg;
      string merge_reason[bit [45:0]];
      int window_retries[WINDOWS];
  
-+    // CONFIG writes that changed MERGE_ON, by the clk edge that served them
++    // Bit 7 of each CONFIG write, by the clk edge that served it
 +    int merge_on_edge[$];
 +    bit merge_on_value[$];
-+    int merge_off_secondary;
 +
      function new(int entries_per_bank);
        entries = entries_per_bank;
        free_margin = 6;
-@@ -340,6 +351,7 @@ package mshr_ref_pkg;
-       final_revision = 0;
-       secondary_misses = 0;
-       merges_made = 0;
-+      merge_off_secondary = 0;
-       merge_window = 3;
-       foreach (window_merges[w]) begin
-         window_merges[w] = 0;
-@@ -361,6 +373,9 @@ package mshr_ref_pkg;
+@@ -361,6 +371,9 @@ package mshr_ref_pkg;
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -72,7 +63,7 @@ index 95b744a..10006cf 100644
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -466,18 +481,38 @@ package mshr_ref_pkg;
+@@ -466,18 +479,37 @@ package mshr_ref_pkg;
        return 0;
      endfunction
  
@@ -92,7 +83,8 @@ index 95b744a..10006cf 100644
 +    endfunction
 +
      // Miss in stage A2
-+    // It takes MERGE_ON as the edge that loaded it into A2 found it, so a miss that A2 held keeps that value.
++    // It takes MERGE_ON as the edge that loaded it into A2 found it. The model places that edge one edge after
++    // acceptance, which holds while nothing holds A2, so the cases change the bit only then.
      function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
        int bank;
        bit refuse;
@@ -102,8 +94,6 @@ index 95b744a..10006cf 100644
        bank = addr[1:0];
 -      if (final_revision && live.exists(addr)) begin
 +      merging = final_revision && merge_on_before(cycle - A2_LOAD_LAG);
-+      if (final_revision && !merging && live.exists(addr))
-+        merge_off_secondary++;
 +      if (merging && live.exists(addr)) begin
          merge_miss(cycle, addr, ctx, live[addr], 0);
          return;
@@ -113,7 +103,7 @@ index 95b744a..10006cf 100644
          merge_miss(cycle, addr, ctx, last_freed[addr], 1);
          return;
        end
-@@ -1174,9 +1209,10 @@ package mshr_ref_pkg;
+@@ -1174,9 +1206,10 @@ package mshr_ref_pkg;
  
      // Register contents
      function bit [31:0] config_value();
@@ -245,10 +235,10 @@ index 1caecaf..33b8b7e 100644
                "held_fill_dropped", "stale_fwdgets_downgrades", "merge_recheck_dropped", "merge_against_fwdgetm",
 diff --git a/tb/mshr_tb_merge_on.svh b/tb/mshr_tb_merge_on.svh
 new file mode 100644
-index 0000000..7f7cadf
+index 0000000..2904637
 --- /dev/null
 +++ b/tb/mshr_tb_merge_on.svh
-@@ -0,0 +1,437 @@
+@@ -0,0 +1,441 @@
 +// Merge-on bit cases
 +
 +  localparam bit [31:0] CONFIG_ALL_ONES = 32'hFF7F_7FFF;
@@ -296,7 +286,9 @@ index 0000000..7f7cadf
 +  // Read-back of bit 7, alone and with every other field
 +  task automatic merge_on_register();
 +    int ones;
++    int handshakes;
 +    ones = 0;
++    handshakes = config_handshakes;
 +    set_merge_on(1);
 +    expect_config(CONFIG_RESET | CONFIG_MERGE_ON, "merge_on_register");
 +    ones += model.merge_on;
@@ -310,6 +302,8 @@ index 0000000..7f7cadf
 +    $display("merge_on_register: bit 7 written to 1 and read back %0d times", ones);
 +    if (ones != 2)
 +      fail("merge_on_register: bit 7 was never written to 1");
++    if (config_handshakes != handshakes + 4)
++      fail($sformatf("merge_on_register: %0d CONFIG handshakes seen for 4 writes", config_handshakes - handshakes));
 +  endtask
 +
 +  // The same misses with the bit at 0 and at 1: Retries as in the base, then merges
