@@ -204,8 +204,8 @@ signoff-revision: all own-checks
 
 # Sign off both revisions and compare their layouts
 # Each step runs even when one before it fails, and the count of failures comes last.
-.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench bench-base-cases compare-layouts \
-	compare-layouts-fails release
+.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench signoff-final-eco-bench bench-base-cases \
+	revision-benches compare-layouts compare-layouts-fails release
 signoff:
 	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
 
@@ -228,6 +228,12 @@ signoff-final-bench:
 	@$(MAKE) --no-print-directory VARIANT=final check-sources
 	signoff run signoff/$(TOP)_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/final_bench
 
+# Run the merge-on revision's bench on its patched sources, on a pinned core count
+signoff-final-eco-bench:
+	@$(MAKE) --no-print-directory VARIANT=final_eco check-sources
+	signoff run signoff/$(TOP)_final_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+		--out build/signoff/final_eco_bench
+
 # Run every case of the base bench on the merge-on revision's RTL
 # The copy takes the RTL patches of final_eco and the base bench, whose model learns CONFIG bit 7 from a patch of
 # its own. Verilator builds it as sign-off does, but at -O0, because at -O1 the C++ build of the bench's longest
@@ -243,6 +249,13 @@ bench-base-cases:
 	@scripts/eco_sources --out $(BASE_CASES_DIR) $(BASE_CASES_PATCHES)
 	@scripts/bench_runs --design $(BASE_CASES_DIR)/design.json --work $(BASE_CASES_DIR)/bench \
 		--models $(wildcard tb/macros/*.sv) --jobs $(SIGNOFF_JOBS) --build '$(BENCH_BUILD)'
+
+# Run the benches of the patched revisions side by side
+# Each takes two to three minutes on its own four threads, most of it in the C++ build, so the three share
+# twelve threads rather than run in turn.
+revision-benches:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-final-bench signoff-final-eco-bench \
+		bench-base-cases
 
 # Compare the pins and macros of the two revisions
 # The routed layouts are compared. The check is also shown to fail on a copy of the final's placed DEF in which
@@ -275,7 +288,7 @@ compare-layouts-fails:
 # Scan-shift and four-state reset simulations
 -include tests/tests.mk
 
-CI_CHECKS += equiv signoff-early signoff-final-bench
+CI_CHECKS += equiv signoff-early revision-benches
 
 ci:
 	@scripts/run_checks $(CI_CHECKS)
