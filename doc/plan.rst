@@ -659,6 +659,23 @@ closed.
 The workload run prints ``FIGURE merged_per_secondary_miss`` when it offered
 secondary misses.
 
+Testbench of the merge-on revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``final_eco`` revision's bench is the final's with
+``eco/merge_on_bench.patch``. Its model takes CONFIG bit 7 from each write at
+the ``clk`` edge that serves it and applies the merge rules only to a miss that
+entered A2 with the bit set. The merge run sets the bit first, and the other
+final runs leave it at 0 and expect the base's Retries. The run
+``+test=merge +then=merge_on`` adds eight cases for the bit: its reset value and
+read-back, the bit cleared and set in mid-traffic, a write around the edge that
+loads a secondary miss into A2, each reset alone with a miss pair after it, and
+a NODE_ID write that clears it. You run every base case on the merge-on RTL
+with ``make bench-base-cases``, which gives the base model bit 7 through
+``eco/merge_on_base_bench.patch``. CI runs the benches of both patched
+revisions and these base cases side by side (``make revision-benches``).
+``runs/final_eco_bench.rst`` has the results.
+
 Spare cells
 ~~~~~~~~~~~
 
