@@ -2,15 +2,15 @@
 
 FLOW_DIR ?= $(BUILD_DIR)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(if $(filter final,$(VARIANT)),flow/spare_cells.tcl)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(if $(filter final final_eco,$(VARIANT)),flow/spare_cells.tcl)
 FLOW_TIMED := $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
 	SDC=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 VIEWER := openroad -no_splash -exit
 PLACED_DEF := $(FLOW_DIR)/6_detail_place.def
-LAST_NETLIST := $(PLACED_DEF)
+LAST_NETLIST := $(if $(filter final_eco,$(VARIANT)),$(FLOW_DIR)/final.def,$(PLACED_DEF))
 
-all: place
+all: $(if $(filter final_eco,$(VARIANT)),route,place)
 CI_CHECKS += global-place global-place-fails check-floorplan check-floorplan-fails check-commands check-commands-fails
 
 .PHONY: floorplan power-grid scan-swap global-place scan-stitch spares spares-fails repair detail-place congestion ir-estimate place placement-picture \
@@ -34,6 +34,9 @@ endef
 $(FLOW_DIR)/logs:
 	mkdir -p $@
 
+ifeq ($(VARIANT),final_eco)
+include flow/eco.mk
+else
 ifeq ($(VARIANT),final)
 # Start the final revision from the base's floorplan and grid
 # The base keeps its own stages, so its pins, SRAM places and straps are read from its grid database and never
@@ -181,6 +184,8 @@ check-commands-fails: | $(FLOW_DIR)/logs
 		|| { echo "check_commands failed the damaged script for another reason"; cat $(FLOW_DIR)/logs/damaged_commands.log; exit 1; }
 	@grep -E '^(  unknown|FAIL)' $(FLOW_DIR)/logs/damaged_commands.log
 	@echo "check_commands: the damaged script fails as expected"
+
+endif
 
 # Stages after placement
 -include flow/route.mk

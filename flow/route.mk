@@ -12,9 +12,13 @@ all: route
 
 .PHONY: cts global-route detail-route finish gds route
 
+ifeq ($(VARIANT),final_eco)
+$(eval $(call flow_stage,eco_merge_on,9_detail_route.odb,$(ROUTE_TIMED) $(FLOW_NETLIST) $(ECO_START)))
+else
 $(eval $(call flow_stage,cts,7_cts.odb,$(ROUTE_TIMED) $(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call flow_stage,global_route,8_global_route.odb,$(ROUTE_TIMED) $(FLOW_DIR)/7_cts.odb))
 $(eval $(call flow_stage,detail_route,9_detail_route.odb,$(ROUTE_TIMED) $(FLOW_DIR)/8_global_route.odb))
+endif
 $(eval $(call flow_stage,finish,final.odb final.def final.v,$(ROUTE_TIMED) $(FLOW_DIR)/9_detail_route.odb))
 
 # Run these stages on their own thread count

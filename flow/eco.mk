@@ -1,0 +1,15 @@
+# Metal-only change of the final revision
+
+# Start from the final's routed database
+# The final's own build makes it, and the change is one stage that rewires spare cells and routes the touched
+# nets again. Placement and the clock tree are the final's, so their stages do not run here.
+ECO_START := build/final/flow/final.odb
+FLOW_ENV += ECO_START=$(ECO_START) SPARE_CELLS=1
+
+$(ECO_START): FORCE
+	@$(MAKE) --no-print-directory VARIANT=final finish
+
+.PHONY: eco place
+eco: $(FLOW_DIR)/9_detail_route.odb
+place:
+	@echo "layout: the ECO revision keeps the final's placement; make VARIANT=final place draws it"
