@@ -202,12 +202,12 @@ signoff-early: $(LAST_NETLIST)
 signoff-revision: all own-checks
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
-# Sign off both revisions and compare their layouts
+# Sign off the three revisions and compare their layouts
 # Each step runs even when one before it fails, and the count of failures comes last.
-.PHONY: signoff-revision signoff-base signoff-final signoff-final-bench signoff-final-eco-bench bench-base-cases \
-	revision-benches compare-layouts compare-layouts-fails release
+.PHONY: signoff-revision signoff-base signoff-final signoff-final-eco signoff-final-bench signoff-final-eco-bench \
+	bench-base-cases revision-benches compare-layouts compare-layouts-fails release
 signoff:
-	@scripts/run_checks signoff-base signoff-final compare-layouts compare-layouts-fails
+	@scripts/run_checks signoff-base signoff-final signoff-final-eco compare-layouts compare-layouts-fails
 
 # The release: the same, with the sign-off command's release bars (every check, nothing open, the main figures
 # within 2% of runs/signoff.csv)
@@ -221,6 +221,11 @@ signoff-base:
 signoff-final:
 	@$(MAKE) --no-print-directory VARIANT=base detail-place
 	@$(MAKE) --no-print-directory VARIANT=final signoff-revision
+
+# The ECO's frozen check starts from the final's routed DEF, which its own stage also starts from.
+signoff-final-eco:
+	@$(MAKE) --no-print-directory VARIANT=final route
+	@$(MAKE) --no-print-directory VARIANT=final_eco signoff-revision
 
 # Run the final revision's bench on its patched sources, on a pinned core count
 SIGNOFF_JOBS := 4
@@ -257,14 +262,16 @@ revision-benches:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-final-bench signoff-final-eco-bench \
 		bench-base-cases
 
-# Compare the pins and macros of the two revisions
+# Compare the pins and macros of the revisions with the base's
 # The routed layouts are compared. The check is also shown to fail on a copy of the final's placed DEF in which
 # one SRAM is moved east by one site.
 COMPARE_LAYOUTS = scripts/compare_layouts $(foreach lef,$(KIT_LEFS),--lef $(lef))
 compare-layouts:
 	@$(MAKE) --no-print-directory VARIANT=base route
 	@$(MAKE) --no-print-directory VARIANT=final route
+	@$(MAKE) --no-print-directory VARIANT=final_eco route
 	@$(COMPARE_LAYOUTS) build/base/flow/final.def build/final/flow/final.def
+	@$(COMPARE_LAYOUTS) build/base/flow/final.def build/final_eco/flow/final.def
 
 compare-layouts-fails:
 	@$(MAKE) --no-print-directory VARIANT=base detail-place
