@@ -532,7 +532,9 @@ written change's.
      - high
      - The bit is ``MERGE_ON`` with reset 0. CONFIG's reset value stays
        0x103F0000, so a driver unaware of the bit leaves merging off.
-     - open: not yet run
+     - ``merge_on_reset_core`` and ``merge_on_reset_cfg``
+       (``runs/final_eco_bench.rst``). After a reset of ``rst_n`` the pair at
+       r+1 and r+2 gets the base's Retry.
    * - E2
      - The base bench writes 0xFFFFFFFF to CONFIG and expects bit 7 to read
        0, and its model has no bit 7, so the base cases could not pass on the
@@ -540,7 +542,9 @@ written change's.
      - medium
      - The claim holds only while every CONFIG write leaves bit 7 at 0, and
        the bench adds bit 7 to the model.
-     - open: not yet run
+     - ``make bench-base-cases`` (``runs/final_eco_bench.rst``). The
+       twelve base runs pass on the merge-on RTL, and their one difference is
+       the specification's.
    * - E3
      - ``axi_wdata[7]`` was never read, so its input hold was never
        repaired, and input ports already give the final's worst hold. The
@@ -574,7 +578,9 @@ written change's.
      - medium
      - The spares are made after scan stitching, and the floorplan check
        counts spare flops (tied scan input and enable, on no chain) apart.
-     - open: not yet run
+     - The floorplan check passes the final with 57 spare flops off the
+       chains and fails a copy with one spare flop's scan input untied
+       (``runs/final_spares.rst``).
    * - E7
      - A GetS merges into entry E with the bit at 1, and the bit is cleared.
        When E fills, its walk reads the context of the merged record, and A2
@@ -585,7 +591,10 @@ written change's.
        replay types 5 and 6 go on for entries with merged records after a
        clear, and that the base's transfers are matched only while the bit has
        stayed 0 since the last reset of ``rst_n``.
-     - open: not yet run
+     - ``merge_on_cleared_mid_traffic`` (``runs/final_eco_bench.rst``) replays
+       the four records merged before the clear after their fill. Still open
+       are a case that holds a miss in A2 while the bit changes and a
+       cycle-exact check of ``alloc_ready`` after a clear.
    * - E8
      - The plan hung every spare flop of the control strip on ``cfg_clk``,
        reasoning that a CONFIG field is captured there. The CONFIG fields are
@@ -619,7 +628,8 @@ written change's.
      - The count is corrected, the distance is called a straight line, and
        the grid is offset by about a quarter pitch; the layout measures the
        largest distance.
-     - open: not yet run
+     - The spare stage samples every row at 1 um and stops above 25 um. The
+       farthest point lies 18.9 um from a cluster (``runs/final_spares.rst``).
 
 
 Surviving mutants
