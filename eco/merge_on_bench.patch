@@ -696,3 +696,91 @@ index 0533438..6572e0d 100644
      wait_cycles(40);
      if (u_l2.backlog() == 0)
        fail("retry_queue_full: eight refused misses taken while replay_ready was low");
+diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
+--- a/tests/xprop/xprop_tb.sv
++++ b/tests/xprop/xprop_tb.sv
+@@ -14,6 +14,11 @@
+   localparam int CORE_SETTLE = 3;
+   localparam int AXI_SETTLE = 3;
+ 
++  // CONFIG after reset, MERGE_ON (bit 7) included
++  localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
++  localparam logic [31:0] CONFIG_RESET = 32'h103F0000;
++  localparam int READ_TIMEOUT = 32;
++
+   logic clk = 0;
+   logic cfg_clk = 0;
+   logic rst_n = 0;
+@@ -29,6 +34,8 @@
+   wire axi_arready;
+   wire axi_bvalid;
+   wire axi_rvalid;
++  wire [31:0] axi_rdata;
++  logic read_valid = 0;
+ 
+   // Run clk at 850 MHz and cfg_clk at half that, rising together
+   always #(CLK_PERIOD / 2) clk = ~clk;
+@@ -79,12 +86,12 @@
+     .axi_bvalid(axi_bvalid),
+     .axi_bready(1'b0),
+     .axi_bresp(),
+-    .axi_arvalid(1'b0),
++    .axi_arvalid(read_valid),
+     .axi_arready(axi_arready),
+-    .axi_araddr(12'b0),
++    .axi_araddr(CONFIG_ADDRESS),
+     .axi_rvalid(axi_rvalid),
+-    .axi_rready(1'b0),
+-    .axi_rdata(),
++    .axi_rready(1'b1),
++    .axi_rdata(axi_rdata),
+     .axi_rresp()
+   );
+ 
+@@ -144,6 +151,7 @@
+ 
+   // Power-on reset, then release rst_n and later cfg_rst_n
+   int failed;
++  logic [31:0] config_value;
+   initial begin
+     for (int index = 0; index < OUTPUTS; index++) begin
+       unknown[index] = 0;
+@@ -159,6 +167,21 @@
+     $display("xprop: cfg_rst_n released at clk edge %0d", clk_edges);
+     repeat (RUN_CYCLES) @(negedge clk);
+ 
++    // Read CONFIG once the outputs are checked
++    // MERGE_ON has no port, so its reset value is seen in bit 7 of the read data.
++    @(negedge cfg_clk);
++    read_valid = 1;
++    config_value = 'x;
++    for (int cycle = 0; cycle < READ_TIMEOUT; cycle++) begin
++      @(negedge cfg_clk);
++      if (axi_rvalid === 1'b1) begin
++        config_value = axi_rdata;
++        break;
++      end
++    end
++    read_valid = 0;
++    $display("xprop: CONFIG reads %h after reset, MERGE_ON %b", config_value, config_value[7]);
++
+     // Report each output that failed
+     failed = 0;
+     for (int index = 0; index < OUTPUTS; index++) begin
+@@ -168,10 +191,14 @@
+         failed++;
+       end
+     end
++    if (config_value !== CONFIG_RESET) begin
++      $display("xprop: FAIL CONFIG reads %h, expected %h", config_value, CONFIG_RESET);
++      failed++;
++    end
+     $display("xprop: %0d checks over %0d clk cycles, %0d passed, %0d failed",
+-             checks, clk_edges, OUTPUTS - failed, failed);
++             checks + 1, clk_edges, OUTPUTS + 1 - failed, failed);
+     if (failed != 0) begin
+-      $fatal(1, "xprop: %0d control outputs unknown or high after reset", failed);
++      $fatal(1, "xprop: %0d control outputs or CONFIG unknown or wrong after reset", failed);
+     end
+     $finish;
+   end

@@ -13,3 +13,8 @@ $(ECO_START): FORCE
 eco: $(FLOW_DIR)/9_detail_route.odb
 place:
 	@echo "layout: the ECO revision keeps the final's placement; make VARIANT=final place draws it"
+
+# Take the final's scan chains
+# The change leaves every chain as it is, and its spare flops are on none.
+SCAN_CHAINS := $(dir $(ECO_START))scan_chains.txt
+$(SCAN_CHAINS): $(ECO_START) ;

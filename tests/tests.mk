@@ -4,7 +4,7 @@ include tools/sim.mk
 
 SCAN_DIR := $(BUILD_DIR)/scan
 XPROP_DIR := $(SCAN_DIR)/xprop
-SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CUT_CHAIN := 7
 
 # Harnesses, from the revision's copy where it has one

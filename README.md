@@ -136,8 +136,9 @@ stitch, global placement, repair, detailed placement), the equivalence proof
 of the placed netlist against the RTL, the early sign-off run on the placed
 DEF, the floorplan check, the check that the layout scripts and constraints use
 only OpenROAD's commands and options, the scan-shift and four-state reset
-simulations, the final revision's bench on its patched sources, and the runs
-that show the project's own checks failing on a damaged input.
+simulations, the benches of the final and merge-on revisions on their patched
+sources, every base bench run on the merge-on RTL, and the runs that show the
+project's own checks failing on a damaged input.
 
 Other targets:
 
@@ -148,9 +149,10 @@ Other targets:
 | `make place` | the layout stages through detailed placement, with the placement picture and the floorplan check |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | both revisions: for each, every stage to GDS and the hand-off views, the project's own checks (floorplan, utilization, SLVT share, scan shift and four-state reset on the routed netlist) and the whole sign-off run; then the comparison of their pins and macros |
+| `make signoff` | the three revisions: for each, every stage to GDS and the hand-off views, the project's own checks (utilization, SLVT share, cell breakdown) and the whole sign-off run; then the comparison of their pins and macros |
 | `make release` | the same as `make signoff`, with the sign-off command's release bars (`--release`: every check, nothing open, the main figures within 2% of `runs/signoff.csv`) |
-| `make compare-layouts` | the comparison of the pins and macros of the two routed revisions |
+| `make compare-layouts` | the comparison of the pins and SRAM places of the final and merge-on revisions with the base's, on the routed layouts |
+| `make revision-benches` | the benches of the final and merge-on revisions on their patched sources, and the base bench's runs on the merge-on RTL (`make bench-base-cases`) |
 
 Build results go to `build/`, which is never committed. Every stage is redone
 when the content of one of its inputs changes.
@@ -180,6 +182,20 @@ placement, the views, the own checks on the routed netlist, the whole sign-off
 run or the layout comparison, which together take about 2 hours 20 minutes;
 `make signoff` and `make release` run them.
 
+### The merge-on revision
+
+`make VARIANT=final_eco TARGET` builds the merge-on revision in
+`build/final_eco`. Its sources are the final's with `eco/merge_on_rtl.patch` and
+`eco/merge_on_bench.patch` applied after the merge patches. It adds CONFIG bit
+7, `MERGE_ON`, which resets to 0 and turns the merge on
+([doc/interface.rst](doc/interface.rst)). Its layout is one stage on the final's
+routed database (`build/final/flow/final.odb`, which its build makes first) that
+builds the new logic from the final's spare cells and routes the touched nets
+again, so only metal and vias differ from the final. Its sign-off configuration
+is `signoff/mshr_final_eco.toml`, with the same locked limits and a frozen table
+that holds the base layers, ports, pins, pin order and outline to the final's
+routed DEF. Its equivalence reference is the patched RTL synthesized afresh.
+
 ## Where things are
 
 | folder | contents |
@@ -191,8 +207,8 @@ run or the layout comparison, which together take about 2 hours 20 minutes;
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the layout stages |
 | `scripts/` | the floorplan check and small helpers |
-| `eco/` | the final revision's patches to the base sources |
-| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
+| `eco/` | the patches of the final and merge-on revisions to the base sources |
+| `signoff/` | the sign-off configurations of the three revisions, the locked limits and the pending list |
 | `tools/` | everything that names the team's tools: command lines, the synthesis script, the router's layout hooks, log excerpts |
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the review table and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
