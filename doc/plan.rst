@@ -777,3 +777,20 @@ between two nearby flops is shorter than the hold that the trees' offset, skew
 and uncertainty ask for at FF. Both are padded with spare hold cells and
 checked at FF. The port's first load is a spare hold cell, which serves as its
 port buffer, as two hold cells serve each other bit of ``axi_wdata``.
+
+Both new flops are spare flops, so they are on no scan chain, with scan enable
+and scan input tied low. ``MERGE_ON`` and its capture are not scanned, and the
+chains are the final revision's.
+
+The stage ``flow/eco_merge_on.tcl`` finds every net that it taps by query on
+the routed database, because routing renames nets and adds buffers. The
+enable and reset of ``MERGE_ON`` are the nets that load a ``NODE_ID`` bit, and
+those of the capture are the nets that load the capture of ``axi_wdata[6]``.
+The hit flag's next state is (advance ? hit : a2_hit), so the stage ANDs it
+with (``MERGE_ON`` OR NOT advance), which keeps a held flag when the bit is
+cleared. Each role takes the nearest cluster of its group with the kinds that
+it needs, and the buffers of the long connection take the grid clusters on
+the shortest chain of straight hops of at most 40 um that cross no SRAM. The
+stage writes the used spares, the touched nets and their wire lengths to
+``reports/eco_merge_on.txt``, and the new paths to ``reports/eco_paths.txt``.
+It stops if a new path misses setup at SS or hold at FF.
