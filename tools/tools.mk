@@ -40,9 +40,12 @@ REF_RUN = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 
 # Netlist for equivalence, from a netlist or a placed DEF, with the scan outputs taken off
+# The merge-on revision's stage lists the spare flops that hold its new registers, which get their names here.
+EQUIV_REGISTER_NAMES = $(if $(filter final_eco,$(VARIANT)),REGISTER_NAMES=$(FLOW_DIR)/eco_registers.txt \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) )
 EQUIV_NETLIST_RUN = NETLIST_IN=$(EQUIV_SOURCE) NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_TOP=$(TOP) \
 	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_LIBS="$(SYNTH_LIBS)" REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
-	$(PNR_CHECK) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(EQUIV_REGISTER_NAMES)$(PNR_CHECK) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 
 # Equivalence, run in its real folder with its inputs one folder below
 EQUIV_JOB = tools/equiv_job.yaml
