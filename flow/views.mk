@@ -76,7 +76,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(CONSTRAINTS_DIR)/%.sdc flow/v
 $(filter-out %.gds %.v,$(VIEW_FILES)): private PNR_THREADS := $(VIEWS_THREADS)
 
 # Measure utilization and SLVT share on the routed DEF
-UTILIZATION_LIMIT := $(if $(filter final,$(VARIANT)),56,50)
+UTILIZATION_LIMIT := $(if $(filter final final_eco,$(VARIANT)),56,50)
 SLVT_LIMIT := 32
 CELL_CHECK_LEFS := $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
