@@ -4,6 +4,10 @@ name = "mshr-final"
 design = "build/final/design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+# Time-outs doubled: the audit of the func mode at SS had reached 942 of the 988 ports when its hour ran out,
+# in a whole run of the final revision with spare cells on a loaded machine
+patience = 2
+
 [files]
 synth = "build/final/synth/mshr.v"
 def = "build/final/flow/final.def"
