@@ -554,7 +554,10 @@ written change's.
      - medium
      - Hold delay cells in every cluster, more of them in the control strip
        and beside the intake; both paths checked at FF.
-     - open: not yet run
+     - The ECO pads both paths with spare hold cells, and its stage stops on
+       a hold miss at FF. Sign-off's slack check reads +20.2 ps at FF from
+       ``axi_wdata[7]`` to the capture flop and +23.8 ps from the capture
+       flop to ``MERGE_ON`` (``runs/final_eco_layout.rst``).
    * - E4
      - A spare flop with an open clock stops scan stitching, and a
        dont_touch spare flop on ``clk`` stops the clock tree builder.
@@ -562,14 +565,19 @@ written change's.
      - Gates made after global placement and set dont_touch; flops left free,
        made after scan stitching and hung on ungated leaf nets after the trees
        and before hold repair, on no chain.
-     - open: not yet run
+     - The final's layout with spares (``runs/final_spares.rst``). Its finish
+       stage checks that every spare gate is dont_touch and every spare flop
+       is clocked from a tree buffer, and the whole sign-off of the final
+       judges the layout (``runs/signoff_final_run3.rst``).
    * - E5
      - The plan named a crossing check for the CONFIG path, but ``clk`` and
        ``cfg_clk`` are related, so the path is timed and the crossing check
        lists nothing for it.
      - low
      - The path is closed as a timed path.
-     - open: not yet run
+     - The ECO revision's sign-off has no crossing entry for the path and
+       times it. Setup at SS into ``MERGE_ON`` reads +266.9 ps
+       (``runs/final_eco_layout.rst``).
    * - E6
      - The plan made the spare flops with the gates after global placement.
        Scan stitching then stops on a scan flop that no clock reaches, and the
@@ -603,7 +611,9 @@ written change's.
      - low
      - The reason is corrected: ``MERGE_ON`` takes the flop of a ``clk``
        cluster next to the strip.
-     - open: not yet run
+     - ``MERGE_ON`` is the flop of cluster ``grid0_4`` on ``clk``, beside the
+       strip, and the capture is the flop of ``strip6`` on ``cfg_clk``
+       (``runs/final_eco_layout.rst``).
    * - E9
      - ``MERGE_ON`` stands at the west and the A2 flags in the centre
        channel. Banks 0 and 1 with their halos leave about 70 um without rows,
@@ -612,14 +622,19 @@ written change's.
      - The plan routes the net round the SRAMs through the clusters in the
        ingress rows, about 150 um with a spare buffer in each cluster on its
        way.
-     - open: not yet run
+     - The ECO runs ``MERGE_ON`` through the buffers of ``grid1_4``,
+       ``grid2_4``, ``grid3_4`` and ``grid3_3`` in the ingress rows, 134.6 um
+       from cluster to cluster and 156 um of wire to the intake's gate
+       (``runs/final_eco_layout.rst``).
    * - E10
      - ``axi_wdata[7]`` has no port buffer, and after the ECO the port
        switches, where sign-off wants a buffer at each switching port.
      - low
      - The port's first load is a spare hold cell, which serves as its port
        buffer.
-     - open: not yet run
+     - The first load of ``axi_wdata[7]`` is the hold cell ``spare_strip6_hb3``
+       (``runs/final_eco_layout.rst``), and the ECO revision's sign-off judges
+       the port.
    * - E11
      - The plan counted 13 cells in a cluster of 12, gave a wiring distance
        that is a straight line, and fixed no grid offset (a grid anchored at

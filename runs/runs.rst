@@ -96,9 +96,9 @@ release 1.1, base     commit 1eb5d38, as     262 x 131  release          0 (+92)
                       release 1.0                       sign-off, PASS
 release 1.1, final    commit 1eb5d38, as     262 x 131  release          0 (+92)   +3.0 at FF  0         0    10,239 +       51.31%       `release_1_1.rst`_
                       final sign-off 2                  sign-off, PASS                                        7,199
-final, spares         commit 4d05831,        262 x 131  finish and       0 (+67)   +6.6 at FF  0         0    10,472 +       51.63%       `final_spares.rst`_
+final, spares         first spare stages,    262 x 131  finish and       0 (+67)   +6.6 at FF  0         0    10,472 +       51.63%       `final_spares.rst`_
                       release 1.1 netlist               sign-off slack                                        7,199
-final, spares,        commit 88a7f7e, same   262 x 131  finish and       0 (+101)  +6.9 at FF  0         0    10,489 +       51.68%       `final_spares.rst`_
+final, spares,        commit 9fd3208, same   262 x 131  finish and       0 (+101)  +6.9 at FF  0         0    10,489 +       51.68%       `final_spares.rst`_
 setup margin          netlist                           sign-off slack                                        7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
