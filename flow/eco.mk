@@ -18,3 +18,14 @@ place:
 # The change leaves every chain as it is, and its spare flops are on none.
 SCAN_CHAINS := $(dir $(ECO_START))scan_chains.txt
 $(SCAN_CHAINS): $(ECO_START) ;
+
+# Draw the change
+# The picture marks the spares in use and keeps only the wires of their nets.
+.PHONY: eco-picture
+eco-picture: $(FLOW_DIR)/eco_small.png
+$(FLOW_DIR)/eco.png: $(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.2 \
+		$(VIEWER) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	@grep '^picture: ' $(FLOW_DIR)/logs/picture.log
+$(FLOW_DIR)/eco_small.png: $(FLOW_DIR)/eco.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@
