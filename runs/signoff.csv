@@ -23,16 +23,16 @@ mshr-final,bench_fill_latency_cycles,5
 mshr-final,bench_fill_lines_per_cycle,0.5
 mshr-final,bench_ingress_flits_per_cycle,1
 mshr-final,bench_merged_per_secondary_miss,0.744
-mshr-final,cell_area_um2,10238.5
+mshr-final,cell_area_um2,10365.2
 mshr-final,core_area_um2,34225.1
 mshr-final,die_area_um2,35077.7
 mshr-final,excepted_endpoints,2442
 mshr-final,exceptions,8
-mshr-final,hold_slack_ns,0.002999
+mshr-final,hold_slack_ns,0.006853
 mshr-final,max_delays_ns,7.5
 mshr-final,period_ns,1.176
-mshr-final,power_mw,81.3732
-mshr-final,setup_slack_ns,0.09155
+mshr-final,power_mw,81.4901
+mshr-final,setup_slack_ns,0.100949
 mshr-final,synth_cells,58359
 mshr-final,timed_endpoints,50530
-mshr-final,wire_length_um,713428
+mshr-final,wire_length_um,712083

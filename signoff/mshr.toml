@@ -4,6 +4,10 @@ name = "mshr-$variant"
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+# Time-outs doubled: the func-mode audit at SS of the final revision, which has the same 988 ports, took 56 to
+# more than 60 minutes
+patience = 2
+
 [vars]
 variant = "base"
 

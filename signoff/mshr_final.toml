@@ -4,8 +4,8 @@ name = "mshr-final"
 design = "build/final/design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
-# Time-outs doubled: the audit of the func mode at SS had reached 942 of the 988 ports when its hour ran out,
-# in a whole run of the final revision with spare cells on a loaded machine
+# Time-outs doubled: the func-mode audit at SS took 56 minutes alone, and had reached 942 of the 988 ports when
+# its hour ran out on a loaded machine
 patience = 2
 
 [files]
