@@ -50,7 +50,13 @@ typical-only view and is an estimate.
 The ``shift`` figure of ``runs/signoff.csv`` is the lower of the two ``shift``
 rows, +3.21 ns at SS, from ``rst_n`` to ``mesh_out_valid`` under the 7 ns
 reset bound less the 3 ns output budget. Release 1.1 recorded +5.85 ns, close
-to the register row here. See the base's check below.
+to the register row here. The base's routed layout, byte for byte that of
+release 1.1, read again by ``signoff run signoff/mshr.toml -D variant=base -j 4
+--only slack --out build/signoff/base_slack``, gives +5.97 ns on its registers,
+release 1.1's base figure, and +3.27 ns on its outputs along the same path. The
+figure now takes the output paths in, and the layouts lost nothing there. The
+base's ``func`` figures in that run are release 1.1's, +92.4 ps of setup at SS
+and +5.5 ps of hold at FF.
 
 From the report::
 
