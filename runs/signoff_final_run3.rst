@@ -54,7 +54,8 @@ to the register row here. The base's routed layout, byte for byte that of
 release 1.1, read again by ``signoff run signoff/mshr.toml -D variant=base -j 4
 --only slack --out build/signoff/base_slack``, gives +5.97 ns on its registers,
 release 1.1's base figure, and +3.27 ns on its outputs along the same path. The
-figure now takes the output paths in, and the layouts lost nothing there. The
+figure now takes the output paths in, so its fall from release 1.1 is the
+figure's and not the layout's. The
 base's ``func`` figures in that run are release 1.1's, +92.4 ps of setup at SS
 and +5.5 ps of hold at FF.
 
