@@ -100,6 +100,12 @@ final, spares         first spare stages,    262 x 131  finish and       0 (+67)
                       release 1.1 netlist               sign-off slack                                        7,199
 final, spares,        commit 9fd3208, same   262 x 131  finish and       0 (+101)  +6.9 at FF  0         0    10,489 +       51.68%       `final_spares.rst`_
 setup margin          netlist                           sign-off slack                                        7,199
+final sign-off 3      commit 9096eda, as     262 x 131  whole sign-off,  0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `signoff_final_run3.rst`_
+                      final, spares with                SIGNOFF PASS                                          7,199
+                      setup margin
+final ECO, merge-on   commit 056867a, final  262 x 131  ECO stage and   0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `final_eco_layout.rst`_
+                      sign-off 3's layout               partial                                               7,199
+                                                        sign-off
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -130,8 +136,8 @@ at FF.
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
 fourth whole sign-off wrote the base's rows of the present copy. The final's
-rows were written by its second whole sign-off, which replaced those of the
-first (release 1.0's).
+rows were written by its third whole sign-off, with spare cells, which replaced
+those of the second (release 1.1's).
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
@@ -149,3 +155,5 @@ first (release 1.0's).
 .. _portable_flow.rst: portable_flow.rst
 .. _twin_inputs.rst: twin_inputs.rst
 .. _final_spares.rst: final_spares.rst
+.. _signoff_final_run3.rst: signoff_final_run3.rst
+.. _final_eco_layout.rst: final_eco_layout.rst
