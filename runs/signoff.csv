@@ -36,3 +36,21 @@ mshr-final,setup_slack_ns,0.100949
 mshr-final,synth_cells,58359
 mshr-final,timed_endpoints,50530
 mshr-final,wire_length_um,712083
+mshr-final-eco,bench_cycles,5525
+mshr-final-eco,bench_egress_flits_per_cycle,1
+mshr-final-eco,bench_fill_latency_cycles,5
+mshr-final-eco,bench_fill_lines_per_cycle,0.5
+mshr-final-eco,bench_ingress_flits_per_cycle,1
+mshr-final-eco,cell_area_um2,10365.2
+mshr-final-eco,core_area_um2,34225.1
+mshr-final-eco,die_area_um2,35077.7
+mshr-final-eco,excepted_endpoints,2444
+mshr-final-eco,exceptions,8
+mshr-final-eco,hold_slack_ns,0.006851
+mshr-final-eco,max_delays_ns,7.5
+mshr-final-eco,period_ns,1.176
+mshr-final-eco,power_mw,81.4498
+mshr-final-eco,setup_slack_ns,0.100877
+mshr-final-eco,synth_cells,58453
+mshr-final-eco,timed_endpoints,50534
+mshr-final-eco,wire_length_um,712481

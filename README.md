@@ -117,6 +117,45 @@ context read at its size; the base keeps about 16,000 gates with two inputs on
 one net, because its layout stays as released, and the final keeps 1,050
 (269 within one term) in cells that stay in use.
 
+### Since release 1.1
+
+Main holds the content of release 1.2, which is not yet made, so the table
+above stays release 1.1's. Release 1.2 lets the final revision go to tapeout
+before the L2 owner approves the merge's ready timing. The final is laid out
+again with 684 spare cells in 57 clusters ([runs/final_spares.rst](runs/final_spares.rst)),
+and its third whole sign-off passed with `--record`
+([runs/signoff_final_run3.rst](runs/signoff_final_run3.rst)):
+
+    SIGNOFF PASS mshr-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+at +100.9 ps of setup at SS and +6.9 ps of hold at FF, against release 1.1's
++91.6 and +3.0, and 51.68% utilization. The merge-on revision (`final_eco`)
+then adds CONFIG bit 7, `MERGE_ON`, as a metal-only ECO on those spares: 17
+spare cells in 8 clusters, 34 nets routed again, and no cell added, removed,
+resized or moved ([runs/final_eco_layout.rst](runs/final_eco_layout.rst)).
+Its first whole sign-off passed with `--record`
+([runs/signoff_final_eco_run1.rst](runs/signoff_final_eco_run1.rst)):
+
+    SIGNOFF PASS mshr-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the frozen check's base layers unchanged, the final's worst setup and
+hold paths, and both new short paths above +20 ps of hold at FF.
+
+The merge-on revision is the one for tapeout. It comes out of reset with
+`MERGE_ON` at 0, and while every CONFIG write leaves the bit at 0 its
+transfers are the base's, cycle for cycle: the twelve base bench runs pass on
+its RTL ([runs/final_eco_bench.rst](runs/final_eco_bench.rst)). Software sets
+the bit once the ready timing is approved
+([doc/integration.rst](doc/integration.rst)). The base's routed DEF is still
+release 1.0's byte for byte, and its GDS too but for the date stamps, in a
+layout run of commit bcce525.
+
+![Spare cells in use in the merge-on revision](runs/final_eco.png)
+
+The merge-on revision's routed layout, drawn with `make VARIANT=final_eco
+eco-picture`: the spare clusters in blue, the 17 spare cells that the ECO uses
+in olive, and the wires of their nets alone.
+
 ## Using the repository
 
 You need the installed sign-off command `signoff`, which is the project's
@@ -176,11 +215,14 @@ and settings from the scan swap on. Its own sign-off configuration is
 holds ports, pins, pin order and outline to the base's placed DEF, and a
 utilization goal of 56%. The floorplan and utilization checks also apply that
 limit to it, which is the only setting that differs between the revisions.
-CI runs the final's bench on its patched sources as well (`make
-signoff-final-bench`). CI cannot afford, for either revision, the layout after
-placement, the views, the own checks on the routed netlist, the whole sign-off
-run or the layout comparison, which together take about 2 hours 20 minutes;
-`make signoff` and `make release` run them.
+CI runs the benches of the final and merge-on revisions on their patched
+sources as well (`make revision-benches`). CI cannot afford, for any revision,
+the layout after placement, the views, the own checks on the routed netlist,
+the whole sign-off run or the layout comparison. The whole sign-offs of the
+final and merge-on revisions took 80 and 86 minutes
+([runs/signoff_final_eco_run1.rst](runs/signoff_final_eco_run1.rst)), so
+`make signoff` and `make release`, which run all three, take four to five
+hours.
 
 ### The merge-on revision
 
