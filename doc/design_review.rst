@@ -555,9 +555,9 @@ written change's.
      - Hold delay cells in every cluster, more of them in the control strip
        and beside the intake; both paths checked at FF.
      - The ECO pads both paths with spare hold cells, and its stage stops on
-       a hold miss at FF. Sign-off's slack check reads +20.2 ps at FF from
+       a hold miss at FF. The whole sign-off reads +20.2 ps at FF from
        ``axi_wdata[7]`` to the capture flop and +23.8 ps from the capture
-       flop to ``MERGE_ON`` (``runs/final_eco_layout.rst``).
+       flop to ``MERGE_ON`` (``runs/signoff_final_eco_run1.rst``).
    * - E4
      - A spare flop with an open clock stops scan stitching, and a
        dont_touch spare flop on ``clk`` stops the clock tree builder.
@@ -633,8 +633,9 @@ written change's.
      - The port's first load is a spare hold cell, which serves as its port
        buffer.
      - The first load of ``axi_wdata[7]`` is the hold cell ``spare_strip6_hb3``
-       (``runs/final_eco_layout.rst``), and the ECO revision's sign-off judges
-       the port.
+       (``runs/final_eco_layout.rst``). The ECO revision's whole sign-off
+       passes its electrical and structure checks with the port in use
+       (``runs/signoff_final_eco_run1.rst``).
    * - E11
      - The plan counted 13 cells in a cluster of 12, gave a wiring distance
        that is a straight line, and fixed no grid offset (a grid anchored at

@@ -106,6 +106,8 @@ final sign-off 3      commit 9096eda, as     262 x 131  whole sign-off,  0 (+101
 final ECO, merge-on   commit 056867a, final  262 x 131  ECO stage and   0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `final_eco_layout.rst`_
                       sign-off 3's layout               partial                                               7,199
                                                         sign-off
+final ECO sign-off 1  commit 42d4bab, as     262 x 131  whole sign-off,  0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `signoff_final_eco_run1.rst`_
+                      the row above                     SIGNOFF PASS                                          7,199
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -137,7 +139,8 @@ at FF.
 with ``--record``, and later runs compare their main figures with it. The
 fourth whole sign-off wrote the base's rows of the present copy. The final's
 rows were written by its third whole sign-off, with spare cells, which replaced
-those of the second (release 1.1's).
+those of the second (release 1.1's). The merge-on revision's rows were written
+by its first whole sign-off.
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
@@ -157,3 +160,4 @@ those of the second (release 1.1's).
 .. _final_spares.rst: final_spares.rst
 .. _signoff_final_run3.rst: signoff_final_run3.rst
 .. _final_eco_layout.rst: final_eco_layout.rst
+.. _signoff_final_eco_run1.rst: signoff_final_eco_run1.rst
