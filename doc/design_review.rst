@@ -575,9 +575,10 @@ written change's.
        lists nothing for it.
      - low
      - The path is closed as a timed path.
-     - The ECO revision's sign-off has no crossing entry for the path and
-       times it. Setup at SS into ``MERGE_ON`` reads +266.9 ps
-       (``runs/final_eco_layout.rst``).
+     - The ECO revision's whole sign-off has no crossing entry for the path,
+       finds no unlisted crossing, leaves ``clk`` and ``cfg_clk`` to timing
+       and reads +266.9 ps of setup at SS into ``MERGE_ON``
+       (``runs/signoff_final_eco_run1.rst``).
    * - E6
      - The plan made the spare flops with the gates after global placement.
        Scan stitching then stops on a scan flop that no clock reaches, and the
