@@ -674,7 +674,9 @@ a NODE_ID write that clears it. You run every base case on the merge-on RTL
 with ``make bench-base-cases``, which gives the base model bit 7 through
 ``eco/merge_on_base_bench.patch``. CI runs the benches of both patched
 revisions and these base cases side by side (``make revision-benches``).
-``runs/final_eco_bench.rst`` has the results.
+``runs/final_eco_bench.rst`` has the results. The patch also makes the
+revision's four-state reset check read CONFIG over AXI4-Lite after both
+resets and expect 0x103F0000, because ``MERGE_ON`` has no port of its own.
 
 Spare cells
 ~~~~~~~~~~~
