@@ -1,5 +1,5 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index d2ac3f7..b42ef30 100644
+index 47e5164..174a1bb 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
 @@ -6,6 +6,7 @@ module alloc_intake
@@ -10,7 +10,7 @@ index d2ac3f7..b42ef30 100644
  
    // South allocation port
    input  logic                              alloc_valid,
-@@ -133,12 +134,14 @@ module alloc_intake
+@@ -161,12 +162,14 @@ module alloc_intake
      end
    end
  
@@ -81,7 +81,7 @@ index 0203b82..e0def03 100644
    // A write clears the counter, and an event in the same cycle is lost.
    always_ff @(posedge clk) begin
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index 4beadf9..2018952 100644
+index 4c4b351..73853c0 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
 @@ -108,6 +108,7 @@ module mshr
@@ -92,7 +92,7 @@ index 4beadf9..2018952 100644
  
    // Ingress to banks
    logic                  response_valid;
-@@ -352,6 +353,7 @@ module mshr
+@@ -357,6 +358,7 @@ module mshr
      .clk            (clk),
      .rst            (rst),
      .generation     (generation),
@@ -100,7 +100,7 @@ index 4beadf9..2018952 100644
      .alloc_valid    (alloc_valid),
      .alloc_ready    (alloc_ready_reg),
      .alloc_addr     (alloc_addr),
-@@ -558,6 +560,7 @@ module mshr
+@@ -568,6 +570,7 @@ module mshr
      .home_mask     (home_mask),
      .fill_wait     (fill_wait),
      .generation    (generation),

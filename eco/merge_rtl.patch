@@ -1,5 +1,5 @@
 diff --git a/rtl/alloc_intake.sv b/rtl/alloc_intake.sv
-index 1381f99..d2ac3f7 100644
+index 0a4f383..47e5164 100644
 --- a/rtl/alloc_intake.sv
 +++ b/rtl/alloc_intake.sv
 @@ -16,6 +16,8 @@ module alloc_intake
@@ -11,14 +11,17 @@ index 1381f99..d2ac3f7 100644
  
    // Stage A2 allocation in the banks
    output logic [BANKS-1:0]                  allocate,
-@@ -27,10 +29,17 @@ module alloc_intake
+@@ -27,6 +29,7 @@ module alloc_intake
    input  logic [BANKS-1:0]                  record_spare,
    input  logic [BANKS-1:0]                  record_ready,
    input  logic [BANKS-1:0]                  context_busy,
 +  input  logic [BANKS-1:0]                  context_hold,
    input  logic [BANKS-1:0]                  queued_hit,
    input  logic                              port_hit,
-   output logic [BANKS-1:0]                  bank_busy,
+   input  logic                              forward_sent,
+@@ -35,6 +38,12 @@ module alloc_intake
+   output logic [1:0]                        intake_count,
+   output logic                              intake_advance,
  
 +  // Merge in stage M of the banks
 +  input  logic [BANKS-1:0]                  merge_ready,
@@ -29,23 +32,23 @@ index 1381f99..d2ac3f7 100644
    // Request to mesh egress
    output logic                              request_valid,
    input  logic                              request_ready,
-@@ -97,6 +106,7 @@ module alloc_intake
-   logic [ADDR_BITS-1:0] a2_addr;
+@@ -124,6 +133,7 @@ module alloc_intake
    logic [CTX_BITS-1:0]  a2_ctx;
    logic                 a2_matched;
+   logic                 a2_sent;
 +  logic                 a2_hit;
    logic                 a2_done;
    logic [1:0]           head_bank;
    logic                 head_matched;
-@@ -105,6 +115,7 @@ module alloc_intake
-   assign intake_tag = head_addr[ADDR_BITS-1:2];
+@@ -133,6 +143,7 @@ module alloc_intake
    assign head_matched = intake_hit[head_bank] || (a2_valid && (a2_addr == head_addr));
    assign advance = head_valid && (!a2_valid || a2_done);
+   assign intake_advance = advance;
 +  assign intake_load = advance;
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -127,6 +138,7 @@ module alloc_intake
+@@ -155,6 +166,7 @@ module alloc_intake
        a2_addr <= head_addr;
        a2_ctx <= head_ctx;
        a2_matched <= head_matched;
@@ -53,7 +56,7 @@ index 1381f99..d2ac3f7 100644
      end
    end
  
-@@ -137,19 +149,67 @@ module alloc_intake
+@@ -175,6 +187,13 @@ module alloc_intake
    logic                 allocate_go;
    logic                 retry_go;
    logic                 retry_full;
@@ -66,8 +69,10 @@ index 1381f99..d2ac3f7 100644
 +  logic                 merge_refuse;
  
    assign a2_bank = a2_addr[1:0];
-   // Refuse a line that is live, has no entry or record, or has a forward waiting for the replay port
-   assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank] || queued_hit[a2_bank] || port_hit;
+   // Refuse a line that is live, has no entry or record, or has a forward waiting for or sent at the replay port
+@@ -190,14 +209,55 @@ module alloc_intake
+     end
+   end
  
 -  // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
 -  assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];
@@ -122,11 +127,11 @@ index 1381f99..d2ac3f7 100644
        allocate[b] = allocate_go && (a2_bank == 2'(b));
 +      merge[b] = merge_go && (a2_bank == 2'(b));
 +      merge_hold[b] = a2_merge && a2_waited && (a2_bank == 2'(b));
-       bank_busy[b] = a2_valid && (a2_bank == 2'(b));
+       bank_busy[b] = allocate_go && (a2_bank == 2'(b));
      end
    end
 diff --git a/rtl/fill_replay_arb.sv b/rtl/fill_replay_arb.sv
-index fa9f954..3b0a255 100644
+index e884cf9..6da2645 100644
 --- a/rtl/fill_replay_arb.sv
 +++ b/rtl/fill_replay_arb.sv
 @@ -56,6 +56,8 @@ module fill_replay_arb
@@ -138,7 +143,7 @@ index fa9f954..3b0a255 100644
    output logic [BANKS-1:0]                  bank_replay_take,
    output logic [BANKS-1:0]                  bank_replay_sent,
    input  logic                              retry_valid,
-@@ -295,7 +297,7 @@ module fill_replay_arb
+@@ -296,7 +298,7 @@ module fill_replay_arb
    always_comb begin
      for (int b = 0; b < BANKS; b++) begin
        source_valid[b] = bank_replay_valid[b];
@@ -148,7 +153,7 @@ index fa9f954..3b0a255 100644
      source_valid[BANKS] = retry_valid;
      source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index 2dd12cd..4beadf9 100644
+index f6ca57c..4c4b351 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
 @@ -175,6 +175,8 @@ module mshr
@@ -179,9 +184,9 @@ index 2dd12cd..4beadf9 100644
    logic [BANKS-1:0]                  context_busy;
 +  logic [BANKS-1:0]                  context_hold;
    logic [BANKS-1:0]                  intake_busy;
-   logic                              request_valid;
-   logic                              request_ready;
-@@ -297,8 +306,15 @@ module mshr
+   logic [1:0]                        intake_count;
+   logic                              intake_advance;
+@@ -302,8 +311,15 @@ module mshr
        .record_spare       (record_spare[b]),
        .record_ready       (record_ready[b]),
        .context_busy       (context_busy[b]),
@@ -197,7 +202,7 @@ index 2dd12cd..4beadf9 100644
        .slow_fill          (slow_fill[b]),
        .slow_fill_entry    (slow_fill_entry[b]),
        .slow_fill_state    (slow_fill_state[b]),
-@@ -320,6 +336,8 @@ module mshr
+@@ -325,6 +341,8 @@ module mshr
        .replay_epoch       (bank_replay_epoch[b]),
        .replay_count       (bank_replay_count[b]),
        .replay_chained     (bank_replay_chained[b]),
@@ -206,7 +211,7 @@ index 2dd12cd..4beadf9 100644
        .replay_take        (bank_replay_take[b]),
        .replay_sent        (bank_replay_sent[b]),
        .free_records       (bank_free_records[b]),
-@@ -340,6 +358,8 @@ module mshr
+@@ -345,6 +363,8 @@ module mshr
      .alloc_ctx      (alloc_ctx),
      .intake_tag     (intake_tag),
      .intake_hit     (intake_hit),
@@ -215,14 +220,18 @@ index 2dd12cd..4beadf9 100644
      .allocate       (allocate),
      .allocate_tag   (allocate_tag),
      .allocate_ctx   (allocate_ctx),
-@@ -349,9 +369,14 @@ module mshr
+@@ -354,6 +374,7 @@ module mshr
      .record_spare   (record_spare),
      .record_ready   (record_ready),
      .context_busy   (context_busy),
 +    .context_hold   (context_hold),
      .queued_hit     (queued_hit),
      .port_hit       (port_hit),
+     .forward_sent   (forward_sent),
+@@ -361,6 +382,10 @@ module mshr
      .bank_busy      (intake_busy),
+     .intake_count   (intake_count),
+     .intake_advance (intake_advance),
 +    .merge_ready    (merge_ready),
 +    .forward_busy   (forward_busy),
 +    .merge          (merge),
@@ -230,7 +239,7 @@ index 2dd12cd..4beadf9 100644
      .request_valid  (request_valid),
      .request_ready  (request_ready),
      .request_opcode (request_opcode),
-@@ -431,6 +456,8 @@ module mshr
+@@ -440,6 +465,8 @@ module mshr
      .bank_replay_epoch     (bank_replay_epoch),
      .bank_replay_count     (bank_replay_count),
      .bank_replay_chained   (bank_replay_chained),
@@ -240,10 +249,10 @@ index 2dd12cd..4beadf9 100644
      .bank_replay_sent      (bank_replay_sent),
      .retry_valid           (retry_valid),
 diff --git a/rtl/mshr_bank.sv b/rtl/mshr_bank.sv
-index 4d80a3e..b32f061 100644
+index 9723f7b..7fccb5d 100644
 --- a/rtl/mshr_bank.sv
 +++ b/rtl/mshr_bank.sv
-@@ -47,9 +47,18 @@ module mshr_bank
+@@ -49,9 +49,18 @@ module mshr_bank
    output logic                    record_spare,
    output logic                    record_ready,
    output logic                    context_busy,
@@ -262,7 +271,7 @@ index 4d80a3e..b32f061 100644
    // Ack-completed fills
    output logic                    slow_fill,
    output logic [ENTRY_BITS-1:0]   slow_fill_entry,
-@@ -74,6 +83,8 @@ module mshr_bank
+@@ -76,6 +85,8 @@ module mshr_bank
    output logic                    replay_epoch,
    output logic [5:0]              replay_count,
    output logic                    replay_chained,
@@ -271,17 +280,17 @@ index 4d80a3e..b32f061 100644
    input  logic                    replay_take,
    input  logic                    replay_sent,
  
-@@ -103,6 +114,9 @@ module mshr_bank
-   logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_tail;
+@@ -106,6 +117,9 @@ module mshr_bank
    logic [ENTRIES-1:0]                  forward_hits;
    logic [ENTRIES-1:0]                  intake_hits;
+   logic [ENTRIES-1:0]                  entry_lingering;
 +  logic [ENTRIES-1:0]                  entry_mergeable;
 +  logic [ENTRIES-1:0][2:0]             entry_merges;
 +  logic [ENTRIES-1:0]                  entry_merged;
  
    // Per-entry controls
    logic [ENTRIES-1:0] allocate_select;
-@@ -111,6 +125,7 @@ module mshr_bank
+@@ -114,6 +128,7 @@ module mshr_bank
    logic [ENTRIES-1:0] fill_done_select;
    logic [ENTRIES-1:0] accept_select;
    logic [ENTRIES-1:0] release_select;
@@ -289,7 +298,7 @@ index 4d80a3e..b32f061 100644
  
    // Free records
    logic [RECORDS-1:0]     free_map;
-@@ -205,6 +220,7 @@ module mshr_bank
+@@ -210,6 +225,7 @@ module mshr_bank
        .forward_is_getm    (forward_is_getm),
        .forward_count      (forward_count),
        .append_record      (append_record),
@@ -297,7 +306,7 @@ index 4d80a3e..b32f061 100644
        .fill_start         (fill_start_select[i]),
        .age_tick           (age_tick),
        .fill_done          (fill_done_select[i]),
-@@ -227,7 +243,9 @@ module mshr_bank
+@@ -233,7 +249,9 @@ module mshr_bank
        .fill_pending       (entry_pending[i]),
        .fill_overdue       (entry_overdue[i]),
        .head               (entry_head[i]),
@@ -308,7 +317,7 @@ index 4d80a3e..b32f061 100644
      );
    end
  
-@@ -240,6 +258,7 @@ module mshr_bank
+@@ -246,6 +264,7 @@ module mshr_bank
    logic               response_entry_exclusive;
    logic               response_entry_use_once;
    logic               response_entry_granted;
@@ -316,7 +325,7 @@ index 4d80a3e..b32f061 100644
    logic               response_getm;
    logic               response_wait;
    logic               response_ok;
-@@ -264,6 +283,7 @@ module mshr_bank
+@@ -270,6 +289,7 @@ module mshr_bank
      response_entry_exclusive = 1'b0;
      response_entry_use_once = 1'b0;
      response_entry_granted = 1'b0;
@@ -324,7 +333,7 @@ index 4d80a3e..b32f061 100644
      response_getm = 1'b0;
      for (int i = 0; i < ENTRIES; i++) begin
        if (response_onehot[i]) begin
-@@ -274,6 +294,7 @@ module mshr_bank
+@@ -280,6 +300,7 @@ module mshr_bank
          response_entry_exclusive = response_entry_exclusive | entry_exclusive[i];
          response_entry_use_once = response_entry_use_once | entry_use_once[i];
          response_entry_granted = response_entry_granted | entry_granted[i];
@@ -332,7 +341,7 @@ index 4d80a3e..b32f061 100644
          response_getm = response_getm | entry_getm[i];
        end
      end
-@@ -306,7 +327,7 @@ module mshr_bank
+@@ -312,7 +333,7 @@ module mshr_bank
      if (response_entry_exclusive) begin
        fast_fill_state = FILL_EXCLUSIVE;
      end else if (response_entry_use_once) begin
@@ -341,7 +350,7 @@ index 4d80a3e..b32f061 100644
      end else begin
        fast_fill_state = FILL_SHARED;
      end
-@@ -318,6 +339,8 @@ module mshr_bank
+@@ -324,6 +345,8 @@ module mshr_bank
    logic [5:0]            line_address;
    logic                  context_enable;
    logic [ENTRY_BITS-1:0] context_address;
@@ -350,7 +359,7 @@ index 4d80a3e..b32f061 100644
  
    assign line_write = response_take && ((response_kind == KIND_HEAD) || ((response_kind == KIND_TAIL) && !fast_fill));
    assign line_enable = line_write || fast_fill || fill_read;
-@@ -341,13 +364,15 @@ module mshr_bank
+@@ -347,13 +370,15 @@ module mshr_bank
  
    // Fast fill read wins, then the allocation write
    assign context_busy = response_valid && (response_kind == KIND_TAIL);
@@ -367,7 +376,7 @@ index 4d80a3e..b32f061 100644
      end else begin
        context_address = fill_read_entry;
      end
-@@ -385,7 +410,8 @@ module mshr_bank
+@@ -391,7 +416,8 @@ module mshr_bank
    logic                   queue_full;
    logic [3:0]             enqueue_type;
  
@@ -377,7 +386,7 @@ index 4d80a3e..b32f061 100644
    assign forward_is_inv = forward_type == OP_INV;
    assign forward_is_getm = forward_type == OP_FWD_GETM;
    assign forward_is_gets = forward_type == OP_FWD_GETS;
-@@ -414,10 +440,10 @@ module mshr_bank
+@@ -420,10 +446,10 @@ module mshr_bank
    // Gate the outcome by the hit
    assign forward_any = |forward_hits;
    assign append_hits = forward_hits & append_ok & {ENTRIES{forward_active}};
@@ -390,7 +399,7 @@ index 4d80a3e..b32f061 100644
    assign forward_refused = enqueue && refuse;
    assign forward_select = append_hits | (forward_hits & (mark_ok | disown_ok) & {ENTRIES{forward_active && !queue_full}});
  
-@@ -590,7 +616,7 @@ module mshr_bank
+@@ -596,7 +622,7 @@ module mshr_bank
    assign margin_base = margin + 9'(returning) + 9'(returning_filled) - {7'd0, allocate, 1'b0};
    assign margin_less = margin_base - 9'sd1;
    assign margin_more = margin_base + 9'sd1;
@@ -399,7 +408,7 @@ index 4d80a3e..b32f061 100644
  
    // Track free records beyond the reservations
    // A waiting entry without a chained FwdGetM reserves one record. The margin (free records less reservations) is
-@@ -601,9 +627,9 @@ module mshr_bank
+@@ -607,9 +633,9 @@ module mshr_bank
      if (rst) begin
        margin <= 9'(RECORDS);
      end else begin
@@ -411,7 +420,7 @@ index 4d80a3e..b32f061 100644
          margin <= margin_less;
        end else begin
          margin <= margin_base;
-@@ -637,6 +663,43 @@ module mshr_bank
+@@ -643,6 +669,43 @@ module mshr_bank
    // Check an incoming miss against live entries
    assign intake_hit = |intake_hits;
  
@@ -455,7 +464,7 @@ index 4d80a3e..b32f061 100644
    // Chain record write, one cycle after the append
  
    always_ff @(posedge clk) begin
-@@ -649,8 +712,8 @@ module mshr_bank
+@@ -655,8 +718,8 @@ module mshr_bank
  
    always_ff @(posedge clk) begin
      if (append) begin
@@ -466,7 +475,7 @@ index 4d80a3e..b32f061 100644
      end
    end
  
-@@ -775,7 +838,7 @@ module mshr_bank
+@@ -781,7 +844,7 @@ module mshr_bank
      end
    end
  
@@ -475,7 +484,7 @@ index 4d80a3e..b32f061 100644
    assign fill_release = fill_done && (filled_head == filled_tail) && !filled_append;
    assign push_token = fill_done && !fill_release;
  
-@@ -857,7 +920,7 @@ module mshr_bank
+@@ -863,7 +926,7 @@ module mshr_bank
  
    // Accept the head record, or end the drain when the chain is empty
    assign accept = replay_take && walk_active;
@@ -484,7 +493,7 @@ index 4d80a3e..b32f061 100644
    assign release_active = walk_active && (active_head == active_tail) && !append_active && (unsent == 2'd0);
    assign accept_select = active_onehot & {ENTRIES{accept}};
    assign release_select = (active_onehot & {ENTRIES{release_active}}) | (fill_done_select & {ENTRIES{fill_release}});
-@@ -957,16 +1020,80 @@ module mshr_bank
+@@ -963,16 +1026,80 @@ module mshr_bank
    // Replay source
    // Forwards carry their epoch, and a FwdGetM its ack count, to the replay context.
    logic [5:0] active_count;
@@ -565,7 +574,7 @@ index 4d80a3e..b32f061 100644
    always_comb begin
      if (queue_first) begin
        replay_valid = 1'b1;
-@@ -977,18 +1104,23 @@ module mshr_bank
+@@ -983,18 +1110,23 @@ module mshr_bank
        replay_txn = queue_txn[queue_read];
        replay_epoch = queue_epoch[queue_read];
        replay_count = (queue_type[queue_read] == 4'd1) ? queue_count_field[queue_read] : 6'd0;
@@ -591,7 +600,7 @@ index 4d80a3e..b32f061 100644
    // Match a miss in A2 against forwards queued here or in stage M on their way to the queue
    logic [REPLAY_DEPTH-1:0] queue_live;
  
-@@ -1035,7 +1167,7 @@ module mshr_bank
+@@ -1041,7 +1173,7 @@ module mshr_bank
          if (entry_exclusive[i]) begin
            candidate_state = FILL_EXCLUSIVE;
          end else if (entry_use_once[i]) begin
@@ -601,10 +610,10 @@ index 4d80a3e..b32f061 100644
        end
      end
 diff --git a/rtl/mshr_entry.sv b/rtl/mshr_entry.sv
-index 7707253..334035c 100644
+index 286f9f7..73f181d 100644
 --- a/rtl/mshr_entry.sv
 +++ b/rtl/mshr_entry.sv
-@@ -39,6 +39,9 @@ module mshr_entry
+@@ -41,6 +41,9 @@ module mshr_entry
    input  logic [5:0]             forward_count,
    input  logic [RECORD_BITS-1:0] append_record,
  
@@ -614,7 +623,7 @@ index 7707253..334035c 100644
    // Fill and drain
    input  logic                   fill_start,
    input  logic                   age_tick,
-@@ -64,7 +67,9 @@ module mshr_entry
+@@ -67,7 +70,9 @@ module mshr_entry
    output logic                   fill_pending,
    output logic                   fill_overdue,
    output logic [RECORD_BITS-1:0] head,
@@ -625,24 +634,24 @@ index 7707253..334035c 100644
  );
  
    logic update;
-@@ -77,6 +82,7 @@ module mshr_entry
-   logic response_slow;
+@@ -81,6 +86,7 @@ module mshr_entry
    logic aging;
    logic [1:0] fill_age;
+   logic [1:0] linger;
 +  logic forwarded;
  
    // Check the response against this entry's own flags
    // The bank makes the same checks for its counters and SRAMs; doing them here keeps the entry index mux off
-@@ -95,7 +101,7 @@ module mshr_entry
+@@ -99,7 +105,7 @@ module mshr_entry
  
    // Open the gate on any change and throughout reset
    assign aging = age_tick && fill_pending && (state == STATE_FILL) && (fill_age != 2'd2);
--  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry;
-+  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry | merge;
+-  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry
++  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry | merge
+                 | (lingering & intake_advance);
    assign gate_enable = update | rst;
  
-   clock_gate u_gate (
-@@ -207,11 +213,31 @@ module mshr_entry
+@@ -226,11 +232,31 @@ module mshr_entry
          getm_chained <= 1'b1;
        end
      end

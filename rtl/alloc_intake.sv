@@ -29,7 +29,11 @@ module alloc_intake
   input  logic [BANKS-1:0]                  context_busy,
   input  logic [BANKS-1:0]                  queued_hit,
   input  logic                              port_hit,
+  input  logic                              forward_sent,
+  input  logic [ADDR_BITS-1:0]              forward_sent_addr,
   output logic [BANKS-1:0]                  bank_busy,
+  output logic [1:0]                        intake_count,
+  output logic                              intake_advance,
 
   // Request to mesh egress
   output logic                              request_valid,
@@ -63,6 +67,9 @@ module alloc_intake
   logic                 head_valid;
   logic                 head_load;
   logic                 second_load;
+  logic                 accept_sent;
+  logic                 head_sent;
+  logic                 second_sent;
 
   assign accept = alloc_valid && alloc_ready;
   assign skid_next_count = skid_count + 2'(accept) - 2'(advance);
@@ -81,6 +88,25 @@ module alloc_intake
     end
   end
 
+  // Note a forward of the line that transfers at the replay port while the miss waits
+  // The L2 offered the miss before it could see the forward, so the miss is refused.
+  assign accept_sent = forward_sent && (forward_sent_addr == alloc_addr);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_sent <= (skid_count == 2'd2) ? (second_sent || (forward_sent && (forward_sent_addr == second_addr))) : accept_sent;
+    end else begin
+      head_sent <= head_sent || (forward_sent && (forward_sent_addr == head_addr));
+    end
+    if (second_load) begin
+      second_sent <= accept_sent;
+    end else begin
+      second_sent <= second_sent || (forward_sent && (forward_sent_addr == second_addr));
+    end
+  end
+
+  assign intake_count = skid_next_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= '0;
@@ -97,6 +123,7 @@ module alloc_intake
   logic [ADDR_BITS-1:0] a2_addr;
   logic [CTX_BITS-1:0]  a2_ctx;
   logic                 a2_matched;
+  logic                 a2_sent;
   logic                 a2_done;
   logic [1:0]           head_bank;
   logic                 head_matched;
@@ -105,6 +132,7 @@ module alloc_intake
   assign intake_tag = head_addr[ADDR_BITS-1:2];
   assign head_matched = intake_hit[head_bank] || (a2_valid && (a2_addr == head_addr));
   assign advance = head_valid && (!a2_valid || a2_done);
+  assign intake_advance = advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,17 +158,37 @@ module alloc_intake
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a2_sent <= head_sent || (forward_sent && (forward_sent_addr == head_addr));
+    end else begin
+      a2_sent <= a2_sent || (forward_sent && (forward_sent_addr == check_addr));
+    end
+  end
+
   // Stage A2: allocate or refuse
 
   logic [1:0]           a2_bank;
   logic                 refuse;
+  logic                 refuse_now;
+  logic                 a2_refusing;
   logic                 allocate_go;
   logic                 retry_go;
   logic                 retry_full;
 
   assign a2_bank = a2_addr[1:0];
-  // Refuse a line that is live, has no entry or record, or has a forward waiting for the replay port
-  assign refuse = a2_matched || !entry_free[a2_bank] || !record_spare[a2_bank] || queued_hit[a2_bank] || port_hit;
+  // Refuse a line that is live, has no entry or record, or has a forward waiting for or sent at the replay port
+  // A miss once refused stays refused while it waits for the retry queue.
+  assign refuse_now = a2_matched || a2_sent || !entry_free[a2_bank] || !record_spare[a2_bank] || queued_hit[a2_bank] || port_hit;
+  assign refuse = refuse_now || a2_refusing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_refusing <= 1'b0;
+    end else begin
+      a2_refusing <= a2_valid && refuse && !a2_done;
+    end
+  end
 
   // Hold while the context SRAM may serve a fast fill, the egress queue is full or no record is prefetched
   assign allocate_go = a2_valid && !refuse && request_ready && !context_busy[a2_bank] && record_ready[a2_bank];
@@ -150,7 +198,7 @@ module alloc_intake
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       allocate[b] = allocate_go && (a2_bank == 2'(b));
-      bank_busy[b] = a2_valid && (a2_bank == 2'(b));
+      bank_busy[b] = allocate_go && (a2_bank == 2'(b));
     end
   end
 

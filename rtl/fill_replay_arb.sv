@@ -75,6 +75,7 @@ module fill_replay_arb
   // Forwards waiting at the port, checked against the miss in A2
   input  logic [ADDR_BITS-1:0]              check_addr,
   output logic                              port_hit,
+  output logic                              forward_sent,
 
   output logic                              idle
 );
@@ -428,6 +429,9 @@ module fill_replay_arb
   // Match the miss in A2 against queued forwards in the output and skid registers
   assign port_hit = (replay_valid && !out_chained && (out_source != 3'(BANKS)) && (out_item[CTX_BITS+TXN_BITS+NODE_BITS +: ADDR_BITS] == check_addr))
                  || (skid_valid && !skid_chained && (skid_source != 3'(BANKS)) && (skid_item[CTX_BITS+TXN_BITS+NODE_BITS +: ADDR_BITS] == check_addr));
+
+  // Report a queued forward as it transfers, for the misses that wait in the intake
+  assign forward_sent = replay_valid && replay_ready && !out_chained && (out_source != 3'(BANKS));
 
   assign idle = !replay_valid && !skid_valid && !fast_first && !fast_second && !slow_first && !slow_second && !fill_valid;
 

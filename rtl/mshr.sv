@@ -192,6 +192,9 @@ module mshr
   logic [BANKS-1:0]                  record_ready;
   logic [BANKS-1:0]                  context_busy;
   logic [BANKS-1:0]                  intake_busy;
+  logic [1:0]                        intake_count;
+  logic                              intake_advance;
+  logic                              forward_sent;
   logic                              request_valid;
   logic                              request_ready;
   logic                              request_opcode;
@@ -289,6 +292,8 @@ module mshr
       .forward_refused    (bank_refused[b]),
       .intake_tag         (intake_tag),
       .intake_hit         (intake_hit[b]),
+      .intake_count       (intake_count),
+      .intake_advance     (intake_advance),
       .allocate           (allocate[b]),
       .allocate_tag       (allocate_tag),
       .allocate_ctx       (allocate_ctx),
@@ -351,7 +356,11 @@ module mshr
     .context_busy   (context_busy),
     .queued_hit     (queued_hit),
     .port_hit       (port_hit),
+    .forward_sent   (forward_sent),
+    .forward_sent_addr (replay_addr),
     .bank_busy      (intake_busy),
+    .intake_count   (intake_count),
+    .intake_advance (intake_advance),
     .request_valid  (request_valid),
     .request_ready  (request_ready),
     .request_opcode (request_opcode),
@@ -446,6 +455,7 @@ module mshr
     .replay_ctx            (replay_ctx),
     .check_addr            (check_addr),
     .port_hit              (port_hit),
+    .forward_sent          (forward_sent),
     .idle                  (arbiter_idle)
   );
 

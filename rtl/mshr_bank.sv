@@ -39,6 +39,8 @@ module mshr_bank
   // Allocation
   input  logic [TAG_BITS-1:0]     intake_tag,
   output logic                    intake_hit,
+  input  logic [1:0]              intake_count,
+  input  logic                    intake_advance,
   input  logic                    allocate,
   input  logic [TAG_BITS-1:0]     allocate_tag,
   input  logic [CTX_BITS-1:0]     allocate_ctx,
@@ -103,6 +105,7 @@ module mshr_bank
   logic [ENTRIES-1:0][RECORD_BITS-1:0] entry_tail;
   logic [ENTRIES-1:0]                  forward_hits;
   logic [ENTRIES-1:0]                  intake_hits;
+  logic [ENTRIES-1:0]                  entry_lingering;
 
   // Per-entry controls
   logic [ENTRIES-1:0] allocate_select;
@@ -185,6 +188,8 @@ module mshr_bank
       .intake_tag         (intake_tag),
       .forward_hit        (forward_hits[i]),
       .intake_hit         (intake_hits[i]),
+      .intake_count       (intake_count),
+      .intake_advance     (intake_advance),
       .allocate           (allocate_select[i]),
       .allocate_tag       (allocate_tag),
       .allocate_opcode    (allocate_ctx[0]),
@@ -212,6 +217,7 @@ module mshr_bank
       .accept_next        (slot_data[0][RECORD_BITS-1:0]),
       .release_entry      (release_select[i]),
       .state              (entry_state[i]),
+      .lingering          (entry_lingering[i]),
       .tag                (entry_tag[i]),
       .opcode             (entry_opcode[i]),
       .owned              (entry_owned[i]),
@@ -615,13 +621,13 @@ module mshr_bank
   assign record_spare = margin >= 9'sd2;
   assign record_ready = spare_valid || other_valid;
 
-  // Allocation: lowest free entry
+  // Allocation: lowest free entry that no longer lingers in the intake compare
 
   always_comb begin
     entry_free = 1'b0;
     free_entry = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_state[i] == STATE_FREE) begin
+      if ((entry_state[i] == STATE_FREE) && !entry_lingering[i]) begin
         entry_free = 1'b1;
         free_entry = ENTRY_BITS'(i);
       end

@@ -12,6 +12,8 @@ module mshr_entry
   input  logic [TAG_BITS-1:0]    intake_tag,
   output logic                   forward_hit,
   output logic                   intake_hit,
+  input  logic [1:0]             intake_count,
+  input  logic                   intake_advance,
 
   // Allocation
   input  logic                   allocate,
@@ -49,6 +51,7 @@ module mshr_entry
 
   // Entry fields
   output logic [1:0]             state,
+  output logic                   lingering,
   output logic [TAG_BITS-1:0]    tag,
   output logic                   opcode,
   output logic                   owned,
@@ -77,6 +80,7 @@ module mshr_entry
   logic response_slow;
   logic aging;
   logic [1:0] fill_age;
+  logic [1:0] linger;
 
   // Check the response against this entry's own flags
   // The bank makes the same checks for its counters and SRAMs; doing them here keeps the entry index mux off
@@ -95,7 +99,8 @@ module mshr_entry
 
   // Open the gate on any change and throughout reset
   assign aging = age_tick && fill_pending && (state == STATE_FILL) && (fill_age != 2'd2);
-  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry;
+  assign update = allocate | response_select | forward_select | fill_start | aging | fill_done | accept | release_entry
+                | (lingering & intake_advance);
   assign gate_enable = update | rst;
 
   clock_gate u_gate (
@@ -108,7 +113,21 @@ module mshr_entry
   // Compare tags
   assign live = state != STATE_FREE;
   assign forward_hit = live && (tag == forward_tag);
-  assign intake_hit = live && (tag == intake_tag);
+  assign intake_hit = (live || lingering) && (tag == intake_tag);
+
+  // Stay in the intake compare after release until the misses then in the skid buffer have left stage A1
+  // They were accepted while the line was live, so each of them gets the entry's outcome and not a new entry.
+  assign lingering = linger != 2'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      linger <= '0;
+    end else if (release_entry) begin
+      linger <= intake_count;
+    end else if (intake_advance) begin
+      linger <= linger - 2'd1;
+    end
+  end
 
   // Update state
   always_ff @(posedge gated_clk) begin
