@@ -13,10 +13,29 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
+# Nets of the SRAM pins go first
+# The SRAM pins sit side by side on M4 at the macro edges, so their ways in are settled before the logic around
+# them takes the tracks. Routed in one pass with the rest, two such nets at a line SRAM's edge were left with an
+# end-of-line spacing fault on M6.
+set sram_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend sram_nets [$net getName]
+    }
+  }
+}
+set sram_nets [lsort -unique $sram_nets]
+puts "detailed route: [llength $sram_nets] SRAM nets first"
+
 # Route on M2 to M7
 # Pins on M1 are reached from M2, and M8 and M9 carry only the grid.
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1
+  -output_drc $reports/route_drc.rpt -verbose 1 -first_nets $sram_nets
 
 # Count the violations afresh
 set violations [count_route_violations $reports/route_drc_check.rpt]
