@@ -101,13 +101,26 @@ if {[[lindex [logic_source [net_at $capture_gate $data_pin]] 0] getName] ne "axi
 set capture_accept [net_at $capture_gate [partner $data_pin]]
 
 # Find the read value of bit 7
-# The value gate is an AOI21 whose AND pair reads the inverted terms of the read mux, so a term ANDed onto one
-# of its inputs ORs into the read data.
+# Synthesis builds the load of the read data in one of two ways, and in both an AND pair reads the inverted terms
+# of the read mux, so a term ANDed onto one of its inputs ORs into the read data:
+# - an AO21 holds the register, and its B input is an AOI21 whose A pair is the AND pair;
+# - an OAI21 holds the register, and its B input is an AO21 whose A pair is the AND pair and whose B input
+#   holds the value while no read is served.
 set read_bit [register_named {u_cfg.response_data[7]}]
-lassign [next_state_gate $read_bit AO21*] read_gate held_pin
+lassign [logic_source [[$read_bit findITerm D] getNet]] read_gate inverted
+set read_kind [[$read_gate getMaster] getName]
+if {!$inverted && [string match AO21* $read_kind]} {
+  lassign [next_state_gate $read_bit AO21*] read_gate held_pin
+  set value_kind AOI21*
+} elseif {!$inverted && [string match OAI21* $read_kind]} {
+  lassign [next_state_gate $read_bit OAI21*] read_gate held_pin
+  set value_kind AO21*
+} else {
+  error "eco: [$read_bit getName] is fed by a $read_kind, not an AO21 or OAI21"
+}
 lassign [logic_source [net_at $read_gate B]] value_gate inverted
-if {$inverted || ![string match AOI21* [[$value_gate getMaster] getName]]} {
-  error "eco: the read value of bit 7 comes from a [[$value_gate getMaster] getName], not an AOI21"
+if {$inverted || ![string match $value_kind [[$value_gate getMaster] getName]]} {
+  error "eco: the read value of bit 7 comes from a [[$value_gate getMaster] getName], not $value_kind"
 }
 set read_term [net_at $value_gate A1]
 
