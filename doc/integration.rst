@@ -38,6 +38,9 @@ Power-on:
    least 8 ``clk`` cycles. This clears the generation.
 2. Release ``rst_n``. Release the router port that faces the block within two
    ``clk`` cycles after it, so that the router counts every start-up credit.
+   The block counts VC 0 credit pulses sampled from the third ``clk`` edge
+   that samples ``rst_n`` high (edge r of the interface specification, section
+   Resets). The router must not pulse ``mesh_out_credit[0]`` before then.
 3. Release ``cfg_rst_n`` at least two ``clk`` cycles after ``rst_n``, so that
    the generation starts at 0.
 
@@ -74,6 +77,11 @@ interface specification fixes. For an upgrade of a line that the L2 holds as
 owner, set the owned bit and give the epoch that the line was installed with.
 ``alloc_ready`` can drop for a cycle at any time, so do not assume a miss is
 taken in the cycle that you offer it.
+
+You may withdraw or change an offered miss at any edge before its handshake.
+If a FwdGetM or an Inv of a line transfers at the replay port while you offer
+an owned upgrade of that line, clear the owned bit or withdraw the miss from
+the next edge.
 
 Fills
 ~~~~~

@@ -173,6 +173,9 @@ InvAck                 2     single              the block's                   i
 A request flit has the opcode from ``ctx[0]``, the home node as destination,
 the ``NODE_ID`` field of CONFIG as source, the block's transaction ID and an
 ack field of 0. The home node is ``(addr[8:2] & HOME_MASK) | HOME_BASE``.
+A request flit carries the ``NODE_ID``, ``HOME_BASE`` and ``HOME_MASK`` that
+CONFIG holds when the flit is sent, so a flit captured at the ``clk`` edge that
+serves a CONFIG write still carries the old values.
 
 The block reads the opcode, the ack count and the epoch bit from the head of a
 data message. The tail repeats the head's header, and only its transaction ID
@@ -242,11 +245,12 @@ Egress
 ~~~~~~
 
 The block's VC 0 credit counter resets to 0 and counts the pulses on
-``mesh_out_credit[0]``. A request flit is sent only while the counter is
-non-zero, and sending it takes one credit. The counter is four bits wide, so
-the router must not advertise more than 15 VC 0 credits. The block sends at
-most one flit a cycle and ignores ``mesh_out_credit[1]`` and
-``mesh_out_credit[2]``.
+``mesh_out_credit[0]`` sampled from edge r on (see `Resets`_). The router must
+not pulse ``mesh_out_credit[0]`` before then, because such a pulse is lost. A
+request flit is sent only while the counter is non-zero, and sending it takes
+one credit. The counter is four bits wide, so the router must not advertise
+more than 15 VC 0 credits. The block sends at most one flit a cycle and ignores
+``mesh_out_credit[1]`` and ``mesh_out_credit[2]``.
 
 
 Allocation
@@ -267,8 +271,8 @@ reasons:
   by a latency-bound fill read (one cycle for each tail);
 * the request FIFO to mesh egress is full (eight requests waiting for VC 0
   credits);
-* its bank has no prefetched free record, for one cycle after an allocation
-  and an append in the bank took both;
+* its bank has no prefetched free record (see `The forward buffer`_), as for
+  one cycle after an allocation and an append in the bank took both;
 * the retry queue (two misses) is full for a refusal, because ``replay_ready``
   is held low;
 * in the final revision, a merge holds A2 until its chain write in stage M,
@@ -277,6 +281,11 @@ reasons:
 * in the final revision, its bank is to read the context of a chain with
   merged records for replay, until that read is made (at most three cycles,
   see `Replay port`_).
+
+Each reason holds only the outcome that it serves, and holds it whenever it
+applies. An allocation waits for the first three (and, in the final revision,
+the context read). A merge waits for its chain write and a prefetched record. A
+refusal waits only for room in the retry queue.
 
 Allocation context
 ~~~~~~~~~~~~~~~~~~
@@ -398,7 +407,7 @@ Ack-completed fill
 
 When an InvAck completes a line, both beats are read from the line SRAM in
 cycles when it is idle, and the fill goes out in two consecutive free cycles of
-the fill port. The banks take round-robin turns, and in a bank the
+the fill port. The order between banks is free. In a bank the
 lowest-numbered waiting entry goes first. No latency bound applies, and the
 wait depends on the fills ahead. The hold-back of response credits keeps new
 latency-bound fills off the port while a fill is overdue (see `Hold-back`_).
@@ -433,16 +442,16 @@ Chains
 
 Each live entry owns one empty record at the tail of its chain, taken when the
 entry is allocated. An append writes the forward into the tail record with a
-new free record as its next pointer and moves the tail to that record. After
-the fill the entry goes to DRAIN, and its chain is walked from the head. A
-record is accepted when the replay arbiter takes it from the bank (see `Replay
-port`_), and it is freed and the head moves then. An entry in DRAIN returns to
-FREE when its head equals its tail, every record taken from it has transferred
-at the port, and no append to it is made in the same cycle. Its empty tail
-record is freed then. An entry whose chain is empty when its fill ends goes
-from FILL straight to FREE at the edge after its last fill beat, unless a
-forward is appended to it in that cycle. A bank walks one chain at a time,
-that of the entry first in its replay order.
+new free record as its next pointer and moves the tail to that record. A fill
+ends at the edge at which the L2 samples its second beat. The entry then goes
+to DRAIN, and its chain is walked from the head. A record is accepted when the
+replay arbiter takes it from the bank (see `Replay port`_), and it is freed and
+the head moves then. An entry in DRAIN returns to FREE when its head equals its
+tail, every record taken from it has transferred at the port, and no append to
+it is made in the same cycle. Its empty tail record is freed then. An entry
+whose chain is empty when its fill ends goes from FILL straight to FREE at that
+edge, unless a forward is appended to it in the cycle that ends there. A bank
+walks one chain at a time, that of the entry first in its replay order.
 
 Every change to an entry's state and chain pointers is made in stage M,
 including the acceptance of a record. So a forward and an acceptance in one
@@ -484,15 +493,24 @@ credit is returned when it leaves the buffer for the register. A forward sampled
 while the buffer is empty goes straight to the register and reaches stage M
 like a response.
 
-A forward stays in the register when it needs a record that is not there, when
-its bank's replay queue (four forwards) is full, for one cycle when a response
-to the same bank is in stage M, because a bank takes one event a cycle and
-responses never wait, and for one cycle after an allocation and an append in
-its bank took both prefetched records. Every forward behind it waits too,
-whatever its bank. So a response sampled after a waiting forward can reach
-stage M before it, and the forward's outcome then follows the entry state that
-the response left. The pins do not show the cycle in which a waiting forward
-reaches stage M.
+Each bank keeps one prefetched free record for each of its two chain SRAMs. An
+append takes one of its bank's two prefetched records, or needs both when A2
+allocates in the bank in the same cycle. A bank refills a taken record one
+cycle later, while that chain SRAM has a free record.
+
+A forward stays in the register:
+
+* when it is to be appended and the bank cannot give it a record, under
+  `Record reservation`_ or for want of the prefetched records that it needs;
+* when it goes to the replay queue and that queue (four forwards) is full. An
+  append does not wait for the queue;
+* for one cycle when a response to the same bank is in stage M, because a bank
+  takes one event a cycle and responses never wait.
+
+Every forward behind it waits too, whatever its bank. So a response sampled
+after a waiting forward can reach stage M before it, and the forward's outcome
+then follows the entry state that the response left. The pins do not show the
+cycle in which a waiting forward reaches stage M.
 
 
 Replay port
@@ -504,11 +522,14 @@ stays high and every replay output holds its value until the item transfers.
 Behind the port's output register stands a buffer of one item. The arbiter
 takes an item from one of five sources (bank 0 to 3 and the retry queue,
 round-robin) only when that buffer is empty, and the item goes to the output
-register if it is free and to the buffer otherwise. The round-robin pointer
-moves only when an item is taken, to the source after the one taken. Items
-leave the port in the order in which they were taken, and an item that has been
-taken always transfers, so at most two items wait between the banks and the
-port. A source with work is served within five items taken.
+register if it is free and to the buffer otherwise. When the output register's
+item transfers, the buffer's item moves into it at the same edge. The
+round-robin pointer moves only when an item is taken, to the source after the
+one taken. Items leave the port in the order in which they were taken, and an
+item that has been taken always transfers, so at most two items wait between
+the banks and the port. A source with work is served within five items taken.
+Apart from the bounds of merged records below, the cycles from an item's
+decision to its offer at the port are free.
 
 In the final revision, with ``replay_ready`` high, a merged record is offered
 at the port within 2 cycles after the item before it in its chain was taken.
@@ -558,13 +579,14 @@ In each bank, replay items leave in the order in which they were decided. A
 forward is decided when it goes to the replay queue. A chain is placed in that
 order as a whole when its fill ends: the items decided before then go first,
 and then the chain's records in chain order, including records appended while
-it drains. So for one line, a forward that is replayed at once (an Inv, or a
-forward for the held ownership) leaves before the records already chained on
-the line's entry, even though it arrived after them. If the L2 samples a
-chain's last fill beat at edge e, the port offers the chain's first record for
-sampling at edge e+1 at the earliest. The order between banks is free, and so
-is the order between Retries and the items of the banks. Retries leave in
-acceptance order.
+it drains. A forward of another line of the bank that is decided within one
+edge of the fill's end may go before or after the chain. So for one line, a
+forward that is replayed at once (an Inv, or a forward for the held ownership)
+leaves before the records already chained on the line's entry, even though it
+arrived after them. If the L2 samples a chain's last fill beat at edge e, the
+port offers the chain's first record for sampling at edge e+1 at the earliest.
+The order between banks is free, and so is the order between Retries and the
+items of the banks. Retries leave in acceptance order.
 
 A bank's replay order holds up to four forwards and one chain walk for every
 entry, so a fill never waits for room in it. The fill itself does not wait for
@@ -598,8 +620,14 @@ response waits for ``axi_bready``, and the other way round.
 For a handshake at edge h, the ``clk`` side serves the request at the next
 ``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` is sampled high at edge
 h+2. The next handshake, of either kind, is at edge h+3 at the earliest. A
-write has taken effect when its response is given, and a read returns the value
-at the ``clk`` edge that serves it.
+write takes effect at the ``clk`` edge that serves it, so it has taken effect
+when its response is given. A read served at ``clk`` edge w returns CONFIG, the
+generation, FREE01 and FREE23 as they stood after edge w-1, and the idle bit
+and the live count of STATUS as they stood after edge w-2. A record freed by
+the replay port's take, or as the empty tail record of an entry that returns
+to FREE, counts from the edge after it is freed. A record taken by an
+allocation or an append leaves the count at the edge of that allocation or
+append.
 
 The register is selected by address bits [11:2], and bits [1:0] are ignored.
 An unmapped address gives SLVERR, with read data 0. ``axi_wstrb`` is ignored,
@@ -632,11 +660,15 @@ is not stored and reads 0.
 STATUS after reset reads the generation in [2:0] (see `Resets`_), idle 1 and
 live entries 0. The idle bit is 1 when no entry is live, no flit or forward
 is inside mesh ingress, no miss is in the allocation pipeline or the retry
-queue, no fill is in progress and no replay item waits at the port.
+queue, no forward waits in a bank's replay queue and no chain waits to be
+walked, no fill is in progress and no replay item waits at the port.
 
-The counters are 16 bits and stop at 0xFFFF. An event in the ``clk`` cycle in
-which a clear takes effect is not counted. That cycle is not visible at the
-port, so compare exact counts only for clears made while the block is quiet.
+The counters are 16 bits and stop at 0xFFFF. A read served at ``clk`` edge w
+includes the events of flits sampled up to edge w-4 (for a forward that waited,
+decided in stage M up to edge w-2) and the Retries that A2 sent up to edge w-2,
+and no later ones. An event in the ``clk`` cycle in which a clear takes effect
+is not counted. That cycle is not visible at the port, so compare exact counts
+only for clears made while the block is quiet.
 
 
 Protocol errors and counters
@@ -896,7 +928,7 @@ first that samples it high again.
   ``mesh_in_credit`` are low at every edge from a+2 to r, so they fall within
   three cycles of ``rst_n`` falling, and no transfer is made at an edge at
   which the logic is in reset. The first miss can be accepted at edge r+1.
-* North flits sampled at edges a+2 to r are ignored.
+* North flits sampled at edges a+2 to p+1 are ignored.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for
 at least 4 ``cfg_clk`` cycles, with the clocks running.
@@ -1015,8 +1047,9 @@ was marked use-once meanwhile, the miss gets a Retry. A miss refused in A2 or
 at the re-check gets exactly one Retry and is never merged later. When the
 retry queue is full, A2 holds the miss until there is room, and the miss stays
 refused even if its entry takes merges again meanwhile (a DataE clearing the
-use-once mark, for example). A merge in stage M keeps a DRAIN entry from
-returning to FREE in that cycle.
+use-once mark, for example). A refusal at the re-check in the cycle in which a
+retry-queue slot frees may wait for room or go at once. A merge in stage M
+keeps a DRAIN entry from returning to FREE in that cycle.
 
 Ready timing
 ~~~~~~~~~~~~
@@ -1074,11 +1107,10 @@ which turns the merge on. It resets to 0, and every secondary miss that
 enters stage A2 while it is 0 is refused as in the base revision. With it at 1
 the block merges under the rules above.
 
-``MERGE_ON`` is written and read like the other CONFIG fields. A write takes
-effect at the ``clk`` edge that serves it (see `AXI4-Lite handshake`_), and a read
-returns the value at the edge that serves the read. Every CONFIG write sets
-the bit from ``axi_wdata[7]``, so a write that leaves bit 7 at 0, such as one
-that sets only ``NODE_ID``, turns merging off.
+``MERGE_ON`` is written and read like the other CONFIG fields (see `AXI4-Lite
+handshake`_), so a write takes effect at the ``clk`` edge that serves it. Every
+CONFIG write sets the bit from ``axi_wdata[7]``, so a write that leaves bit 7
+at 0, such as one that sets only ``NODE_ID``, turns merging off.
 
 A miss samples the bit at the edge that loads it into stage A2, that is, it
 uses the value that the bit holds just before that edge. A miss accepted at
