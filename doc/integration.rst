@@ -83,6 +83,13 @@ If a FwdGetM or an Inv of a line transfers at the replay port while you offer
 an owned upgrade of that line, clear the owned bit or withdraw the miss from
 the next edge.
 
+A miss that you offer after the L2 has sampled the last beat of a fill of its
+line must reflect that fill. An upgrade of a line that the fill installed as
+owner, for instance, carries the owned bit and the epoch of ``fill_ctx[2]``.
+The outcome of a miss that the block accepts up to that edge is given in the
+interface specification, section Allocation against live and in-flight
+entries.
+
 Fills
 ~~~~~
 

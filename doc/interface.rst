@@ -239,7 +239,8 @@ when ``FILL_WAIT`` is below 4). From the cycle after a fill becomes overdue
 until no fill is overdue, the block returns no response-VC credit. The credits
 are not lost. They are counted and pulsed one per cycle afterwards. The router
 then runs out of response credits, so no new latency-bound fill can take the
-fill port, and the waiting fills leave. Forward credits are never held back.
+fill port, and the waiting fills leave within the bound of `Ack-completed
+fill`_. Forward credits are never held back.
 
 Egress
 ~~~~~~
@@ -318,29 +319,47 @@ Entries, request flits and Retries of one bank come in acceptance order. A
 merged record is outside that order. It leaves in chain order after its line's
 fill (see `Merged replay items`_).
 
+A miss accepted at edge n is loaded into stage A2 at edge n+1 at the earliest.
+It is decided at the edge at which A2 allocates it or puts its Retry into the
+retry queue, edge n+2 at the earliest. In stage A1, in the cycle that ends at
+the edge that loads it into A2, it is compared with the entries of its bank and
+with the miss in A2. In every cycle that it spends in A2, it is compared with
+the queued forwards, the FREE entries and the free records of its bank. A miss
+once refused stays refused while A2 holds it, and then waits only for room in
+the retry queue.
+
 The base revision refuses a miss with a Retry when:
 
-* its line has a live entry (any state but FREE) in its bank;
+* its line has a live entry (any state but FREE) in its bank in any cycle from
+  the one that ends at the miss's acceptance edge to the one that ends at the
+  edge that loads the miss into A2 (see `Allocation against live and in-flight
+  entries`_);
 * its line equals that of the miss in stage A2, which is the miss accepted just
   before it in the same bank;
-* its bank has no FREE entry;
-* its line matches a forward in its bank's replay queue, in the forward
-  register in front of its bank's stage M, or a forward item in the replay
-  port's output register or buffer. A forward still in the forward buffer is
-  not compared. It reaches stage M after the allocation and follows the
-  outcome table;
+* its bank has no FREE entry that can be allocated;
+* a forward of its line is in its bank's replay queue, in the forward register
+  in front of its bank's stage M, or in the replay port's output register or
+  buffer, in any cycle from the one that ends at the miss's acceptance edge to
+  the one that ends at its decision edge. This covers a forward that transfers
+  at the replay port at any of those edges. A forward that is still in the
+  forward buffer at the decision edge reaches stage M after the allocation and
+  follows the outcome table;
 * its bank cannot spare a record, that is free records < reserved + 2 (see
   `Record reservation`_).
 
-The L2 cannot see the forwards that the block still holds for it. Without the
-refusal by a queued forward, the L2 could upgrade a line that a FwdGetM in the
-replay queue is about to take from it, and the held-epoch rule would then
-match forwards for the ownership that follows.
+The L2 cannot see the forwards that the block still holds for it, and it cannot
+change a miss that it offers at the edge at which a forward of the line
+transfers to it. Without the refusal by these forwards, the L2 could upgrade a
+line that a FwdGetM on its way to the L2 takes from it, and the held-epoch rule
+would then match forwards for the ownership that follows. From the edge after
+the transfer, the L2 keeps its offer consistent with the forward (integration
+notes, L2 duties).
 
-A miss that is allocated takes the lowest-numbered FREE entry of its bank, the
-entry's tail record and a context SRAM write. The entry is in WAIT from then
-until its line completes. Request flits leave in allocation order through one
-FIFO of eight for the whole block.
+A miss that is allocated takes the lowest-numbered FREE entry of its bank that
+has left the A1 compare (see `Allocation against live and in-flight entries`_),
+the entry's tail record and a context SRAM write. The entry is in WAIT from
+then until its line completes. Request flits leave in allocation order through
+one FIFO of eight for the whole block.
 
 
 Responses and completion
@@ -405,12 +424,39 @@ meet, and the fill port sustains one line every two cycles.
 Ack-completed fill
 ~~~~~~~~~~~~~~~~~~
 
-When an InvAck completes a line, both beats are read from the line SRAM in
-cycles when it is idle, and the fill goes out in two consecutive free cycles of
-the fill port. The order between banks is free. In a bank the
-lowest-numbered waiting entry goes first. No latency bound applies, and the
-wait depends on the fills ahead. The hold-back of response credits keeps new
-latency-bound fills off the port while a fill is overdue (see `Hold-back`_).
+When an InvAck completes a line, the entry waits in FILL for its fill. In a
+bank the lowest-numbered waiting entry goes first. The order between banks is
+free. A fill that starts in the cycle after edge L reads beat 0 and the context
+in that cycle and beat 1 in the next, and its beats are captured in the south
+output register at edges L+2 and L+3. A fill whose line is completed by an
+InvAck sampled at edge s can start in the cycle after edge s+3 at the
+earliest. At most one fill starts in a cycle, and the next fill of a bank can
+start in the cycle after edge L unless one of these holds it:
+
+* a response tail of any bank sampled at the north pins at edge L-1 or L, or
+  the latency-bound fill of a tail sampled at edge L-2, because either would
+  meet it at the fill port;
+* a response flit of its bank that is not a single (a data head or tail),
+  sampled at edge L-1 or L, because it uses the bank's line SRAM;
+* the start of an ack-completed fill of any bank in the cycle before, so that
+  at most one fill starts every two cycles;
+* an allocation in its bank at edge L+1, which writes the bank's context SRAM
+  in that cycle.
+
+Neither ``replay_ready``, nor the VC 0 credits, nor a miss that A2 holds for a
+refusal or an allocation keeps a fill waiting.
+
+No latency bound applies, but the wait is bounded once the response flits stop,
+which the hold-back brings about (see `Hold-back`_). If no response flit is
+sampled from edge t-2 until a fill that waits at edge t starts, the L2 samples
+its second beat at edge t + 2k + a + 5 at the latest. Here k is the number of
+ack-completed fills that start before it from edge t on, in any bank, and a is
+the number of allocations in its bank in that time. While no response arrives,
+no line completes, so k is less than the number of fills that wait at edge t.
+An allocated entry then stays in WAIT, so a bank allocates at most once for
+each of its other entries that is FREE at edge t or returns to FREE later, and
+a is at most ``ENTRIES`` - 1. With 16 entries in each bank the bound is
+therefore edge t + 146.
 
 
 Forwards and chains
@@ -450,8 +496,9 @@ the head moves then. An entry in DRAIN returns to FREE when its head equals its
 tail, every record taken from it has transferred at the port, and no append to
 it is made in the same cycle. Its empty tail record is freed then. An entry
 whose chain is empty when its fill ends goes from FILL straight to FREE at that
-edge, unless a forward is appended to it in the cycle that ends there. A bank
-walks one chain at a time, that of the entry first in its replay order.
+edge (edge T+5 for a latency-bound fill whose tail is sampled at edge T),
+unless a forward is appended to it in the cycle that ends there. A bank walks
+one chain at a time, that of the entry first in its replay order.
 
 Every change to an entry's state and chain pointers is made in stage M,
 including the acceptance of a record. So a forward and an acceptance in one
@@ -784,13 +831,21 @@ Allocation against live and in-flight entries
 * Two misses to one line accepted back to back, or with misses to other banks
   between them, give an entry to the first and a Retry to the second.
 * A miss is compared with the entries in stage A1, after it leaves the skid
-  buffer. If the line's entry returns to FREE close to the time the miss is
-  accepted, the miss gets either a Retry or a new entry. The order is free.
-* A forward and a miss to a line with no live entry, close together: the order
-  between the allocation in A2 and the forward's stage M is free. The forward
-  either finds no entry and is replayed as it came, or finds the new WAIT
-  entry and follows the outcome table. An Inv is replayed at once in both
-  cases, and so is a forward for the held ownership of an owned upgrade.
+  buffer. An entry that returns to FREE at edge F stays in that compare, and is
+  not allocated, until the misses that the skid buffer holds after edge F have
+  left stage A1. So a miss accepted while its line has a live entry, up to and
+  including the edge at which that entry returns to FREE, gets that entry's
+  outcome: a Retry, or a merge where the merge rules of the final revision
+  allow one, and never a new entry. An entry with an empty chain returns to
+  FREE at the edge at which the L2 samples its last fill beat (see `Chains`_),
+  and an entry with a chain later.
+* A forward and a miss to a line with no live entry, close together: if the
+  forward is queued, at the port or transfers at the replay port at any edge
+  from the miss's acceptance to its decision (see `Outcome`_), the miss gets a
+  Retry. Otherwise the forward either transferred before the miss was
+  accepted, or reaches stage M after the allocation and follows the outcome
+  table for the new WAIT entry. An Inv is then replayed at once, and so is a
+  forward for the held ownership of an owned upgrade.
 * A response can never find a freed entry of its own generation, because an
   entry is freed only after its data and every ack are in. A response that the
   peers send beyond that count is dropped if its entry is not in WAIT. If the
@@ -1019,15 +1074,15 @@ under these rules, whatever the gap between them. The base's refusal of a miss
 whose line equals that of the miss in stage A2 applies only when the line has
 no live entry.
 
-A forward of the line that waits for replay does not refuse the merge. The
-miss is merged under the rules above, and its record leaves in chain order. A
-forward in the bank's replay queue or the replay port's registers (an Inv, a
-forward for the held epoch, or a FwdGetS refused for want of a record) that
-was decided while the entry waited therefore leaves before the merged record,
-and one decided after the line's fill ended leaves after the whole chain.
-A forward still in the forward register reaches stage M after the merge and
-follows the outcome table, so one that is chained comes after the merged
-record.
+A forward of the line that waits for replay, or transfers at the replay port
+while the miss waits, does not refuse the merge. The miss is merged under the
+rules above, and its record leaves in chain order. A forward in the bank's
+replay queue or the replay port's registers (an Inv, a forward for the held
+epoch, or a FwdGetS refused for want of a record) that was decided while the
+entry waited therefore leaves before the merged record, and one decided after
+the line's fill ended leaves after the whole chain. A forward still in the
+forward register reaches stage M after the merge and follows the outcome table,
+so one that is chained comes after the merged record.
 
 A merged miss takes no entry and sends no request. It is written into the tail
 record like an append and carries its own requester field. Because merges stop
