@@ -27,10 +27,10 @@ index 47e5164..174a1bb 100644
    end
  
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index 0203b82..e0def03 100644
+index 5e45c7d..362e2d4 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -38,6 +38,7 @@ module cfg_regs (
+@@ -39,6 +39,7 @@ module cfg_regs (
    output logic [6:0]  home_mask,
    output logic [7:0]  fill_wait,
    output logic [2:0]  generation,
@@ -38,7 +38,7 @@ index 0203b82..e0def03 100644
  
    input  logic        idle,
    input  logic [7:0]  live_entries,
-@@ -80,6 +81,7 @@ module cfg_regs (
+@@ -82,6 +83,7 @@ module cfg_regs (
    logic        request_mapped;
    logic [3:0]  request_index;
    logic [28:0] request_config;
@@ -46,7 +46,7 @@ index 0203b82..e0def03 100644
    logic        write_error;
    logic        read_error;
  
-@@ -148,6 +150,7 @@ module cfg_regs (
+@@ -154,6 +156,7 @@ module cfg_regs (
        request_mapped <= (axi_awaddr[11:6] == 6'd0) & (axi_awaddr[5:2] <= INDEX_FREE23);
        request_index <= axi_awaddr[5:2];
        request_config <= {axi_wdata[31:24], axi_wdata[22:16], axi_wdata[14:8], axi_wdata[6:0]};
@@ -54,7 +54,7 @@ index 0203b82..e0def03 100644
      end
      else if (read_accepted) begin
        request_write <= 1'b0;
-@@ -232,7 +235,7 @@ module cfg_regs (
+@@ -238,7 +241,7 @@ module cfg_regs (
    always_comb begin
      case (request_index)
        INDEX_ID:      read_value = ID_VALUE;
@@ -63,7 +63,7 @@ index 0203b82..e0def03 100644
        INDEX_STATUS:  read_value = {16'd0, live_entries, 4'd0, idle, generation};
        INDEX_DROPPED: read_value = {16'd0, dropped_count};
        INDEX_ERRORS:  read_value = {16'd0, error_count};
-@@ -268,6 +271,16 @@ module cfg_regs (
+@@ -274,6 +277,16 @@ module cfg_regs (
      end
    end
  
@@ -81,10 +81,10 @@ index 0203b82..e0def03 100644
    // A write clears the counter, and an event in the same cycle is lost.
    always_ff @(posedge clk) begin
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index 4c4b351..73853c0 100644
+index f7fcfb1..d0528c1 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
-@@ -108,6 +108,7 @@ module mshr
+@@ -117,6 +117,7 @@ module mshr
    logic [6:0] home_mask;
    logic [7:0] fill_wait;
    logic [2:0] generation;
@@ -92,7 +92,7 @@ index 4c4b351..73853c0 100644
  
    // Ingress to banks
    logic                  response_valid;
-@@ -357,6 +358,7 @@ module mshr
+@@ -366,6 +367,7 @@ module mshr
      .clk            (clk),
      .rst            (rst),
      .generation     (generation),
@@ -100,7 +100,7 @@ index 4c4b351..73853c0 100644
      .alloc_valid    (alloc_valid),
      .alloc_ready    (alloc_ready_reg),
      .alloc_addr     (alloc_addr),
-@@ -568,6 +570,7 @@ module mshr
+@@ -578,6 +580,7 @@ module mshr
      .home_mask     (home_mask),
      .fill_wait     (fill_wait),
      .generation    (generation),

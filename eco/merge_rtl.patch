@@ -153,10 +153,10 @@ index e884cf9..6da2645 100644
      source_valid[BANKS] = retry_valid;
      source_item[BANKS] = {REPLAY_RETRY, retry_addr, retry_ctx[9:3], retry_ctx[19:10], retry_ctx};
 diff --git a/rtl/mshr.sv b/rtl/mshr.sv
-index f6ca57c..4c4b351 100644
+index c2529f5..f7fcfb1 100644
 --- a/rtl/mshr.sv
 +++ b/rtl/mshr.sv
-@@ -175,6 +175,8 @@ module mshr
+@@ -184,6 +184,8 @@ module mshr
    logic [BANKS-1:0][TXN_BITS-1:0]    bank_replay_txn;
    logic [BANKS-1:0]                  bank_replay_take;
    logic [BANKS-1:0]                  bank_replay_chained;
@@ -165,7 +165,7 @@ index f6ca57c..4c4b351 100644
    logic [BANKS-1:0]                  bank_replay_sent;
    logic [BANKS-1:0][7:0]             bank_free_records;
    logic [BANKS-1:0][ENTRY_BITS:0]    bank_live_entries;
-@@ -183,6 +185,12 @@ module mshr
+@@ -192,6 +194,12 @@ module mshr
    // Intake to banks
    logic [TAG_BITS-1:0]               intake_tag;
    logic [BANKS-1:0]                  intake_hit;
@@ -178,7 +178,7 @@ index f6ca57c..4c4b351 100644
    logic [BANKS-1:0]                  allocate;
    logic [TAG_BITS-1:0]               allocate_tag;
    logic [CTX_BITS-1:0]               allocate_ctx;
-@@ -191,6 +199,7 @@ module mshr
+@@ -200,6 +208,7 @@ module mshr
    logic [BANKS-1:0]                  record_spare;
    logic [BANKS-1:0]                  record_ready;
    logic [BANKS-1:0]                  context_busy;
@@ -186,7 +186,7 @@ index f6ca57c..4c4b351 100644
    logic [BANKS-1:0]                  intake_busy;
    logic [1:0]                        intake_count;
    logic                              intake_advance;
-@@ -302,8 +311,15 @@ module mshr
+@@ -311,8 +320,15 @@ module mshr
        .record_spare       (record_spare[b]),
        .record_ready       (record_ready[b]),
        .context_busy       (context_busy[b]),
@@ -202,7 +202,7 @@ index f6ca57c..4c4b351 100644
        .slow_fill          (slow_fill[b]),
        .slow_fill_entry    (slow_fill_entry[b]),
        .slow_fill_state    (slow_fill_state[b]),
-@@ -325,6 +341,8 @@ module mshr
+@@ -334,6 +350,8 @@ module mshr
        .replay_epoch       (bank_replay_epoch[b]),
        .replay_count       (bank_replay_count[b]),
        .replay_chained     (bank_replay_chained[b]),
@@ -211,7 +211,7 @@ index f6ca57c..4c4b351 100644
        .replay_take        (bank_replay_take[b]),
        .replay_sent        (bank_replay_sent[b]),
        .free_records       (bank_free_records[b]),
-@@ -345,6 +363,8 @@ module mshr
+@@ -354,6 +372,8 @@ module mshr
      .alloc_ctx      (alloc_ctx),
      .intake_tag     (intake_tag),
      .intake_hit     (intake_hit),
@@ -220,7 +220,7 @@ index f6ca57c..4c4b351 100644
      .allocate       (allocate),
      .allocate_tag   (allocate_tag),
      .allocate_ctx   (allocate_ctx),
-@@ -354,6 +374,7 @@ module mshr
+@@ -363,6 +383,7 @@ module mshr
      .record_spare   (record_spare),
      .record_ready   (record_ready),
      .context_busy   (context_busy),
@@ -228,7 +228,7 @@ index f6ca57c..4c4b351 100644
      .queued_hit     (queued_hit),
      .port_hit       (port_hit),
      .forward_sent   (forward_sent),
-@@ -361,6 +382,10 @@ module mshr
+@@ -370,6 +391,10 @@ module mshr
      .bank_busy      (intake_busy),
      .intake_count   (intake_count),
      .intake_advance (intake_advance),
@@ -239,7 +239,7 @@ index f6ca57c..4c4b351 100644
      .request_valid  (request_valid),
      .request_ready  (request_ready),
      .request_opcode (request_opcode),
-@@ -440,6 +465,8 @@ module mshr
+@@ -449,6 +474,8 @@ module mshr
      .bank_replay_epoch     (bank_replay_epoch),
      .bank_replay_count     (bank_replay_count),
      .bank_replay_chained   (bank_replay_chained),

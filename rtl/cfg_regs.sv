@@ -4,6 +4,7 @@ module cfg_regs (
   input  logic        clk,
   input  logic        rst,
   input  logic        cfg_rst_core,
+  input  logic        rst_seen,
   input  logic        cfg_clk,
   input  logic        cfg_rst,
 
@@ -65,6 +66,7 @@ module cfg_regs (
 
   // cfg_clk side
   logic        interface_reset;
+  logic        core_resetting;
   logic        write_ready;
   logic        read_ready;
   logic        write_response;
@@ -96,8 +98,14 @@ module cfg_regs (
   logic [15:0] retry_count;
   logic [15:0] refused_count;
 
-  // Hold the interface in reset with either domain
-  assign interface_reset = cfg_rst | rst;
+  // Hold the interface in reset with cfg_rst, and take no transfer once the clk synchronizer asserts
+  // The clk logic enters reset three clk edges after its synchronizer, so a transfer taken at the edge that first
+  // sees it is still served, and its response returned.
+  assign interface_reset = cfg_rst;
+
+  always_ff @(posedge cfg_clk) begin
+    core_resetting <= rst_seen;
+  end
 
   // Offer a slot once the last exchange has ended
   assign exchange_idle = ~request & ~acknowledge & ~write_ready & ~read_ready;
@@ -119,16 +127,14 @@ module cfg_regs (
     end
   end
 
-  // Drop the handshakes as soon as cfg_rst rises
-  // rst is not gated here, because a path from a clk register to these outputs can't meet the output delay on
-  // cfg_clk. The interface registers clear at the first cfg_clk edge that samples rst instead.
-  assign axi_awready = write_ready & ~cfg_rst;
-  assign axi_wready = write_ready & ~cfg_rst;
-  assign axi_arready = read_ready & ~cfg_rst;
+  // Drop the handshakes as soon as cfg_rst rises or the clk logic is to enter reset
+  assign axi_awready = write_ready & ~cfg_rst & ~core_resetting;
+  assign axi_wready = write_ready & ~cfg_rst & ~core_resetting;
+  assign axi_arready = read_ready & ~cfg_rst & ~core_resetting;
 
   // Take the transfer and post it to the clk side
-  assign write_accepted = write_ready & axi_awvalid & axi_wvalid;
-  assign read_accepted = read_ready & axi_arvalid;
+  assign write_accepted = write_ready & ~core_resetting & axi_awvalid & axi_wvalid;
+  assign read_accepted = read_ready & ~core_resetting & axi_arvalid;
 
   always_ff @(posedge cfg_clk) begin
     if (interface_reset) begin

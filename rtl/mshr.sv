@@ -74,29 +74,38 @@ module mshr
   // Resets
 
   logic rst;
+  logic rst_seen;
   logic cfg_rst;
   logic cfg_rst_core;
 
-  reset_sync u_reset_core (
+  // The clk logic enters reset three edges after its synchronizer, so that the AXI4-Lite port, which sees the
+  // synchronizer at once, has served its last transfer by then
+  reset_sync #(.HOLD(3)) u_reset_core (
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .rst        (rst)
+    .rst        (rst),
+    .rst_seen   (rst_seen)
   );
 
+  // Only the clk reset has a use for the synchronizer's early view
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_reset_cfg (
     .clk        (cfg_clk),
     .reset_n_in (cfg_rst_n),
     .test_mode  (test_mode),
-    .rst        (cfg_rst)
+    .rst        (cfg_rst),
+    .rst_seen   ()
   );
 
   reset_sync u_reset_cfg_core (
     .clk        (clk),
     .reset_n_in (cfg_rst_n),
     .test_mode  (test_mode),
-    .rst        (cfg_rst_core)
+    .rst        (cfg_rst_core),
+    .rst_seen   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -517,6 +526,7 @@ module mshr
     .clk           (clk),
     .rst           (rst),
     .cfg_rst_core  (cfg_rst_core),
+    .rst_seen      (rst_seen),
     .cfg_clk       (cfg_clk),
     .cfg_rst       (cfg_rst),
     .axi_awvalid   (axi_awvalid),

@@ -1,14 +1,18 @@
 // Reset synchronizer
 
-module reset_sync (
+module reset_sync #(
+  parameter int HOLD = 0
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_seen
 );
 
   logic stage1;
   logic stage2;
+  logic asserted;
 
   // Pass both edges of the pin through two flops
   // Assertion is synchronized too, because the scan flops have no asynchronous clear.
@@ -17,7 +21,24 @@ module reset_sync (
     stage2 <= stage1;
   end
 
+  // Hold the assertion back HOLD more edges, and keep the release
+  if (HOLD > 0) begin : g_hold
+    logic [HOLD-1:0] hold;
+
+    always_ff @(posedge clk) begin
+      hold[0] <= stage2;
+      for (int i = 1; i < HOLD; i++) begin
+        hold[i] <= hold[i-1];
+      end
+    end
+
+    assign asserted = stage2 & hold[HOLD-1];
+  end else begin : g_direct
+    assign asserted = stage2;
+  end
+
   // Bypass the flops in test mode
-  assign rst = test_mode ? ~reset_n_in : stage2;
+  assign rst = test_mode ? ~reset_n_in : asserted;
+  assign rst_seen = test_mode ? ~reset_n_in : stage2;
 
 endmodule
