@@ -138,3 +138,74 @@ twin-inputs-fails: $(TWIN_NETLIST) scripts/twin_inputs | $(REPORTS_DIR)
 	@echo "twin_inputs: the damaged netlist counts $$(cat $(REPORTS_DIR)/twin_inputs_damaged.txt), one above $$(cat $(REPORTS_DIR)/twin_inputs_count.txt)"
 	@if scripts/twin_inputs $(TWIN_LEFS) $(REPORTS_DIR)/no_such_netlist.v; then echo "twin_inputs passed a missing netlist"; exit 1; fi
 	@echo "twin_inputs: the missing netlist stops the count as expected"
+
+# Measure the margins of the clk and cfg_clk crossings, one corner a session
+# The crossings are not arcs of the timing models, so they are timed on the model's constraints and parasitics,
+# with an ideal edge at both clock pins, as the integrator's own driver will replace the constraints' one.
+CROSSING_CORNERS := SS TT FF
+CROSSING_REPORTS := $(foreach corner,$(CROSSING_CORNERS),$(REPORTS_DIR)/crossing_corner_$(corner).txt)
+CROSSING_ENV = $(VIEWS_ENV) SPEF=$(VIEWS_SPEF)
+
+# Run the crossing script at one corner
+# $(1) corner, $(2) constraints, $(3) report, $(4) log name, $(5) settings beside the environment
+define crossing_run
+	@mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
+	@echo "crossing: $(1) on $(2), log in $(FLOW_DIR)/logs/$(4).log"
+	@start=$$(date +%s); \
+	$(CROSSING_ENV) CORNER=$(1) SDC=$(2) REPORT=$(3) PATHS=$(basename $(3))_paths.txt $(5) \
+		$(PNR) flow/crossing_margins.tcl > $(FLOW_DIR)/logs/$(4).log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)|FAULT' $(FLOW_DIR)/logs/$(4).log | head -5; rm -f $(3); exit 1; }; \
+	grep '^crossing: $(1) ' $(FLOW_DIR)/logs/$(4).log; \
+	echo "crossing: $(4) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: crossing-margins crossing-shift crossing-margins-fails
+$(CROSSING_REPORTS) crossing-shift crossing-margins-fails: private PNR_THREADS := $(VIEWS_THREADS)
+
+$(REPORTS_DIR)/crossing_corner_%.txt: $(FLOW_DIR)/final.odb $(VIEWS_SPEF) $(MODEL_SDC) flow/crossing_margins.tcl $(FLOW_TIMED)
+	$(call crossing_run,$*,$(MODEL_SDC),$@,crossing_$*)
+
+crossing-margins: $(CROSSING_REPORTS) scripts/crossing_margins
+	@scripts/crossing_margins $(CROSSING_REPORTS) > $(REPORTS_DIR)/crossing_margins.txt; \
+		status=$$?; cat $(REPORTS_DIR)/crossing_margins.txt; exit $$status
+
+# Move one clock at its source by a margin found, at one corner
+# make crossing-shift SHIFT_CORNER=FF SHIFT_CLOCK=cfg_clk SHIFT_PS=1.7 delays cfg_clk, so that clk leads it by
+# 1.7 ps at the pins. The bounding slack must then read about 0.
+SHIFT_CORNER ?= FF
+crossing-shift: $(FLOW_DIR)/final.odb $(VIEWS_SPEF) $(MODEL_SDC) flow/crossing_margins.tcl $(FLOW_TIMED)
+	@test -n "$(SHIFT_CLOCK)" -a -n "$(SHIFT_PS)" || { echo "crossing: give SHIFT_CLOCK and SHIFT_PS"; exit 1; }
+	$(call crossing_run,$(SHIFT_CORNER),$(MODEL_SDC),$(REPORTS_DIR)/crossing_shift.txt,crossing_shift,\
+		SHIFT_CLOCK=$(SHIFT_CLOCK) SHIFT_PS=$(SHIFT_PS))
+
+# Show that the step stops on bad input
+# The first copy of the constraints has no cfg_clk, the second makes the two clocks asynchronous, so neither has a
+# crossing to time. The third corner line is cut short, which the summary cannot read.
+CROSSING_DAMAGED_DIR := $(FLOW_DIR)/crossing_damaged
+crossing-margins-fails: $(FLOW_DIR)/final.odb $(VIEWS_SPEF) $(MODEL_SDC) $(REPORTS_DIR)/crossing_corner_SS.txt \
+	flow/crossing_margins.tcl scripts/crossing_margins
+	@rm -rf $(CROSSING_DAMAGED_DIR)
+	@mkdir -p $(CROSSING_DAMAGED_DIR)/no_cfg_clk $(CROSSING_DAMAGED_DIR)/asynchronous
+	@cp $(MODEL_SDC_DIR)/common.sdc $(CROSSING_DAMAGED_DIR)/no_cfg_clk/
+	@cp $(MODEL_SDC_DIR)/common.sdc $(CROSSING_DAMAGED_DIR)/asynchronous/
+	@sed '/cfg_clk\|cfg_outside/d' $(MODEL_SDC) > $(CROSSING_DAMAGED_DIR)/no_cfg_clk/func.sdc
+	@{ cat $(MODEL_SDC); echo 'set_clock_groups -asynchronous -group clk -group cfg_clk'; } \
+		> $(CROSSING_DAMAGED_DIR)/asynchronous/func.sdc
+	@for damage in no_cfg_clk:'no clock cfg_clk' asynchronous:'no setup path from clk to cfg_clk'; do \
+		name=$${damage%%:*}; fault=$${damage#*:}; \
+		if $(CROSSING_ENV) CORNER=SS SDC=$(CROSSING_DAMAGED_DIR)/$$name/func.sdc \
+			REPORT=$(CROSSING_DAMAGED_DIR)/$$name.txt PATHS=$(CROSSING_DAMAGED_DIR)/$${name}_paths.txt \
+			$(PNR) flow/crossing_margins.tcl > $(CROSSING_DAMAGED_DIR)/$$name.log 2>&1; then \
+			echo "crossing: passed the constraints $$name"; exit 1; fi; \
+		grep -q "FAULT $$fault" $(CROSSING_DAMAGED_DIR)/$$name.log \
+			|| { echo "crossing: the constraints $$name failed for another reason"; \
+				tail -5 $(CROSSING_DAMAGED_DIR)/$$name.log; exit 1; }; \
+		grep -h 'FAULT' $(CROSSING_DAMAGED_DIR)/$$name.log; \
+	done
+	@sed -E '1s/ [^ ]+$$//' $(REPORTS_DIR)/crossing_corner_SS.txt > $(CROSSING_DAMAGED_DIR)/cut_short.txt
+	@if scripts/crossing_margins $(CROSSING_DAMAGED_DIR)/cut_short.txt > $(CROSSING_DAMAGED_DIR)/cut_short.log; then \
+		echo "crossing_margins passed a line cut short"; exit 1; fi
+	@grep '^FAIL crossing_margins: cannot read ' $(CROSSING_DAMAGED_DIR)/cut_short.log \
+		|| { echo "crossing_margins failed the line cut short for another reason"; \
+			cat $(CROSSING_DAMAGED_DIR)/cut_short.log; exit 1; }
+	@echo "crossing: the damaged inputs stop the step as expected"
