@@ -964,11 +964,15 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low and asynchronous at the pins. Each passes through a
-synchronizer of two flops on its own clock, so both assertion and release reach
-the logic two edges after the pin. A third synchronizer brings ``cfg_rst_n``
-into the ``clk`` domain for the generation rule. With ``test_mode`` at 1 the
-pins bypass the synchronizers, so the logic sees each reset pin directly. That
-is for scan only, and the timing below holds with ``test_mode`` at 0.
+synchronizer of two flops on its own clock. The ``cfg_clk`` logic sees both
+edges of ``cfg_rst_n`` two edges after the pin. The ``clk`` logic sees the
+release of ``rst_n`` two edges after the pin and its assertion three edges
+later than that, so that the AXI4-Lite port can finish its last transfer first
+(see `Reset of rst_n alone`_). A third synchronizer brings ``cfg_rst_n`` into
+the ``clk`` domain for the generation rule. With ``test_mode`` at 1 the pins
+bypass the synchronizers and the delay, so the logic sees each reset pin
+directly. That is for scan only, and the timing below holds with ``test_mode``
+at 0.
 
 Timing
 ~~~~~~
@@ -976,14 +980,15 @@ Timing
 Let edge a be the first ``clk`` edge that samples ``rst_n`` low, and edge p the
 first that samples it high again.
 
-* The synchronized reset rises after edge a+1 and falls after edge p+1.
-* The logic is in reset at edges a+2 to p+1, the edges at which it sees the
-  synchronized reset high. Edge r = p+2 is the first edge at which it runs.
+* The synchronizer's output rises after edge a+1 and falls after edge p+1.
+* The logic is in reset at edges a+5 to p+1, and runs at every other edge.
+  Edge r = p+2 is the first edge at which it runs after the reset.
 * ``alloc_ready``, ``fill_valid``, ``replay_valid``, ``mesh_out_valid`` and
-  ``mesh_in_credit`` are low at every edge from a+2 to r, so they fall within
-  three cycles of ``rst_n`` falling, and no transfer is made at an edge at
-  which the logic is in reset. The first miss can be accepted at edge r+1.
-* North flits sampled at edges a+2 to p+1 are ignored.
+  ``mesh_in_credit`` are low at every edge from a+5 to r, so they fall within
+  six cycles of ``rst_n`` falling, and no transfer is made at an edge at which
+  the logic is in reset. Up to edge a+4 every port works as at any other time.
+  The first miss after the reset can be accepted at edge r+1.
+* North flits sampled at edges a+5 to p+1 are ignored.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for
 at least 4 ``cfg_clk`` cycles, with the clocks running.
@@ -996,17 +1001,16 @@ counters, and drops the misses in flight. The directory and the peers can still
 answer those misses afterwards, so the generation keeps them apart. After
 release, the start-up credits follow as above.
 
-The AXI4-Lite interface clears at every ``cfg_clk`` edge that samples the
-synchronized ``rst_n`` high, and a response in progress is dropped. Let edge c
-be the first ``cfg_clk`` edge at or after edge a+2. The ready and valid outputs
-of the port are low at every ``cfg_clk`` edge after c while the ``clk`` domain
-is in reset, so a handshake at edge c is still possible. Such a transfer has no
-effect and gets no response. The outputs cannot be gated at edge c itself,
-because the synchronized reset changes at a ``clk`` edge, which can fall in the
-middle of a ``cfg_clk`` cycle. A path from there to an AXI4-Lite output would
-have 1,176 ps, less than the 1,180 ps that the port's budget leaves outside the
-block. No handshake is made at a later ``cfg_clk`` edge until the port runs
-again.
+The AXI4-Lite interface samples the synchronizer's output on ``cfg_clk``. Let
+edge c be the first ``cfg_clk`` edge at or after edge a+2, and edge d the first
+``cfg_clk`` edge at or after edge p+2. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low at every ``cfg_clk`` edge after c up to and including
+edge d, so no handshake is made at an edge at which the ``clk`` logic is in
+reset. A handshake at edge c or before is served by the ``clk`` side by edge
+a+4 and answered as at any other time: a write takes effect before the reset
+clears CONFIG, and a read returns the registers as they stood then. A response
+in progress is kept until the master takes it. The first handshake after the
+reset can be made at the ``cfg_clk`` edge after d.
 
 Reset of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1025,10 +1029,11 @@ Generation
 
 The 3-bit generation is kept out of the reset of ``rst_n`` alone.
 
-* It becomes 0 at every ``clk`` edge at which both synchronized resets are high
-  (power-on reset).
-* It advances by one, modulo 8, at the edge at which the synchronized
-  ``rst_n`` falls, if the synchronized ``cfg_rst_n`` is low then.
+* It becomes 0 at every ``clk`` edge at which the logic is in reset and the
+  synchronized ``cfg_rst_n`` is high (power-on reset).
+* It advances by one, modulo 8, at edge r, the first edge at which the logic
+  runs after a reset of ``rst_n``, if the synchronized ``cfg_rst_n`` is low
+  then.
 
 A power-on reset holds both pins low together, at least 8 ``clk`` cycles. To
 start at generation 0, release ``cfg_rst_n`` at least two ``clk`` cycles after
