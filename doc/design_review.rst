@@ -241,8 +241,8 @@ Second review
      - An asynchronous reset assertion drives synchronous logic directly, so
        flops can see it arrive close to a clock edge.
      - medium
-     - Both edges of each reset are synchronized, and the logic sees the
-       assertion two edges after the pin.
+     - Both edges of each reset are synchronized. The ``cfg_clk`` logic sees
+       the assertion two edges after the pin, and the ``clk`` logic five.
      - ``test=reset_core/rst_mid_traffic`` (``rst_n`` falls between clock
        edges, and the outputs are checked low from the edge at which the
        logic sees the reset), ``test=reset_core/rst_test_mode`` and

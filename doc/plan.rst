@@ -216,7 +216,11 @@ the slow corner and hold at the slow and fast corners, with the RVT delay
 cells allowed at the SRAM inputs, the input ports and the scan links.
 
 Each reset pin passes through a ``reset_sync`` of two flops on its clock, which
-synchronizes both assertion and release. The flops take a synchronous reset,
+synchronizes both assertion and release. The ``clk`` domain's holds its
+assertion back three more edges with a chain of three flops, and the AXI4-Lite
+interface samples the synchronizer's own output on ``cfg_clk``, so that the
+port stops taking transfers before the ``clk`` logic that serves them enters
+reset. The flops take a synchronous reset,
 because ASAP7's scan flops have no asynchronous one. The synchronized reset is
 ORed into every clock gate's enable so that gated flops see it. ``test_mode``
 bypasses the synchronizers with a multiplexer after the flops, and ``scan_en``
