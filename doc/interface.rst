@@ -990,8 +990,11 @@ first that samples it high again.
   The first miss after the reset can be accepted at edge r+1.
 * North flits sampled at edges a+5 to p+1 are ignored.
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for
-at least 4 ``cfg_clk`` cycles, with the clocks running.
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for
+at least 4 ``cfg_clk`` cycles, with the clocks running. The ``clk`` logic
+enters reset only once the synchronizer has seen ``rst_n`` low at four edges in
+a row, so a shorter pulse of ``rst_n`` may stop the AXI4-Lite port for a while
+and reset nothing.
 
 Reset of ``rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1009,8 +1012,10 @@ edge d, so no handshake is made at an edge at which the ``clk`` logic is in
 reset. A handshake at edge c or before is served by the ``clk`` side by edge
 a+4 and answered as at any other time: a write takes effect before the reset
 clears CONFIG, and a read returns the registers as they stood then. A response
-in progress is kept until the master takes it. The first handshake after the
-reset can be made at the ``cfg_clk`` edge after d.
+in progress is kept until the master takes it. A ready can rise at the first
+``cfg_clk`` edge after d, and the first handshake after the reset is one
+``cfg_clk`` cycle later. With ``test_mode`` at 1, a handshake at the first
+``cfg_clk`` edge after ``rst_n`` falls is served after the release.
 
 Reset of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ index 47e5164..174a1bb 100644
    end
  
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index 5e45c7d..362e2d4 100644
+index dc405a6..379abe3 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
 @@ -39,6 +39,7 @@ module cfg_regs (

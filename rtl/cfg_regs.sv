@@ -119,8 +119,8 @@ module cfg_regs (
       last_was_write <= 1'b0;
     end
     else begin
-      write_ready <= write_wanted & ~(read_wanted & last_was_write);
-      read_ready <= read_wanted & ~(write_wanted & ~last_was_write);
+      write_ready <= write_wanted & ~(read_wanted & last_was_write) & ~core_resetting;
+      read_ready <= read_wanted & ~(write_wanted & ~last_was_write) & ~core_resetting;
       if (write_ready | read_ready) begin
         last_was_write <= write_ready;
       end

@@ -22,6 +22,8 @@ module reset_sync #(
   end
 
   // Hold the assertion back HOLD more edges, and keep the release
+  // The output asserts only once the synchronizer has been high for HOLD + 1 edges in a row, so a pin high for
+  // an edge or two between two resets gives one release for each reset.
   if (HOLD > 0) begin : g_hold
     logic [HOLD-1:0] hold;
 
@@ -32,7 +34,7 @@ module reset_sync #(
       end
     end
 
-    assign asserted = stage2 & hold[HOLD-1];
+    assign asserted = stage2 & (&hold);
   end else begin : g_direct
     assign asserted = stage2;
   end
