@@ -94,11 +94,12 @@ module mesh_router_model (
   endfunction
 
   // Flits driven while the router itself is held in reset, to check that the block ignores them
+  // Each is sampled at the given edge of the router's reset, counted from 1 at the first edge that sees it.
   send_t reset_inject[$];
 
-  function automatic void inject_in_reset(bit [1:0] vc, bit [1:0] kind, bit [287:0] flit);
+  function automatic void inject_in_reset(bit [1:0] vc, bit [1:0] kind, bit [287:0] flit, int reset_edge);
     send_t s;
-    s.not_before = 0;
+    s.not_before = reset_edge;
     s.vc = vc;
     s.kind = kind;
     s.flit = flit;
@@ -113,14 +114,18 @@ module mesh_router_model (
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      // The block may still pulse in the two edges before its own reset acts
+      // The block may still pulse in the five edges before its own reset acts
       held_in_reset++;
-      if (checks_on && held_in_reset > 3 && mesh_in_credit !== 3'd0)
+      if (checks_on && held_in_reset > 5 && mesh_in_credit !== 3'd0)
         fail("credit pulse while the router is in reset");
       clear_state();
       since_release = 0;
     end
     else begin
+      if (held_in_reset > 0 && reset_inject.size() != 0) begin
+        fail($sformatf("%0d flits to drive in reset left at the release", reset_inject.size()));
+        reset_inject.delete();
+      end
       since_release++;
       held_in_reset = 0;
       if (mesh_in_credit[0] !== 1'b0)
@@ -160,7 +165,7 @@ module mesh_router_model (
     mesh_in_kind = 2'($urandom);
     mesh_in_flit = {9{$urandom}};
     mesh_out_credit = 3'd0;
-    if (!rst_n && reset_inject.size() != 0) begin
+    if (!rst_n && reset_inject.size() != 0 && reset_inject[0].not_before <= held_in_reset + 1) begin
       send_t s;
       s = reset_inject.pop_front();
       mesh_in_valid = 1'b1;

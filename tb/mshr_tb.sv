@@ -329,15 +329,31 @@ module mshr_tb;
       fail("request flit unknown while mesh_out_valid");
   endfunction
 
-  // The logic is in reset at edges a+2 to p+1 and its outputs stay low up to edge p+2
+  // Edge a is reset_fall_cycle + 1 and edge p is reset_release_cycle + 1
+  // The clk logic runs up to edge a+4, is in reset at edges a+5 to p+1 and runs again from edge r = p+2.
+  function automatic bit core_held(int edge_number);
+    return edge_number >= reset_fall_cycle + 6 && edge_number <= reset_release_cycle + 2;
+  endfunction
+
+  // South and north outputs low from edge a+5 to edge r
   function automatic void check_reset_outputs();
+    int first;
     if (!checks_on)
       return;
-    if (cycle >= reset_fall_cycle + 3 && cycle <= reset_release_cycle + (test_mode ? 1 : 3)) begin
+    first = reset_fall_cycle + (test_mode ? 3 : 6);
+    if (cycle >= first && cycle <= reset_release_cycle + (test_mode ? 1 : 3)) begin
       if (alloc_ready !== 1'b0 || fill_valid !== 1'b0 || replay_valid !== 1'b0 || mesh_out_valid !== 1'b0
           || mesh_in_credit !== 3'd0)
         fail($sformatf("south or north output high while the block is in reset (%b%b%b%b %b)", alloc_ready,
                        fill_valid, replay_valid, mesh_out_valid, mesh_in_credit));
+    end
+
+    // AXI4-Lite readies low at every cfg_clk edge from the one after the first that sees the synchronized rst_n
+    // high, which is edge a+4 or a+5, to the first that sees it low again, which is edge p+2 or p+3
+    if (!test_mode && cfg_clk === 1'b1 && cycle >= reset_fall_cycle + 5 && cycle <= reset_release_cycle + 4) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail($sformatf("AXI4-Lite ready high while the clk logic is in reset (aw %b w %b ar %b)", axi_awready,
+                       axi_wready, axi_arready));
     end
   endfunction
 
@@ -401,8 +417,8 @@ module mshr_tb;
       model.miss(cycle, m.addr, m.ctx);
     end
 
-    // Inputs sampled at this edge
-    if (mesh_in_valid === 1'b1 && cycle > reset_release_cycle + (test_mode ? 1 : 3)) begin
+    // Inputs sampled at this edge, north flits only while the clk logic runs
+    if (mesh_in_valid === 1'b1 && (test_mode ? cycle > reset_release_cycle + 1 : !core_held(cycle))) begin
       f.sample = cycle;
       f.vc = mesh_in_vc;
       f.kind = mesh_in_kind;
@@ -547,8 +563,10 @@ module mshr_tb;
       join_none
   endtask
 
-  // Pulse rst_n alone for the given cycles
+  // Pulse rst_n alone for the given cycles, at least 5
   task automatic core_reset(int cycles, int router_delay);
+    if (cycles < 5)
+      fail($sformatf("core_reset: a pulse of %0d cycles ends before the model stops at edge a+4", cycles));
     @(negedge clk);
     rst_n = 1'b0;
     router_rst_n = 1'b0;
@@ -556,10 +574,12 @@ module mshr_tb;
     reset_fall_cycle = cycle;
     reset_release_cycle = 1 << 30;
     core_in_reset = 1;
-    model_on = 0;
-    axi_quiet = 0;
+
+    // Follow the clk logic up to edge a+4, the last at which it runs
+    // With test_mode the pin reaches the logic directly, so the model stops at once.
+    model_on = !test_mode;
     repeat (5) @(negedge clk);
-    axi_quiet = 1;
+    model_on = 0;
     repeat (cycles - 5) @(negedge clk);
     if (cfg_rst_n)
       model.reset_alone(cycle);
@@ -567,12 +587,6 @@ module mshr_tb;
       model.power_on(cycle);
     directory_after_reset();
     release_core(router_delay);
-    fork
-      begin
-        repeat (4) @(negedge clk);
-        axi_quiet = 0;
-      end
-    join_none
     $display("rst_n released at cycle %0d, generation %0d", cycle, model.generation);
   endtask
 

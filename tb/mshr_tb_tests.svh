@@ -902,10 +902,13 @@
       if (model.live[x].index >= 0 && model.live[x].state == ST_WAIT)
         stale.push_back({model.generation, model.live[x].bank[1:0], model.live[x].index[4:0]});
     $display("rst_mid_traffic: %0d entries waiting at reset", stale.size());
-    u_router.inject_in_reset(2'd0, KIND_SINGLE, ack_flit(10'h0, '0));
-    u_router.inject_in_reset(VC_RESPONSE, KIND_SINGLE, ack_flit(stale.size() ? stale[0] : 10'h0, '0));
+
+    // Drive a flit on VC 0 at edge a+5 and a stale ack at edge p+1, the first and last edges that ignore flits
+    // The router leaves reset two cycles after the block, so that its reset still covers edge p+1.
+    u_router.inject_in_reset(2'd0, KIND_SINGLE, ack_flit(10'h0, '0), 6);
+    u_router.inject_in_reset(VC_RESPONSE, KIND_SINGLE, ack_flit(stale.size() ? stale[0] : 10'h0, '0), 8);
     traffic_stop = 1;
-    core_reset(6, 0);
+    core_reset(6, 2);
 
     // A miss offered in the first cycle after release
     $display("case rst_first_cycle");
@@ -918,7 +921,7 @@
       fail($sformatf("rst_first_cycle: first miss accepted at edge p+%0d, expected r+1 = p+3", first_accept - 1));
     wait_request(a, t);
     wait_cycles(12);
-    check_start_credits(0, 0);
+    check_start_credits(2, 0);
     wait_quiet("after rst_n", 1500);
     check_register(REG_CONFIG, "after rst_n");
     check_register(REG_STATUS, "after rst_n");
@@ -943,16 +946,20 @@
     wait_quiet("r4_stale_answers", 1500);
     check_counters("r4_stale_answers");
 
-    // An AXI read in flight when rst_n falls is dropped
-    $display("case rst_axi_dropped");
+    // An AXI read in flight when rst_n falls is answered, and its response waits through the reset
+    $display("case rst_axi_answered");
     begin
       bit ok;
+      bit [1:0] resp;
       u_axi.start_read(REG_ID, ok);
+      core_reset(8, 1);
+      wait_cycles(10);
+      if (axi_rvalid !== 1'b1)
+        fail("rst_axi_answered: no response waits for the read in flight at rst_n");
+      u_axi.wait_r(data, resp, ok);
+      if (!ok || data !== ID_VALUE || resp !== 2'd0)
+        fail($sformatf("rst_axi_answered: the read in flight at rst_n returned %h resp %0d", data, resp));
     end
-    core_reset(8, 1);
-    wait_cycles(10);
-    if (axi_rvalid === 1'b1)
-      fail("rst_axi_dropped: the read in flight was answered after rst_n");
     reg_read(REG_STATUS, data);
     if (data[2:0] != model.generation)
       fail($sformatf("generation %0d after the second reset, expected %0d", data[2:0], model.generation));
