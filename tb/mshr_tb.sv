@@ -285,6 +285,7 @@ module mshr_tb;
     if (cycle >= trace_from && cycle <= trace_to)
       trace_edge();
     check_reset_outputs();
+    log_axi();
     if (model_on)
       monitor_edge();
     if (checks_on && !core_in_reset)
@@ -355,6 +356,30 @@ module mshr_tb;
         fail($sformatf("AXI4-Lite ready high while the clk logic is in reset (aw %b w %b ar %b)", axi_awready,
                        axi_wready, axi_arready));
     end
+  endfunction
+
+  // AXI4-Lite transfers at cfg_clk edges, logged by clk edge for the reset cases
+  int cfg_edge_parity;
+  bit axi_log_on;
+  int axi_write_taken[$];
+  int axi_read_taken[$];
+  int axi_write_answered[$];
+  int axi_read_answered[$];
+
+  function automatic void log_axi();
+    if (cfg_clk !== 1'b1)
+      return;
+    cfg_edge_parity = cycle % 2;
+    if (!axi_log_on)
+      return;
+    if (axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1)
+      axi_write_taken.push_back(cycle);
+    if (axi_arvalid && axi_arready === 1'b1)
+      axi_read_taken.push_back(cycle);
+    if (axi_bvalid === 1'b1 && axi_bready)
+      axi_write_answered.push_back(cycle);
+    if (axi_rvalid === 1'b1 && axi_rready)
+      axi_read_answered.push_back(cycle);
   endfunction
 
   function automatic void monitor_edge();

@@ -964,6 +964,7 @@
     if (data[2:0] != model.generation)
       fail($sformatf("generation %0d after the second reset, expected %0d", data[2:0], model.generation));
     check_idle("reset_core after two resets");
+    axi_reset_sweep();
 
     // With test_mode the pins bypass the synchronizers, so the south and north outputs drop with rst_n
     $display("case rst_test_mode");
@@ -989,6 +990,156 @@
     test_mode = 1'b0;
     random_traffic(300, 40, 20, 0);
     check_idle("reset_core end");
+  endtask
+
+  // Edge name relative to edge a of the last reset
+  function automatic string from_a(int edge_number);
+    int offset;
+    offset = edge_number - reset_fall_cycle - 1;
+    return (offset < 0) ? $sformatf("a-%0d", -offset) : $sformatf("a+%0d", offset);
+  endfunction
+
+  // AXI4-Lite transfers kept offered while rst_n alone falls, over both cfg_clk phases
+  // A handshake may fall at the first cfg_clk edge at or after a+2, edge g, and no later until the release. Each
+  // one is answered, and a write taken before the reset is read back before the reset where the port has room.
+  task automatic axi_reset_sweep();
+    localparam int PULSE = 8;
+    int offers;
+    int at_g[2];
+    int earlier;
+    int later;
+
+    $display("case rst_axi_sweep");
+    offers = 0;
+    at_g = '{0, 0};
+    earlier = 0;
+    later = 0;
+    axi_log_on = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int lead = -3; lead <= 9; lead++) begin
+          bit write;
+          bit [31:0] value;
+          bit [31:0] data;
+          bit [31:0] expected;
+          bit [1:0] resp;
+          bit taken;
+          bit answered;
+          bit read_taken;
+          bit read_answered;
+          int g;
+          int handshake;
+          int read_handshake;
+          string where;
+
+          // Let the last release settle, then give CONFIG a value of its own, with bit 7 clear
+          wait_cycles(12);
+          write = (kind == 0);
+          taken = 0;
+          answered = 0;
+          read_taken = 0;
+          read_answered = 0;
+          data = '0;
+          value = {8'(40 + offers), 1'b0, 7'(offers), 1'b0, 7'(3 * offers), 1'b0, 7'(offers + 1)};
+          if (!write)
+            reg_write(REG_CONFIG, value);
+          axi_write_taken.delete();
+          axi_read_taken.delete();
+          axi_write_answered.delete();
+          axi_read_answered.delete();
+
+          // Start both at a known cfg_clk phase, rst_n lead cycles after the offer
+          @(posedge cfg_clk);
+          repeat (phase) @(negedge clk);
+          fork
+            begin
+              wait_cycles(lead > 0 ? lead : 0);
+              core_reset(PULSE, 0);
+            end
+            begin
+              wait_cycles(lead < 0 ? -lead : 0);
+              if (write) begin
+                u_axi.start_write(REG_CONFIG, value, taken);
+                if (taken)
+                  u_axi.wait_b(resp, answered);
+              end
+              else
+                taken = 1;
+              u_axi.start_read(REG_CONFIG, read_taken);
+              if (read_taken)
+                u_axi.wait_r(data, resp, read_answered);
+            end
+          join
+          offers++;
+
+          // Edge g is a+2 or a+3, whichever is a cfg_clk edge
+          g = reset_fall_cycle + 3 + (((reset_fall_cycle + 3) % 2 == cfg_edge_parity) ? 0 : 1);
+          where = $sformatf("rst_axi_sweep %s lead %0d phase %0d", write ? "write" : "read", lead, phase);
+          handshake = write ? (axi_write_taken.size() ? axi_write_taken[0] : -1) : -1;
+          read_handshake = axi_read_taken.size() ? axi_read_taken[0] : -1;
+
+          // Every handshake is answered
+          if (write && (!taken || axi_write_taken.size() != 1))
+            fail($sformatf("%s: %0d write handshakes", where, axi_write_taken.size()));
+          else if (write && (!answered || axi_write_answered.size() != 1 || axi_write_answered[0] <= handshake))
+            fail($sformatf("%s: write taken at edge %s never answered", where, from_a(handshake)));
+          if (!read_taken || axi_read_taken.size() != 1)
+            fail($sformatf("%s: %0d read handshakes", where, axi_read_taken.size()));
+          else if (!read_answered || axi_read_answered.size() != 1 || axi_read_answered[0] <= read_handshake)
+            fail($sformatf("%s: read taken at edge %s never answered", where, from_a(read_handshake)));
+
+          // No handshake while the clk logic is in reset
+          if (write && handshake >= 0 && core_held(handshake))
+            fail($sformatf("%s: write taken at edge %s, in reset", where, from_a(handshake)));
+          if (read_handshake >= 0 && core_held(read_handshake))
+            fail($sformatf("%s: read taken at edge %s, in reset", where, from_a(read_handshake)));
+
+          // A write served after the release stays in CONFIG
+          if (write && handshake > reset_release_cycle)
+            void'(model.write_register(REG_CONFIG, value));
+
+          // The read is served at the clk edge after its handshake and returns CONFIG as it stood then
+          if (read_handshake >= 0 && read_handshake < reset_fall_cycle + 5)
+            expected = value;
+          else
+            void'(model.read_value(REG_CONFIG, expected));
+          if (read_answered && (data !== expected || resp !== 2'd0))
+            fail($sformatf("%s: read taken at edge %s returned %h resp %0d, expected %h", where,
+                           from_a(read_handshake), data, resp, expected));
+
+          // Count the handshakes at edge g, before it and after the release
+          for (int k = 0; k < 2; k++) begin
+            int edge_number;
+            edge_number = (k == 0) ? handshake : read_handshake;
+            if (edge_number < 0)
+              continue;
+            if (edge_number == g)
+              at_g[k]++;
+            else if (edge_number < g)
+              earlier++;
+            else if (edge_number > reset_release_cycle)
+              later++;
+          end
+          if (write)
+            $display("%s: g = %s, p = %s, write taken at %s, answered at %s, read taken at %s", where,
+                     from_a(g), from_a(reset_release_cycle + 1), from_a(handshake),
+                     axi_write_answered.size() ? from_a(axi_write_answered[0]) : "none",
+                     from_a(read_handshake));
+          else
+            $display("%s: g = %s, p = %s, read taken at %s, answered at %s", where, from_a(g),
+                     from_a(reset_release_cycle + 1), from_a(read_handshake),
+                     axi_read_answered.size() ? from_a(axi_read_answered[0]) : "none");
+        end
+      end
+    end
+    axi_log_on = 0;
+
+    // The sweep must reach edge g with both kinds, or it shows nothing
+    $display("rst_axi_sweep: %0d offers, %0d writes and %0d reads taken at edge g, %0d before it, %0d after the release",
+             offers, at_g[0], at_g[1], earlier, later);
+    if (at_g[0] == 0 || at_g[1] == 0)
+      fail("rst_axi_sweep: no write or no read was taken at edge g");
+    check_idle("rst_axi_sweep end");
   endtask
 
   // A reset of cfg_rst_n alone: traffic and configuration go on, the AXI transfer is dropped
