@@ -10,8 +10,9 @@ module xprop_tb;
   localparam int CFG_RELEASE_DELAY = 2;
   localparam int RUN_CYCLES = 40;
 
-  // The outputs fall within three clk edges of rst_n, and the AXI side sees its reset at the third cfg_clk edge.
-  localparam int CORE_SETTLE = 3;
+  // The outputs fall after the fifth clk edge that samples rst_n low, and the AXI side sees its reset at the third
+  // cfg_clk edge.
+  localparam int CORE_SETTLE = 5;
   localparam int AXI_SETTLE = 3;
 
   logic clk = 0;
