@@ -116,7 +116,7 @@ index 95b744a..5adf17a 100644
        node_id = value[6:0];
        home_base = value[14:8];
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index 62e2b10..3f26231 100644
+index cb57255..6cb34d8 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
 @@ -269,6 +269,11 @@ module mshr_tb;
@@ -146,10 +146,10 @@ index 62e2b10..3f26231 100644
        trace_edge();
      check_reset_outputs();
 +    check_cfg_phase();
+     log_axi();
      if (model_on)
        monitor_edge();
-     if (checks_on && !core_in_reset)
-@@ -449,6 +458,14 @@ module mshr_tb;
+@@ -490,6 +499,14 @@ module mshr_tb;
        alloc_pipe.push_back(m);
      end
  
@@ -164,7 +164,7 @@ index 62e2b10..3f26231 100644
      // Outputs sampled at this edge: requests, replays, then fills
      if (mesh_out_valid === 1'b1) begin
        answer_plan p;
-@@ -512,6 +529,15 @@ module mshr_tb;
+@@ -553,6 +570,15 @@ module mshr_tb;
      end
    endfunction
  
@@ -180,7 +180,7 @@ index 62e2b10..3f26231 100644
    // Forwards that the model has not seen yet can still reach stage M before a merge
    function automatic void note_forwards_inside();
      model.forwards_inside.delete();
-@@ -660,6 +686,7 @@ module mshr_tb;
+@@ -699,6 +725,7 @@ module mshr_tb;
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
    `include "mshr_tb_merge.svh"
@@ -188,7 +188,7 @@ index 62e2b10..3f26231 100644
  
  
    initial begin
-@@ -695,6 +722,8 @@ module mshr_tb;
+@@ -734,6 +761,8 @@ module mshr_tb;
          $display("run %s", runs[i]);
        if (runs[i] == "merge")
          run_merge();
@@ -681,7 +681,7 @@ index 0000000..2904637
 +    check_idle("merge_on end");
 +  endtask
 diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
-index 0533438..6572e0d 100644
+index 892f9f7..a827431 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
 @@ -627,9 +627,9 @@
@@ -697,10 +697,11 @@ index 0533438..6572e0d 100644
      if (u_l2.backlog() == 0)
        fail("retry_queue_full: eight refused misses taken while replay_ready was low");
 diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
+index 8507c8b..d87d5a9 100644
 --- a/tests/xprop/xprop_tb.sv
 +++ b/tests/xprop/xprop_tb.sv
-@@ -14,6 +14,11 @@
-   localparam int CORE_SETTLE = 3;
+@@ -15,6 +15,11 @@ module xprop_tb;
+   localparam int CORE_SETTLE = 5;
    localparam int AXI_SETTLE = 3;
  
 +  // CONFIG after reset, MERGE_ON (bit 7) included
@@ -711,7 +712,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
    logic clk = 0;
    logic cfg_clk = 0;
    logic rst_n = 0;
-@@ -29,6 +34,8 @@
+@@ -30,6 +35,8 @@ module xprop_tb;
    wire axi_arready;
    wire axi_bvalid;
    wire axi_rvalid;
@@ -720,7 +721,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
  
    // Run clk at 850 MHz and cfg_clk at half that, rising together
    always #(CLK_PERIOD / 2) clk = ~clk;
-@@ -79,12 +86,12 @@
+@@ -80,12 +87,12 @@ module xprop_tb;
      .axi_bvalid(axi_bvalid),
      .axi_bready(1'b0),
      .axi_bresp(),
@@ -737,7 +738,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
      .axi_rresp()
    );
  
-@@ -144,6 +151,7 @@
+@@ -145,6 +152,7 @@ module xprop_tb;
  
    // Power-on reset, then release rst_n and later cfg_rst_n
    int failed;
@@ -745,7 +746,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
    initial begin
      for (int index = 0; index < OUTPUTS; index++) begin
        unknown[index] = 0;
-@@ -159,6 +167,21 @@
+@@ -160,6 +168,21 @@ module xprop_tb;
      $display("xprop: cfg_rst_n released at clk edge %0d", clk_edges);
      repeat (RUN_CYCLES) @(negedge clk);
  
@@ -767,7 +768,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
      // Report each output that failed
      failed = 0;
      for (int index = 0; index < OUTPUTS; index++) begin
-@@ -168,10 +191,14 @@
+@@ -169,10 +192,14 @@ module xprop_tb;
          failed++;
        end
      end
