@@ -619,6 +619,8 @@ module mshr_tb;
   function automatic void directory_after_reset();
     foreach (forwards_outstanding[a])
       forwards_outstanding[a] = 0;
+    foreach (dup_hold[a])
+      directory.release_line(a, cycle);
     dup_hold.delete();
   endfunction
 
