@@ -224,6 +224,11 @@ package mshr_ref_pkg;
     int freed_slot[bit [41:0]];
     bit [41:0] freed_lines[$];
     bit [1:0] filled_state[bit [41:0]];
+    int filled_at[bit [41:0]];
+
+    // Release edge of a line's last entry, and the last edge at which a queued forward of the line left the port
+    int released_at[bit [41:0]];
+    int forward_sent_at[bit [41:0]];
 
     // Results
     int failures;
@@ -278,6 +283,8 @@ package mshr_ref_pkg;
       end
       live.delete();
       freed_lines.delete();
+      released_at.delete();
+      forward_sent_at.delete();
       pending_request.delete();
       retry_expect.delete();
       replay_expect.delete();
@@ -346,11 +353,17 @@ package mshr_ref_pkg;
     // Bank in which stage A2 allocates in this cycle, or -1
     int allocating_bank = -1;
 
-    // Refusal rules of a miss in stage A2
-    function bit refuses(bit [41:0] addr);
+    // Refusal rules of a miss in stage A2, for a miss accepted at edge accepted
+    // A line's entry stays in the intake compare up to its release edge, and a forward of the line that left the
+    // port after the miss was accepted refuses it as if it were still queued.
+    function bit refuses(bit [41:0] addr, int accepted);
       int bank;
       bank = addr[1:0];
       if (live.exists(addr))
+        return 1;
+      if (released_at.exists(addr) && released_at[addr] >= accepted)
+        return 1;
+      if (forward_sent_at.exists(addr) && forward_sent_at[addr] >= accepted)
         return 1;
       if (live_count[bank] >= entries)
         return 1;
@@ -365,12 +378,12 @@ package mshr_ref_pkg;
     endfunction
 
     // Miss in stage A2
-    function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
+    function void miss(int cycle, int accepted, bit [41:0] addr, bit [45:0] ctx);
       int bank;
       bit refuse;
       ref_entry e;
       bank = addr[1:0];
-      refuse = refuses(addr);
+      refuse = refuses(addr, accepted);
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
@@ -617,10 +630,12 @@ package mshr_ref_pkg;
       append(cycle, e, r);
     endfunction
 
-    function void free_entry(int cycle, ref_entry e);
+    // A miss accepted up to the release edge still finds the entry in its intake compare
+    function void free_entry(int cycle, ref_entry e, int release_edge);
       e.state = ST_FREE;
       live.delete(e.addr);
       freed_at[e.addr] = cycle;
+      released_at[e.addr] = release_edge;
       freed_slot[e.addr] = e.bank * MAX_ENTRIES + e.index;
       freed_lines.push_back(e.addr);
       live_count[e.bank]--;
@@ -684,11 +699,13 @@ package mshr_ref_pkg;
         freed_cycle[item.held_bank][item.held_index] = cycle;
         freed_at[item.item.addr] = cycle;
       end
+      if (item.owner == null)
+        forward_sent_at[item.item.addr] = cycle;
       if (item.owner != null) begin
         item.owner.released--;
         records_used[item.owner.bank]--;
         if (item.owner.state == ST_DRAIN && item.owner.released == 0)
-          free_entry(cycle, item.owner);
+          free_entry(cycle, item.owner, cycle + 1);
       end
     endfunction
 
@@ -734,11 +751,12 @@ package mshr_ref_pkg;
       end
       e.fill_cycle = cycle;
       filled_state[e.addr] = state;
+      filled_at[e.addr] = cycle;
       e.state = ST_DRAIN;
       while (e.chain.size() != 0)
         release_record(cycle, e, e.chain.pop_front());
       if (e.released == 0)
-        free_entry(cycle, e);
+        free_entry(cycle, e, cycle);
     endfunction
 
     // Register contents

@@ -382,7 +382,8 @@ module mshr_tb;
 
     // A miss that allocates in stage A2 at this edge tightens its bank's append rule
     model.allocating_bank = -1;
-    if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle && !model.refuses(alloc_pipe[0].addr))
+    if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle
+        && !model.refuses(alloc_pipe[0].addr, alloc_pipe[0].accepted))
       model.allocating_bank = alloc_pipe[0].addr[1:0];
 
     // The forward in the register goes once a record is there
@@ -398,7 +399,7 @@ module mshr_tb;
       model.register_addr = forward_register[0].flit[41:0];
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
       m = alloc_pipe.pop_front();
-      model.miss(cycle, m.addr, m.ctx);
+      model.miss(cycle, m.accepted, m.addr, m.ctx);
     end
 
     // Inputs sampled at this edge
