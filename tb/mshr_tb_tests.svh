@@ -1153,6 +1153,77 @@
     wait_quiet("ack_fill", 1200);
   endtask
 
+  // An ack-completed fill of bank 1 while stage A2 holds a miss of the bank
+  // The held miss is a refusal that waits for the retry queue with replay_ready low, or an allocation that waits for
+  // the request FIFO with no VC 0 credit coming back. Neither uses an SRAM, so the fill must not wait for it.
+  task automatic ack_fill_behind_a2(bit fifo_full, string where);
+    bit [41:0] a;
+    bit [41:0] refused_line;
+    bit [9:0] t;
+    bit [9:0] u;
+    int sent;
+    int deadline;
+    int replays_before;
+    int requests_before;
+
+    reg_write(REG_CONFIG, {8'd16, 24'h3F0000});
+    open_line(1, 1, 0, 0, a, t);
+    send_data(t, 1, 1, 0, 0);
+    wait_cycles(12);
+
+    // Hold a miss of bank 1 in stage A2
+    // With the router's eight VC 0 credits spent, sixteen misses of the other banks leave or fill the request FIFO.
+    if (fifo_full) begin
+      u_router.egress_stall = 1;
+      directory.automatic_answers = 0;
+      for (int k = 0; k < 16; k++)
+        miss(fresh_line((k % 3 == 0) ? 0 : k % 3 + 1), new_ctx(k[0], 0, 0), 0);
+      for (int k = 0; k < 3; k++)
+        miss(fresh_line(1), new_ctx(k[0], 0, 0), 0);
+    end
+    else begin
+      u_l2.hold_replay(1000);
+      open_line(1, 0, 0, 0, refused_line, u);
+      for (int k = 0; k < 7; k++)
+        miss(refused_line, new_ctx(1, 0, 0), 0);
+    end
+    wait_cycles(40);
+    if (alloc_ready !== 1'b0)
+      fail($sformatf("%s: alloc_ready high, so stage A2 holds no miss", where));
+
+    // Complete the line by its ack and wait for the fill
+    replays_before = replay_log.size();
+    requests_before = egress_log.size();
+    sent = cycle;
+    deadline = cycle + int'(model.fill_wait) + 40;
+    send_ack(t, 0);
+    while (!model.filled_at.exists(a) && cycle < deadline)
+      @(negedge clk);
+    if (!model.filled_at.exists(a))
+      fail($sformatf("%s: no fill of line %h within %0d cycles of its last ack", where, a, deadline - sent));
+    else
+      $display("%s: fill of line %h sampled %0d cycles after its last ack was sent", where, a,
+               model.filled_at[a] - sent);
+    if (!fifo_full && replay_log.size() != replays_before)
+      fail($sformatf("%s: a replay transferred while replay_ready was held low", where));
+    if (fifo_full && egress_log.size() != requests_before)
+      fail($sformatf("%s: a request flit left with no VC 0 credit returned", where));
+
+    // Let the held misses go
+    if (fifo_full) begin
+      u_router.egress_stall = 0;
+      directory.automatic_answers = 1;
+      wait_requests(where, 300);
+      foreach (directory.plans[p])
+        directory.release_line(p, cycle);
+    end
+    else begin
+      u_l2.ready_low_until = cycle;
+      send_data(u, 0, 0, 0, 0);
+    end
+    wait_quiet(where, 1500);
+  endtask
+
   task automatic run_fill_wait();
     int wait_values[3] = '{16, 4, 60};
 
@@ -1180,6 +1251,12 @@
       send_ack(t, 5);
       wait_quiet("ack_fill_idle", 200);
     end
+
+    // An ack-completed fill does not wait for a miss that stage A2 holds
+    $display("case ack_fill_behind_refusal");
+    ack_fill_behind_a2(0, "ack_fill_behind_refusal");
+    $display("case ack_fill_behind_full_fifo");
+    ack_fill_behind_a2(1, "ack_fill_behind_full_fifo");
     check_idle("fill_wait end");
   endtask
 
