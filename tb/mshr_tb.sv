@@ -257,6 +257,10 @@ module mshr_tb;
   int forwards_outstanding[bit [41:0]];
   int dup_hold[bit [41:0]];
 
+  // Acceptance edge of each miss context and request flits by line, for the directed cases
+  int accepted_at[bit [45:0]];
+  int requests_to[bit [41:0]];
+
   initial begin
     cycle = 0;
     failures = 0;
@@ -420,6 +424,7 @@ module mshr_tb;
       m.accepted = cycle;
       m.addr = alloc_addr;
       m.ctx = alloc_ctx;
+      accepted_at[alloc_ctx] = cycle;
       alloc_pipe.push_back(m);
     end
 
@@ -428,6 +433,9 @@ module mshr_tb;
       answer_plan p;
       egress_log.push_back(cycle);
       model.request_out(cycle, mesh_out_flit);
+      if (!requests_to.exists(mesh_out_flit[41:0]))
+        requests_to[mesh_out_flit[41:0]] = 0;
+      requests_to[mesh_out_flit[41:0]]++;
       p = directory.on_request(cycle, mesh_out_flit);
     end
     if (replay_valid === 1'b1 && replay_ready === 1'b1) begin

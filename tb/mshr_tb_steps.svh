@@ -236,6 +236,29 @@
     return text;
   endfunction
 
+  // Edge at which a line's first replay of a type since a cycle transferred, or -1
+  function automatic int replayed_at(bit [41:0] addr, int since, bit [3:0] kind);
+    foreach (replay_log[i])
+      if (replay_log[i].addr == addr && replay_log_cycle[i] >= since && replay_log[i].kind == kind)
+        return replay_log_cycle[i];
+    return -1;
+  endfunction
+
+  // Replay types in ascending order, for items whose order is free
+  function automatic string sorted_types(string types);
+    string text;
+    text = "";
+    for (byte digit = "0"; digit <= "9"; digit++)
+      foreach (types[i])
+        if (types[i] == digit)
+          text = {text, string'(digit)};
+    return text;
+  endfunction
+
+  function automatic int request_count(bit [41:0] addr);
+    return requests_to.exists(addr) ? requests_to[addr] : 0;
+  endfunction
+
   function automatic void expect_replays(bit [41:0] addr, int since, string expected, string where);
     string seen;
     seen = replays_of(addr, since);

@@ -486,6 +486,8 @@
     bit [41:0] opened[$];
     bit [9:0] txns[$];
     int base;
+    int since;
+    int reached;
 
     u_router.strict_order = 1;
     u_l2.ready_percent = 100;
@@ -542,6 +544,58 @@
     end
     check_counters("alloc_beside_queued_forward");
 
+    // An owned upgrade around the edge at which a FwdGetM of its held epoch, which found no entry, transfers
+    // The L2 offered the miss before it saw the forward, so a forward that transfers from the acceptance edge to
+    // the decision edge two edges later must refuse the miss like one still queued.
+    $display("case alloc_upgrade_beside_sent_forward");
+    reached = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
+      bit [45:0] ctx;
+      int spacing;
+      string seen;
+      a = fresh_line((offset + 2) % 4);
+      ctx = new_ctx(1, 1, offset[0]);
+      since = cycle;
+      base = cycle + 12;
+      send_at(base, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETM, a, offset[0]));
+      miss(a, ctx, base + offset - cycle);
+      wait_quiet("alloc_upgrade_beside_sent_forward", 300);
+      spacing = replayed_at(a, since, REPLAY_FWDGETM) - accepted_at[ctx];
+      seen = replays_of(a, since);
+      $display("alloc_upgrade_beside_sent_forward: FwdGetM sent %0d edges after the acceptance, replays %s, %0d requests",
+               spacing, seen, request_count(a));
+      if (spacing >= 0 && spacing <= 2) begin
+        reached |= 1 << spacing;
+        if (seen != "13" || request_count(a) != 0)
+          fail($sformatf("alloc_upgrade_beside_sent_forward: FwdGetM sent %0d edges after the acceptance, replays %s and %0d requests, expected 13 and none",
+                         spacing, seen, request_count(a)));
+      end
+    end
+    if (reached != 7)
+      fail($sformatf("alloc_upgrade_beside_sent_forward: FwdGetM sent 0 to 2 edges after the acceptance not all reached (%b)", reached));
+
+    // A miss refused for a queued forward waits in A2 for the retry queue while that forward transfers
+    // The FwdGetM waits in the port's output register, and three GetM misses onto a GetS entry fill the buffer and the
+    // retry queue. Such misses are refused in every revision.
+    $display("case alloc_refused_past_sent_forward");
+    for (int bank = 0; bank < 4; bank++) begin
+      open_line(bank, 0, 0, 0, a, t);
+      b = fresh_line((bank + 1) % 4);
+      since = cycle;
+      u_l2.hold_replay(60);
+      send_forward(OP_FWDGETM, b, 0, 0);
+      wait_cycles(12);
+      for (int k = 0; k < 3; k++)
+        miss(a, new_ctx(1, 0, 0), 0);
+      miss(b, new_ctx(1, 1, 0), 0);
+      wait_quiet("alloc_refused_past_sent_forward", 300);
+      expect_replays(b, since, "13", "alloc_refused_past_sent_forward");
+      if (request_count(b) != 0)
+        fail($sformatf("alloc_refused_past_sent_forward: request for line %h after its refusal", b));
+      send_data(t, 0, 0, 0, 0);
+      wait_quiet("alloc_refused_past_sent_forward drain", 300);
+    end
+
     $display("case alloc_around_completion");
     for (int offset = -3; offset <= 3; offset++) begin
       open_line(2, 1, 0, 0, a, t);
@@ -553,6 +607,81 @@
       u_l2.hold_replay(base + 30 - cycle);
       miss(a, new_ctx(0, 0, 0), base + 1 + offset - cycle);
       wait_quiet("alloc_around_completion", 300);
+    end
+
+    // A second miss around the release edge of its line's entry
+    // An entry with an empty chain is released at the edge at which the L2 samples its last fill beat, and one that
+    // drains a chained FwdGetS at the edge after that record's handshake. A miss accepted up to that edge gets a
+    // Retry and a later one a new entry. The Retry and the chained record may leave in either order.
+    $display("case alloc_at_release");
+    for (int chain = 0; chain < 2; chain++) begin
+      reached = 0;
+      for (int offset = 3 + 3 * chain; offset <= 9 + 5 * chain; offset++) begin
+        bit [45:0] ctx;
+        int release_edge;
+        int edge_from_release;
+        int requests;
+        string seen;
+        string expected;
+        open_line(offset % 4, 1, 0, 0, a, t);
+        since = cycle;
+        base = cycle + 4;
+        if (chain)
+          send_forward(OP_FWDGETS, a, 0, 0);
+        send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        ctx = new_ctx(1, 0, 0);
+        miss(a, ctx, base + offset - cycle);
+
+        // Take the release edge of the first entry, before a second entry of the line can be released
+        while (!(model.released_at.exists(a) && model.released_at[a] >= since) && cycle < since + 100)
+          @(negedge clk);
+        release_edge = chain ? replayed_at(a, since, REPLAY_FWDGETS) + 1 : model.filled_at[a];
+        wait_quiet("alloc_at_release", 300);
+        edge_from_release = accepted_at[ctx] - release_edge;
+        requests = request_count(a) - 1;
+        seen = replays_of(a, since);
+        expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
+        $display("alloc_at_release: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests",
+                 chain, edge_from_release, seen, requests);
+        if (edge_from_release >= -1 && edge_from_release <= 1)
+          reached |= 1 << (edge_from_release + 1);
+        if (sorted_types(seen) != expected || requests != ((edge_from_release <= 0) ? 0 : 1))
+          fail($sformatf("alloc_at_release: chain of %0d, miss accepted %0d edges after the release got replays %s and %0d requests, expected %s and %0d",
+                         chain, edge_from_release, seen, requests, expected, (edge_from_release <= 0) ? 0 : 1));
+      end
+      if (reached != 7)
+        fail($sformatf("alloc_at_release: chain of %0d, misses accepted -1 to 1 edges after the release not all reached (%b)",
+                       chain, reached));
+    end
+
+    // Two misses wait in the skid buffer across the release edge while A2 holds a refusal for the retry queue
+    // Every miss is a GetM onto a GetS entry, so each gets a Retry in every revision.
+    $display("case alloc_skid_at_release");
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [41:0] x;
+      bit [9:0] tx;
+      open_line(bank, 0, 0, 0, a, t);
+      open_line((bank + 2) % 4, 0, 0, 0, x, tx);
+      since = cycle;
+      u_l2.hold_replay(80);
+      for (int k = 0; k < 5; k++)
+        miss(a, new_ctx(1, 0, 0), 0);
+      miss(x, new_ctx(1, 0, 0), 0);
+      miss(x, new_ctx(1, 0, 1), 0);
+      wait_cycles(30);
+      if (u_l2.backlog() != 0 || alloc_ready !== 1'b0)
+        fail("alloc_skid_at_release: the skid buffer does not hold both misses");
+      send_data(tx, 1, 0, 1, 0);
+      wait_cycles(20);
+      if (!model.filled_at.exists(x) || model.filled_at[x] < since || model.filled_at[x] >= u_l2.ready_low_until)
+        fail("alloc_skid_at_release: the line was not filled while A2 held");
+      wait_quiet("alloc_skid_at_release", 300);
+      expect_replays(x, since, "33", "alloc_skid_at_release");
+      if (request_count(x) != 1)
+        fail($sformatf("alloc_skid_at_release: %0d requests for line %h, expected its first alone", request_count(x), x));
+      send_data(t, 0, 0, 0, 0);
+      wait_quiet("alloc_skid_at_release drain", 300);
     end
 
     $display("case alloc_back_to_back");
