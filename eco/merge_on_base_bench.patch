@@ -8,7 +8,7 @@
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -264,6 +265,7 @@
+@@ -269,6 +270,7 @@
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -16,7 +16,7 @@
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -743,11 +745,12 @@
+@@ -761,11 +763,12 @@
  
      // Register contents
      function bit [31:0] config_value();

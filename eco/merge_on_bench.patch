@@ -12,7 +12,7 @@ index d0b26fb..08b6d1b 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mshr_ref.sv b/model/mshr_ref.sv
-index 95b744a..5adf17a 100644
+index 95bcb57..0ae623c 100644
 --- a/model/mshr_ref.sv
 +++ b/model/mshr_ref.sv
 @@ -24,6 +24,9 @@ package mshr_ref_pkg;
@@ -42,7 +42,7 @@ index 95b744a..5adf17a 100644
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -325,6 +331,10 @@ package mshr_ref_pkg;
+@@ -330,6 +336,10 @@ package mshr_ref_pkg;
      string merge_reason[bit [45:0]];
      int window_retries[WINDOWS];
  
@@ -53,7 +53,7 @@ index 95b744a..5adf17a 100644
      function new(int entries_per_bank);
        entries = entries_per_bank;
        free_margin = 6;
-@@ -361,6 +371,9 @@ package mshr_ref_pkg;
+@@ -366,6 +376,9 @@ package mshr_ref_pkg;
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -63,7 +63,7 @@ index 95b744a..5adf17a 100644
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -466,18 +479,37 @@ package mshr_ref_pkg;
+@@ -479,18 +492,37 @@ package mshr_ref_pkg;
        return 0;
      endfunction
  
@@ -85,7 +85,7 @@ index 95b744a..5adf17a 100644
      // Miss in stage A2
 +    // It takes MERGE_ON as the edge that loaded it into A2 found it. The model places that edge one edge after
 +    // acceptance, which holds while nothing holds A2, so the cases change the bit only then.
-     function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
+     function void miss(int cycle, int accepted, bit [41:0] addr, bit [45:0] ctx);
        int bank;
        bit refuse;
 +      bit merging;
@@ -103,7 +103,7 @@ index 95b744a..5adf17a 100644
          merge_miss(cycle, addr, ctx, last_freed[addr], 1);
          return;
        end
-@@ -1174,9 +1206,10 @@ package mshr_ref_pkg;
+@@ -1192,9 +1224,10 @@ package mshr_ref_pkg;
  
      // Register contents
      function bit [31:0] config_value();
@@ -116,12 +116,12 @@ index 95b744a..5adf17a 100644
        node_id = value[6:0];
        home_base = value[14:8];
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index 62e2b10..3f26231 100644
+index c6dd147..c53782a 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
-@@ -269,6 +269,11 @@ module mshr_tb;
+@@ -271,6 +271,11 @@ module mshr_tb;
+   bit offer_open;
    int fill_end_at[bit [41:0]];
-   int requests_to[bit [41:0]];
  
 +  // CONFIG writes as the AXI4-Lite port takes them, for MERGE_ON
 +  int config_handshake_at;
@@ -131,7 +131,7 @@ index 62e2b10..3f26231 100644
    initial begin
      cycle = 0;
      failures = 0;
-@@ -282,6 +287,9 @@ module mshr_tb;
+@@ -284,6 +289,9 @@ module mshr_tb;
      cfg_release_cycle = 1 << 30;
      fill_beat0_seen = 0;
      offer_open = 0;
@@ -141,7 +141,7 @@ index 62e2b10..3f26231 100644
      model = new(ENTRIES);
      model.final_revision = $test$plusargs("revision=final");
      directory = new;
-@@ -299,6 +307,7 @@ module mshr_tb;
+@@ -301,6 +309,7 @@ module mshr_tb;
      if (cycle >= trace_from && cycle <= trace_to)
        trace_edge();
      check_reset_outputs();
@@ -149,7 +149,7 @@ index 62e2b10..3f26231 100644
      if (model_on)
        monitor_edge();
      if (checks_on && !core_in_reset)
-@@ -449,6 +458,14 @@ module mshr_tb;
+@@ -452,6 +461,14 @@ module mshr_tb;
        alloc_pipe.push_back(m);
      end
  
@@ -164,7 +164,7 @@ index 62e2b10..3f26231 100644
      // Outputs sampled at this edge: requests, replays, then fills
      if (mesh_out_valid === 1'b1) begin
        answer_plan p;
-@@ -512,6 +529,15 @@ module mshr_tb;
+@@ -515,6 +532,15 @@ module mshr_tb;
      end
    endfunction
  
@@ -180,7 +180,7 @@ index 62e2b10..3f26231 100644
    // Forwards that the model has not seen yet can still reach stage M before a merge
    function automatic void note_forwards_inside();
      model.forwards_inside.delete();
-@@ -660,6 +686,7 @@ module mshr_tb;
+@@ -663,6 +689,7 @@ module mshr_tb;
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
    `include "mshr_tb_merge.svh"
@@ -188,7 +188,7 @@ index 62e2b10..3f26231 100644
  
  
    initial begin
-@@ -695,6 +722,8 @@ module mshr_tb;
+@@ -698,6 +725,8 @@ module mshr_tb;
          $display("run %s", runs[i]);
        if (runs[i] == "merge")
          run_merge();
@@ -198,7 +198,7 @@ index 62e2b10..3f26231 100644
          run_test(runs[i]);
      end
 diff --git a/tb/mshr_tb_merge.svh b/tb/mshr_tb_merge.svh
-index 1caecaf..33b8b7e 100644
+index 57df876..c3a8d7f 100644
 --- a/tb/mshr_tb_merge.svh
 +++ b/tb/mshr_tb_merge.svh
 @@ -364,6 +364,9 @@
@@ -211,7 +211,7 @@ index 1caecaf..33b8b7e 100644
      // The old generation's answer is dropped and the new entry's merge is answered
      miss(a, new_ctx(0, 0, 0), 2);
      send_data(stale, 0, 0, 0, 0);
-@@ -1065,6 +1068,7 @@
+@@ -1058,6 +1061,7 @@
      string names[$];
      string only;
      int failures_before;
@@ -219,7 +219,7 @@ index 1caecaf..33b8b7e 100644
      merge_plan_t plan;
      if (!$value$plusargs("merge_rounds=%d", merge_rounds))
        merge_rounds = 8;
-@@ -1076,6 +1080,13 @@
+@@ -1069,6 +1073,13 @@
      u_l2.ready_percent = 100;
      u_l2.line_checks = 1;
  
@@ -681,10 +681,21 @@ index 0000000..2904637
 +    check_idle("merge_on end");
 +  endtask
 diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
-index 0533438..6572e0d 100644
+index 0d591b9..6f52218 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
-@@ -627,9 +627,9 @@
+@@ -643,8 +643,8 @@
+         seen = replays_of(a, since);
+         expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
+ 
+-        // In the final revision a miss that A2 decides before the release can merge into the entry with no chain
+-        if (model.final_revision && !chain && edge_from_release < 0 && (seen == "5" || seen == "6"))
++        // While merging is on, a miss that A2 decides before the release can merge into the entry with no chain
++        if (model.final_revision && model.merge_on && !chain && edge_from_release < 0 && (seen == "5" || seen == "6"))
+           expected = seen;
+         $display("alloc_at_release: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests",
+                  chain, edge_from_release, seen, requests);
+@@ -760,9 +760,9 @@
      open_line(3, 0, 0, 0, a, t);
      u_l2.hold_replay(80);
  
@@ -697,9 +708,10 @@ index 0533438..6572e0d 100644
      if (u_l2.backlog() == 0)
        fail("retry_queue_full: eight refused misses taken while replay_ready was low");
 diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
+index d79a220..d3363d5 100644
 --- a/tests/xprop/xprop_tb.sv
 +++ b/tests/xprop/xprop_tb.sv
-@@ -14,6 +14,11 @@
+@@ -14,6 +14,11 @@ module xprop_tb;
    localparam int CORE_SETTLE = 3;
    localparam int AXI_SETTLE = 3;
  
@@ -711,7 +723,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
    logic clk = 0;
    logic cfg_clk = 0;
    logic rst_n = 0;
-@@ -29,6 +34,8 @@
+@@ -29,6 +34,8 @@ module xprop_tb;
    wire axi_arready;
    wire axi_bvalid;
    wire axi_rvalid;
@@ -720,7 +732,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
  
    // Run clk at 850 MHz and cfg_clk at half that, rising together
    always #(CLK_PERIOD / 2) clk = ~clk;
-@@ -79,12 +86,12 @@
+@@ -79,12 +86,12 @@ module xprop_tb;
      .axi_bvalid(axi_bvalid),
      .axi_bready(1'b0),
      .axi_bresp(),
@@ -737,7 +749,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
      .axi_rresp()
    );
  
-@@ -144,6 +151,7 @@
+@@ -144,6 +151,7 @@ module xprop_tb;
  
    // Power-on reset, then release rst_n and later cfg_rst_n
    int failed;
@@ -745,7 +757,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
    initial begin
      for (int index = 0; index < OUTPUTS; index++) begin
        unknown[index] = 0;
-@@ -159,6 +167,21 @@
+@@ -159,6 +167,21 @@ module xprop_tb;
      $display("xprop: cfg_rst_n released at clk edge %0d", clk_edges);
      repeat (RUN_CYCLES) @(negedge clk);
  
@@ -767,7 +779,7 @@ diff --git a/tests/xprop/xprop_tb.sv b/tests/xprop/xprop_tb.sv
      // Report each output that failed
      failed = 0;
      for (int index = 0; index < OUTPUTS; index++) begin
-@@ -168,10 +191,14 @@
+@@ -168,10 +191,14 @@ module xprop_tb;
          failed++;
        end
      end
