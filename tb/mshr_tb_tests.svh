@@ -477,6 +477,59 @@
     check_idle("ordering end");
   endtask
 
+  // A second miss around the release edge of its line's entry
+  // An entry with an empty chain is released at the edge at which the L2 samples its last fill beat, and one that
+  // drains a chained FwdGetS at the edge after that record's handshake. A miss accepted up to that edge gets a
+  // Retry and a later one a new entry. The Retry and the chained record may leave in either order.
+  task automatic release_sweep(string where);
+    bit [41:0] a;
+    bit [9:0] t;
+    int base;
+    int since;
+    int reached;
+
+    for (int chain = 0; chain < 2; chain++) begin
+      reached = 0;
+      for (int offset = 3 + 3 * chain; offset <= 9 + 5 * chain; offset++) begin
+        bit [45:0] ctx;
+        int release_edge;
+        int edge_from_release;
+        int requests;
+        string seen;
+        string expected;
+        open_line(offset % 4, 1, 0, 0, a, t);
+        since = cycle;
+        base = cycle + 4;
+        if (chain)
+          send_forward(OP_FWDGETS, a, 0, 0);
+        send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        ctx = new_ctx(1, 0, 0);
+        miss(a, ctx, base + offset - cycle);
+
+        // Take the release edge of the first entry, before a second entry of the line can be released
+        while (!(model.released_at.exists(a) && model.released_at[a] >= since) && cycle < since + 100)
+          @(negedge clk);
+        release_edge = chain ? replayed_at(a, since, REPLAY_FWDGETS) + 1 : model.filled_at[a];
+        wait_quiet(where, 300);
+        edge_from_release = accepted_at[ctx] - release_edge;
+        requests = request_count(a) - 1;
+        seen = replays_of(a, since);
+        expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
+        $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
+                 chain, edge_from_release, seen, requests);
+        if (edge_from_release >= -1 && edge_from_release <= 1)
+          reached |= 1 << (edge_from_release + 1);
+        if (sorted_types(seen) != expected || requests != ((edge_from_release <= 0) ? 0 : 1))
+          fail($sformatf("%s: chain of %0d, miss accepted %0d edges after the release got replays %s and %0d requests, expected %s and %0d",
+                         where, chain, edge_from_release, seen, requests, expected, (edge_from_release <= 0) ? 0 : 1));
+      end
+      if (reached != 7)
+        fail($sformatf("%s: chain of %0d, misses accepted -1 to 1 edges after the release not all reached (%b)",
+                       where, chain, reached));
+    end
+  endtask
+
   // Allocation against live and in-flight entries, entry choice, full bank, and R3
   task automatic run_alloc();
     bit [41:0] a;
@@ -609,51 +662,8 @@
       wait_quiet("alloc_around_completion", 300);
     end
 
-    // A second miss around the release edge of its line's entry
-    // An entry with an empty chain is released at the edge at which the L2 samples its last fill beat, and one that
-    // drains a chained FwdGetS at the edge after that record's handshake. A miss accepted up to that edge gets a
-    // Retry and a later one a new entry. The Retry and the chained record may leave in either order.
     $display("case alloc_at_release");
-    for (int chain = 0; chain < 2; chain++) begin
-      reached = 0;
-      for (int offset = 3 + 3 * chain; offset <= 9 + 5 * chain; offset++) begin
-        bit [45:0] ctx;
-        int release_edge;
-        int edge_from_release;
-        int requests;
-        string seen;
-        string expected;
-        open_line(offset % 4, 1, 0, 0, a, t);
-        since = cycle;
-        base = cycle + 4;
-        if (chain)
-          send_forward(OP_FWDGETS, a, 0, 0);
-        send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
-        send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
-        ctx = new_ctx(1, 0, 0);
-        miss(a, ctx, base + offset - cycle);
-
-        // Take the release edge of the first entry, before a second entry of the line can be released
-        while (!(model.released_at.exists(a) && model.released_at[a] >= since) && cycle < since + 100)
-          @(negedge clk);
-        release_edge = chain ? replayed_at(a, since, REPLAY_FWDGETS) + 1 : model.filled_at[a];
-        wait_quiet("alloc_at_release", 300);
-        edge_from_release = accepted_at[ctx] - release_edge;
-        requests = request_count(a) - 1;
-        seen = replays_of(a, since);
-        expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
-        $display("alloc_at_release: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests",
-                 chain, edge_from_release, seen, requests);
-        if (edge_from_release >= -1 && edge_from_release <= 1)
-          reached |= 1 << (edge_from_release + 1);
-        if (sorted_types(seen) != expected || requests != ((edge_from_release <= 0) ? 0 : 1))
-          fail($sformatf("alloc_at_release: chain of %0d, miss accepted %0d edges after the release got replays %s and %0d requests, expected %s and %0d",
-                         chain, edge_from_release, seen, requests, expected, (edge_from_release <= 0) ? 0 : 1));
-      end
-      if (reached != 7)
-        fail($sformatf("alloc_at_release: chain of %0d, misses accepted -1 to 1 edges after the release not all reached (%b)",
-                       chain, reached));
-    end
+    release_sweep("alloc_at_release");
 
     // Two misses wait in the skid buffer across the release edge while A2 holds a refusal for the retry queue
     // Every miss is a GetM onto a GetS entry, so each gets a Retry in every revision.
