@@ -235,10 +235,10 @@ index 57df876..c3a8d7f 100644
                "held_fill_dropped", "stale_fwdgets_downgrades", "merge_recheck_dropped", "merge_against_fwdgetm",
 diff --git a/tb/mshr_tb_merge_on.svh b/tb/mshr_tb_merge_on.svh
 new file mode 100644
-index 0000000..2904637
+index 0000000..d2185b5
 --- /dev/null
 +++ b/tb/mshr_tb_merge_on.svh
-@@ -0,0 +1,441 @@
+@@ -0,0 +1,450 @@
 +// Merge-on bit cases
 +
 +  localparam bit [31:0] CONFIG_ALL_ONES = 32'hFF7F_7FFF;
@@ -638,6 +638,14 @@ index 0000000..2904637
 +    merge_on_finished = 1;
 +  end
 +
++  // The release-edge sweep of the alloc run with merging on
++  // A miss accepted at the release edge must get a Retry, not a merge and not a new entry.
++  task automatic merge_on_at_release();
++    set_merge_on(1);
++    release_sweep("merge_on_at_release");
++    set_merge_on(0);
++  endtask
++
 +  task automatic run_merge_on();
 +    merge_on_requested = 1;
 +    wait (merge_on_finished);
@@ -656,7 +664,7 @@ index 0000000..2904637
 +    u_l2.line_checks = 1;
 +    names = '{"merge_on_register", "merge_on_same_traffic", "merge_on_cleared_mid_traffic",
 +              "merge_on_set_mid_traffic", "merge_on_write_edge", "merge_on_reset_core", "merge_on_reset_cfg",
-+              "merge_on_field_write"};
++              "merge_on_at_release", "merge_on_field_write"};
 +    foreach (names[i]) begin
 +      if (only != "" && names[i] != only)
 +        continue;
@@ -672,6 +680,7 @@ index 0000000..2904637
 +        "merge_on_write_edge": merge_on_write_edge();
 +        "merge_on_reset_core": merge_on_reset_core();
 +        "merge_on_reset_cfg": merge_on_reset_cfg();
++        "merge_on_at_release": merge_on_at_release();
 +        default: merge_on_field_write();
 +      endcase
 +      check_counters(names[i]);
@@ -681,10 +690,10 @@ index 0000000..2904637
 +    check_idle("merge_on end");
 +  endtask
 diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
-index 0d591b9..6f52218 100644
+index 7497509..25886e6 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
-@@ -643,8 +643,8 @@
+@@ -517,8 +517,8 @@
          seen = replays_of(a, since);
          expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
  
@@ -693,9 +702,9 @@ index 0d591b9..6f52218 100644
 +        // While merging is on, a miss that A2 decides before the release can merge into the entry with no chain
 +        if (model.final_revision && model.merge_on && !chain && edge_from_release < 0 && (seen == "5" || seen == "6"))
            expected = seen;
-         $display("alloc_at_release: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests",
+         $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
                   chain, edge_from_release, seen, requests);
-@@ -760,9 +760,9 @@
+@@ -770,9 +770,9 @@
      open_line(3, 0, 0, 0, a, t);
      u_l2.hold_replay(80);
  
