@@ -213,6 +213,7 @@ package mshr_ref_pkg;
     // Entries and queues
     ref_entry slot[BANKS][MAX_ENTRIES];
     int freed_cycle[BANKS][MAX_ENTRIES];
+    int release_edge_of[BANKS][MAX_ENTRIES];
     ref_entry live[bit [41:0]];
     int live_count[BANKS];
     int records_used[BANKS];
@@ -279,6 +280,7 @@ package mshr_ref_pkg;
         for (int i = 0; i < MAX_ENTRIES; i++) begin
           slot[b][i] = null;
           freed_cycle[b][i] = cycle - 1000;
+          release_edge_of[b][i] = cycle - 1000;
         end
       end
       live.delete();
@@ -353,10 +355,26 @@ package mshr_ref_pkg;
     // Bank in which stage A2 allocates in this cycle, or -1
     int allocating_bank = -1;
 
+    // Acceptance edge of the first miss behind the one in A2, if any
+    int next_accepted = 1 << 30;
+
+    // Entries that a miss in A2 can take
+    // A released entry is taken only from the cycle after its release edge, and not while a miss accepted up to
+    // that edge waits behind the miss in A2.
+    function int open_entries(int bank, int cycle);
+      int count;
+      count = entries - live_count[bank];
+      for (int i = 0; i < entries; i++)
+        if (slot[bank][i] == null
+            && (release_edge_of[bank][i] >= cycle - 1 || next_accepted <= release_edge_of[bank][i]))
+          count--;
+      return count;
+    endfunction
+
     // Refusal rules of a miss in stage A2, for a miss accepted at edge accepted
     // A line's entry stays in the intake compare up to its release edge, and a forward of the line that left the
     // port after the miss was accepted refuses it as if it were still queued.
-    function bit refuses(bit [41:0] addr, int accepted);
+    function bit refuses(bit [41:0] addr, int accepted, int cycle);
       int bank;
       bank = addr[1:0];
       if (live.exists(addr))
@@ -365,7 +383,7 @@ package mshr_ref_pkg;
         return 1;
       if (forward_sent_at.exists(addr) && forward_sent_at[addr] >= accepted)
         return 1;
-      if (live_count[bank] >= entries)
+      if (open_entries(bank, cycle) <= 0)
         return 1;
       if (free_records(bank) < reserved(bank) + 2)
         return 1;
@@ -383,7 +401,7 @@ package mshr_ref_pkg;
       bit refuse;
       ref_entry e;
       bank = addr[1:0];
-      refuse = refuses(addr, accepted);
+      refuse = refuses(addr, accepted, cycle);
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
@@ -643,6 +661,7 @@ package mshr_ref_pkg;
       if (e.index >= 0) begin
         slot[e.bank][e.index] = null;
         freed_cycle[e.bank][e.index] = cycle;
+        release_edge_of[e.bank][e.index] = release_edge;
       end
     endfunction
 

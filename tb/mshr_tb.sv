@@ -386,8 +386,9 @@ module mshr_tb;
 
     // A miss that allocates in stage A2 at this edge tightens its bank's append rule
     model.allocating_bank = -1;
+    model.next_accepted = (alloc_pipe.size() > 1) ? alloc_pipe[1].accepted : 1 << 30;
     if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle
-        && !model.refuses(alloc_pipe[0].addr, alloc_pipe[0].accepted))
+        && !model.refuses(alloc_pipe[0].addr, alloc_pipe[0].accepted, cycle))
       model.allocating_bank = alloc_pipe[0].addr[1:0];
 
     // The forward in the register goes once a record is there
@@ -403,6 +404,7 @@ module mshr_tb;
       model.register_addr = forward_register[0].flit[41:0];
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
       m = alloc_pipe.pop_front();
+      model.next_accepted = (alloc_pipe.size() != 0) ? alloc_pipe[0].accepted : 1 << 30;
       model.miss(cycle, m.accepted, m.addr, m.ctx);
     end
 
