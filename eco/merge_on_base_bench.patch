@@ -8,7 +8,7 @@
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -269,6 +270,7 @@
+@@ -270,6 +271,7 @@
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -16,7 +16,7 @@
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -761,11 +763,12 @@
+@@ -780,11 +782,12 @@
  
      // Register contents
      function bit [31:0] config_value();

@@ -12,7 +12,7 @@ index d0b26fb..08b6d1b 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mshr_ref.sv b/model/mshr_ref.sv
-index 95bcb57..0ae623c 100644
+index 059ddea..f734973 100644
 --- a/model/mshr_ref.sv
 +++ b/model/mshr_ref.sv
 @@ -24,6 +24,9 @@ package mshr_ref_pkg;
@@ -42,7 +42,7 @@ index 95bcb57..0ae623c 100644
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -330,6 +336,10 @@ package mshr_ref_pkg;
+@@ -331,6 +337,10 @@ package mshr_ref_pkg;
      string merge_reason[bit [45:0]];
      int window_retries[WINDOWS];
  
@@ -53,7 +53,7 @@ index 95bcb57..0ae623c 100644
      function new(int entries_per_bank);
        entries = entries_per_bank;
        free_margin = 6;
-@@ -366,6 +376,9 @@ package mshr_ref_pkg;
+@@ -367,6 +377,9 @@ package mshr_ref_pkg;
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -63,7 +63,7 @@ index 95bcb57..0ae623c 100644
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -479,18 +492,37 @@ package mshr_ref_pkg;
+@@ -497,18 +510,37 @@ package mshr_ref_pkg;
        return 0;
      endfunction
  
@@ -103,7 +103,7 @@ index 95bcb57..0ae623c 100644
          merge_miss(cycle, addr, ctx, last_freed[addr], 1);
          return;
        end
-@@ -1192,9 +1224,10 @@ package mshr_ref_pkg;
+@@ -1211,9 +1243,10 @@ package mshr_ref_pkg;
  
      // Register contents
      function bit [31:0] config_value();
@@ -116,7 +116,7 @@ index 95bcb57..0ae623c 100644
        node_id = value[6:0];
        home_base = value[14:8];
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index c6dd147..c53782a 100644
+index 93715dc..1aee278 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
 @@ -271,6 +271,11 @@ module mshr_tb;
@@ -149,7 +149,7 @@ index c6dd147..c53782a 100644
      if (model_on)
        monitor_edge();
      if (checks_on && !core_in_reset)
-@@ -452,6 +461,14 @@ module mshr_tb;
+@@ -454,6 +463,14 @@ module mshr_tb;
        alloc_pipe.push_back(m);
      end
  
@@ -164,7 +164,7 @@ index c6dd147..c53782a 100644
      // Outputs sampled at this edge: requests, replays, then fills
      if (mesh_out_valid === 1'b1) begin
        answer_plan p;
-@@ -515,6 +532,15 @@ module mshr_tb;
+@@ -517,6 +534,15 @@ module mshr_tb;
      end
    endfunction
  
@@ -180,7 +180,7 @@ index c6dd147..c53782a 100644
    // Forwards that the model has not seen yet can still reach stage M before a merge
    function automatic void note_forwards_inside();
      model.forwards_inside.delete();
-@@ -663,6 +689,7 @@ module mshr_tb;
+@@ -665,6 +691,7 @@ module mshr_tb;
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
    `include "mshr_tb_merge.svh"
@@ -188,7 +188,7 @@ index c6dd147..c53782a 100644
  
  
    initial begin
-@@ -698,6 +725,8 @@ module mshr_tb;
+@@ -700,6 +727,8 @@ module mshr_tb;
          $display("run %s", runs[i]);
        if (runs[i] == "merge")
          run_merge();
