@@ -12,7 +12,7 @@ index d0b26fb..08b6d1b 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mshr_ref.sv b/model/mshr_ref.sv
-index 95b744a..5adf17a 100644
+index 059ddea..f734973 100644
 --- a/model/mshr_ref.sv
 +++ b/model/mshr_ref.sv
 @@ -24,6 +24,9 @@ package mshr_ref_pkg;
@@ -42,7 +42,7 @@ index 95b744a..5adf17a 100644
      bit [2:0] generation;
      int dropped;
      int errors;
-@@ -325,6 +331,10 @@ package mshr_ref_pkg;
+@@ -331,6 +337,10 @@ package mshr_ref_pkg;
      string merge_reason[bit [45:0]];
      int window_retries[WINDOWS];
  
@@ -53,7 +53,7 @@ index 95b744a..5adf17a 100644
      function new(int entries_per_bank);
        entries = entries_per_bank;
        free_margin = 6;
-@@ -361,6 +371,9 @@ package mshr_ref_pkg;
+@@ -367,6 +377,9 @@ package mshr_ref_pkg;
        home_base = 7'd0;
        home_mask = 7'h3F;
        fill_wait = 8'd16;
@@ -63,7 +63,7 @@ index 95b744a..5adf17a 100644
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -466,18 +479,37 @@ package mshr_ref_pkg;
+@@ -497,18 +510,37 @@ package mshr_ref_pkg;
        return 0;
      endfunction
  
@@ -85,7 +85,7 @@ index 95b744a..5adf17a 100644
      // Miss in stage A2
 +    // It takes MERGE_ON as the edge that loaded it into A2 found it. The model places that edge one edge after
 +    // acceptance, which holds while nothing holds A2, so the cases change the bit only then.
-     function void miss(int cycle, bit [41:0] addr, bit [45:0] ctx);
+     function void miss(int cycle, int accepted, bit [41:0] addr, bit [45:0] ctx);
        int bank;
        bit refuse;
 +      bit merging;
@@ -103,7 +103,7 @@ index 95b744a..5adf17a 100644
          merge_miss(cycle, addr, ctx, last_freed[addr], 1);
          return;
        end
-@@ -1174,9 +1206,10 @@ package mshr_ref_pkg;
+@@ -1211,9 +1243,10 @@ package mshr_ref_pkg;
  
      // Register contents
      function bit [31:0] config_value();
@@ -116,12 +116,12 @@ index 95b744a..5adf17a 100644
        node_id = value[6:0];
        home_base = value[14:8];
 diff --git a/tb/mshr_tb.sv b/tb/mshr_tb.sv
-index cb57255..6cb34d8 100644
+index 8aceeec..76b431d 100644
 --- a/tb/mshr_tb.sv
 +++ b/tb/mshr_tb.sv
-@@ -269,6 +269,11 @@ module mshr_tb;
+@@ -271,6 +271,11 @@ module mshr_tb;
+   bit offer_open;
    int fill_end_at[bit [41:0]];
-   int requests_to[bit [41:0]];
  
 +  // CONFIG writes as the AXI4-Lite port takes them, for MERGE_ON
 +  int config_handshake_at;
@@ -131,7 +131,7 @@ index cb57255..6cb34d8 100644
    initial begin
      cycle = 0;
      failures = 0;
-@@ -282,6 +287,9 @@ module mshr_tb;
+@@ -284,6 +289,9 @@ module mshr_tb;
      cfg_release_cycle = 1 << 30;
      fill_beat0_seen = 0;
      offer_open = 0;
@@ -141,7 +141,7 @@ index cb57255..6cb34d8 100644
      model = new(ENTRIES);
      model.final_revision = $test$plusargs("revision=final");
      directory = new;
-@@ -299,6 +307,7 @@ module mshr_tb;
+@@ -301,6 +309,7 @@ module mshr_tb;
      if (cycle >= trace_from && cycle <= trace_to)
        trace_edge();
      check_reset_outputs();
@@ -149,7 +149,7 @@ index cb57255..6cb34d8 100644
      log_axi();
      if (model_on)
        monitor_edge();
-@@ -490,6 +499,14 @@ module mshr_tb;
+@@ -495,6 +504,14 @@ module mshr_tb;
        alloc_pipe.push_back(m);
      end
  
@@ -164,7 +164,7 @@ index cb57255..6cb34d8 100644
      // Outputs sampled at this edge: requests, replays, then fills
      if (mesh_out_valid === 1'b1) begin
        answer_plan p;
-@@ -553,6 +570,15 @@ module mshr_tb;
+@@ -558,6 +575,15 @@ module mshr_tb;
      end
    endfunction
  
@@ -180,7 +180,7 @@ index cb57255..6cb34d8 100644
    // Forwards that the model has not seen yet can still reach stage M before a merge
    function automatic void note_forwards_inside();
      model.forwards_inside.delete();
-@@ -699,6 +725,7 @@ module mshr_tb;
+@@ -704,6 +730,7 @@ module mshr_tb;
    `include "mshr_tb_steps.svh"
    `include "mshr_tb_tests.svh"
    `include "mshr_tb_merge.svh"
@@ -188,7 +188,7 @@ index cb57255..6cb34d8 100644
  
  
    initial begin
-@@ -734,6 +761,8 @@ module mshr_tb;
+@@ -739,6 +766,8 @@ module mshr_tb;
          $display("run %s", runs[i]);
        if (runs[i] == "merge")
          run_merge();
@@ -198,7 +198,7 @@ index cb57255..6cb34d8 100644
          run_test(runs[i]);
      end
 diff --git a/tb/mshr_tb_merge.svh b/tb/mshr_tb_merge.svh
-index 1caecaf..33b8b7e 100644
+index 57df876..c3a8d7f 100644
 --- a/tb/mshr_tb_merge.svh
 +++ b/tb/mshr_tb_merge.svh
 @@ -364,6 +364,9 @@
@@ -211,7 +211,7 @@ index 1caecaf..33b8b7e 100644
      // The old generation's answer is dropped and the new entry's merge is answered
      miss(a, new_ctx(0, 0, 0), 2);
      send_data(stale, 0, 0, 0, 0);
-@@ -1065,6 +1068,7 @@
+@@ -1058,6 +1061,7 @@
      string names[$];
      string only;
      int failures_before;
@@ -219,7 +219,7 @@ index 1caecaf..33b8b7e 100644
      merge_plan_t plan;
      if (!$value$plusargs("merge_rounds=%d", merge_rounds))
        merge_rounds = 8;
-@@ -1076,6 +1080,13 @@
+@@ -1069,6 +1073,13 @@
      u_l2.ready_percent = 100;
      u_l2.line_checks = 1;
  
@@ -235,10 +235,10 @@ index 1caecaf..33b8b7e 100644
                "held_fill_dropped", "stale_fwdgets_downgrades", "merge_recheck_dropped", "merge_against_fwdgetm",
 diff --git a/tb/mshr_tb_merge_on.svh b/tb/mshr_tb_merge_on.svh
 new file mode 100644
-index 0000000..2904637
+index 0000000..d2185b5
 --- /dev/null
 +++ b/tb/mshr_tb_merge_on.svh
-@@ -0,0 +1,441 @@
+@@ -0,0 +1,450 @@
 +// Merge-on bit cases
 +
 +  localparam bit [31:0] CONFIG_ALL_ONES = 32'hFF7F_7FFF;
@@ -638,6 +638,14 @@ index 0000000..2904637
 +    merge_on_finished = 1;
 +  end
 +
++  // The release-edge sweep of the alloc run with merging on
++  // A miss accepted at the release edge must get a Retry, not a merge and not a new entry.
++  task automatic merge_on_at_release();
++    set_merge_on(1);
++    release_sweep("merge_on_at_release");
++    set_merge_on(0);
++  endtask
++
 +  task automatic run_merge_on();
 +    merge_on_requested = 1;
 +    wait (merge_on_finished);
@@ -656,7 +664,7 @@ index 0000000..2904637
 +    u_l2.line_checks = 1;
 +    names = '{"merge_on_register", "merge_on_same_traffic", "merge_on_cleared_mid_traffic",
 +              "merge_on_set_mid_traffic", "merge_on_write_edge", "merge_on_reset_core", "merge_on_reset_cfg",
-+              "merge_on_field_write"};
++              "merge_on_at_release", "merge_on_field_write"};
 +    foreach (names[i]) begin
 +      if (only != "" && names[i] != only)
 +        continue;
@@ -672,6 +680,7 @@ index 0000000..2904637
 +        "merge_on_write_edge": merge_on_write_edge();
 +        "merge_on_reset_core": merge_on_reset_core();
 +        "merge_on_reset_cfg": merge_on_reset_cfg();
++        "merge_on_at_release": merge_on_at_release();
 +        default: merge_on_field_write();
 +      endcase
 +      check_counters(names[i]);
@@ -681,10 +690,21 @@ index 0000000..2904637
 +    check_idle("merge_on end");
 +  endtask
 diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
-index 892f9f7..a827431 100644
+index cb73033..e929167 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
-@@ -627,9 +627,9 @@
+@@ -517,8 +517,8 @@
+         seen = replays_of(a, since);
+         expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
+ 
+-        // In the final revision a miss that A2 decides before the release can merge into the entry with no chain
+-        if (model.final_revision && !chain && edge_from_release < 0 && (seen == "5" || seen == "6"))
++        // While merging is on, a miss that A2 decides before the release can merge into the entry with no chain
++        if (model.final_revision && model.merge_on && !chain && edge_from_release < 0 && (seen == "5" || seen == "6"))
+           expected = seen;
+         $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
+                  chain, edge_from_release, seen, requests);
+@@ -770,9 +770,9 @@
      open_line(3, 0, 0, 0, a, t);
      u_l2.hold_replay(80);
  

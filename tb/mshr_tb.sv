@@ -257,6 +257,10 @@ module mshr_tb;
   int forwards_outstanding[bit [41:0]];
   int dup_hold[bit [41:0]];
 
+  // Acceptance edge of each miss context and request flits by line, for the directed cases
+  int accepted_at[bit [45:0]];
+  int requests_to[bit [41:0]];
+
   initial begin
     cycle = 0;
     failures = 0;
@@ -423,7 +427,9 @@ module mshr_tb;
 
     // A miss that allocates in stage A2 at this edge tightens its bank's append rule
     model.allocating_bank = -1;
-    if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle && !model.refuses(alloc_pipe[0].addr))
+    model.next_accepted = (alloc_pipe.size() > 1) ? alloc_pipe[1].accepted : 1 << 30;
+    if (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle
+        && !model.refuses(alloc_pipe[0].addr, alloc_pipe[0].accepted, cycle))
       model.allocating_bank = alloc_pipe[0].addr[1:0];
 
     // The forward in the register goes once a record is there
@@ -439,7 +445,8 @@ module mshr_tb;
       model.register_addr = forward_register[0].flit[41:0];
     while (alloc_pipe.size() != 0 && alloc_pipe[0].accepted + 3 <= cycle) begin
       m = alloc_pipe.pop_front();
-      model.miss(cycle, m.addr, m.ctx);
+      model.next_accepted = (alloc_pipe.size() != 0) ? alloc_pipe[0].accepted : 1 << 30;
+      model.miss(cycle, m.accepted, m.addr, m.ctx);
     end
 
     // Inputs sampled at this edge, north flits only while the clk logic runs
@@ -460,6 +467,7 @@ module mshr_tb;
       m.accepted = cycle;
       m.addr = alloc_addr;
       m.ctx = alloc_ctx;
+      accepted_at[alloc_ctx] = cycle;
       alloc_pipe.push_back(m);
     end
 
@@ -468,6 +476,9 @@ module mshr_tb;
       answer_plan p;
       egress_log.push_back(cycle);
       model.request_out(cycle, mesh_out_flit);
+      if (!requests_to.exists(mesh_out_flit[41:0]))
+        requests_to[mesh_out_flit[41:0]] = 0;
+      requests_to[mesh_out_flit[41:0]]++;
       p = directory.on_request(cycle, mesh_out_flit);
     end
     if (replay_valid === 1'b1 && replay_ready === 1'b1) begin

@@ -477,6 +477,59 @@
     check_idle("ordering end");
   endtask
 
+  // A second miss around the release edge of its line's entry
+  // An entry with an empty chain is released at the edge at which the L2 samples its last fill beat, and one that
+  // drains a chained FwdGetS at the edge after that record's handshake. A miss accepted up to that edge gets a
+  // Retry and a later one a new entry. The Retry and the chained record may leave in either order.
+  task automatic release_sweep(string where);
+    bit [41:0] a;
+    bit [9:0] t;
+    int base;
+    int since;
+    int reached;
+
+    for (int chain = 0; chain < 2; chain++) begin
+      reached = 0;
+      for (int offset = 3 + 3 * chain; offset <= 9 + 5 * chain; offset++) begin
+        bit [45:0] ctx;
+        int release_edge;
+        int edge_from_release;
+        int requests;
+        string seen;
+        string expected;
+        open_line(offset % 4, 1, 0, 0, a, t);
+        since = cycle;
+        base = cycle + 4;
+        if (chain)
+          send_forward(OP_FWDGETS, a, 0, 0);
+        send_at(base, VC_RESPONSE, KIND_HEAD, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        send_at(base + 1, VC_RESPONSE, KIND_TAIL, data_flit(1, t, 6'd0, 1, home_directory::random_beat()));
+        ctx = new_ctx(1, 0, 0);
+        miss(a, ctx, base + offset - cycle);
+
+        // Take the release edge of the first entry, before a second entry of the line can be released
+        while (!(model.released_at.exists(a) && model.released_at[a] >= since) && cycle < since + 100)
+          @(negedge clk);
+        release_edge = chain ? replayed_at(a, since, REPLAY_FWDGETS) + 1 : model.filled_at[a];
+        wait_quiet(where, 300);
+        edge_from_release = accepted_at[ctx] - release_edge;
+        requests = request_count(a) - 1;
+        seen = replays_of(a, since);
+        expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
+        $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
+                 chain, edge_from_release, seen, requests);
+        if (edge_from_release >= -1 && edge_from_release <= 1)
+          reached |= 1 << (edge_from_release + 1);
+        if (sorted_types(seen) != expected || requests != ((edge_from_release <= 0) ? 0 : 1))
+          fail($sformatf("%s: chain of %0d, miss accepted %0d edges after the release got replays %s and %0d requests, expected %s and %0d",
+                         where, chain, edge_from_release, seen, requests, expected, (edge_from_release <= 0) ? 0 : 1));
+      end
+      if (reached != 7)
+        fail($sformatf("%s: chain of %0d, misses accepted -1 to 1 edges after the release not all reached (%b)",
+                       where, chain, reached));
+    end
+  endtask
+
   // Allocation against live and in-flight entries, entry choice, full bank, and R3
   task automatic run_alloc();
     bit [41:0] a;
@@ -486,6 +539,8 @@
     bit [41:0] opened[$];
     bit [9:0] txns[$];
     int base;
+    int since;
+    int reached;
 
     u_router.strict_order = 1;
     u_l2.ready_percent = 100;
@@ -542,6 +597,58 @@
     end
     check_counters("alloc_beside_queued_forward");
 
+    // An owned upgrade around the edge at which a FwdGetM of its held epoch, which found no entry, transfers
+    // The L2 offered the miss before it saw the forward, so a forward that transfers from the acceptance edge to
+    // the decision edge two edges later must refuse the miss like one still queued.
+    $display("case alloc_upgrade_beside_sent_forward");
+    reached = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
+      bit [45:0] ctx;
+      int spacing;
+      string seen;
+      a = fresh_line((offset + 2) % 4);
+      ctx = new_ctx(1, 1, offset[0]);
+      since = cycle;
+      base = cycle + 12;
+      send_at(base, VC_FORWARD, KIND_SINGLE, some_forward(OP_FWDGETM, a, offset[0]));
+      miss(a, ctx, base + offset - cycle);
+      wait_quiet("alloc_upgrade_beside_sent_forward", 300);
+      spacing = replayed_at(a, since, REPLAY_FWDGETM) - accepted_at[ctx];
+      seen = replays_of(a, since);
+      $display("alloc_upgrade_beside_sent_forward: FwdGetM sent %0d edges after the acceptance, replays %s, %0d requests",
+               spacing, seen, request_count(a));
+      if (spacing >= 0 && spacing <= 2) begin
+        reached |= 1 << spacing;
+        if (seen != "13" || request_count(a) != 0)
+          fail($sformatf("alloc_upgrade_beside_sent_forward: FwdGetM sent %0d edges after the acceptance, replays %s and %0d requests, expected 13 and none",
+                         spacing, seen, request_count(a)));
+      end
+    end
+    if (reached != 7)
+      fail($sformatf("alloc_upgrade_beside_sent_forward: FwdGetM sent 0 to 2 edges after the acceptance not all reached (%b)", reached));
+
+    // A miss refused for a queued forward waits in A2 for the retry queue while that forward transfers
+    // The FwdGetM waits in the port's output register, and three GetM misses onto a GetS entry fill the buffer and the
+    // retry queue. Such misses are refused in every revision.
+    $display("case alloc_refused_past_sent_forward");
+    for (int bank = 0; bank < 4; bank++) begin
+      open_line(bank, 0, 0, 0, a, t);
+      b = fresh_line((bank + 1) % 4);
+      since = cycle;
+      u_l2.hold_replay(60);
+      send_forward(OP_FWDGETM, b, 0, 0);
+      wait_cycles(12);
+      for (int k = 0; k < 3; k++)
+        miss(a, new_ctx(1, 0, 0), 0);
+      miss(b, new_ctx(1, 1, 0), 0);
+      wait_quiet("alloc_refused_past_sent_forward", 300);
+      expect_replays(b, since, "13", "alloc_refused_past_sent_forward");
+      if (request_count(b) != 0)
+        fail($sformatf("alloc_refused_past_sent_forward: request for line %h after its refusal", b));
+      send_data(t, 0, 0, 0, 0);
+      wait_quiet("alloc_refused_past_sent_forward drain", 300);
+    end
+
     $display("case alloc_around_completion");
     for (int offset = -3; offset <= 3; offset++) begin
       open_line(2, 1, 0, 0, a, t);
@@ -553,6 +660,38 @@
       u_l2.hold_replay(base + 30 - cycle);
       miss(a, new_ctx(0, 0, 0), base + 1 + offset - cycle);
       wait_quiet("alloc_around_completion", 300);
+    end
+
+    $display("case alloc_at_release");
+    release_sweep("alloc_at_release");
+
+    // Two misses wait in the skid buffer across the release edge while A2 holds a refusal for the retry queue
+    // Every miss is a GetM onto a GetS entry, so each gets a Retry in every revision.
+    $display("case alloc_skid_at_release");
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [41:0] x;
+      bit [9:0] tx;
+      open_line(bank, 0, 0, 0, a, t);
+      open_line((bank + 2) % 4, 0, 0, 0, x, tx);
+      since = cycle;
+      u_l2.hold_replay(80);
+      for (int k = 0; k < 5; k++)
+        miss(a, new_ctx(1, 0, 0), 0);
+      miss(x, new_ctx(1, 0, 0), 0);
+      miss(x, new_ctx(1, 0, 1), 0);
+      wait_cycles(30);
+      if (u_l2.backlog() != 0 || alloc_ready !== 1'b0)
+        fail("alloc_skid_at_release: the skid buffer does not hold both misses");
+      send_data(tx, 1, 0, 1, 0);
+      wait_cycles(20);
+      if (!model.filled_at.exists(x) || model.filled_at[x] < since || model.filled_at[x] >= u_l2.ready_low_until)
+        fail("alloc_skid_at_release: the line was not filled while A2 held");
+      wait_quiet("alloc_skid_at_release", 300);
+      expect_replays(x, since, "33", "alloc_skid_at_release");
+      if (request_count(x) != 1)
+        fail($sformatf("alloc_skid_at_release: %0d requests for line %h, expected its first alone", request_count(x), x));
+      send_data(t, 0, 0, 0, 0);
+      wait_quiet("alloc_skid_at_release drain", 300);
     end
 
     $display("case alloc_back_to_back");
@@ -1311,6 +1450,77 @@
     wait_quiet("ack_fill", 1200);
   endtask
 
+  // An ack-completed fill of bank 1 while stage A2 holds a miss of the bank
+  // The held miss is a refusal that waits for the retry queue with replay_ready low, or an allocation that waits for
+  // the request FIFO with no VC 0 credit coming back. Neither uses an SRAM, so the fill must not wait for it.
+  task automatic ack_fill_behind_a2(bit fifo_full, string where);
+    bit [41:0] a;
+    bit [41:0] refused_line;
+    bit [9:0] t;
+    bit [9:0] u;
+    int sent;
+    int deadline;
+    int replays_before;
+    int requests_before;
+
+    reg_write(REG_CONFIG, {8'd16, 24'h3F0000});
+    open_line(1, 1, 0, 0, a, t);
+    send_data(t, 1, 1, 0, 0);
+    wait_cycles(12);
+
+    // Hold a miss of bank 1 in stage A2
+    // With the router's eight VC 0 credits spent, sixteen misses of the other banks leave or fill the request FIFO.
+    if (fifo_full) begin
+      u_router.egress_stall = 1;
+      directory.automatic_answers = 0;
+      for (int k = 0; k < 16; k++)
+        miss(fresh_line((k % 3 == 0) ? 0 : k % 3 + 1), new_ctx(k[0], 0, 0), 0);
+      for (int k = 0; k < 3; k++)
+        miss(fresh_line(1), new_ctx(k[0], 0, 0), 0);
+    end
+    else begin
+      u_l2.hold_replay(1000);
+      open_line(1, 0, 0, 0, refused_line, u);
+      for (int k = 0; k < 7; k++)
+        miss(refused_line, new_ctx(1, 0, 0), 0);
+    end
+    wait_cycles(40);
+    if (alloc_ready !== 1'b0)
+      fail($sformatf("%s: alloc_ready high, so stage A2 holds no miss", where));
+
+    // Complete the line by its ack and wait for the fill
+    replays_before = replay_log.size();
+    requests_before = egress_log.size();
+    sent = cycle;
+    deadline = cycle + int'(model.fill_wait) + 40;
+    send_ack(t, 0);
+    while (!model.filled_at.exists(a) && cycle < deadline)
+      @(negedge clk);
+    if (!model.filled_at.exists(a))
+      fail($sformatf("%s: no fill of line %h within %0d cycles of its last ack", where, a, deadline - sent));
+    else
+      $display("%s: fill of line %h sampled %0d cycles after its last ack was sent", where, a,
+               model.filled_at[a] - sent);
+    if (!fifo_full && replay_log.size() != replays_before)
+      fail($sformatf("%s: a replay transferred while replay_ready was held low", where));
+    if (fifo_full && egress_log.size() != requests_before)
+      fail($sformatf("%s: a request flit left with no VC 0 credit returned", where));
+
+    // Let the held misses go
+    if (fifo_full) begin
+      u_router.egress_stall = 0;
+      directory.automatic_answers = 1;
+      wait_requests(where, 300);
+      foreach (directory.plans[p])
+        directory.release_line(p, cycle);
+    end
+    else begin
+      u_l2.ready_low_until = cycle;
+      send_data(u, 0, 0, 0, 0);
+    end
+    wait_quiet(where, 1500);
+  endtask
+
   task automatic run_fill_wait();
     int wait_values[3] = '{16, 4, 60};
 
@@ -1338,6 +1548,12 @@
       send_ack(t, 5);
       wait_quiet("ack_fill_idle", 200);
     end
+
+    // An ack-completed fill does not wait for a miss that stage A2 holds
+    $display("case ack_fill_behind_refusal");
+    ack_fill_behind_a2(0, "ack_fill_behind_refusal");
+    $display("case ack_fill_behind_full_fifo");
+    ack_fill_behind_a2(1, "ack_fill_behind_full_fifo");
     check_idle("fill_wait end");
   endtask
 
