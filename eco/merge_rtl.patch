@@ -610,7 +610,7 @@ index 9723f7b..7fccb5d 100644
        end
      end
 diff --git a/rtl/mshr_entry.sv b/rtl/mshr_entry.sv
-index 286f9f7..73f181d 100644
+index c764ae4..8e56763 100644
 --- a/rtl/mshr_entry.sv
 +++ b/rtl/mshr_entry.sv
 @@ -41,6 +41,9 @@ module mshr_entry

@@ -124,7 +124,7 @@ module mshr_entry
       linger <= '0;
     end else if (release_entry) begin
       linger <= intake_count;
-    end else if (intake_advance) begin
+    end else if (lingering && intake_advance) begin
       linger <= linger - 2'd1;
     end
   end
