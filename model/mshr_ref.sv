@@ -358,6 +358,10 @@ package mshr_ref_pkg;
     // Acceptance edge of the first miss behind the one in A2, if any
     int next_accepted = 1 << 30;
 
+    // Line and acceptance edge of the miss decided last
+    bit [41:0] last_miss_addr;
+    int last_miss_accepted = -1000;
+
     // Entries that a miss in A2 can take
     // A released entry is taken only from the cycle after its release edge, and not while a miss accepted up to
     // that edge waits behind the miss in A2.
@@ -372,14 +376,17 @@ package mshr_ref_pkg;
     endfunction
 
     // Refusal rules of a miss in stage A2, for a miss accepted at edge accepted
-    // A line's entry stays in the intake compare up to its release edge, and a forward of the line that left the
-    // port after the miss was accepted refuses it as if it were still queued.
+    // A line's entry stays in the intake compare up to its release edge, a miss accepted right behind one of the same
+    // line meets it in A2 whatever its outcome, and a forward of the line that left the port after the miss was
+    // accepted refuses it as if it were still queued.
     function bit refuses(bit [41:0] addr, int accepted, int cycle);
       int bank;
       bank = addr[1:0];
       if (live.exists(addr))
         return 1;
       if (released_at.exists(addr) && released_at[addr] >= accepted)
+        return 1;
+      if (addr == last_miss_addr && accepted <= last_miss_accepted + 1)
         return 1;
       if (forward_sent_at.exists(addr) && forward_sent_at[addr] >= accepted)
         return 1;
@@ -402,6 +409,8 @@ package mshr_ref_pkg;
       ref_entry e;
       bank = addr[1:0];
       refuse = refuses(addr, accepted, cycle);
+      last_miss_addr = addr;
+      last_miss_accepted = accepted;
       if (refuse) begin
         retry_expect.push_back('{addr: addr, ctx: ctx});
         retries = saturate(retries + 1);
