@@ -16,7 +16,7 @@
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -780,11 +782,12 @@
+@@ -789,11 +791,12 @@
  
      // Register contents
      function bit [31:0] config_value();

@@ -12,7 +12,7 @@ index d0b26fb..08b6d1b 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mshr_ref.sv b/model/mshr_ref.sv
-index 059ddea..f734973 100644
+index 76b803b..91595f9 100644
 --- a/model/mshr_ref.sv
 +++ b/model/mshr_ref.sv
 @@ -24,6 +24,9 @@ package mshr_ref_pkg;
@@ -63,7 +63,7 @@ index 059ddea..f734973 100644
        dropped = 0;
        errors = 0;
        retries = 0;
-@@ -497,18 +510,37 @@ package mshr_ref_pkg;
+@@ -504,18 +517,37 @@ package mshr_ref_pkg;
        return 0;
      endfunction
  
@@ -103,7 +103,7 @@ index 059ddea..f734973 100644
          merge_miss(cycle, addr, ctx, last_freed[addr], 1);
          return;
        end
-@@ -1211,9 +1243,10 @@ package mshr_ref_pkg;
+@@ -1220,9 +1252,10 @@ package mshr_ref_pkg;
  
      // Register contents
      function bit [31:0] config_value();
