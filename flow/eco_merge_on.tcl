@@ -137,10 +137,50 @@ if {[llength $config_select] != 1} {
   error "eco: NODE_ID bit 0 reaches [llength $config_select] read mux gates"
 }
 
+# Find the term that holds a register's value
+# Synthesis may fold the hold mux of a register into the logic of its next state, so the register's own value
+# can enter more than one AND pair of that logic. Each pair must hold it with the same term.
+proc hold_term {register depth} {
+  set terms {}
+  set nets [list [[$register findITerm D] getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gate [$driver getInst]
+      if {$gate eq $register || ![regexp {^(AO|OA)[0-9]} [[$gate getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[lindex [logic_source [$iterm getNet]] 0] eq $register} {
+          set pin [[$iterm getMTerm] getName]
+          if {![regexp {^[A-Z][0-9]$} $pin] || [[$gate getMaster] findMTerm [partner $pin]] eq "NULL"} {
+            error "eco: [$register getName] enters [$gate getName] on $pin, which pairs with no other input"
+          }
+          lappend terms [net_at $gate [partner $pin]]
+        } else {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  set terms [lsort -unique $terms]
+  if {[llength $terms] != 1} {
+    error "eco: [$register getName] is held by [llength $terms] terms"
+  }
+  return [lindex $terms 0]
+}
+
 # Find the hit flag of stage A2 and its hold term
 set hit_flag [register_named {u_intake.a2_hit}]
-lassign [next_state_gate $hit_flag AO222*] hit_gate held_pin
-set hit_hold [net_at $hit_gate [partner $held_pin]]
+set hit_hold [hold_term $hit_flag 3]
 set hit_next [net_at $hit_flag D]
 
 puts "eco: CONFIG write [$config_write getName], hold [$config_hold getName]"
