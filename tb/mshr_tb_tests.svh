@@ -353,6 +353,8 @@
       expect_replays(a, since, "120", "owned_cleared");
     end
 
+    epoch_every_entry();
+
     // Every entry of every bank in six rounds, so that each takes both opcodes, both epochs and the Inv and epoch rules
     // In the last two rounds each owned entry first takes a FwdGetM for its held ownership and gives it away.
     $display("case entry_sweep");
@@ -475,6 +477,55 @@
     wait_quiet("r2_wait_ready", 300);
     expect_replays(a, since, "01021", "r2_wait_ready");
     check_idle("ordering end");
+  endtask
+
+  // Every entry of every bank holds an owned upgrade of each epoch in turn
+  // The data is held back until every forward has reached its entry, so that each meets a WAIT entry.
+  task automatic epoch_every_entry();
+    bit [41:0] a;
+    int since;
+
+    $display("case epoch_every_entry");
+    for (int held = 0; held < 2; held++) begin
+      bit [41:0] lines[$];
+      int waited;
+      directory.automatic_answers = 0;
+      for (int k = 0; k < 4 * ENTRIES; k++) begin
+        a = fresh_line(k % 4);
+        lines.push_back(a);
+        miss(a, new_ctx(1, 1, held[0]), 0);
+      end
+      wait_requests("epoch_every_entry requests", 600);
+      foreach (lines[i])
+        if (!directory.plans.exists(lines[i]))
+          fail($sformatf("epoch_every_entry: line %h of bank %0d got no entry in an empty block", lines[i], i % 4));
+
+      // Send the other epoch first, appended, then the held one, replayed at once
+      since = cycle;
+      foreach (lines[i]) begin
+        send_forward(OP_FWDGETM, lines[i], !held[0], 0, 2);
+        send_forward(OP_FWDGETS, lines[i], held[0], 0);
+      end
+      waited = 0;
+      while ((u_router.backlog() != 0 || forward_wait.size() != 0 || forward_register.size() != 0) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(8);
+      $display("epoch_every_entry: epoch %0d, %0d forwards in after %0d cycles", held, 2 * lines.size(), cycle - since);
+
+      // Answer every line with the new epoch
+      foreach (lines[i])
+        if (directory.plans.exists(lines[i]))
+          send_data(directory.plans[lines[i]].txn, 1, 0, !held[0], 0);
+      directory.clear();
+      directory.automatic_answers = 1;
+      wait_quiet("epoch_every_entry", 1500);
+      foreach (lines[i]) begin
+        expect_replays(lines[i], since, "01", $sformatf("epoch_every_entry epoch %0d bank %0d", held, i % 4));
+        expect_fill_state(lines[i], FILL_EXCLUSIVE, "epoch_every_entry");
+      end
+    end
   endtask
 
   // A second miss around the release edge of its line's entry
@@ -1085,6 +1136,8 @@
     wait_quiet("r4_stale_answers", 1500);
     check_counters("r4_stale_answers");
 
+    reset_first_miss_sweep();
+
     // An AXI read in flight when rst_n falls is answered, and its response waits through the reset
     $display("case rst_axi_answered");
     begin
@@ -1129,6 +1182,42 @@
     test_mode = 1'b0;
     random_traffic(300, 40, 20, 0);
     check_idle("reset_core end");
+  endtask
+
+  // Every entry of a bank is live at a reset, and the first miss after the release goes to one of their lines
+  // A fresh set of lines fills the bank before each reset, so that the k-th line lands in the same entry each
+  // time and every entry is probed once.
+  task automatic reset_first_miss_sweep();
+    bit [41:0] a;
+    bit [9:0] t;
+
+    $display("case rst_first_miss_stale");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        bit [41:0] lines[$];
+        directory.automatic_answers = 0;
+        for (int i = 0; i < ENTRIES; i++) begin
+          a = fresh_line(bank);
+          lines.push_back(a);
+          miss(a, new_ctx(i[0], 0, 0), 0);
+        end
+        wait_requests("rst_first_miss_stale requests", 400);
+        foreach (lines[i])
+          if (!directory.plans.exists(lines[i]))
+            fail($sformatf("rst_first_miss_stale: line %h of bank %0d got no entry in an empty bank", lines[i], bank));
+        directory.clear();
+        directory.automatic_answers = 1;
+        core_reset(5, 0);
+
+        // Offer the probe from the release
+        a = lines[k];
+        miss(a, new_ctx(k[0], 0, 0), 0);
+        wait_request(a, t);
+        wait_quiet("rst_first_miss_stale", 400);
+      end
+      $display("rst_first_miss_stale: bank %0d, %0d resets", bank, ENTRIES);
+    end
+    check_counters("rst_first_miss_stale");
   endtask
 
   // Edge name relative to edge a of the last reset
