@@ -658,7 +658,11 @@ register or an SRAM word but never an output, for any input sequence, so no
 bench case can catch them. They stay listed as survivors, and the table gives
 the reason for each. The numbers are those of that run's ``mutants.csv``. The
 fourth survivor, the disown term of bank 3 entry 0, is caught by
-``test=ordering/owned_cleared``.
+``test=ordering/owned_cleared``. Two survivors of a later draw, the stored
+epoch of bank 0 entry 4 and the reset value of ``linger`` in bank 2 entry 11,
+are caught by ``test=ordering/epoch_every_entry`` and
+``test=reset_core/rst_first_miss_stale``, which cover every entry of every
+bank. Line numbers below are those of the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +687,7 @@ fourth survivor, the disown term of bank 3 entry 0, is caught by
    * - 95
      - Bank 0, condition ``slot_valid[1]`` inverted where a chain record lands
        and the port accepts the first replay slot in the same cycle
-       (``rtl/mshr_bank.sv``, line 925).
+       (``rtl/mshr_bank.sv``, line 931).
      - The change only affects what the second slot loads in that cycle. The
        slots fill in order, so their valid bits are 00, 01 or 11, and the
        walk starts a read only while the slots and the read in flight hold
@@ -692,12 +696,12 @@ fourth survivor, the disown term of bank 3 entry 0, is caught by
        mutant loads the landing record into it as well as into the first
        slot. The arbiter takes a bank's item only while it is valid, so an
        empty slot never reaches the replay port, and the second slot is
-       loaded again before it fills. The coverage check agrees: lines 925 to
-       927, where the second slot is full, are the only lines that no bench
+       loaded again before it fills. The coverage check agrees: lines 931 to
+       933, where the second slot is full, are the only lines that no bench
        run reaches.
    * - 110
      - Bank 2 entry 10, bit 1 of ``fill_age + 2'd1`` inverted
-       (``rtl/mshr_entry.sv``, line 145).
+       (``rtl/mshr_entry.sv``, line 164).
      - The age of an ack-completed fill then runs 0, 3, 2 instead of 0, 1, 2.
        It is cleared when the line completes and stops at 2, and only the
        value 2 is used, to mark the fill overdue. The values 1 and 3 both keep
