@@ -690,10 +690,10 @@ index 0000000..d2185b5
 +    check_idle("merge_on end");
 +  endtask
 diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
-index cb73033..e929167 100644
+index 6d7ba86..cc6f512 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
-@@ -517,8 +517,8 @@
+@@ -568,8 +568,8 @@
          seen = replays_of(a, since);
          expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
  
@@ -704,7 +704,7 @@ index cb73033..e929167 100644
            expected = seen;
          $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
                   chain, edge_from_release, seen, requests);
-@@ -770,9 +770,9 @@
+@@ -821,9 +821,9 @@
      open_line(3, 0, 0, 0, a, t);
      u_l2.hold_replay(80);
  
