@@ -20,6 +20,24 @@ its ``clk`` tree. Its timing model assumes that both pins see their edges at
 the same time, so any skew between the two pins at the chip level must come
 out of the chip's own clock budget. There are no asynchronous clocks.
 
+The paths between ``clk`` and ``cfg_clk`` inside the control registers are not
+arcs of the timing models, so the chip's timer cannot check them. The table
+gives how far the ``clk`` edge may trail or lead the ``cfg_clk`` edge at the
+block's pins before one of them fails. Trailing is bound by the setup of the
+``clk`` to ``cfg_clk`` paths and the hold of the ``cfg_clk`` to ``clk`` paths,
+leading by the other two. The figures come from ``make crossing-margins``, which
+times the routed block with the parasitics of the timing models, the
+constraints' uncertainties and an ideal edge at both clock pins, one corner a
+run (``runs/repairs_layout.rst``).
+
+========================  ===============  ===============  ===============  ===============
+revision                  trail at SS      lead at SS       trail at FF      lead at FF
+========================  ===============  ===============  ===============  ===============
+base                      105.8 ps         48.9 ps          30.3 ps          28.0 ps
+final                     117.4 ps         28.9 ps          37.2 ps          15.0 ps
+merge-on (``final_eco``)  100.3 ps         28.7 ps          32.1 ps          14.8 ps
+========================  ===============  ===============  ===============  ===============
+
 In function, tie ``scan_en`` and ``test_mode`` to 0. In scan shift, both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Chains 0 to 14
 hold the ``clk`` flops and chain 15 the ``cfg_clk`` flops. The chains invert,
