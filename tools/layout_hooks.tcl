@@ -12,6 +12,12 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Route in detail with some nets first
+# laypnr routes the -first_nets first and lets them give way last.
+proc route_first {nets args} {
+  detailed_route {*}$args -first_nets $nets
+}
+
 # Count the violations of the routed design
 # Returns an empty string where laypnr printed no count.
 proc count_route_violations {report} {
