@@ -34,8 +34,8 @@ puts "detailed route: [llength $sram_nets] SRAM nets first"
 
 # Route on M2 to M7
 # Pins on M1 are reached from M2, and M8 and M9 carry only the grid.
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1 -first_nets $sram_nets
+route_first $sram_nets -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -output_drc $reports/route_drc.rpt -verbose 1
 
 # Count the violations afresh
 set violations [count_route_violations $reports/route_drc_check.rpt]
