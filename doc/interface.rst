@@ -971,7 +971,8 @@ later than that, so that the AXI4-Lite port can finish its last transfer first
 (see `Reset of rst_n alone`_). A third synchronizer brings ``cfg_rst_n`` into
 the ``clk`` domain for the generation rule. With ``test_mode`` at 1 the pins
 bypass the synchronizers and the delay, so the logic sees each reset pin
-directly. That is for scan only, and the timing below holds with ``test_mode``
+directly, but for the AXI4-Lite port's view of ``rst_n``, which is always the
+synchronizer's. That is for scan only, and the timing below holds with ``test_mode``
 at 0.
 
 Timing
@@ -1014,8 +1015,9 @@ a+4 and answered as at any other time: a write takes effect before the reset
 clears CONFIG, and a read returns the registers as they stood then. A response
 in progress is kept until the master takes it. A ready can rise at the first
 ``cfg_clk`` edge after d, and the first handshake after the reset is one
-``cfg_clk`` cycle later. With ``test_mode`` at 1, a handshake at the first
-``cfg_clk`` edge after ``rst_n`` falls is served after the release.
+``cfg_clk`` cycle later. With ``test_mode`` at 1 the ``clk`` logic sees the
+pin at once while the port still sees the synchronizer, so a handshake at the
+first ``cfg_clk`` edge after ``rst_n`` falls is served after the release.
 
 Reset of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,8 @@ module reset_sync #(
   end
 
   // Bypass the flops in test mode
+  // The early view is the synchronizer's alone, so that the other clock domain samples a flop and never the pin.
   assign rst = test_mode ? ~reset_n_in : asserted;
-  assign rst_seen = test_mode ? ~reset_n_in : stage2;
+  assign rst_seen = stage2;
 
 endmodule
