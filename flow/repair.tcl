@@ -13,8 +13,31 @@ if {[info exists ::env(SPARE_CELLS)]} {
 source $flow_dir/timing.tcl
 
 # Buffer the ports
-# Sign-off wants a buffer at every port that switches, and repair keeps these.
+# Sign-off wants a buffer at every port that switches. Setup repair at a margin took the buffers of two inputs of
+# the final into the logic behind them, so they are kept from any change.
 buffer_ports
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      lappend port_buffers [$iterm getInst]
+    }
+  } elseif {[$net getFirstOutput] ne "NULL"} {
+    lappend port_buffers [[$net getFirstOutput] getInst]
+  }
+}
+set kept 0
+foreach inst [lsort -unique $port_buffers] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "repair: $kept port buffers kept"
 
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
