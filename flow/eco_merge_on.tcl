@@ -137,10 +137,11 @@ if {[llength $config_select] != 1} {
   error "eco: NODE_ID bit 0 reaches [llength $config_select] read mux gates"
 }
 
-# Find the term that holds a register's value
+# Find the terms that hold a register's value
 # Synthesis may fold the hold mux of a register into the logic of its next state, so the register's own value
-# can enter more than one AND pair of that logic. Each pair must hold it with the same term.
-proc hold_term {register depth} {
+# can enter more than one AND pair of that logic, or an OR pair, which holds it with the complement of a term.
+# Returns the partners of its AND pairs, and nothing if it enters an OR pair or no pair at all.
+proc hold_terms {register depth} {
   set terms {}
   set nets [list [[$register findITerm D] getNet]]
   for {set level 0} {$level < $depth} {incr level} {
@@ -151,42 +152,57 @@ proc hold_term {register depth} {
         continue
       }
       set gate [$driver getInst]
-      if {$gate eq $register || ![regexp {^(AO|OA)[0-9]} [[$gate getMaster] getName]]} {
+      set kind [[$gate getMaster] getName]
+      if {$gate eq $register || ![regexp {^(AO|OA)} $kind]} {
         continue
       }
       foreach iterm [$gate getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
-        if {[lindex [logic_source [$iterm getNet]] 0] eq $register} {
-          set pin [[$iterm getMTerm] getName]
-          if {![regexp {^[A-Z][0-9]$} $pin] || [[$gate getMaster] findMTerm [partner $pin]] eq "NULL"} {
-            error "eco: [$register getName] enters [$gate getName] on $pin, which pairs with no other input"
-          }
-          lappend terms [net_at $gate [partner $pin]]
-        } else {
+        if {[lindex [logic_source [$iterm getNet]] 0] ne $register} {
           lappend next [$iterm getNet]
+          continue
         }
+        set pin [[$iterm getMTerm] getName]
+        set paired [expr {[string length $pin] == 2 && [string is digit [string index $pin 1]]}]
+        if {![string match AO* $kind] || !$paired || [[$gate getMaster] findMTerm [partner $pin]] eq "NULL"} {
+          return {}
+        }
+        lappend terms [net_at $gate [partner $pin]]
       }
     }
     set nets $next
   }
-  set terms [lsort -unique $terms]
-  if {[llength $terms] != 1} {
-    error "eco: [$register getName] is held by [llength $terms] terms"
-  }
-  return [lindex $terms 0]
+  return [lsort -unique $terms]
 }
 
 # Find the hit flag of stage A2 and its hold term
+# The flag loads in the same cycles as the A2 address and context, so where its own logic hides the term, one of
+# those registers gives it. Equivalence of the merge-on netlist with its RTL proves the choice.
 set hit_flag [register_named {u_intake.a2_hit}]
-set hit_hold [hold_term $hit_flag 3]
+set hit_hold {}
+set hold_source {}
+foreach name [concat {u_intake.a2_hit} [lmap bit {0 1 2 3 4 5 6 7} {string cat "u_intake.a2_ctx\[" $bit "\]"}]] {
+  if {[catch {register_named $name} register]} {
+    continue
+  }
+  set terms [hold_terms $register 3]
+  if {[llength $terms] == 1} {
+    set hit_hold [lindex $terms 0]
+    set hold_source [$register getName]
+    break
+  }
+}
+if {$hit_hold eq {}} {
+  error "eco: no register of stage A2 shows its hold term in one AND pair"
+}
 set hit_next [net_at $hit_flag D]
 
 puts "eco: CONFIG write [$config_write getName], hold [$config_hold getName]"
 puts "eco: AXI capture [$capture_accept getName], hold [$capture_hold getName]"
 puts "eco: read term [$read_term getName], CONFIG select [$config_select getName]"
-puts "eco: A2 hit [$hit_next getName], hold [$hit_hold getName]"
+puts "eco: A2 hit [$hit_next getName], hold [$hit_hold getName] from $hold_source"
 
 # Choose the clusters
 # Each role takes the nearest cluster of its group that still has the kinds it needs.
