@@ -56,3 +56,11 @@ EQUIV_VERDICT = grep Verdict $(EQUIV_DIR)/equiv.log
 
 # Versions
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR_TOOL) -version; $(SIM) --version; $(EQUIV) --version
+
+# Bench built from a design description's file list: {top}, {obj} and {files} stand for the top, folder and list
+# The simulator takes Verilator's options and writes a Verilator make file. The C++ is built at -O0, because at -O1
+# the build of the bench's longest initial block had not finished after 30 minutes, and the runs are short.
+BENCH_BUILD = $(SIM) verilate --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench \
+	--top-module {top} --Mdir {obj} -o bench -f {files} \
+	&& $(MAKE) -s -C {obj} -f Vbench.mk -j $(SIGNOFF_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=
