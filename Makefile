@@ -241,14 +241,9 @@ signoff-final-eco-bench:
 
 # Run every case of the base bench on the merge-on revision's RTL
 # The copy takes the RTL patches of final_eco and the base bench, whose model learns CONFIG bit 7 from a patch of
-# its own. Verilator builds it as sign-off does, but at -O0, because at -O1 the C++ build of the bench's longest
-# initial block had not finished after 30 minutes, and the runs are short.
+# its own. The simulator builds it with sign-off's options (BENCH_BUILD).
 BASE_CASES_DIR := build/final_eco/base_cases
 BASE_CASES_PATCHES := eco/merge_rtl.patch eco/merge_on_rtl.patch eco/merge_on_base_bench.patch
-BENCH_BUILD = verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench \
-	--top-module {top} --Mdir {obj} -o bench -f {files} \
-	&& $(MAKE) -s -C {obj} -f Vbench.mk -j $(SIGNOFF_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=
 
 bench-base-cases:
 	@scripts/eco_sources --out $(BASE_CASES_DIR) $(BASE_CASES_PATCHES)
