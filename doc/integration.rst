@@ -28,14 +28,14 @@ block's pins before one of them fails. Trailing is bound by the setup of the
 leading by the other two. The figures come from ``make crossing-margins``, which
 times the routed block with the parasitics of the timing models, the
 constraints' uncertainties and an ideal edge at both clock pins, one corner a
-run (``runs/repairs_layout.rst``).
+run, on the layouts signed off at commit 04d4c1f (``runs/repairs_layout.rst``).
 
 ========================  ===============  ===============  ===============  ===============
 revision                  trail at SS      lead at SS       trail at FF      lead at FF
 ========================  ===============  ===============  ===============  ===============
-base                      105.8 ps         48.9 ps          30.3 ps          28.0 ps
-final                     117.4 ps         28.9 ps          37.2 ps          15.0 ps
-merge-on (``final_eco``)  100.3 ps         28.7 ps          32.1 ps          14.8 ps
+base                      88.1 ps          48.4 ps          27.6 ps          24.2 ps
+final                     127.5 ps         22.2 ps          45.2 ps          7.8 ps
+merge-on (``final_eco``)  119.1 ps         22.1 ps          44.8 ps          7.8 ps
 ========================  ===============  ===============  ===============  ===============
 
 In function, tie ``scan_en`` and ``test_mode`` to 0. In scan shift, both

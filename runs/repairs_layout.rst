@@ -29,8 +29,8 @@ the repaired RTL; the failing lines are in the commit messages of the cases.
 Layout
 ------
 
-The stages and settings are those of the earlier layouts, with two changes
-that the repaired netlists needed.
+The stages and settings are those of the earlier layouts, with the changes
+below, which the repaired netlists needed.
 
 Detailed routing of the base left one fault, three in the check: an
 end-of-line spacing fault on M6 between two nets (``net2406``, ``net2408``)
@@ -40,45 +40,70 @@ keeps the sound wires, left the same fault. With those two nets routed first
 the route closed, and so it did with every net of an SRAM pin routed first
 (2,593 nets): the SRAM pins sit side by side on M4 at the macro edges, and
 their ways in are the tightest in the block. ``flow/detail_route.tcl`` now
-routes the SRAM nets first in every revision (commit 69fee56). The final's
-route closed both ways.
+routes the SRAM nets first in every revision, through a router hook in
+``tools/`` (commits 69fee56 and d3de54e).
+
+The first whole sign-off of the merge-on revision on the repaired RTL (commit
+dad05e3, stopped once these had failed) failed two checks:
+
+* electrical: ``port_buffers: 2 ports meet logic with no buffer or pad
+  between: alloc_valid, replay_ready``. Setup repair at the final's 45 ps
+  margin had taken the two port buffers into the logic behind them (the base,
+  repaired at a zero margin, kept them). ``flow/repair.tcl`` now makes every
+  port buffer dont_touch once it is placed (commit 83f129d).
+* crossings: ``rst_n to u_cfg.core_resetting: stage 1 of 2 must feed one
+  flip-flop of its own clock and nothing else``. The AXI4-Lite port's view of
+  the reset went through the test-mode bypass, which synthesis built with a
+  consensus term that the case analysis of ``test_mode`` cannot block, so the
+  ``cfg_clk`` flop was taken for the first stage of a synchronizer of the pin.
+  The port now samples the synchronizer's flop alone in every mode (commit
+  53be172).
+
+A partial sign-off (``--only crossings,electrical``) passed both on the next
+merge-on layout, and so did the whole sign-offs of all three revisions.
 
 The merge-on stage finds its nets by the structure that synthesis gives the
-registers it changes. On the repaired final, synthesis builds the load of
-``u_cfg.response_data[7]`` through an OAI21 over an AO21, where the stage
-looked for an AO21 over an AOI21, and folds the hold mux of ``u_intake.a2_hit``
-into the logic of its next state, where it looked for one AO222. The stage now
-takes either form of the read data (commit cad47e2), and follows the hit
-flag's own value through the AND pairs of its next state to the one term that
-holds it (commit dad05e3). Equivalence of the merge-on netlist with its RTL
-proves the choice.
+registers it changes, and each RTL change moved that structure. On the
+repaired final, synthesis builds the load of ``u_cfg.response_data[7]`` through
+an OAI21 over an AO21, where the stage looked for an AO21 over an AOI21; the
+stage takes either form (commit cad47e2). The hold mux of ``u_intake.a2_hit``
+was folded first into an AO21 over AND pairs, then into an OAI21 whose OR pair
+holds the flag with the complement of the term. The stage now takes the hold
+term from an AND pair of the flag's own logic, or else from one of the A2
+context registers, which load in the same cycles (commit 04d4c1f); on this
+final it comes from ``a2_ctx[0]``. Equivalence of the merge-on netlist with its
+RTL proves the choice in every case.
 
 Figures at the finish stage
 ---------------------------
 
-The router's timer on the extracted routes, layouts of commit dad05e3 (the
-base was built in a working tree at that commit; the final and merge-on
-layouts are those of the sign-off run below, byte for byte).
+The router's timer on the extracted routes, layouts of commit 04d4c1f, built in
+a working tree at that commit. Each routed DEF is byte for byte that of the
+revision's whole sign-off (``signoff_final_eco_run2.rst``,
+``signoff_final_run4.rst``, ``signoff_run5.rst``).
 
 ===========================  ================  ================  ================
 figure                       base              final             merge-on
 ===========================  ================  ================  ================
-setup slack at SS            +53.5 ps          +82.8 ps          +62.6 ps
-hold slack at FF             +8.7 ps           +6.1 ps           +6.1 ps
-standard cells               74,510            77,398            77,398
-hold cells                   6,045             5,450             5,450
-cell area                    9,839.5 um2       10,632.5 um2      10,632.5 um2
-utilization                  49.78%            52.10%            52.10%
-SLVT share                   1.08%             6.11%             6.11%
+setup slack at SS            +58.1 ps          +76.7 ps          +76.7 ps
+hold slack at FF             +5.2 ps           +0.2 ps           +0.2 ps
+standard cells               74,483            78,292            78,292
+hold cells                   5,923             5,751             5,751
+cell area                    9,842.9 um2       10,690.6 um2      10,690.6 um2
+utilization                  49.79%            52.27%            52.27%
+SLVT share                   4.11%             5.72%             5.72%
 global route overflow        0                 0                 --
 router violations            0                 0                 0
 ===========================  ================  ================  ================
 
-The merge-on revision's worst setup path is the one into ``u_intake.a2_hit``,
-which passes the ECO's gate. The ECO uses 17 spare cells in 8 clusters and
-routes 34 nets again. Its two new short paths read +22.6 ps (``axi_wdata[7]``
-to the capture flop) and +30.4 ps (capture flop to ``MERGE_ON``) of hold at
-FF.
+The final's worst hold path at the finish stage is the input ``alloc_ctx[8]``
+through its port buffer to ``u_intake.second_ctx[8]``, at +0.2 ps; sign-off's
+timer reads it at +2.8 ps in the final and +2.0 ps in the merge-on revision,
+and the base's worst, into a line SRAM's write data, at +2.7 ps. The ECO uses 17 spare cells in 8 clusters
+and routes 34 nets again. Its two new short paths read +27.0 ps
+(``axi_wdata[7]`` to the capture flop) and +35.8 ps (capture flop to
+``MERGE_ON``) of hold at FF in the stage's own timer, and the path into
+``u_intake.a2_hit`` +78.1 ps of setup at SS.
 
 Clock crossing margins
 ----------------------
@@ -91,16 +116,16 @@ how far before.
 ========  ========================  ========================  ========================
 corner    base trail / lead         final trail / lead        merge-on trail / lead
 ========  ========================  ========================  ========================
-SS        105.8 / 48.9 ps           117.4 / 28.9 ps           100.3 / 28.7 ps
-TT        58.5 / 37.1 ps            67.0 / 20.8 ps            56.9 / 20.7 ps
-FF        30.3 / 28.0 ps            37.2 / 15.0 ps            32.1 / 14.8 ps
+SS        88.1 / 48.4 ps            127.5 / 22.2 ps           119.1 / 22.1 ps
+TT        49.9 / 33.4 ps            75.4 / 14.4 ps            72.2 / 14.4 ps
+FF        27.6 / 24.2 ps            45.2 / 7.8 ps             44.8 / 7.8 ps
 ========  ========================  ========================  ========================
 
 Every bound is a hold: ``cfg_clk`` to ``clk`` for the trail and ``clk`` to
 ``cfg_clk`` for the lead. In the merge-on revision the trail is bound by the
-ECO's path from the capture flop (``spare_strip6_flop``) to ``MERGE_ON``
-(``spare_grid0_3_flop``). The reading was checked on the base at FF by moving
-one clock at its source by the margin found (``make crossing-shift``): with
-``cfg_clk`` 28.0 ps late the ``clk`` to ``cfg_clk`` hold read -0.0 ps, and with
-``clk`` 30.3 ps late the ``cfg_clk`` to ``clk`` hold read -0.0 ps, each other
-slack moving by the shift.
+ECO's path from the capture flop to ``MERGE_ON`` at SS and TT. The reading was
+checked on the base of commit dad05e3 at FF by moving one clock at its source
+by the margin found then (``make crossing-shift``): with ``cfg_clk`` 28.0 ps
+late the ``clk`` to ``cfg_clk`` hold read -0.0 ps, and with ``clk`` 30.3 ps
+late the ``cfg_clk`` to ``clk`` hold read -0.0 ps, each other slack moving by
+the shift.

@@ -103,11 +103,22 @@ setup margin          netlist                           sign-off slack          
 final sign-off 3      commit 9096eda, as     262 x 131  whole sign-off,  0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `signoff_final_run3.rst`_
                       final, spares with                SIGNOFF PASS                                          7,199
                       setup margin
-final ECO, merge-on   commit 056867a, final  262 x 131  ECO stage and   0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `final_eco_layout.rst`_
+final ECO, merge-on   commit 056867a, final  262 x 131  ECO stage and    0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `final_eco_layout.rst`_
                       sign-off 3's layout               partial                                               7,199
                                                         sign-off
 final ECO sign-off 1  commit 42d4bab, as     262 x 131  whole sign-off,  0 (+101)  +6.9 at FF  0         0    10,365 +       51.68%       `signoff_final_eco_run1.rst`_
                       the row above                     SIGNOFF PASS                                          7,199
+repaired RTL, base,   commit 124b666         262 x 131  detailed route   --        --          0         3    --             --           `repairs_layout.rst`_
+first route                                             (failed)
+repaired RTL, base    commit 04d4c1f, SRAM   262 x 131  finish           0 (+58)   +5.2 at FF  0         0    9,843 + 7,199  49.79%       `repairs_layout.rst`_
+                      nets first, port
+                      buffers kept
+final ECO sign-off 2  commit 04d4c1f,        262 x 131  whole sign-off,  0 (+87)   +2.0 at FF  0         0    10,567 +       52.27%       `signoff_final_eco_run2.rst`_
+                      repaired RTL                      SIGNOFF PASS                                          7,199
+final sign-off 4      commit 04d4c1f,        262 x 131  whole sign-off,  0 (+87)   +2.8 at FF  0         0    10,567 +       52.27%       `signoff_final_run4.rst`_
+                      repaired RTL                      SIGNOFF PASS                                          7,199
+fifth sign-off, base  commit 04d4c1f,        262 x 131  whole sign-off,  0 (+74)   +2.7 at FF  0         0    9,719 + 7,199  49.79%       `signoff_run5.rst`_
+                      repaired RTL                      SIGNOFF PASS
 ====================  =====================  =========  ===============  ========  ==========  ========  ===  =============  ===========  =============================
 
 The route trials took the layout stages' 16-entry placement through the new
@@ -137,10 +148,9 @@ at FF.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and later runs compare their main figures with it. The
-fourth whole sign-off wrote the base's rows of the present copy. The final's
-rows were written by its third whole sign-off, with spare cells, which replaced
-those of the second (release 1.1's). The merge-on revision's rows were written
-by its first whole sign-off.
+whole sign-offs of the repaired RTL (commit 04d4c1f) wrote all three
+revisions' rows of the present copy: the base's fifth, the final's fourth and
+the merge-on revision's second.
 
 .. _signoff_run1.rst: signoff_run1.rst
 .. _signoff_run2.rst: signoff_run2.rst
@@ -161,3 +171,7 @@ by its first whole sign-off.
 .. _signoff_final_run3.rst: signoff_final_run3.rst
 .. _final_eco_layout.rst: final_eco_layout.rst
 .. _signoff_final_eco_run1.rst: signoff_final_eco_run1.rst
+.. _signoff_final_eco_run2.rst: signoff_final_eco_run2.rst
+.. _signoff_final_run4.rst: signoff_final_run4.rst
+.. _signoff_run5.rst: signoff_run5.rst
+.. _repairs_layout.rst: repairs_layout.rst
