@@ -25,136 +25,113 @@ AXI4-Lite control port on the west edge.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run of commit 1eb5d38
-([runs/release_1_1.rst](runs/release_1_1.rst)): one `make release` on a clean
-checkout, which built both revisions, ran the project's own checks and both
-release sign-offs, and compared the two layouts. The base's routed DEF there is
-byte for byte that of release 1.0, and its GDS too apart from the date stamps,
-so its figures are release 1.0's. The final's layout is new in 1.1 and is byte
-for byte that of its second whole sign-off
-([runs/signoff_final_run2.rst](runs/signoff_final_run2.rst)). Slow corner SS,
-0.63 V, 100 C, with 5% OCV; hold also at TT and FF. Sign-off times the SRAMs by
-their typical-only views, so every path through an SRAM, and the SRAM power, is
-an estimate.
+The RTL of main carries four repairs made after release 1.1, each shown
+failing at the ports by a directed case first: an ack-completed fill no longer
+waits for a miss held in stage A2; a miss is refused for a forward of its line
+that the replay port transfers between the miss's acceptance and its decision;
+a miss accepted up to the edge at which its line's entry is released gets that
+entry's Retry and never a new entry; and the AXI4-Lite port takes no transfer
+at an edge at which the `clk` logic is in reset. The three revisions were laid
+out again on it in the frozen outline ([runs/repairs_layout.rst](runs/repairs_layout.rst)).
 
-| target | limit | base revision, release 1.1 run (1eb5d38) | final revision, release 1.1 run (1eb5d38) |
-|---|---|---|---|
-| core clock, setup slack at SS | 850 MHz, slack >= 0 | +92.4 ps (`func`), +5.97 ns (`shift`) | +91.6 ps (`func`), +5.85 ns (`shift`) |
-| hold slack | >= 0 at every corner | +5.5 ps at FF, +13.5 ps at TT, +21.9 ps at SS | +3.0 ps at FF, +10.9 ps at TT, +18.8 ps at SS |
-| hold slack, timing models | as sign-off, within a few ps | +1.7 ps at FF (session), see below | +2.95 ps at FF on `mesh_in_flit[9]` (sign-off +3.00) |
-| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass |
-| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass |
-| SLVT share | at most 32% | 3.39% | 4.11% |
-| utilization, routed | 50% base, at most 56% final | 49.12% | 51.31% |
-| die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | 35,078 um2, frozen against the base |
-| pins and SRAM places | identical in both revisions | reference | identical (`make compare-layouts`) |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 | signals on M2 to M7 |
-| static drop per rail | 2% | 1.589% VDD, 1.603% VSS | 1.585% VDD, 1.641% VSS |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes |
-| fill latency of a completing beat | at most 6 cycles | 5 cycles | 5 cycles |
-| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | 1.0, 1.0 |
-| line fills | 1 every 2 cycles | 0.5 a cycle | 0.5 a cycle |
-| merges per secondary miss, workload | none | no merge in this revision | 0.744 |
-| bench on the netlists | every run passes | 24 of 24 gate-level runs | 24 of 24 gate-level runs |
-| line and branch coverage | 90% | 99.66%, 99.24% | 99.69%, 99.32% |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| scan shift, every chain | every chain passes | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists |
-| four-state reset check | no control output unknown after reset | 12 of 12 known | 12 of 12 known |
-| power on the workload, TT | none | 80.9 mW | 81.4 mW |
-| standard cells | about 48,000 placed (estimate) | 72,583 routed (`make cell-breakdown`) | 75,142 routed (`make cell-breakdown`) |
+Every sign-off figure below comes from the whole sign-offs of commit 04d4c1f
+on a clean checkout with an empty build folder:
+[runs/signoff_final_eco_run2.rst](runs/signoff_final_eco_run2.rst) for the
+merge-on revision and [runs/signoff_final_run4.rst](runs/signoff_final_run4.rst)
+for the final, and [runs/signoff_run5.rst](runs/signoff_run5.rst) for the base,
+in that order in one checkout, which also compared the three layouts' pins and
+SRAM places. Slow corner SS, 0.63 V, 100 C, with 5% OCV; hold
+also at TT and FF. Sign-off times the SRAMs by their typical-only views, so
+every path through an SRAM, and the SRAM power, is an estimate.
 
-The design is one flat level, so there is no flat timing across a hierarchy to
-add to these figures. The base's timing models were written again in 1.1 from
-its unchanged layout with the extraction that sign-off runs; their session
-reads the `clk` to `cfg_clk` crossings with ideal edges
-([runs/handoff.rst](runs/handoff.rst)).
+| target | limit | base revision (04d4c1f) | final revision (04d4c1f) | merge-on revision (04d4c1f) |
+|---|---|---|---|---|
+| core clock, setup slack at SS | 850 MHz, slack >= 0 | +74.2 ps (`func`), +3.24 ns (`shift`) | +86.8 ps (`func`), +3.28 ns (`shift`) | +86.8 ps (`func`), +3.28 ns (`shift`) |
+| hold slack | >= 0 at every corner | +2.7 ps at FF, +14.4 ps at TT, +24.7 ps at SS | +2.8 ps at FF, +6.9 ps at TT, +13.6 ps at SS | +2.0 ps at FF, +7.3 ps at TT, +14.3 ps at SS |
+| setup and hold uncertainty | 35 ps, 8 ps | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass | as stated; sdc and clocks checks pass |
+| port budgets (mesh, alloc, fill and replay, AXI4-Lite) | 470, 530, 590, 1,180 ps | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass | as stated; constrained and exceptions pass |
+| SLVT share | at most 32% | 4.11% | 5.72% | 5.72% |
+| utilization, routed | 50% base, at most 56% final | 49.79% | 52.27% | 52.27% |
+| die area, outline at freeze | at most 35,078 um2 | 35,078 um2 | 35,078 um2, frozen against the base | 35,078 um2, frozen against the final |
+| pins and SRAM places | identical in every revision | reference | identical (frozen check) | identical (frozen check) |
+| change from the final | metal only | -- | -- | 0 cells added, removed, resized or moved; 35 nets routed again |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 |
+| static drop per rail | 2% | 1.577% VDD, 1.605% VSS | 1.600% VDD, 1.706% VSS | 1.601% VDD, 1.708% VSS |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | 0 violations; LVS passes |
+| fill latency of a completing beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles |
+| ingress, egress throughput | 1 flit per cycle each way | 1.0, 1.0 | 1.0, 1.0 | 1.0, 1.0 |
+| line fills | 1 every 2 cycles | 0.5 a cycle | 0.5 a cycle | 0.5 a cycle |
+| merges per secondary miss, workload | none | no merge in this revision | 0.764 | none: the workload leaves `MERGE_ON` at 0 |
+| bench on the netlists | every run passes | 24 of 24 gate-level runs | 24 of 24 gate-level runs | 24 of 24 gate-level runs |
+| line and branch coverage | 90% | 99.67%, 99.27% | 99.70%, 99.34% | 99.70%, 99.34% |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| scan shift, every chain | every chain passes | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists | 16 of 16, placed and routed netlists |
+| four-state reset check | no control output unknown after reset | 12 of 12 known | 12 of 12 known | 13 of 13 known |
+| power on the workload, TT | none | 81.24 mW | 82.05 mW | 82.09 mW |
+| standard cells | about 48,000 placed (estimate) | 74,483 routed (`make cell-breakdown`) | 78,292 routed (`make cell-breakdown`) | 78,292 routed (`make cell-breakdown`) |
+
+Scan shift, the four-state reset check and the cell counts ran in a working
+tree at the same commit, whose routed DEFs are byte for byte those of the
+sign-offs, on each revision's synthesized, placed and routed netlists (`make
+scan-shift scan-shift-routed xprop xprop-final xprop-routed cell-breakdown`). The merge-on revision's
+reset check also reads CONFIG after reset (0x103F0000, `MERGE_ON` 0). The
+`clk` to `cfg_clk` paths are not arcs of the timing models; the integration
+notes give how far the two clock edges may part at the pins for each revision
+([doc/integration.rst](doc/integration.rst), Clocks).
 
 ## Status
 
-**Release 1.1 is commit 1eb5d38.** Both revisions are **signed off** there in
-the frozen outline: one `make release` on a clean checkout of that commit,
-beside the locked limits and with an empty build folder, ended with
-
-    SIGNOFF PASS mshr-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS mshr-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-both as `signoff run --release`, with the project's own checks and the pin and
-macro comparison passing in the same call
-([runs/release_1_1.rst](runs/release_1_1.rst)). The record check found every
-main figure equal to [runs/signoff.csv](runs/signoff.csv), and
-[signoff/pending](signoff/pending) is empty. Release 1.0 (commit 10c35f3,
-[runs/release_1_0.rst](runs/release_1_0.rst)) is kept as it was recorded.
-
-Release 1.1 changes the final revision only. It corrects three faults of the
-merge that a review of release 1.0 found, each first shown failing by a
-directed case on release 1.0's final RTL ([runs/merge_review.rst](runs/merge_review.rst)):
-merged records could wait without bound for their context read, a duplicate
-miss on the edge right after the miss that allocates its line got a Retry,
-and a miss refused with the retry queue full could still merge later. The
-specification now lists the merged record as a third outcome, states the
-merged records' replay bound and the merge behind a queued forward, and the
-reference model is exact outside windows derived from the pipeline
-([runs/final_bench.rst](runs/final_bench.rst)). The final's synthesis and
-repair no longer use the three-input-term cells that synthesis filled with a
-repeated pin ([runs/twin_inputs.rst](runs/twin_inputs.rst)), which lifted its
-setup slack at SS from +67.8 to +91.6 ps. Its hold slack at FF is +3.0 ps,
-1.9 ps below release 1.0's, on an input port
-([runs/signoff_final_run2.rst](runs/signoff_final_run2.rst)). The layout
-scripts keep to OpenROAD's commands, with the router's own forms in `tools/`,
-and the finish stage names every output
-([runs/portable_flow.rst](runs/portable_flow.rst)). The base's RTL, bench and
-layout are those of release 1.0. `doc/design_review.rst` lists each finding
-with its case, fix and cover.
-
-Open, with figures and causes in the release records: the SRAMs' timing and
-power are typical-only estimates, and the drop counts about four times the
-specification's power for the small SRAMs; the kit has no LVS deck, and the DRC
-deck ran on 76 of the die's 378 windows; two mutants survive in the final
-revision and three in the base, with written arguments; the refusal at the
-re-check by the record margin has no case, and the replay bound's terms for
-other sources are not measured; the pipeline model cannot show the starved
-context read at its size; the base keeps about 16,000 gates with two inputs on
-one net, because its layout stays as released, and the final keeps 1,050
-(269 within one term) in cells that stay in use.
-
-### Since release 1.1
-
-Main holds the content of release 1.2, which is not yet made, so the table
-above stays release 1.1's. Release 1.2 lets the final revision go to tapeout
-before the L2 owner approves the merge's ready timing. The final is laid out
-again with 684 spare cells in 57 clusters ([runs/final_spares.rst](runs/final_spares.rst)),
-and its third whole sign-off passed with `--record`
-([runs/signoff_final_run3.rst](runs/signoff_final_run3.rst)):
-
-    SIGNOFF PASS mshr-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-at +100.9 ps of setup at SS and +6.9 ps of hold at FF, against release 1.1's
-+91.6 and +3.0, and 51.68% utilization. The merge-on revision (`final_eco`)
-then adds CONFIG bit 7, `MERGE_ON`, as a metal-only ECO on those spares: 17
-spare cells in 8 clusters, 34 nets routed again, and no cell added, removed,
-resized or moved ([runs/final_eco_layout.rst](runs/final_eco_layout.rst)).
-Its first whole sign-off passed with `--record`
-([runs/signoff_final_eco_run1.rst](runs/signoff_final_eco_run1.rst)):
+**Main is not a release.** The merge-on revision, the one for tapeout, is
+**signed off** on the repaired RTL:
 
     SIGNOFF PASS mshr-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-with the frozen check's base layers unchanged, the final's worst setup and
-hold paths, and both new short paths above +20 ps of hold at FF.
+The final and the base of the same commit are signed off too, in the same
+checkout, and their layouts are alike in pins and SRAM places
+([runs/signoff_final_run4.rst](runs/signoff_final_run4.rst),
+[runs/signoff_run5.rst](runs/signoff_run5.rst)):
 
-The merge-on revision is the one for tapeout. It comes out of reset with
-`MERGE_ON` at 0, and while every CONFIG write leaves the bit at 0 its
-transfers are the base's, cycle for cycle: the twelve base bench runs pass on
-its RTL ([runs/final_eco_bench.rst](runs/final_eco_bench.rst)). Software sets
-the bit once the ready timing is approved
-([doc/integration.rst](doc/integration.rst)). The base's routed DEF is still
-release 1.0's byte for byte, and its GDS too but for the date stamps, in a
-layout run of commit bcce525.
+    SIGNOFF PASS mshr-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mshr-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+These are three whole sign-offs with `--record`, not a release: no `make
+release` has run on this commit.
+
+The merge-on revision comes out of reset with `MERGE_ON` at 0, and while every
+CONFIG write leaves the bit at 0 its transfers are the base's, cycle for cycle:
+the twelve base bench runs pass on its RTL (`make bench-base-cases`). Software
+sets the bit once the L2 owner approves the merge's ready timing
+([doc/integration.rst](doc/integration.rst)). The bit is a metal-only change on
+the final's spare cells: 17 spares in 8 clusters, 35 nets routed again, and no
+cell added, removed, resized or moved, which sign-off's frozen check confirms
+against the final's routed DEF.
+
+Release 1.1 (commit 1eb5d38, [runs/release_1_1.rst](runs/release_1_1.rst)) and
+release 1.0 (commit 10c35f3, [runs/release_1_0.rst](runs/release_1_0.rst)) are
+kept as they were recorded; their RTL has the four faults above. The spare-cell
+final and the merge-on ECO were first signed off on release 1.1's RTL
+([runs/signoff_final_run3.rst](runs/signoff_final_run3.rst),
+[runs/signoff_final_eco_run1.rst](runs/signoff_final_eco_run1.rst)).
+
+Open, with figures and causes in the records: hold at FF is +2.0 ps in the
+merge-on revision and +2.8 ps in the final, on the input `alloc_ctx[8]` through
+its port buffer, and +2.7 ps in the base, into a line SRAM's write data; the
+hand-off views were rebuilt in the sign-off checkout, but their own timing
+session was not read against sign-off this time; the bound on a waiting
+ack-completed fill in the specification is derived from the RTL and no case
+measures it; the SRAMs' timing and power are
+typical-only estimates, and the drop counts about four times the
+specification's power for the small SRAMs; the kit has no LVS deck, and the DRC
+deck ran on 76 of the die's 378 windows; two mutants survive in every revision,
+with written arguments (`doc/design_review.rst`); no case holds a miss in A2
+while `MERGE_ON` changes, and merging-on power and gate-level runs with the bit
+set were not run.
 
 ![Spare cells in use in the merge-on revision](runs/final_eco.png)
 
-The merge-on revision's routed layout, drawn with `make VARIANT=final_eco
-eco-picture`: the spare clusters in blue, the 17 spare cells that the ECO uses
-in olive, and the wires of their nets alone.
+The merge-on revision's routed layout of commit 04d4c1f, drawn with `make
+VARIANT=final_eco eco-picture`: the spare clusters in blue, the 17 spare cells
+that the ECO uses in olive, and the wires of their nets alone.
 
 ## Using the repository
 
@@ -191,6 +168,7 @@ Other targets:
 | `make signoff` | the three revisions: for each, every stage to GDS and the hand-off views, the project's own checks (utilization, SLVT share, cell breakdown) and the whole sign-off run; then the comparison of their pins and macros |
 | `make release` | the same as `make signoff`, with the sign-off command's release bars (`--release`: every check, nothing open, the main figures within 2% of `runs/signoff.csv`) |
 | `make compare-layouts` | the comparison of the pins and SRAM places of the final and merge-on revisions with the base's, on the routed layouts |
+| `make crossing-margins` | how far the `clk` edge may trail and lead the `cfg_clk` edge at the pins, from the `clk` and `cfg_clk` crossings at SS, TT and FF, in `build/base/flow/reports/crossing_margins.txt` |
 | `make revision-benches` | the benches of the final and merge-on revisions on their patched sources, and the base bench's runs on the merge-on RTL (`make bench-base-cases`) |
 
 Build results go to `build/`, which is never committed. Every stage is redone
@@ -218,11 +196,11 @@ limit to it, which is the only setting that differs between the revisions.
 CI runs the benches of the final and merge-on revisions on their patched
 sources as well (`make revision-benches`). CI cannot afford, for any revision,
 the layout after placement, the views, the own checks on the routed netlist,
-the whole sign-off run or the layout comparison. The whole sign-offs of the
-final and merge-on revisions took 80 and 86 minutes
-([runs/signoff_final_eco_run1.rst](runs/signoff_final_eco_run1.rst)), so
-`make signoff` and `make release`, which run all three, take four to five
-hours.
+the whole sign-off run or the layout comparison. The whole sign-offs of
+commit 04d4c1f took 34 to 37 minutes each, most of it in the audit of the
+`func` mode ([runs/signoff_final_run4.rst](runs/signoff_final_run4.rst)), where
+earlier runs took 80 to 86, so `make signoff` and `make release`, which run all
+three, take about two hours.
 
 ### The merge-on revision
 
