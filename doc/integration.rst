@@ -74,13 +74,14 @@ the router port within two cycles of the block as at power-on. Do not assert
 ``cfg_rst_n`` with it, or the generation is cleared and responses to the
 dropped misses can be taken as new ones. The directory and the peers may still
 answer the dropped misses after the release, and the block drops and counts
-those responses. The block's ports work up to the fourth ``clk`` edge after
-the first that samples ``rst_n`` low (edge a+4 of the interface specification,
-section Resets), and the misses that it accepts up to then are dropped with the
-rest. Every AXI4-Lite transfer that the block takes gets its
-response, so the AXI4-Lite master need not be reset with ``rst_n``. The port
-takes no transfer from the second ``cfg_clk`` edge of the reset until the
-``clk`` logic runs again (interface specification, Reset of ``rst_n`` alone).
+those responses. The block's mesh and L2 ports work up to the fourth ``clk``
+edge after the first that samples ``rst_n`` low (edge a+4 of the interface
+specification, section Resets), and the misses that it accepts up to then are
+dropped with the rest. The AXI4-Lite port takes its last transfer at the first
+``cfg_clk`` edge at or after edge a+2, and none after that until the ``clk``
+logic runs again (interface specification, Reset of ``rst_n`` alone). Every
+AXI4-Lite transfer that the block takes gets its response, so the AXI4-Lite
+master need not be reset with ``rst_n``.
 
 A reset of ``cfg_rst_n`` alone clears only the AXI4-Lite interface. Traffic and
 configuration go on, and a transfer in progress gets no response, so the

@@ -987,8 +987,10 @@ first that samples it high again.
 * ``alloc_ready``, ``fill_valid``, ``replay_valid``, ``mesh_out_valid`` and
   ``mesh_in_credit`` are low at every edge from a+5 to r, so they fall within
   six cycles of ``rst_n`` falling, and no transfer is made at an edge at which
-  the logic is in reset. Up to edge a+4 every port works as at any other time.
-  The first miss after the reset can be accepted at edge r+1.
+  the logic is in reset. Up to edge a+4 every other port works as at any other
+  time, and the AXI4-Lite port takes its last transfer at edge c (see
+  `Reset of rst_n alone`_). After power-on the outputs are defined from edge
+  a+5. The first miss after the reset can be accepted at edge r+1.
 * North flits sampled at edges a+5 to p+1 are ignored.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for
