@@ -575,8 +575,13 @@ round-robin pointer moves only when an item is taken, to the source after the
 one taken. Items leave the port in the order in which they were taken, and an
 item that has been taken always transfers, so at most two items wait between
 the banks and the port. A source with work is served within five items taken.
-Apart from the bounds of merged records below, the cycles from an item's
-decision to its offer at the port are free.
+When the arbiter takes a forward from a bank's replay queue and the next item
+in the bank's replay order is also a queued forward, the bank offers that
+forward in the next cycle. So with ``replay_ready`` high, and no other source
+taken in between, forwards that wait one behind the other in a bank's replay
+queue transfer at consecutive edges, even with a chain waiting behind them.
+Apart from that and the bounds of merged records below, the cycles from an
+item's decision to its offer at the port are free.
 
 In the final revision, with ``replay_ready`` high, a merged record is offered
 at the port within 2 cycles after the item before it in its chain was taken.

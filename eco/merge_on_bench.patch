@@ -693,7 +693,7 @@ diff --git a/tb/mshr_tb_tests.svh b/tb/mshr_tb_tests.svh
 index 6d7ba86..cc6f512 100644
 --- a/tb/mshr_tb_tests.svh
 +++ b/tb/mshr_tb_tests.svh
-@@ -568,8 +568,8 @@
+@@ -600,8 +600,8 @@
          seen = replays_of(a, since);
          expected = {chain ? "0" : "", (edge_from_release <= 0) ? "3" : ""};
  
@@ -704,7 +704,7 @@ index 6d7ba86..cc6f512 100644
            expected = seen;
          $display("%s: chain of %0d, miss accepted %0d edges after the release, replays %s, %0d requests", where,
                   chain, edge_from_release, seen, requests);
-@@ -821,9 +821,9 @@
+@@ -853,9 +853,9 @@
      open_line(3, 0, 0, 0, a, t);
      u_l2.hold_replay(80);
  

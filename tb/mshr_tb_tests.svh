@@ -476,6 +476,38 @@
     send_forward(OP_FWDGETM, a, 0, 9);
     wait_quiet("r2_wait_ready", 300);
     expect_replays(a, since, "01021", "r2_wait_ready");
+
+    // Forwards queued in one bank ahead of a drain, while replay_ready is low, then the port opens for good
+    // They stand one behind the other before the chain in the bank's replay order, and nothing else offers a replay,
+    // so they transfer at consecutive edges and the chain's record after the last of them.
+    $display("case queued_forwards_back_to_back");
+    for (int depth = 1; depth <= 6; depth++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int edges[$];
+        int chain_at;
+        open_line(bank, 0, 0, 0, a, t);
+        since = cycle;
+        send_forward(OP_FWDGETS, a, 0, 1);
+        wait_cycles(8);
+        u_l2.hold_replay(60);
+        for (int k = 0; k < depth; k++)
+          send_forward(OP_INV, forward_line(bank, 40 + k), 0, k);
+        send_data(t, 0, 0, 0, depth + 8);
+        wait_quiet("queued_forwards_back_to_back", 300);
+        expect_replays(a, since, "0", "queued_forwards_back_to_back");
+        edges.delete();
+        for (int k = 0; k < depth; k++)
+          edges.push_back(replayed_at(forward_line(bank, 40 + k), since, REPLAY_INV));
+        chain_at = replayed_at(a, since, REPLAY_FWDGETS);
+        for (int k = 0; k < depth; k++)
+          if (edges[k] < 0 || (k > 0 && edges[k] != edges[k - 1] + 1))
+            fail($sformatf("queued_forwards_back_to_back: bank %0d, %0d forwards queued: forward %0d transferred at edge %0d, the one before at %0d",
+                           bank, depth, k, edges[k], (k > 0) ? edges[k - 1] : -1));
+        if (chain_at <= edges[depth - 1])
+          fail($sformatf("queued_forwards_back_to_back: bank %0d, %0d forwards queued: chain record at edge %0d, last forward at %0d",
+                         bank, depth, chain_at, edges[depth - 1]));
+      end
+    end
     check_idle("ordering end");
   endtask
 

@@ -97,6 +97,13 @@ checkout, and their layouts are alike in pins and SRAM places
 These are three whole sign-offs with `--record`, not a release: no `make
 release` has run on this commit.
 
+Main's RTL, constraints and layout scripts are those of commit 04d4c1f. Its
+bench has one case more, `ordering/queued_forwards_back_to_back`: forwards
+queued in one bank ahead of a chain leave the replay port at consecutive
+edges, as the specification now states
+([runs/replay_queue_case.rst](runs/replay_queue_case.rst)). CI runs it on
+all three revisions; the sign-offs above ran the bench without it.
+
 The merge-on revision comes out of reset with `MERGE_ON` at 0, and while every
 CONFIG write leaves the bit at 0 its transfers are the base's, cycle for cycle:
 the twelve base bench runs pass on its RTL (`make bench-base-cases`). Software
